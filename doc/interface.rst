@@ -1,0 +1,441 @@
+Remote access cache: ports and registers
+========================================
+
+The remote access cache (RAC) of one NIC port keeps 64-byte host lines, tagged by
+virtual address, process ID and region key, so that repeated remote reads skip the
+host link. Every accepted request gets exactly one outcome:
+
+- a hit returns its line on the response port with status ``OK``,
+- a request that fails the region check is answered on the response port with
+  status ``REGION_FAULT`` and no data,
+- a miss leaves on the miss port with its physical address,
+- a miss whose translation the host refuses is answered on the response port with
+  status ``XLAT_FAULT`` and no data.
+
+Outcomes leave on different ports and in no fixed order, so every outcome carries
+the request's ``req_tag`` unchanged. The cache never looks at the tag, and the host
+may reuse a tag value while an earlier request with it is outstanding.
+
+This note is what the testbench is written from. Everything that is seen at the
+ports and registers is defined here. Internal structure is in the plan.
+
+Conventions
+-----------
+
+All ports except the APB ones are synchronous to ``clk``. A transfer on a
+valid/ready pair happens at a rising edge of ``clk`` at which both are high. Once a
+source raises valid it holds valid and the payload unchanged until the transfer.
+This holds for the cache's outputs, and the cache relies on it for its inputs. A
+ready may rise and fall freely while valid is low.
+
+We count cycles by edges: the edge at which a request transfers is edge 0 of that
+request.
+
+Response codes on ``rsp_status``:
+
+======  ================  ==========================================
+code    name              meaning
+======  ================  ==========================================
+0       ``OK``            hit, ``rsp_data`` holds the line
+1       ``REGION_FAULT``  region check failed, ``rsp_data`` is zero
+2       ``XLAT_FAULT``    host refused the translation, data is zero
+3       (none)            never sent
+======  ================  ==========================================
+
+Ports
+-----
+
+Clock and reset (west edge)
+
+============  ===  ======================================================
+signal        dir  meaning
+============  ===  ======================================================
+``clk``       in   core clock, 1.0 GHz
+``rst_n``     in   core reset, active low, asynchronous assertion
+============  ===  ======================================================
+
+Request (west edge)
+
+==================  ===  ==============================================
+signal              dir  meaning
+==================  ===  ==============================================
+``req_valid``       in   request valid
+``req_ready``       out  cache takes the request
+``req_va[47:0]``    in   virtual address, bits [5:0] ignored
+``req_pid[11:0]``   in   process ID
+``req_key[7:0]``    in   memory-region key
+``req_group[1:0]``  in   requester group
+``req_tag[7:0]``    in   opaque tag, returned with the outcome
+==================  ===  ==============================================
+
+Response (west edge)
+
+===================  ===  ============================================
+signal               dir  meaning
+===================  ===  ============================================
+``rsp_valid``        out  response valid
+``rsp_ready``        in   receiver takes the response
+``rsp_data[511:0]``  out  the line, byte 0 in bits [7:0]
+``rsp_tag[7:0]``     out  the request's tag
+``rsp_status[1:0]``  out  response code
+===================  ===  ============================================
+
+Fill (notch edge)
+
+====================  ===  ================================================
+signal                dir  meaning
+====================  ===  ================================================
+``fill_valid``        in   fill valid
+``fill_ready``        out  cache takes the fill
+``fill_va[47:6]``     in   line address of the miss it answers
+``fill_pid[11:0]``    in   process ID of the miss
+``fill_key[7:0]``     in   region key of the miss
+``fill_epoch[1:0]``   in   ``miss_epoch`` of the miss, returned unchanged
+``fill_install``      in   the host read succeeded and the line may be kept
+``fill_data[511:0]``  in   the line
+====================  ===  ================================================
+
+Miss (notch edge)
+
+====================  ===  ===========================================
+signal                dir  meaning
+====================  ===  ===========================================
+``miss_valid``        out  miss valid
+``miss_ready``        in   host takes the miss
+``miss_pa[51:6]``     out  physical line address
+``miss_va[47:6]``     out  virtual line address
+``miss_pid[11:0]``    out  process ID
+``miss_key[7:0]``     out  region key
+``miss_group[1:0]``   out  requester group
+``miss_tag[7:0]``     out  the request's tag
+``miss_epoch[1:0]``   out  epoch of the translation used
+====================  ===  ===========================================
+
+Translation (notch edge)
+
+========================  ===  =======================================
+signal                    dir  meaning
+========================  ===  =======================================
+``xlat_req_valid``        out  translation request valid
+``xlat_req_ready``        in   host takes it
+``xlat_req_vpn[47:12]``   out  virtual page
+``xlat_req_pid[11:0]``    out  process ID
+``xlat_req_key[7:0]``     out  region key
+``xlat_req_epoch[1:0]``   out  current epoch when it was sent
+``xlat_rsp_valid``        in   translation response valid
+``xlat_rsp_ready``        out  cache takes it
+``xlat_rsp_vpn[47:12]``   in   page of the request it answers
+``xlat_rsp_pid[11:0]``    in   process ID of that request
+``xlat_rsp_key[7:0]``     in   region key of that request
+``xlat_rsp_epoch[1:0]``   in   ``xlat_req_epoch`` returned unchanged
+``xlat_rsp_ppn[51:12]``   in   physical page
+``xlat_rsp_fault``        in   the host refuses the translation
+========================  ===  =======================================
+
+Shootdown (notch edge)
+
+==================  ===  =============================================
+signal              dir  meaning
+==================  ===  =============================================
+``inv_valid``       in   invalidation valid
+``inv_ready``       out  cache takes it
+``inv_pid[11:0]``   in   process to invalidate
+``inv_key[7:0]``    in   region key to invalidate
+``inv_ack``         out  one-cycle pulse, the invalidation is complete
+==================  ===  =============================================
+
+APB (south edge)
+
+=====================  ===  ===========================================
+signal                 dir  meaning
+=====================  ===  ===========================================
+``apb_clk``            in   APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``          in   APB reset, active low
+``apb_psel``           in   APB select
+``apb_penable``        in   APB enable
+``apb_pwrite``         in   write
+``apb_paddr[11:0]``    in   byte address, bits [1:0] ignored
+``apb_pwdata[31:0]``   in   write data
+``apb_prdata[31:0]``   out  read data
+``apb_pready``         out  access complete
+``apb_pslverr``        out  access refused, with no effect
+=====================  ===  ===========================================
+
+Scan (south edge)
+
+=====================  ===  ===================================================
+signal                 dir  meaning
+=====================  ===  ===================================================
+``scan_en``            in   shift enable, held low in functional use
+``scan_in[8:0]``       in   chain inputs (chains 0 to 7 ``clk``, 8 ``apb_clk``)
+``scan_out[8:0]``      out  chain outputs
+=====================  ===  ===================================================
+
+Requests
+--------
+
+The cache takes one request a cycle while ``req_ready`` is high. The line address
+is ``req_va[47:6]``, and the line lives in bank ``req_va[7:6]``, set
+``req_va[13:8]``.
+
+Region check. The region table holds one entry per key. A request passes when the
+entry of ``req_key`` is valid, its owner PID equals ``req_pid``, its base and limit
+(line addresses, both inclusive) enclose ``req_va[47:6]``, and its permission bit
+for ``req_group`` is set. A request that fails is answered with ``REGION_FAULT``,
+changes no cache state and sends nothing to the host.
+
+Lookup. A request that passes hits when its bank holds a valid line with the same
+line address, PID and key when the request reaches the bank's compare stage. A hit
+returns the line as it was last installed, corrected if a single bit of a 64-bit
+word had flipped.
+
+Miss. A request that misses leaves on the miss port with
+``miss_pa = {ppn, req_va[11:6]}``, the physical page being the translation of
+``req_va[47:12]`` under the request's PID and key. The translation cache supplies
+it when it holds the page, otherwise the cache sends ``xlat_req`` and the miss
+waits for the answer. A hit never waits for a translation, and a hit never sends
+``xlat_req``, even when the translation cache does not hold its page.
+
+Translation fault. A waiting miss whose ``xlat_rsp`` has ``xlat_rsp_fault`` set is
+answered on the response port with ``XLAT_FAULT``. Nothing leaves on the miss port
+for it, and no fill follows.
+
+Latency and throughput
+----------------------
+
+=============================================  =========  ===============
+figure                                         limit      planned
+=============================================  =========  ===============
+hit latency without contention, edge 0 to the  12 cycles  11 (far bank)
+response transfer with ``rsp_ready`` high
+hit lines per 1,000 cycles, ``rsp_ready``      990 min    1,000
+high, one bank or spread over all four
+invalidation acknowledge on an idle cache,     600 max    about 520
+``inv_valid`` transfer to ``inv_ack``
+=============================================  =========  ===============
+
+Throughput holds for a stream of hits all in one bank and for one spread at random,
+less one cycle for each fill and each tag write that shares the bank. The host side
+sees a region fault after about 4 cycles and a translation fault within a few
+cycles of the ``xlat_rsp`` transfer, but neither is bounded by a limit.
+
+Fills, misses and translations
+------------------------------
+
+The host answers every miss with exactly one fill, carrying the miss's line
+address, PID, key and epoch. ``fill_install`` low means that the host read failed
+or was superseded, and the line is not kept. The host answers every ``xlat_req``
+with exactly one ``xlat_rsp`` carrying its page, PID, key and epoch. Responses may
+come in any order. A fill or translation response that does not answer an
+outstanding miss or translation request is a protocol error, and its effect is
+undefined.
+
+A fill is installed when ``fill_install`` is high and ``fill_epoch`` equals the
+current epoch, both when the cache takes the fill and when the fill reaches its
+bank's compare stage. It goes into the way that already holds the same line, else
+into the lowest invalid way, else into the pseudo-LRU way, so a line is never held
+twice. Otherwise the fill is taken and dropped.
+
+A translation response with the current epoch and no fault is installed in the
+translation cache and serves every waiting miss with the same page, PID and key.
+A translation response whose epoch is not current is not installed, and each miss
+that waited on it sends ``xlat_req`` again with the current epoch. The translation
+cache installs into an invalid way of set ``vpn[19:12]``, or the way that already
+holds the page, or otherwise a way chosen by the implementation.
+
+Epochs and invalidation
+-----------------------
+
+The epoch is a 2-bit count, 0 after core reset, advanced by one (modulo 4) at the
+edge at which an invalidation transfers. A request takes the current epoch when it
+reads the translation cache, and that value leaves as ``miss_epoch``, even if an
+invalidation is taken before the miss leaves.
+
+The cache counts the misses and translation requests outstanding for each epoch
+value. ``inv_ready`` is low during the init sweep, while an invalidation is in
+progress (from its transfer to its ``inv_ack``), and while the epoch value that the
+next advance would reach still has misses or translation requests outstanding, so
+an epoch value is never reused while a fill or translation response may still
+carry it.
+
+An invalidation names a PID and a key. Every bank and the translation cache clear
+every entry that matches both. While the sweep runs, a translation-cache hit that
+matches the invalidation counts as a translation miss, so the request is translated
+again under the new epoch. ``inv_ack`` pulses for one cycle when every sweep is
+done, within 600 cycles of the transfer on an idle cache. Under traffic the sweep
+takes at least every other tag cycle of each bank, so the acknowledge stays
+bounded.
+
+What a user may rely on:
+
+- No request taken after ``inv_ack`` hits a line of the named PID and key that
+  was present, or whose fill was outstanding, when the invalidation was taken.
+- No miss taken after ``inv_ack`` leaves with a translation of the named PID and
+  key that the cache held, or had requested, when the invalidation was taken.
+- A request taken before ``inv_ack`` may still hit a line that the sweep has not
+  reached yet. That outcome is free.
+- A fill of another PID or key that was outstanding when the invalidation was
+  taken is not installed (its epoch is no longer current). It is answered, counted
+  and dropped.
+
+Where requests meet
+-------------------
+
+============================================  ====================================================
+case                                          outcome
+============================================  ====================================================
+two requests for one line                     each gets its own outcome. Misses are not merged, so
+                                              both may leave on the miss port
+responses of several requests                 order free between banks. Hits of one bank leave in
+                                              the order the requests were taken
+request for a line whose fill is in flight    hit or miss, free. On an otherwise idle cache a
+                                              request taken 32 cycles or more after the fill
+                                              transfer hits, if the fill was installed
+two fills for one line                        the second overwrites the way of the first
+fill against invalidation of its PID and key  not present after ``inv_ack``, whatever the order
+translation against invalidation              the rules above, free before ``inv_ack``
+region table write against requests           requests taken after the APB write completes use the
+                                              new entry, earlier ones either
+diagnostic access against traffic             takes one slot of the macro's port, ordered with
+                                              traffic in a free order. A diagnostic write to a
+                                              line in use is seen by later lookups
+double error against a fill of the same set   the clear removes the way only if it still holds the
+                                              failing line, so a newer line stays
+============================================  ====================================================
+
+Single and double errors
+------------------------
+
+Each 64-bit word of a line has 8 check bits of an extended Hamming (72,64) code
+(SEC-DED). A single flipped bit is corrected in the returned line and counted in
+``ERR_CORRECTED``. A double error is counted in ``ERR_UNCORRECTED``, the way is
+cleared (if it still holds the failing line), and the request leaves as a miss.
+Errors are injected by diagnostic writes of data or check words, which write the
+bits as given, without new check bits.
+
+Check bit ``j`` (0 to 6) of word ``i`` is the even parity of the data bits whose
+position ``p`` (1 to 71, counting the 72-bit code word with check bits at the
+powers of two) has bit ``j`` set. Check bit 7 is the even parity of the other 71
+bits of the code word. The check byte of word ``i`` is at bits ``[8i+7:8i]`` of
+the check word.
+
+Pseudo-LRU
+----------
+
+Each set keeps three bits. Bit 0 points at the pair of ways to replace next (0 for
+ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way within ways 0 and 1, bit 2 at
+the way within ways 2 and 3. A hit or an install of way ``w`` points every bit on
+its path away from ``w``. The bits are 0 after reset and after the init sweep.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` each pass a reset synchronizer that asserts at once
+and releases after two edges of its own clock. Every ready output
+(``req_ready``, ``fill_ready``, ``inv_ready``, ``xlat_rsp_ready``,
+``apb_pready``) is forced low by its domain's reset synchronizer, which asserts as soon as the reset pin falls, so no port takes
+a transfer at an edge at which its reset pin is low.
+
+Core reset alone. All core state is cleared and the host interface is reset with
+the cache, so nothing owed across the reset is returned: no outcome, fill or
+translation response of a request from before the reset is sent or expected. After
+release, the banks, the translation cache and the region table run an init sweep
+that writes every entry invalid. It takes 256 cycles. All core input readies stay
+low until the sweep ends (the first request can be taken about 260 cycles after
+``rst_n`` rises). The epoch restarts at 0, which is safe because the host interface
+restarts too. The region table must be programmed again. The APB side answers an
+access with ``PSLVERR`` and no effect if the core is not ready when the access
+starts. An access during which the core reset asserts ends with ``PSLVERR``, and
+whether it took effect is free.
+
+APB reset alone. The APB half returns to idle. An access in progress is abandoned
+(the requester is reset too). The core half finishes the access it was doing, which
+may therefore take effect, and returns to idle. No access is repeated. Core
+traffic is not disturbed.
+
+Registers
+---------
+
+Every access crosses to the core clock and back, so an access takes several
+``apb_clk`` cycles with ``apb_pready`` low. An access to an offset not in the table
+ends with ``apb_pslverr`` and no effect. Reserved bits read 0.
+
+==========  ===================  ====  =====================================================
+offset      name                 type  fields
+==========  ===================  ====  =====================================================
+``0x000``   ``ID``               RO    ``0x5241_4301``: "RAC", revision 1
+``0x004``   ``STATUS``           RO    [0] core ready (init sweep done), [1] invalidation
+                                       in progress, [3:2] current epoch
+``0x010``   ``ERR_CORRECTED``    RW    [15:0] single errors corrected, saturating. A write
+                                       clears it
+``0x014``   ``ERR_UNCORRECTED``  RW    [15:0] double errors, saturating. A write clears it
+``0x020``   ``DIAG_ADDR``        RW    [7:0] word address, [10:8] macro, [13:11] group
+``0x024``   ``DIAG_CMD``         WO    1: read the word into ``DIAG_DATA``. 2: write
+                                       ``DIAG_DATA`` into the word. The access completes
+                                       when the macro access has completed
+``0x040``   ``DIAG_DATA0``       RW    word bits [31:0]
+...         ...                  ...   ...
+``0x05C``   ``DIAG_DATA7``       RW    word bits [255:224]
+==========  ===================  ====  =====================================================
+
+``DIAG_ADDR`` selects one of the 29 macros:
+
+=====  =====  ===========================  =====  =========================================
+group  macro  instance                     words  width
+=====  =====  ===========================  =====  =========================================
+0      0      region table                 256    128, ``DIAG_DATA0`` to ``DIAG_DATA3``
+0      1-4    translation way 0 to 3       256    128
+1-4    0      tag of bank (group - 1)      64     256, address bits [7:6] ignored
+1-4    1-4    data 0 to 3 of that bank     256    128, address ``{set, way}``
+1-4    5      check bits of that bank      256    64, ``DIAG_DATA0`` and ``DIAG_DATA1``
+=====  =====  ===========================  =====  =========================================
+
+Any other group and macro ends with ``PSLVERR``. For a word narrower than 256 bits
+the higher ``DIAG_DATA`` registers are not written by a read and not used by a
+write.
+
+Region table entry (one 128-bit word per key):
+
+==========  ====================================================
+bits        field
+==========  ====================================================
+[41:0]      base line address, VA[47:6]
+[83:42]     limit line address, VA[47:6], inclusive
+[95:84]     owner PID
+[99:96]     read permission, bit ``g`` for requester group ``g``
+[100]       valid
+[127:101]   zero
+==========  ====================================================
+
+Translation cache entry (way ``w`` of set ``VA[19:12]``):
+
+==========  ==============================================
+bits        field
+==========  ==============================================
+[27:0]      page tag VA[47:20]
+[39:28]     PID
+[47:40]     region key
+[87:48]     physical page PA[51:12]
+[88]        valid
+[127:89]    zero
+==========  ==============================================
+
+Bank tag word (one per set, 64 bits per way ``w`` at ``[64w+63:64w]``):
+
+==========  ==============================================
+bits        field
+==========  ==============================================
+[33:0]      tag VA[47:14]
+[45:34]     PID
+[53:46]     region key
+[57:54]     group marks, zero in this revision
+[58]        valid
+[63:59]     zero
+==========  ==============================================
+
+The data macro ``k`` of a bank holds line bits ``[128k+127:128k]`` and the check
+macro the check bytes, both at address ``{set, way}``.
+
+The region table is programmed by writing its entries through ``DIAG_DATA`` and
+``DIAG_CMD``. A diagnostic write to a tag, translation or region word writes
+exactly the given bits, so a test can plant any entry.

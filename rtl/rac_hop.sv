@@ -1,0 +1,58 @@
+// Two-entry valid/ready stage with registered ready, valid and data.
+module rac_hop #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             push;
+  logic             pop;
+  logic             head_free;
+  logic [1:0]       count_next;
+
+  assign push       = in_valid && in_ready;
+  assign pop        = out_valid && out_ready;
+  assign head_free  = !out_valid || pop;
+  assign count_next = 2'(out_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
+
+  // CONTROL
+  // The head drives the outputs, so a long wire after this stage starts at a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready    <= 1'b0;
+    end else begin
+      if (head_free) begin
+        out_valid   <= spare_valid || push;
+        spare_valid <= spare_valid && push;
+      end else if (push) begin
+        spare_valid <= 1'b1;
+      end
+      in_ready <= count_next != 2'd2;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (head_free && spare_valid)
+      out_data <= spare_data;
+    else if (head_free && push)
+      out_data <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && (spare_valid || !head_free))
+      spare_data <= in_data;
+  end
+
+endmodule
