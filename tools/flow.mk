@@ -1,0 +1,47 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM := poppy
+EQCHECK := eqcheck
+SYNTH_VERSION := $(shell gatesyn --version)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,FILES,RESETS,BLACKBOXES,BLOCK_LIBS) writes $@ and its reports beside it.
+define synthesize
+	@echo "synthesis of $(1): $(@D)/synth.log"
+	@rm -rf $(@D)/stages
+	@mkdir -p $(@D)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_FILES='$(3)' SYNTH_RESETS='$(4)' SYNTH_BLACKBOXES='$(5)' \
+	SYNTH_LIBS='$(LIB_SS) $(6) $(MACRO_LIBS)' SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' \
+	SYNTH_RC=$(PLATFORM)/setRC.tcl SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]|PROOF-001' $(@D)/synth.log | grep -v 'WIR-001' || true
+endef
+
+# EQUIVALENCE
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,FOLDER,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real folder and reads copies one folder below.
+define equivalence
+	@echo "equivalence of $(3) with the RTL of $(1): $(5)"
+	@rm -rf $(5)
+	@mkdir -p $(5)/in
+	@$(SYNTH) ref --top $(1) $(foreach library,$(LIB_SS) $(MACRO_LIBS),--lib $(library)) \
+	  $(foreach port,$(8),--remove-port $(port)) --findings $(5)/in/findings.txt \
+	  -o $(5)/in/$(1).ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	@tclsh scripts/drop_outputs.tcl $(3) $(5)/in/$(1).v $(8)
+	@cp -r $(4) $(5)/in/stages
+	@sed -e "s|@TOP@|$(1)|g" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach library,$(LIB_SS) $(MACRO_LIBS),'$(library)'))|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(5)/in/findings.txt && echo dont_care || echo free)|" \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(6))|" \
+	    -e "s|@CONTROL_RULE@|$(if $(word 2,$(6)),off,on)|" \
+	    -e "s|@CONSTANTS@|$(7)|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(5)/job.yaml
+	@cd $(5) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.log || tail -5 eqcheck.out; exit $$status
+endef
