@@ -1,0 +1,55 @@
+#!/usr/bin/env tclsh
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: cell_report.tcl NETLIST \[SLVT_LIMIT_PCT\]"
+    exit 2
+}
+lassign $argv netlist limit
+set text [read [set channel [open $netlist]]]
+close $channel
+
+# COUNT
+array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0}
+set macros {}
+set keywords {module input output inout wire reg assign endmodule supply0 supply1}
+foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\($} $text] {
+    if {$master in $keywords} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+        incr count(standard)
+        incr count($flavour)
+        if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
+            incr count(registers)
+        }
+        if {[string match ICG* $master]} {
+            incr count(gates)
+        }
+    } else {
+        dict incr macros $master
+    }
+}
+
+# REPORT
+proc share {part whole} {
+    if {$whole == 0} {
+        return "0.0"
+    }
+    format %.1f [expr {100.0 * $part / $whole}]
+}
+puts [format "%-24s %s" netlist $netlist]
+puts [format "%-24s %8d" "standard cells" $count(standard)]
+puts [format "%-24s %8d" "flip-flops and latches" $count(registers)]
+puts [format "%-24s %8d" "clock gates" $count(gates)]
+foreach {flavour name} {L LVT R RVT SL SLVT} {
+    puts [format "%-24s %8d %6s%%" $name $count($flavour) [share $count($flavour) $count(standard)]]
+}
+dict for {master number} $macros {
+    puts [format "%-24s %8d" $master $number]
+}
+
+# SLVT TARGET
+set slvt [share $count(SL) $count(standard)]
+if {$limit ne "" && $slvt > $limit} {
+    puts "SLVT share $slvt% is over the target of $limit%"
+    exit 1
+}

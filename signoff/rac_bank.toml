@@ -1,0 +1,50 @@
+include = "signoff/rac_bank.limits.toml"
+design = "designs/rac_bank.json"
+name = "rac_bank-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/rac_bank/synth/rac_bank.v"
+def = "build/rac_bank/final/rac_bank.def"
+gds = "build/rac_bank/final/rac_bank.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rac_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rac_bank.shift.sdc"]
+
+# PORT BUDGETS
+# Every bank output leaves a flop and every input enters one after little logic,
+# so the top keeps 450 ps of the period on each side of the bank's ports.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv", "model/sram/rac_sram_model.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv", "model/sram/rac_sram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv", "model/sram/rac_sram_model.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
