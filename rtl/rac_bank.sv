@@ -66,4 +66,824 @@ module rac_bank
   output logic [BANK_SCAN_CHAINS-1:0] scan_out
 );
 
+  // OPERATIONS
+  typedef enum logic [2:0] {
+    OP_LOOKUP,
+    OP_FILL,
+    OP_SWEEP,
+    OP_CLEAR,
+    OP_TAG_READ,
+    OP_TAG_WRITE,
+    OP_DATA_READ,
+    OP_DATA_WRITE
+  } op_t;
+
+  typedef struct packed {
+    logic [ID_BITS-1:0]     id;
+    logic [47:8]            va;
+    logic [PID_BITS-1:0]    pid;
+    logic [KEY_BITS-1:0]    key;
+    logic [REQTAG_BITS-1:0] req_tag;
+  } lookup_t;
+
+  typedef struct packed {
+    logic [47:8]            va;
+    logic [PID_BITS-1:0]    pid;
+    logic [KEY_BITS-1:0]    key;
+    logic [EPOCH_BITS-1:0]  epoch;
+  } fill_address_t;
+
+  typedef struct packed {
+    fill_address_t          address;
+    logic [LINE_BITS-1:0]   data;
+  } fill_t;
+
+  typedef struct packed {
+    logic [TAG_BITS-1:0]    tag;
+    logic [PID_BITS-1:0]    pid;
+    logic [KEY_BITS-1:0]    key;
+  } owner_t;
+
+  localparam int CLEAR_DEPTH  = 5;   // one double error and the four lookups behind it
+  localparam int REPORT_DEPTH = 2;
+
+  // RESET
+  // The reset arrives late in the cycle from the top, so it is registered once
+  // more here and its tree in the bank gets a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
+  // INIT SWEEP
+  logic       init_active;
+  logic [5:0] init_set;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_active <= 1'b1;
+      init_set    <= '0;
+    end else if (init_active) begin
+      init_set <= init_set + 6'd1;
+      if (init_set == 6'd63)
+        init_active <= 1'b0;
+    end
+  end
+
+  // LOOKUP BUFFER
+  logic    lookup_valid;
+  logic    lookup_take;
+  logic    lookup_region_ok;
+  lookup_t lookup;
+
+  rac_bank_lookup_buffer #(
+    .WIDTH($bits(lookup_t))
+  ) u_lookups (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .open         (!init_active),
+    .in_valid     (lk_valid),
+    .in_ready     (lk_ready),
+    .in_data      ({lk_id, lk_va, lk_pid, lk_key, lk_tag}),
+    .in_region_ok (lk_region_ok),
+    .out_valid    (lookup_valid),
+    .out_take     (lookup_take),
+    .out_data     (lookup),
+    .out_region_ok(lookup_region_ok)
+  );
+
+  // FILL BUFFER
+  logic          fill_next_valid;
+  logic          fill_next_is_spare;
+  logic          fill_take;
+  logic          fill_retire;
+  fill_t         fill_head;
+  fill_t         fill_spare;
+  fill_address_t fill_next;
+
+  rac_bank_fill_buffer #(
+    .WIDTH($bits(fill_t))
+  ) u_fills (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .open         (!init_active),
+    .in_valid     (fl_valid),
+    .in_ready     (fl_ready),
+    .in_data      ({fl_va, fl_pid, fl_key, fl_epoch, fl_data}),
+    .next_valid   (fill_next_valid),
+    .next_is_spare(fill_next_is_spare),
+    .take         (fill_take),
+    .retire       (fill_retire),
+    .head_data    (fill_head),
+    .spare_data   (fill_spare)
+  );
+
+  assign fill_next = fill_next_is_spare ? fill_spare.address : fill_head.address;
+
+  // INVALIDATION SWEEP
+  logic                  sweep_pending;
+  logic                  sweep_take;
+  logic [5:0]            sweep_set;
+  logic [PID_BITS-1:0]   sweep_pid;
+  logic [KEY_BITS-1:0]   sweep_key;
+  logic [EPOCH_BITS-1:0] epoch;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_pending <= 1'b0;
+      sweep_set     <= '0;
+      epoch         <= '0;
+    end else if (iv_start) begin
+      sweep_pending <= 1'b1;
+      sweep_set     <= '0;
+      epoch         <= iv_epoch;
+    end else if (sweep_take) begin
+      sweep_set <= sweep_set + 6'd1;
+      if (sweep_set == 6'd63)
+        sweep_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (iv_start) begin
+      sweep_pid <= iv_pid;
+      sweep_key <= iv_key;
+    end
+  end
+
+  // DIAGNOSTIC REQUEST
+  logic        diag_valid;
+  logic        diag_issued;
+  logic        diag_phase;     // a data or check write has read its word
+  logic        diag_write;
+  logic [2:0]  diag_sel;
+  logic [7:0]  diag_addr;
+  logic [2:0]  diag_lane;
+  logic [31:0] diag_wdata;
+  logic [4:0]  diag_macros;    // data 0 to 3, check
+  logic        diag_on_tag;
+  logic        diag_rmw;
+  logic        diag_take;
+  logic        diag_tag_done;
+  logic        diag_read_done;
+  logic        diag_write_done;
+  logic        diag_word_load;
+
+  assign diag_on_tag = diag_sel == DIAG_TAG;
+  assign diag_rmw    = diag_valid && diag_write && !diag_on_tag;
+
+  always_comb begin
+    diag_macros = '0;
+    for (int k = 0; k < 5; k++)
+      diag_macros[k] = diag_sel == DIAG_DATA0 + 3'(k);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      diag_valid  <= 1'b0;
+      diag_issued <= 1'b0;
+      diag_phase  <= 1'b0;
+    end else if (dg_valid) begin
+      diag_valid  <= 1'b1;
+      diag_issued <= 1'b0;
+      diag_phase  <= 1'b0;
+    end else if (diag_tag_done || diag_read_done || diag_write_done) begin
+      diag_valid <= 1'b0;
+    end else if (diag_word_load && diag_write) begin
+      diag_issued <= 1'b0;
+      diag_phase  <= 1'b1;
+    end else if (diag_take) begin
+      diag_issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dg_valid) begin
+      diag_write <= dg_write;
+      diag_sel   <= dg_sel;
+      diag_addr  <= dg_addr;
+      diag_lane  <= dg_lane;
+      diag_wdata <= dg_wdata;
+    end
+  end
+
+  // DOUBLE-ERROR CLEARS
+  logic       clear_valid;
+  logic       clear_take;
+  logic       clear_push;
+  logic [7:0] clear_addr;
+  owner_t     clear_owner;
+  logic       clear_cancel;
+  logic       install;
+  logic [7:0] install_addr;
+  logic       installed;      // a fill was installed at the last edge
+  logic [7:0] installed_addr;
+  logic [7:0] f_addr;
+  owner_t     f_owner;
+
+  // CANCEL
+  // A fill installed into a way after a lookup read it holds a newer line, which
+  // that lookup's clear must leave in place. The install is registered first, and
+  // one cycle later every such lookup or clear is in E, F, the queue or C.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      installed <= 1'b0;
+    else
+      installed <= install;
+  end
+
+  always_ff @(posedge clk) begin
+    if (install)
+      installed_addr <= install_addr;
+  end
+
+  rac_bank_clear_queue #(
+    .DEPTH(CLEAR_DEPTH),
+    .WIDTH($bits(owner_t))
+  ) u_clears (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .in_valid      (clear_push),
+    .in_addr       (f_addr),
+    .in_owner      (f_owner),
+    .installed     (installed),
+    .installed_addr(installed_addr),
+    .out_valid     (clear_valid),
+    .out_take      (clear_take),
+    .out_addr      (clear_addr),
+    .out_owner     (clear_owner),
+    .out_cancel    (clear_cancel)
+  );
+
+  // ISSUE ARBITER
+  // Lookups go first, but a waiting operation of another kind takes at least
+  // every other issue. Lookups wait while clears are queued, which bounds the
+  // clear queue to the lookups already past issue. Sweep steps go before fills,
+  // so that under traffic the sweep keeps two of every three tag cycles.
+  logic hold;
+  logic c_valid;
+  logic c_fresh;
+  logic c_go;
+  logic w_valid;
+  logic can_issue;
+  logic issue;
+  logic lookup_ready;
+  logic diag_ready;
+  logic fill_ready_now;
+  logic other_ready;
+  logic pick_other;
+  logic other_turn;
+
+  assign c_go           = c_valid && c_fresh && !hold;
+  assign can_issue      = !init_active && !hold && !w_valid && (!c_valid || c_fresh);
+  assign lookup_ready   = lookup_valid && !clear_valid;
+  assign diag_ready     = diag_valid && !diag_issued;
+  assign fill_ready_now = fill_next_valid && !diag_rmw;
+  assign other_ready    = clear_valid || diag_ready || sweep_pending || fill_ready_now;
+  assign pick_other     = other_ready && (other_turn || !lookup_ready);
+  assign issue          = can_issue && (lookup_ready || other_ready);
+
+  assign lookup_take = issue && !pick_other;
+  assign clear_take  = issue && pick_other && clear_valid;
+  assign diag_take   = issue && pick_other && !clear_valid && diag_ready;
+  assign sweep_take  = issue && pick_other && !clear_valid && !diag_ready && sweep_pending;
+  assign fill_take   = issue && pick_other && !clear_valid && !diag_ready && !sweep_pending;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      other_turn <= 1'b0;
+    else if (issue)
+      other_turn <= lookup_take && other_ready;
+  end
+
+  // OPERATION AT ISSUE
+  op_t        i_op;
+  logic [5:0] i_set;
+  owner_t     i_owner;
+  logic [1:0] i_way;
+
+  always_comb begin
+    i_op    = OP_LOOKUP;
+    i_set   = lookup.va[13:8];
+    i_owner = '{tag: lookup.va[47:14], pid: lookup.pid, key: lookup.key};
+    i_way   = clear_addr[1:0];
+    if (clear_take) begin
+      i_op    = OP_CLEAR;
+      i_set   = clear_addr[7:2];
+      i_owner = clear_owner;
+    end else if (diag_take) begin
+      i_set = diag_addr[5:0];
+      if (diag_on_tag)
+        i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
+      else
+        i_op = diag_phase ? OP_DATA_WRITE : OP_DATA_READ;
+    end else if (sweep_take) begin
+      i_op        = OP_SWEEP;
+      i_set       = sweep_set;
+      i_owner.pid = sweep_pid;
+      i_owner.key = sweep_key;
+    end else if (fill_take) begin
+      i_op    = OP_FILL;
+      i_set   = fill_next.va[13:8];
+      i_owner = '{tag: fill_next.va[47:14], pid: fill_next.pid, key: fill_next.key};
+    end
+  end
+
+  // COMPARE STAGE
+  op_t                    c_op;
+  logic [5:0]             c_set;
+  owner_t                 c_owner;
+  logic [1:0]             c_way;        // way of a clear
+  logic                   c_cancel;     // clear overtaken by a fill
+  logic                   c_cancel_now;
+  logic [ID_BITS-1:0]     c_id;
+  logic [REQTAG_BITS-1:0] c_req_tag;
+  logic                   c_region_ok;
+  logic [EPOCH_BITS-1:0]  c_epoch;
+  logic                   c_last;       // last step of a sweep
+  logic                   c_stale;
+  logic                   c_writes;
+  logic                   c_to_data;
+  logic                   c_lookup_hit;
+  logic                   hit;
+  logic [1:0]             way;
+  logic [1:0]             victim;
+  logic [255:0]           tag_rdata;
+  logic [255:0]           edited;
+  logic [31:0]            lane_word;
+  logic [5:0]             w_set;
+  logic [255:0]           w_word;
+  logic [WAYS-1:0]        w_place;      // way of a fill's entry, one-hot
+  owner_t                 w_owner;
+  logic                   w_last;
+  logic [255:0]           written;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      c_valid <= 1'b0;
+      c_fresh <= 1'b0;
+    end else begin
+      if (issue)
+        c_valid <= 1'b1;
+      else if (c_go)
+        c_valid <= 1'b0;
+      c_fresh <= !init_active && !w_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      c_op        <= i_op;
+      c_set       <= i_set;
+      c_owner     <= i_owner;
+      c_way       <= i_way;
+      c_id        <= lookup.id;
+      c_req_tag   <= lookup.req_tag;
+      c_region_ok <= lookup_region_ok;
+      c_epoch     <= fill_next.epoch;
+      c_last      <= sweep_set == 6'd63;
+    end
+  end
+
+  assign c_cancel_now = c_cancel || installed && installed_addr == {c_set, c_way};
+
+  always_ff @(posedge clk)
+    c_cancel <= issue ? clear_cancel : c_cancel_now;
+
+  rac_bank_plru u_plru (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .set   (c_set),
+    .touch (c_lookup_hit && c_go || install),
+    .way   (way),
+    .victim(victim)
+  );
+
+  rac_bank_compare u_compare (
+    .read_word   (tag_rdata),
+    .written_word(written),
+    .forward     (w_valid && w_set == c_set),
+    .tag         (c_owner.tag),
+    .pid         (c_owner.pid),
+    .key         (c_owner.key),
+    .sweep       (c_op == OP_SWEEP),
+    .clear       (c_op == OP_CLEAR && !c_cancel_now),
+    .lane_write  (c_op == OP_TAG_WRITE),
+    .clear_way   (c_way),
+    .victim      (victim),
+    .lane        (diag_lane),
+    .lane_data   (diag_wdata),
+    .hit         (hit),
+    .way         (way),
+    .edited      (edited),
+    .lane_word   (lane_word)
+  );
+
+  assign c_stale      = c_epoch != epoch;
+  assign c_lookup_hit = c_op == OP_LOOKUP && c_region_ok && hit;
+  assign c_writes     = c_op == OP_FILL && !c_stale || c_op == OP_SWEEP || c_op == OP_CLEAR
+                     || c_op == OP_TAG_WRITE;
+  assign c_to_data    = c_op == OP_LOOKUP || c_op == OP_FILL || c_op == OP_DATA_READ || c_op == OP_DATA_WRITE;
+  assign install      = c_go && c_op == OP_FILL && !c_stale;
+  assign install_addr = {c_set, way};
+
+  // FILL CHECK BITS
+  // A fill in the compare stage is the spare entry exactly when the data stage holds the head.
+  logic                 d_valid;
+  logic                 d_fill;
+  logic [LINE_BITS-1:0] fill_line;
+  logic [63:0]          fill_check;
+
+  assign fill_line = d_valid && d_fill ? fill_spare.data : fill_head.data;
+
+  for (genvar i = 0; i < 8; i++) begin : gen_encode
+    rac_secded_enc u_enc (
+      .data (fill_line[64*i +: 64]),
+      .check(fill_check[8*i +: 8])
+    );
+  end
+
+  // WRITE STAGE
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      w_valid <= 1'b0;
+    else
+      w_valid <= c_go && c_writes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_go && c_writes) begin
+      w_set   <= c_set;
+      w_word  <= edited;
+      w_place <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
+      w_owner <= c_owner;
+      w_last  <= c_op == OP_SWEEP && c_last;
+    end
+  end
+
+  // A fill's entry goes into its way here rather than in C, which keeps the
+  // late way choice off the 256-bit word.
+  always_comb begin
+    written = w_word;
+    for (int w = 0; w < WAYS; w++) begin
+      if (w_place[w])
+        written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
+    end
+  end
+
+  // TAG PORT
+  // The init sweep and the reserved write come first. An operation stuck in the
+  // compare stage reads its set again whenever the port is free, since the
+  // macro output is lost after any cycle without a read.
+  logic         tag_ce;
+  logic         tag_we;
+  logic [5:0]   tag_addr;
+  logic [255:0] tag_wdata;
+
+  always_comb begin
+    tag_ce    = 1'b1;
+    tag_we    = 1'b0;
+    tag_addr  = i_set;
+    tag_wdata = written & {256{!init_active}};
+    if (init_active) begin
+      tag_we   = 1'b1;
+      tag_addr = init_set;
+    end else if (w_valid) begin
+      tag_we   = 1'b1;
+      tag_addr = w_set;
+    end else if (c_valid && !c_go) begin
+      tag_addr = c_set;
+    end else if (!issue) begin
+      tag_ce = 1'b0;
+    end
+  end
+
+  rac_sram_64x256 u_tag (
+    .clk  (clk),
+    .ce   (tag_ce),
+    .we   (tag_we),
+    .addr (tag_addr),
+    .wdata(tag_wdata),
+    .rdata(tag_rdata)
+  );
+
+  // DATA STAGE
+  logic                   d_lookup;
+  logic                   d_data_read;
+  logic                   d_data_write;
+  logic                   d_hit;
+  logic                   d_miss;
+  logic [ID_BITS-1:0]     d_id;
+  logic [REQTAG_BITS-1:0] d_req_tag;
+  owner_t                 d_owner;
+  logic [7:0]             d_addr;
+  logic [4:0]             d_ce;
+  logic                   d_we;
+  logic [63:0]            d_check;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      d_valid <= 1'b0;
+    else if (!hold)
+      d_valid <= c_go && c_to_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_go && c_to_data) begin
+      d_lookup     <= c_op == OP_LOOKUP;
+      d_fill       <= c_op == OP_FILL;
+      d_data_read  <= c_op == OP_DATA_READ;
+      d_data_write <= c_op == OP_DATA_WRITE;
+      d_hit        <= c_lookup_hit;
+      d_miss       <= c_op == OP_LOOKUP && c_region_ok && !hit;
+      d_id         <= c_id;
+      d_req_tag    <= c_req_tag;
+      d_owner      <= c_owner;
+      d_check      <= fill_check;
+      if (c_op == OP_LOOKUP || c_op == OP_FILL) begin
+        d_addr <= {c_set, way};
+        d_ce   <= {5{c_lookup_hit || c_op == OP_FILL && !c_stale}};
+        d_we   <= c_op == OP_FILL;
+      end else begin
+        d_addr <= diag_addr;
+        d_ce   <= diag_macros;
+        d_we   <= c_op == OP_DATA_WRITE;
+      end
+    end
+  end
+
+  assign fill_retire = !hold && d_valid && d_fill;
+
+  // SYNDROME STAGE
+  logic                   e_valid;
+  logic                   e_lookup;
+  logic                   e_hit;
+  logic                   e_miss;
+  logic                   e_cancel;     // a fill went into the way after this read
+  logic                   e_cancel_now;
+  logic [ID_BITS-1:0]     e_id;
+  logic [REQTAG_BITS-1:0] e_req_tag;
+  owner_t                 e_owner;
+  logic [7:0]             e_addr;
+  logic [4:0]             e_ce;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      e_valid <= 1'b0;
+    else if (!hold)
+      e_valid <= d_valid && (d_lookup || d_data_read);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold && d_valid && (d_lookup || d_data_read)) begin
+      e_lookup  <= d_lookup;
+      e_hit     <= d_hit;
+      e_miss    <= d_miss;
+      e_id      <= d_id;
+      e_req_tag <= d_req_tag;
+      e_owner   <= d_owner;
+      e_addr    <= d_addr;
+      e_ce      <= d_ce;
+    end
+  end
+
+  assign e_cancel_now = e_cancel || installed && installed_addr == e_addr;
+
+  always_ff @(posedge clk)
+    e_cancel <= !hold && d_valid ? 1'b0 : e_cancel_now;
+
+  // DATA PORT
+  // Under the stall the syndrome stage reads its line again, so that its data
+  // is there in the cycle it moves on. Otherwise the data stage uses the port.
+  logic [7:0]   data_addr;
+  logic [4:0]   data_ce;
+  logic         data_we;
+  logic [127:0] diag_word;
+  logic [511:0] line_rdata;
+  logic [63:0]  check_rdata;
+  logic [511:0] line_wdata;
+  logic [63:0]  check_wdata;
+
+  assign data_addr   = hold ? e_addr : d_addr;
+  assign data_ce     = hold ? e_ce & {5{e_valid}} : d_ce & {5{d_valid}};
+  assign data_we     = !hold && d_valid && d_we;
+  assign line_wdata  = d_data_write ? {4{diag_word}} : fill_head.data;
+  assign check_wdata = d_data_write ? diag_word[63:0] : d_check;
+
+  rac_sram_256x128 u_data0 (
+    .clk  (clk),
+    .ce   (data_ce[0]),
+    .we   (data_we),
+    .addr (data_addr),
+    .wdata(line_wdata[127:0]),
+    .rdata(line_rdata[127:0])
+  );
+
+  rac_sram_256x128 u_data1 (
+    .clk  (clk),
+    .ce   (data_ce[1]),
+    .we   (data_we),
+    .addr (data_addr),
+    .wdata(line_wdata[255:128]),
+    .rdata(line_rdata[255:128])
+  );
+
+  rac_sram_256x128 u_data2 (
+    .clk  (clk),
+    .ce   (data_ce[2]),
+    .we   (data_we),
+    .addr (data_addr),
+    .wdata(line_wdata[383:256]),
+    .rdata(line_rdata[383:256])
+  );
+
+  rac_sram_256x128 u_data3 (
+    .clk  (clk),
+    .ce   (data_ce[3]),
+    .we   (data_we),
+    .addr (data_addr),
+    .wdata(line_wdata[511:384]),
+    .rdata(line_rdata[511:384])
+  );
+
+  rac_sram_256x64 u_check (
+    .clk  (clk),
+    .ce   (data_ce[4]),
+    .we   (data_we),
+    .addr (data_addr),
+    .wdata(check_wdata),
+    .rdata(check_rdata)
+  );
+
+  // DIAGNOSTIC WORD
+  // A data or check write reads its word first, replaces the lane and writes it
+  // back raw in a second pass. Fills wait meanwhile, so none lands in between.
+  logic [127:0] diag_read;
+  logic [127:0] diag_edited;
+
+  always_comb begin
+    diag_read = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (diag_macros[k])
+        diag_read = line_rdata[128*k +: 128];
+    end
+    if (diag_macros[4])
+      diag_read = {64'd0, check_rdata};
+    diag_edited = diag_read;
+    if (!diag_lane[2])
+      diag_edited[32*diag_lane[1:0] +: 32] = diag_wdata;
+  end
+
+  assign diag_word_load = !hold && e_valid && !e_lookup;
+
+  always_ff @(posedge clk) begin
+    if (diag_word_load)
+      diag_word <= diag_edited;
+  end
+
+  // CORRECTION STAGE
+  logic                   f_valid;
+  logic                   f_hit;
+  logic                   f_miss;
+  logic                   f_cancel;
+  logic                   f_cancel_now;
+  logic [ID_BITS-1:0]     f_id;
+  logic [REQTAG_BITS-1:0] f_req_tag;
+  logic                   f_clk;
+  logic [LINE_BITS-1:0]   corrected;
+  logic [7:0]             single;
+  logic [7:0]             double;
+  logic                   any_single;
+  logic                   any_double;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      f_valid <= 1'b0;
+    else if (!hold)
+      f_valid <= e_valid && e_lookup;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold && e_valid && e_lookup) begin
+      f_hit     <= e_hit;
+      f_miss    <= e_miss;
+      f_id      <= e_id;
+      f_req_tag <= e_req_tag;
+      f_owner   <= e_owner;
+      f_addr    <= e_addr;
+    end
+  end
+
+  rac_clock_gate u_line_gate (
+    .clk    (clk),
+    .enable (!hold && e_valid && e_hit),
+    .scan_en(scan_en),
+    .gclk   (f_clk)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : gen_decode
+    rac_secded_dec u_dec (
+      .clk      (f_clk),
+      .data     (line_rdata[64*i +: 64]),
+      .check    (check_rdata[8*i +: 8]),
+      .corrected(corrected[64*i +: 64]),
+      .single   (single[i]),
+      .double   (double[i])
+    );
+  end
+
+  assign any_single   = |single;
+  assign any_double   = |double;
+  assign f_cancel_now = f_cancel || installed && installed_addr == f_addr;
+  assign clear_push   = !hold && f_valid && f_hit && any_double && !f_cancel_now;
+
+  always_ff @(posedge clk)
+    f_cancel <= !hold && e_valid ? e_cancel_now : f_cancel_now;
+
+  // RESPONSE SKID AND REPORTS
+  logic skid_full_next;
+  logic report_full_next;
+
+  rac_bank_skid #(
+    .DEPTH(RSP_SKID_LINES),
+    .WIDTH(LINE_BITS + REQTAG_BITS)
+  ) u_skid (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .in_valid (!hold && f_valid && f_hit && !any_double),
+    .in_data  ({corrected, f_req_tag}),
+    .full_next(skid_full_next),
+    .out_valid(rd_valid),
+    .out_ready(rd_ready),
+    .out_data ({rd_data, rd_tag})
+  );
+
+  rac_bank_skid #(
+    .DEPTH(REPORT_DEPTH),
+    .WIDTH(ID_BITS + 1)
+  ) u_reports (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .in_valid (!hold && f_valid),
+    .in_data  ({f_id, f_miss || f_hit && any_double}),
+    .full_next(report_full_next),
+    .out_valid(rpt_valid),
+    .out_ready(rpt_ready),
+    .out_data ({rpt_id, rpt_miss})
+  );
+
+  // STALL
+  // Every stage holds on the stall, so only the correction stage can still push
+  // after it rises. The stall rises when the skid will be full and a line will
+  // wait in the correction stage, or the same for reports.
+  logic f_line_next;
+  logic f_report_next;
+
+  assign f_line_next   = hold ? f_valid && f_hit : e_valid && e_lookup && e_hit;
+  assign f_report_next = hold ? f_valid : e_valid && e_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      hold <= 1'b0;
+    else
+      hold <= skid_full_next && f_line_next || report_full_next && f_report_next;
+  end
+
+  // EVENTS AND DIAGNOSTIC RESULTS
+  assign diag_tag_done   = c_go && (c_op == OP_TAG_READ || c_op == OP_TAG_WRITE);
+  assign diag_read_done  = diag_word_load && !diag_write;
+  assign diag_write_done = !hold && d_valid && d_data_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      iv_done    <= 1'b0;
+      dg_done    <= 1'b0;
+      err_single <= 1'b0;
+      err_double <= 1'b0;
+    end else begin
+      iv_done    <= w_valid && w_last;
+      dg_done    <= diag_tag_done || diag_read_done || diag_write_done;
+      err_single <= !hold && f_valid && f_hit && any_single && !any_double;
+      err_double <= !hold && f_valid && f_hit && any_double;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (diag_tag_done)
+      dg_rdata <= lane_word;
+    else if (diag_read_done)
+      dg_rdata <= diag_lane[2] ? 32'd0 : diag_read[32*diag_lane[1:0] +: 32];
+  end
+
+  // SCAN
+  // The chains are stitched in the layout.
+  assign scan_out = '0;
+
+  // CHECKS
+  one_invalidation : assert property (@(posedge clk) disable iff (!reset_n) iv_start |-> !sweep_pending);
+  one_diagnostic   : assert property (@(posedge clk) disable iff (!reset_n) dg_valid |-> !diag_valid);
+
 endmodule
