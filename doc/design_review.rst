@@ -1,0 +1,170 @@
+Remote access cache: design review
+==================================
+
+The first plan of the cache was reviewed before design work began. The review was by
+reading only, against the requirements, and it worked concrete cases through the plan
+step by step from three sides:
+
+- ordinary operation,
+- limits, errors and mode changes,
+- area, pin, timing and power budgets.
+
+A further general pass found one more budget fault. Only faults that could be shown
+with a failing case were reported. Each was fixed in the plan, and the fixes are part
+of *Remote access cache: implementation plan*. The table gives each finding with its
+failing case, its severity, the fix and the test or run that covers it.
+
+Testbench runs are named by their test (the testbench run inval is ``+test=inval``).
+The message model and the pipeline model are the two protocol models that
+``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - An invalidation of PID 5, key 3 is taken at cycle 0. At cycle 300 a request of
+       that process reads translation set 200, which the sweep reaches only at cycle
+       400, and gets the old page. Its bank set was swept at cycle 20, so the miss
+       leaves with the old physical address and the new epoch, its fill is installed,
+       and hits after ``inv_ack`` return data read through the dead mapping.
+     - high
+     - The epoch is taken at the translation read. While an invalidation runs, a
+       translation hit that matches its PID and key counts as a miss.
+     - Message model. Testbench runs inval (no hit after the acknowledge returns the
+       old data) and models.
+   * - DR-02
+     - A request waits for ``xlat_rsp`` with epoch e, and an unrelated invalidation
+       moves the epoch to e+1. The response comes back with e and is dropped, nothing
+       asks again, and the request never gets an outcome. Four such requests fill the
+       wait entries and ``req_ready`` stays low for good.
+     - high
+     - A stale response is not installed, and each wait entry it answered sends its
+       request again with the current epoch.
+     - Message model, outcome and deadlock checks. Testbench runs xlat (invalidations
+       overlapping outstanding translations) and models.
+   * - DR-03
+     - A lookup reserved a skid slot at issue and freed it when its line left, about
+       six cycles later. With two slots a stream in one bank (any 256-byte stride)
+       returns about 333 lines per 1,000 cycles and a stream over random banks about
+       800, against one line a cycle.
+     - high
+     - Flow control by stall. A registered almost-full of the skid holds the bank
+       stages, and stalled macro reads are repeated. The response chain is a series
+       of registered valid/ready stages with two-line buffers. The almost-full rule
+       that keeps one line a cycle is still open in the plan, section Bank pipeline.
+     - Testbench run workload (lines per 1,000 cycles, at least 990 in a one-bank and
+       in a random-bank window) and run backpressure. Pipeline model (no line lost).
+   * - DR-04
+     - Five processes whose pages share a translation set all hit in their banks but
+       miss the translation cache. Each took a wait entry before its bank answered,
+       the fifth stalls the request pipeline for a host round trip, and hit latency
+       and throughput fail.
+     - medium
+     - The translation result waits in the hub until the bank reports. Only a bank
+       miss takes a wait entry and sends ``xlat_req``.
+     - Testbench run xlat (hits whose translations are not cached, latency at most
+       12 and no ``xlat_req``).
+   * - DR-05
+     - After an unmap, a request passes the region check, misses its bank and the
+       translation cache, and the host refuses the translation. The request is
+       neither a hit, a region fault nor a miss, and it stays in the wait buffer.
+     - medium
+     - A fourth outcome, ``rsp_status`` XLAT_FAULT on the response port, merged at the
+       west output stage.
+     - Testbench runs xlat and random (exactly one outcome per accepted request).
+   * - DR-06
+     - A miss held by ``miss_ready`` low across an invalidation leaves with the new
+       epoch, and its stale fill is installed. With a small epoch, a miss outstanding
+       across enough invalidations matches again after the count wraps. After a core
+       reset the epoch restarts and an old translation response passes as new.
+     - high
+     - The epoch is taken at the translation read. Misses and translation requests
+       are counted per epoch value, and ``inv_ready`` stays low while the value that
+       the next advance reaches is live. Every miss gets exactly one fill
+       (``fill_install``), translation responses are matched by page, PID and key, and
+       the host interface is reset with ``rst_n``.
+     - Message model (miss held back, epoch wrap). Testbench runs inval
+       (``miss_ready`` low across an invalidation), core_reset (reset in mid-traffic)
+       and models.
+   * - DR-07
+     - Lookup A reads set S at cycle 3. A fill reads the same word at cycle 4 and
+       installs a new line in way 3. A's double error, found at cycle 6, rewrites the
+       word read at cycle 3 and puts the old tag back over the new data, and the next
+       lookup returns another process's line with a clean syndrome.
+     - high
+     - Each tag write is the second half of a read and write pair through the compare
+       stage, built from the newest word of its set. A double-error clear removes its
+       way only while the way still holds the failing line. The final revision's mark
+       writes follow the same rule.
+     - Pipeline model. Testbench runs ecc (a double error injected by diagnostic
+       write, then a fill and a lookup to the same set) and models.
+   * - DR-08
+     - After an odd number of APB accesses both toggles of the handshake are 1. An
+       APB reset alone returns the request toggle to 0, and the core takes it as a new
+       request and replays the last write. A core reset alone clears the acknowledge,
+       and an access is replayed after the init sweep or reported complete without
+       effect.
+     - high
+     - A four-phase request and acknowledge with each half reset to idle. The core
+       half ignores requests until its init sweep ends, and the APB half answers
+       PSLVERR when core-ready is low at the start of an access or falls during it.
+     - Testbench runs core_reset and apb_reset (each reset alone in mid-access, and an
+       access in the first cycle after the reset ends).
+   * - DR-09
+     - ``rst_n`` falls 0.2 ns after an edge. Readies driven by synchronously reset
+       flops stay high through the next edge, a request, a fill and an invalidation
+       are handed over while the capturing registers reset, and the invalidation is
+       never acknowledged.
+     - medium
+     - Each ready output is forced low by its domain's reset synchronizer, which
+       asserts at once, and the host interface is reset with ``rst_n``.
+     - A testbench assertion, active in the runs core_reset and apb_reset, that no
+       transfer completes while a reset pin is low.
+   * - DR-10
+     - In a 420 x 262 um outline the northwest leg less its bank leaves a hub of
+       85 x 131 um. Five upright 16.72 x 84 um macros in a row take 83.6 um and leave
+       1.4 um for five pin faces of 267 pins each, which need about 21 um of alleys.
+     - high
+     - The region table moves to the west strip. The four translation macros stand in
+       two facing pairs in a hub 100 um wide, and the outline grows to
+       456.336 x 285.24 um, to be recomputed from the first synthesis.
+     - Floorplan run of the top with its picture, and the floorplan check in CI
+       (macro orientation, keep-outs, channels). The run does not exist yet.
+   * - DR-11
+     - With the data and check macros along the outer edge of a 125 x 119 um
+       partition and the tag macro at the port edge, 24.9 um of free width remains at
+       the macros' top edge. Its roughly 1,250 vertical tracks must carry about
+       1,333 nets and the macros' hold buffers.
+     - high
+     - The macros stand upright with logic in front of each pin face, and the tag
+       macro stands beside the lookup logic. The plan derives the crossing, about
+       680 nets on about 2,630 tracks (26%), and 69% in the busiest alley.
+     - Global-route overflow and congestion map of the first placement run of the
+       bank. The run does not exist yet.
+   * - DR-12
+     - 233 mW of macro power on about 82,500 um\ :sup:`2` is about 2.8 W/mm\ :sup:`2`.
+       Fed at one point per bump on a 50 um grid, 2.0% at the top needs at least 30%
+       of M6 and M7 for straps, and a cut over the bottom leg then has fewer M6 tracks
+       than its 1,171 bus nets. The partition, fed over whole M5 pins, would read
+       about 0.2% of its 1.0%.
+     - medium
+     - Each rail is fed at every M7 strap under each 16 um pad, and the limit is
+       split as 2.5% for the top and 0.5% for a partition. The partition is analysed
+       with its feed at the crossings of the top's M6 straps. The response chain and
+       the fill bus run over different halves of the partitions.
+     - Sign-off power and IR checks of each level on the first routed layouts, and
+       the global-route congestion of the top. Neither run exists yet.
+
+The rows DR-10, DR-11 and DR-12 are covered by layout runs that will be recorded in
+runs/. None of them exists yet, so these three findings are fixed in the plan but not
+yet shown fixed in a layout. The protocol models and the testbench runs named above
+are likewise listed here as the covering checks, not as results.
+
+Later changes to the architecture, the final revision among them, are reviewed in the
+same way before their design work, and their findings are added to this table.
