@@ -2,7 +2,7 @@
 module rac_bank
   import rac_pkg::*;
 #(
-  parameter int RSP_SKID_LINES = 2
+  parameter int RSP_SKID_LINES = 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,          // synchronous, from the top's reset tree
