@@ -1,0 +1,24 @@
+# CONSTRAINTS
+check_constraints $results/reports/detail_place_setup.rpt $func_untimed
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGAL PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  > $results/reports/detail_place_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $results/reports/detail_place_timing.rpt
+report_wns > $results/reports/detail_place_wns.rpt
+report_tns >> $results/reports/detail_place_wns.rpt
+report_design_area >> $results/reports/detail_place_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/detail_place_drv.rpt

@@ -1,0 +1,262 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# The netlist is flat, so each macro is found by its master and the name of its wrapper.
+proc macro_of {master wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*$wrapper?u_macro" [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master in $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Ports in the order of the patterns, and by bit within a pattern; each port once.
+proc ports_in_order {patterns {taken {}}} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend names [$bterm getName]
+  }
+  set names [lsort -dictionary $names]
+  set ordered {}
+  foreach name $taken {
+    set used($name) 1
+  }
+  foreach pattern $patterns {
+    foreach name $names {
+      if {![info exists used($name)] && [string match $pattern $name]} {
+        lappend ordered $name
+        set used($name) 1
+      }
+    }
+  }
+  return $ordered
+}
+
+# Spreads ports evenly over one stretch of an edge, each on a track of the layer,
+# and at least one and a half tracks a pin on average.
+# Edges are north, south, east and west; a stretch runs along x or y in microns,
+# and position gives the edge's own coordinate, which matters on a notched outline.
+proc place_pin_row {ports edge from to layer length {position ""}} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  if {$edge in {north south}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set usable {}
+  foreach track $tracks {
+    set at [microns $track]
+    if {$at >= $from && $at <= $to} {
+      lappend usable $at
+    }
+  }
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  if {[llength $usable] < 1.5 * $count} {
+    error "[llength $usable] tracks on $layer between $from and $to for $count pins"
+  }
+  set step [expr {double([llength $usable]) / $count}]
+  set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  for {set i 0} {$i < $count} {incr i} {
+    set at [lindex $usable [expr {int(($i + 0.5) * $step)}]]
+    switch $edge {
+      north {
+        set edge_at [expr {$position eq "" ? $die_uy : $position}]
+        set location [list $at [expr {$edge_at - $length / 2}]]
+        set size [list $width $length]
+      }
+      south {
+        set edge_at [expr {$position eq "" ? $die_ly : $position}]
+        set location [list $at [expr {$edge_at + $length / 2}]]
+        set size [list $width $length]
+      }
+      east {
+        set edge_at [expr {$position eq "" ? $die_ux : $position}]
+        set location [list [expr {$edge_at - $length / 2}] $at]
+        set size [list $length $width]
+      }
+      west {
+        set edge_at [expr {$position eq "" ? $die_lx : $position}]
+        set location [list [expr {$edge_at + $length / 2}] $at]
+        set size [list $length $width]
+      }
+    }
+    place_pin -pin_name [lindex $ports $i] -layer $layer -location $location -pin_size $size
+  }
+}
+
+# Stops on an endpoint without a check or a register without a clock. Items that
+# match a pattern in ignore are passed over. Ports without a delay are left to
+# the sign-off's early run, since a set_max_delay bounds some of them instead.
+proc check_constraints {report {ignore {}}} {
+  check_setup -verbose > $report
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report.gaps
+  set channel [open $report.gaps]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set gaps {}
+  set title ""
+  foreach line $lines {
+    if {[string match "Warning: There*" $line]} {
+      set title $line
+      set listed 0
+      lappend gaps $title
+    } elseif {[regexp {^\s+(\S+)} $line -> item] && $title ne ""} {
+      if {!$listed} {
+        set gaps [lrange $gaps 0 end-1]
+        set listed 1
+      }
+      set passed 0
+      foreach pattern $ignore {
+        if {[string match $pattern $item]} {
+          set passed 1
+        }
+      }
+      if {!$passed} {
+        lappend gaps "$item ($title)"
+      }
+    }
+  }
+  if {[llength $gaps] > 0} {
+    error "[llength $gaps] constraint gaps, first [lindex $gaps 0]; see $report.gaps"
+  }
+}
+
+proc only_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock port that reaches a clock pin through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[$master getType] eq "CORE" && [llength [$inst getITerms]] <= 4} {
+      set input [only_input $inst]
+      if {$input eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Corners of the outline in microns. OpenROAD gives a vector of points and
+# repeats the first at the end, the router gives a plain list.
+proc outline_points {} {
+  set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+  set corners {}
+  if {[string match *vector* $points]} {
+    for {set i 0} {$i < [$points size]} {incr i} {
+      set point [$points get $i]
+      lappend corners [list [microns [$point getX]] [microns [$point getY]]]
+    }
+  } else {
+    foreach point $points {
+      lassign $point x y
+      lappend corners [list [microns $x] [microns $y]]
+    }
+  }
+  if {[llength $corners] > 1 && [lindex $corners 0] eq [lindex $corners end]} {
+    set corners [lrange $corners 0 end-1]
+  }
+  return $corners
+}
+
+# The inner corner of a notched outline, or nothing for a rectangle.
+proc notch_corner {} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  foreach corner [outline_points] {
+    lassign $corner x y
+    if {$x > $die_lx && $x < $die_ux && $y > $die_ly && $y < $die_uy} {
+      return $corner
+    }
+  }
+  return {}
+}

@@ -1,0 +1,49 @@
+# FLOORPLAN
+set site            asap7sc7p5t
+set core_margin     1.08            ;# four rows, twenty sites
+set alley_width     16.0            ;# the macro's pins and its quarter of the line datapath
+set read_band       12.96           ;# read datapath and the way across, above the tag band
+set north_band      10.8            ;# port registers and the way across, above the data band
+
+# MACROS
+set data_macros     {u_data0 u_data1 u_data2 u_data3}
+set check_macro     u_check
+set tag_macro       u_tag
+set tag_place       {38.0 R0}       ;# from the core's west edge, and orientation
+set macro_halo      1.08
+
+# PINS
+set pin_layer_north M5
+set pin_layer_west  M4
+set pin_length      0.4
+set quarter_buses   {rd_data fl_data}
+set west_pins {
+  lk_* rpt_* fl_valid fl_ready fl_va* fl_pid* fl_key* fl_epoch* iv_*
+  clk rst_n dg_* err_* scan_* rd_valid rd_ready rd_tag*
+}
+
+# POWER
+set strap_layer     M5
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    0.3
+
+# TAPS
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# SCAN
+set scan_swaps      {DFFHQN SDFH DFFLQN SDFL}
+set scan_enable     scan_en
+set scan_chains     {clk {0 1}}     ;# clock port and the scan_in bits of its chains
+set scan_column     4.32            ;# column width of the stitching order
+set sync_first_stage {*stage1*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set func_untimed    {scan_out*}     ;# timed in shift mode, cut in the functional SDC
+set signal_layers   M2-M5
+set clock_layers    M4-M5
+set layer_adjustment 0.25
+set place_density   0.62

@@ -1,0 +1,66 @@
+# FLOORPLAN
+set site            asap7sc7p5t
+set core_margin     1.08
+set bank_master     rac_bank
+set west_strip      85.0            ;# request and response pins, region table, output stage
+set channel         12.0            ;# between partitions, at the limit
+set hub_width       104.0           ;# two facing pairs of translation macros, two shared alleys
+set north_strip     8.1             ;# above u_bank3, for its line pins
+
+# MACROS
+set bottom_banks    {u_bank0 u_bank1 u_bank2}
+set north_bank      u_bank3
+set region_macro    u_region
+set region_at       {34.0 6.0}      ;# from the core's corner, within the west strip
+set tlb_macros      {u_tlb_way0 u_tlb_way1 u_tlb_way2 u_tlb_way3}
+set tlb_notch_gap   4.0             ;# between the last translation macro and the notch pins
+set macro_halo      1.08
+
+# PINS
+set pin_layer_vertical   M4         ;# pins on west and east facing edges
+set pin_layer_horizontal M5         ;# pins on north and south facing edges
+set pin_length      0.4
+set west_pins       {req_* clk rst_n rsp_*}
+set notch_west_pins {fill_*}
+set notch_south_pins {xlat_* inv_* miss_*}
+set notch_south_span 60.0
+set south_pins      {apb_* scan_*}
+
+# POWER
+set strap_layer     M5
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       2.7
+set m7_width        0.544
+set m7_spacing      0.096
+set m7_pitch        10.8
+set m7_offset       2.0
+set m7_cut_pitch    0.078
+
+# TAPS
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# SCAN
+set scan_swaps      {DFFHQN SDFH DFFLQN SDFL}
+set scan_enable     scan_en
+set scan_chains     {clk {0 1 2 3 4 5 6 7} apb_clk {8}}
+set scan_blocks {
+  0 {u_bank0 0} 1 {u_bank0 1} 2 {u_bank1 0} 3 {u_bank1 1}
+  4 {u_bank2 0} 5 {u_bank2 1} 6 {u_bank3 0} 7 {u_bank3 1}
+}
+set scan_column     4.32
+set sync_first_stage {*stage1*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set func_untimed    {scan_out*}     ;# timed in shift mode, cut in the functional SDC
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set layer_adjustment 0.25
+set place_density   0.55

@@ -1,0 +1,122 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/procs.tcl
+
+# INPUTS
+set design      $::env(DESIGN)
+set netlist     [setting NETLIST build/$design/synth/$design.v]
+set sdc_file    [setting SDC constraints/$design.func.sdc]
+set results     [setting RESULTS build/$design/place]
+set threads     [setting THREADS 4]
+set stop_after  [setting STOP_AFTER detail_place]
+set platform    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+
+file mkdir $results $results/reports
+set_thread_count $threads
+
+source $flow_dir/libraries.tcl
+source $flow_dir/$design/settings.tcl
+
+# STAGES
+# Each stage names its script and the section of the settings file that it reads.
+set stages {
+  1 floorplan    FLOORPLAN  DESIGN/floorplan.tcl
+  2 macros       MACROS     DESIGN/macros.tcl
+  3 pins         PINS       DESIGN/pins.tcl
+  4 power        POWER      DESIGN/power.tcl
+  5 taps         TAPS       taps.tcl
+  6 scan_swap    SCAN       scan_swap.tcl
+  7 global_place PLACEMENT  global_place.tcl
+  8 scan_stitch  SCAN       scan_stitch.tcl
+  9 detail_place PLACEMENT  detail_place.tcl
+}
+
+proc text_hash {text} {
+  return [lindex [exec sha1sum << $text] 0]
+}
+
+proc file_hash {path} {
+  return [lindex [exec sha1sum $path] 0]
+}
+
+proc settings_section {path section} {
+  set lines {}
+  set inside 0
+  foreach line [split [read_text $path] "\n"] {
+    if {[regexp {^# ([A-Z][A-Z ]*)$} $line -> title]} {
+      set inside [expr {$title eq $section}]
+    }
+    if {$inside} {
+      lappend lines $line
+    }
+  }
+  return [join $lines "\n"]
+}
+
+# CONTENT KEYS
+# A stage's key covers its script, its settings section and the key before it,
+# so a change reruns that stage and every later one.
+set settings_file $flow_dir/$design/settings.tcl
+set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl $netlist {*}$lef_files {*}$lib_files]
+set key [text_hash [lmap path $inputs {file_hash $path}]]
+set first_stale ""
+foreach {number stage section script} $stages {
+  set script [string map [list DESIGN $design] $script]
+  set parts [list $key [file_hash $flow_dir/$script] [settings_section $settings_file $section]]
+  if {$stage eq "global_place"} {
+    lappend parts [file_hash $sdc_file]
+  }
+  set key [text_hash $parts]
+  set stage_key($stage) $key
+  set stage_file($stage) $results/${number}_$stage
+  set stage_script($stage) $flow_dir/$script
+  set stored ""
+  if {[file exists $stage_file($stage).key]} {
+    set stored [string trim [read_text $stage_file($stage).key]]
+  }
+  if {$first_stale eq "" && ($stored ne $key || ![file exists $stage_file($stage).odb])} {
+    set first_stale $stage
+  }
+  lappend stage_names $stage
+  if {$stage eq $stop_after} {
+    break
+  }
+}
+
+if {[lsearch $stage_names $stop_after] < 0} {
+  error "no stage $stop_after; the stages are [join $stage_names {, }]"
+}
+if {$first_stale eq ""} {
+  puts "All stages up to $stop_after are current in $results."
+  exit 0
+}
+
+# LOAD
+foreach lib $lib_files {
+  read_liberty $lib
+}
+set start [lsearch $stage_names $first_stale]
+if {$start == 0} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $design
+} else {
+  set previous [lindex $stage_names [expr {$start - 1}]]
+  puts "Restarting at $first_stale from $stage_file($previous).odb"
+  read_db $stage_file($previous).odb
+}
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# RUN
+foreach stage [lrange $stage_names $start end] {
+  puts "STAGE $stage"
+  source $stage_script($stage)
+  write_db $stage_file($stage).odb
+  write_def $stage_file($stage).def
+  set key_channel [open $stage_file($stage).key w]
+  puts $key_channel $stage_key($stage)
+  close $key_channel
+}
