@@ -14,9 +14,11 @@ with a failing case were reported. Each was fixed in the plan, and the fixes are
 of *Remote access cache: implementation plan*. The table gives each finding with its
 failing case, its severity, the fix and the test or run that covers it.
 
-Testbench runs are named by their test (the testbench run inval is ``+test=inval``).
-The message model and the pipeline model are the two protocol models that
-``make model`` runs.
+Testbench runs are named by their test (the testbench run inval is ``+test=inval``),
+and the run random is made with two seeds. The bank pipeline model and the cache and
+host model are the two protocol models that ``make model`` runs, and a variant is one
+of their old-design variants, which must fail. Both are described in *Remote access
+cache: protocol models*, with the scenarios that the testbench run models replays.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +38,9 @@ The message model and the pipeline model are the two protocol models that
      - high
      - The epoch is taken at the translation read. While an invalidation runs, a
        translation hit that matches its PID and key counts as a miss.
-     - Message model. Testbench runs inval (no hit after the acknowledge returns the
-       old data) and models.
+     - Cache and host model, and its variant ``dr01_sweep_hit``. Testbench runs inval
+       (no hit or miss after the acknowledge uses the old page) and models (scenario
+       ``dr01_translation_hit_during_sweep``).
    * - DR-02
      - A request waits for ``xlat_rsp`` with epoch e, and an unrelated invalidation
        moves the epoch to e+1. The response comes back with e and is dropped, nothing
@@ -46,20 +49,25 @@ The message model and the pipeline model are the two protocol models that
      - high
      - A stale response is not installed, and each wait entry it answered sends its
        request again with the current epoch.
-     - Message model, outcome and deadlock checks. Testbench runs xlat (invalidations
-       overlapping outstanding translations) and models.
+     - Cache and host model, outcome and deadlock checks, and its variant
+       ``dr02_stale_response``. Testbench runs inval (an invalidation while
+       translations are outstanding), xlat (a fault that comes back stale is asked
+       again) and models (scenario ``dr02_stale_translation_response``).
    * - DR-03
      - A lookup reserved a skid slot at issue and freed it when its line left, about
        six cycles later. With two slots a stream in one bank (any 256-byte stride)
        returns about 333 lines per 1,000 cycles and a stream over random banks about
        800, against one line a cycle.
      - high
-     - Flow control by stall. A registered almost-full of the skid holds the bank
-       stages, and stalled macro reads are repeated. The response chain is a series
-       of registered valid/ready stages with two-line buffers. The almost-full rule
-       that keeps one line a cycle is still open in the plan, section Bank pipeline.
-     - Testbench run workload (lines per 1,000 cycles, at least 990 in a one-bank and
-       in a random-bank window) and run backpressure. Pipeline model (no line lost).
+     - Flow control by stall. Every bank stage from I to F holds on one registered
+       stall, set when the skid will be full with a hit in F or the report queue will
+       be full with a lookup in F, and stalled macro reads are repeated. A skid of 2
+       or 3 lines then carries one line a cycle. The response chain is a series of
+       registered valid/ready stages with two-line buffers.
+     - Bank pipeline model (no line lost, no buffer overflow). Testbench runs
+       workload (lines per 1,000 cycles, at least 990 in a one-bank and in a
+       random-bank window), backpressure and models (scenario
+       ``bank_stream_rd_ready_drop``).
    * - DR-04
      - Five processes whose pages share a translation set all hit in their banks but
        miss the translation cache. Each took a wait entry before its bank answered,
@@ -77,7 +85,8 @@ The message model and the pipeline model are the two protocol models that
      - medium
      - A fourth outcome, ``rsp_status`` XLAT_FAULT on the response port, merged at the
        west output stage.
-     - Testbench runs xlat and random (exactly one outcome per accepted request).
+     - Testbench runs xlat (every miss waiting on a refused page ends as
+       XLAT_FAULT) and random, both seeds (exactly one outcome per accepted request).
    * - DR-06
      - A miss held by ``miss_ready`` low across an invalidation leaves with the new
        epoch, and its stale fill is installed. With a small epoch, a miss outstanding
@@ -89,9 +98,11 @@ The message model and the pipeline model are the two protocol models that
        the next advance reaches is live. Every miss gets exactly one fill
        (``fill_install``), translation responses are matched by page, PID and key, and
        the host interface is reset with ``rst_n``.
-     - Message model (miss held back, epoch wrap). Testbench runs inval
-       (``miss_ready`` low across an invalidation), core_reset (reset in mid-traffic)
-       and models.
+     - Cache and host model, and its variants ``dr06_late_epoch``,
+       ``dr06_epoch_wrap`` and ``dr06_held_miss``. Testbench runs inval
+       (``miss_ready`` low across an invalidation, no epoch value reused while it is
+       outstanding), core_reset (a reset with fills, translations and an invalidation
+       owed) and models (the three ``dr06`` scenarios).
    * - DR-07
      - Lookup A reads set S at cycle 3. A fill reads the same word at cycle 4 and
        installs a new line in way 3. A's double error, found at cycle 6, rewrites the
@@ -100,10 +111,13 @@ The message model and the pipeline model are the two protocol models that
      - high
      - Each tag write is the second half of a read and write pair through the compare
        stage, built from the newest word of its set. A double-error clear removes its
-       way only while the way still holds the failing line. The final revision's mark
-       writes follow the same rule.
-     - Pipeline model. Testbench runs ecc (a double error injected by diagnostic
-       write, then a fill and a lookup to the same set) and models.
+       way only while the way still holds the failing line, and a fill installed
+       into the way after the failing read cancels the clear. The final revision's
+       mark writes follow the same rule.
+     - Bank pipeline model, and its variants without forwarding and without the
+       cancel bit. Testbench runs ecc (a double error injected by diagnostic write,
+       then a fill that lands in the same way and a lookup) and models (scenarios
+       ``bank_back_to_back_fill_evict`` and ``bank_clear_after_reinstall``).
    * - DR-08
      - After an odd number of APB accesses both toggles of the handshake are 1. An
        APB reset alone returns the request toggle to 0, and the core takes it as a new
@@ -124,8 +138,9 @@ The message model and the pipeline model are the two protocol models that
      - medium
      - Each ready output is forced low by its domain's reset synchronizer, which
        asserts at once, and the host interface is reset with ``rst_n``.
-     - A testbench assertion, active in the runs core_reset and apb_reset, that no
-       transfer completes while a reset pin is low.
+     - The testbench's protocol checker, active in every run, which fails the run
+       when a ready is not low while its reset pin is low. The runs core_reset and
+       apb_reset exercise it in mid-traffic and mid-access.
    * - DR-10
      - In a 420 x 262 um outline the northwest leg less its bank leaves a hub of
        85 x 131 um. Five upright 16.72 x 84 um macros in a row take 83.6 um and leave
@@ -133,9 +148,11 @@ The message model and the pipeline model are the two protocol models that
      - high
      - The region table moves to the west strip. The four translation macros stand in
        two facing pairs in a hub 100 um wide, and the outline grows to
-       456.336 x 285.24 um, to be recomputed from the first synthesis.
-     - Floorplan run of the top with its picture, and the floorplan check in CI
-       (macro orientation, keep-outs, channels). The run does not exist yet.
+       456.336 x 285.24 um, to be recomputed from the synthesized cell counts and
+       frozen at RTL freeze.
+     - The floorplan and placement runs of the top recorded in runs/, with the
+       floorplan check (macro orientation, keep-outs, channels). No routing run
+       exists yet.
    * - DR-11
      - With the data and check macros along the outer edge of a 125 x 119 um
        partition and the tag macro at the port edge, 24.9 um of free width remains at
@@ -145,8 +162,10 @@ The message model and the pipeline model are the two protocol models that
      - The macros stand upright with logic in front of each pin face, and the tag
        macro stands beside the lookup logic. The plan derives the crossing, about
        680 nets on about 2,630 tracks (26%), and 69% in the busiest alley.
-     - Global-route overflow and congestion map of the first placement run of the
-       bank. The run does not exist yet.
+     - The floorplan and placement runs of the bank recorded in runs/, with their
+       global-route congestion. The first placement needed 16 um alleys at the data
+       macros' pin faces and reached 26% utilization against 51%, so the finding is
+       not closed. No routing run exists yet.
    * - DR-12
      - 233 mW of macro power on about 82,500 um\ :sup:`2` is about 2.8 W/mm\ :sup:`2`.
        Fed at one point per bump on a 50 um grid, 2.0% at the top needs at least 30%
@@ -158,13 +177,15 @@ The message model and the pipeline model are the two protocol models that
        split as 2.5% for the top and 0.5% for a partition. The partition is analysed
        with its feed at the crossings of the top's M6 straps. The response chain and
        the fill bus run over different halves of the partitions.
-     - Sign-off power and IR checks of each level on the first routed layouts, and
-       the global-route congestion of the top. Neither run exists yet.
+     - The floorplan and placement runs of both levels recorded in runs/, for the
+       grid and the M6 and M7 use of the top. The sign-off power and IR checks need
+       routed layouts, and no routing or IR run exists yet.
 
-The rows DR-10, DR-11 and DR-12 are covered by layout runs that will be recorded in
-runs/. None of them exists yet, so these three findings are fixed in the plan but not
-yet shown fixed in a layout. The protocol models and the testbench runs named above
-are likewise listed here as the covering checks, not as results.
+The protocol models pass, and every variant fails as it should, as recorded in
+*Remote access cache: protocol models*. The testbench runs are named here as the
+covering checks, and this table does not record their results. For DR-10, DR-11 and
+DR-12 the floorplan and placement runs are the only layout runs so far, so these
+findings are fixed in the plan but not yet shown fixed in a routed layout.
 
 Later changes to the architecture, the final revision among them, are reviewed in the
 same way before their design work, and their findings are added to this table.

@@ -17,7 +17,8 @@ the request's ``req_tag`` unchanged. The cache never looks at the tag, and the h
 may reuse a tag value while an earlier request with it is outstanding.
 
 This note is what the testbench is written from. Everything that is seen at the
-ports and registers is defined here. Internal structure is in the plan.
+ports and registers is defined here. Internal structure is in *Remote access cache:
+implementation plan*.
 
 Conventions
 -----------
@@ -192,32 +193,42 @@ word had flipped.
 Miss. A request that misses leaves on the miss port with
 ``miss_pa = {ppn, req_va[11:6]}``, the physical page being the translation of
 ``req_va[47:12]`` under the request's PID and key. The translation cache supplies
-it when it holds the page, otherwise the cache sends ``xlat_req`` and the miss
-waits for the answer. A hit never waits for a translation, and a hit never sends
-``xlat_req``, even when the translation cache does not hold its page.
+it when it holds the page, otherwise the miss takes one of four translation-wait
+entries and waits for the answer to an ``xlat_req``. A hit never waits for its own
+translation, and a hit never sends ``xlat_req``, even when the translation cache
+does not hold its page.
 
-Translation fault. A waiting miss whose ``xlat_rsp`` has ``xlat_rsp_fault`` set is
-answered on the response port with ``XLAT_FAULT``. Nothing leaves on the miss port
-for it, and no fill follows.
+Translation fault. A current translation response with ``xlat_rsp_fault`` set
+answers every miss waiting on its page, PID and key with ``XLAT_FAULT`` on the
+response port. Nothing leaves on the miss port for them, and no fill follows.
+
+Order within a bank. The requests of one bank are settled in the order they were
+taken. A miss that cannot leave yet therefore holds back the bank behind it. This
+happens while ``miss_ready`` is low, while its epoch's count is at its limit
+(section Epochs and invalidation), and while all four translation-wait entries are
+taken by misses that wait for their ``xlat_rsp``. A few later hits of that bank may
+still be answered meanwhile (how many is not specified). Then the bank stops, its
+hits included, until the miss moves on.
 
 Latency and throughput
 ----------------------
 
-=============================================  =========  ===============
+=============================================  =========  ==================
 figure                                         limit      planned
-=============================================  =========  ===============
+=============================================  =========  ==================
 hit latency without contention, edge 0 to the  12 cycles  11 (far bank)
 response transfer with ``rsp_ready`` high
 hit lines per 1,000 cycles, ``rsp_ready``      990 min    1,000
 high, one bank or spread over all four
-invalidation acknowledge on an idle cache,     600 max    about 520
+invalidation acknowledge on an idle cache,     600 max    about 260 to 520
 ``inv_valid`` transfer to ``inv_ack``
-=============================================  =========  ===============
+=============================================  =========  ==================
 
 Throughput holds for a stream of hits all in one bank and for one spread at random,
-less one cycle for each fill and each tag write that shares the bank. The host side
-sees a region fault after about 4 cycles and a translation fault within a few
-cycles of the ``xlat_rsp`` transfer, but neither is bounded by a limit.
+less two cycles for each fill, invalidation sweep step or other tag write in the
+bank. The host side sees a region fault after about 4 cycles and a translation
+fault within a few cycles of the ``xlat_rsp`` transfer, but neither is bounded by a
+limit.
 
 Fills, misses and translations
 ------------------------------
@@ -231,17 +242,31 @@ outstanding miss or translation request is a protocol error, and its effect is
 undefined.
 
 A fill is installed when ``fill_install`` is high and ``fill_epoch`` equals the
-current epoch, both when the cache takes the fill and when the fill reaches its
-bank's compare stage. It goes into the way that already holds the same line, else
-into the lowest invalid way, else into the pseudo-LRU way, so a line is never held
-twice. Otherwise the fill is taken and dropped.
+current epoch, both when the fill leaves the cache's fill input buffer, one or more
+cycles after its transfer, and when it reaches its bank's compare stage. A fill
+taken shortly before an invalidation may therefore be dropped. An installed fill
+goes into the way that already holds the same line, else into the lowest invalid
+way, else into the pseudo-LRU way, so a line is never held twice. Otherwise the
+fill is taken and dropped.
 
-A translation response with the current epoch and no fault is installed in the
-translation cache and serves every waiting miss with the same page, PID and key.
-A translation response whose epoch is not current is not installed, and each miss
-that waited on it sends ``xlat_req`` again with the current epoch. The translation
-cache installs into an invalid way of set ``vpn[19:12]``, or the way that already
-holds the page, or otherwise a way chosen by the implementation.
+A translation response with the current epoch serves every waiting miss with the
+same page, PID and key, including a miss whose own ``xlat_req`` has not been sent
+yet. Such a miss then never sends it. Each served miss leaves on the miss port with
+the response's page and with ``miss_epoch`` equal to the response's epoch, or, for a
+fault, on the response port with ``XLAT_FAULT``.
+
+A translation response whose epoch is not current is not installed. Every miss of
+its page, PID and key that has sent its ``xlat_req`` sends it again with the
+current epoch, whatever epoch it sent with before. The host can therefore see more
+than one ``xlat_req`` outstanding for one page, and it answers each of them.
+
+A current response without a fault is installed in set ``vpn[19:12]`` of the
+translation cache, in the way that already holds the page, else in the lowest
+invalid way, else in the way named by a round-robin count shared by all sets, which
+moves at each install into a full set. The write is made only if the response's
+epoch is still current when the translation cache gets to it, so an invalidation
+taken in between drops the install. The misses it served are answered all the
+same.
 
 Epochs and invalidation
 -----------------------
@@ -252,19 +277,33 @@ reads the translation cache, and that value leaves as ``miss_epoch``, even if an
 invalidation is taken before the miss leaves.
 
 The cache counts the misses and translation requests outstanding for each epoch
-value. ``inv_ready`` is low during the init sweep, while an invalidation is in
-progress (from its transfer to its ``inv_ack``), and while the epoch value that the
-next advance would reach still has misses or translation requests outstanding, so
-an epoch value is never reused while a fill or translation response may still
-carry it.
+value. A miss counts from when it enters the cache's miss output buffer, before its
+transfer, until its fill is taken, and a translation request from its transfer
+until its response is taken. The cache sends a miss or an ``xlat_req`` of an epoch
+only while that epoch's count is below 1,019. A host that holds more than about
+1,000 misses of one epoch unanswered therefore sees the misses of that epoch wait.
+
+``inv_ready`` is low during the init sweep, while an invalidation is in progress
+(from its transfer to its ``inv_ack``), and while the epoch value that the next
+advance would reach is still in use. That value is in use while it has misses or
+translation requests outstanding, and while a request that found its translation
+under that epoch, in the translation cache or in an ``xlat_rsp``, has not yet been
+settled. An epoch value is thus never reused while a fill or translation response
+may still carry it.
 
 An invalidation names a PID and a key. Every bank and the translation cache clear
 every entry that matches both. While the sweep runs, a translation-cache hit that
 matches the invalidation counts as a translation miss, so the request is translated
 again under the new epoch. ``inv_ack`` pulses for one cycle when every sweep is
-done, within 600 cycles of the transfer on an idle cache. Under traffic the sweep
-takes at least every other tag cycle of each bank, so the acknowledge stays
-bounded.
+done. On an idle cache this takes about 260 cycles from the transfer, plus about
+one cycle for each set of the translation cache that holds a matching entry, about
+520 when every entry matches. The limit is 600.
+
+Under traffic the sweeps still get at least every other cycle of the translation
+cache port and every other issue of each bank. While the banks keep moving, the
+acknowledge therefore takes at most about twice its idle time. A bank that has
+stopped because a response or outcome cannot leave holds its sweep too, so
+``rsp_ready`` or ``miss_ready`` held low can hold ``inv_ack`` back.
 
 What a user may rely on:
 
@@ -292,6 +331,11 @@ request for a line whose fill is in flight    hit or miss, free. On an otherwise
                                               request taken 32 cycles or more after the fill
                                               transfer hits, if the fill was installed
 two fills for one line                        the second overwrites the way of the first
+misses of one page waiting for a translation  each sends its own ``xlat_req`` unless a current
+                                              response for the page comes first, which serves
+                                              all of them. How many ``xlat_req`` the host sees
+                                              for the page is free, from one to one per miss,
+                                              plus the re-sends after stale responses
 fill against invalidation of its PID and key  not present after ``inv_ack``, whatever the order
 translation against invalidation              the rules above, free before ``inv_ack``
 region table write against requests           requests taken after the APB write completes use the
@@ -300,7 +344,9 @@ diagnostic access against traffic             takes one slot of the macro's port
                                               traffic in a free order. A diagnostic write to a
                                               line in use is seen by later lookups
 double error against a fill of the same set   the clear removes the way only if it still holds the
-                                              failing line, so a newer line stays
+                                              failing line, and a fill installed into that way
+                                              after the failing read, even of the same line,
+                                              cancels it, so the newer line stays
 ============================================  ====================================================
 
 Single and double errors
@@ -333,8 +379,9 @@ Resets
 ``rst_n`` and ``apb_rst_n`` each pass a reset synchronizer that asserts at once
 and releases after two edges of its own clock. Every ready output
 (``req_ready``, ``fill_ready``, ``inv_ready``, ``xlat_rsp_ready``,
-``apb_pready``) is forced low by its domain's reset synchronizer, which asserts as soon as the reset pin falls, so no port takes
-a transfer at an edge at which its reset pin is low.
+``apb_pready``) is forced low by its domain's reset synchronizer, which asserts as
+soon as the reset pin falls, so no port takes a transfer at an edge at which its
+reset pin is low.
 
 Core reset alone. All core state is cleared and the host interface is reset with
 the cache, so nothing owed across the reset is returned: no outcome, fill or
@@ -374,7 +421,8 @@ offset      name                 type  fields
                                        ``DIAG_DATA`` into the word. The access completes
                                        when the macro access has completed
 ``0x040``   ``DIAG_DATA0``       RW    word bits [31:0]
-...         ...                  ...   ...
+``0x044``   ``DIAG_DATA1``       RW    word bits [63:32], and so on in steps of 4 bytes
+                                       and 32 bits up to ``DIAG_DATA6`` at ``0x058``
 ``0x05C``   ``DIAG_DATA7``       RW    word bits [255:224]
 ==========  ===================  ====  =====================================================
 

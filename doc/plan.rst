@@ -76,7 +76,9 @@ Resets:
   use a synchronous reset from it, because the ASAP7 scan flops have no asynchronous
   reset.
 - Each bank receives the synchronized core reset through one register stage in the
-  band or top strip at its port edge, and sees it as an ordinary synchronous input.
+  band or top strip at its port edge. The bank registers it once more inside, so that
+  its own reset tree gets a whole cycle, and it therefore leaves reset one cycle after
+  the top's tree.
 - Each ready output is forced low by the output of its domain's synchronizer, which
   asserts as soon as the pin falls. No port therefore transfers at an edge at which
   its reset pin is low.
@@ -139,18 +141,23 @@ edge   place                       work
 1      west strip                  stage-1 register with its request slot, region check
                                    in cycle 1, lookup sent to the bank and copy to the hub
 2      bank port (P, I)            lookup in the port buffer, issued in cycle 2 to the tag
-                                   macro, translation read in the hub
+                                   macro, request copy registered in the hub
 3      bank C                      tag word out, compare, way choice, forwarding, region
-                                   result joins, data and check address driven
-4      bank D                      data and check read
-5      bank E                      syndrome of the eight words
-6      bank F                      correction, report to the hub
-7      skid                        line in the skid, offered on ``rd_valid``
+                                   result joins, way registered for D
+4      bank D                      data and check addresses driven from flops, macros read
+5      bank E                      syndrome of the eight words from the macro outputs
+6      bank F                      correction
+7      skid                        line in the skid, offered on ``rd_valid``, report in the
+                                   report queue
 8      merge near ``u_bank1``      line taken by the first response stage
 9      merge near ``u_bank0``      second stage
 10     west output stage           ``rsp_valid`` high after this edge
 11     west pins                   response transfers with ``rsp_ready`` high
 =====  ==========================  ======================================================
+
+The hub reads the translation cache for the request from cycle 3, as described under
+Hub. A hit does not use the result, and a miss needs it only when its report reaches
+the hub.
 
 The far banks ``u_bank2`` and ``u_bank1`` take 11 cycles. ``u_bank0`` joins at the
 stage near it and takes 10, and ``u_bank3`` reaches the west strip through its own
@@ -160,10 +167,13 @@ A region fault is formed in the west strip after the check and reaches the pins 
 four cycles after the request. The bank still gets the lookup with its region result
 low, drops it at C and reports it as dropped, which frees the request slot in order.
 
-The compare cycle is the tightest. Behind a 1,000 ps period it has 30 ps of
-uncertainty, 240 ps of tag macro output (218 ps plus 10%) and 55 ps of data macro
-address setup, which leaves 1,000 - 30 - 240 - 55 = 675 ps for compare, way choice,
-forwarding and the wire to the data and check macros (an estimate).
+The compare cycle is the tightest. It starts at the tag macro output and ends at
+flops, because the hit and way bits are its only late outputs. They go into the D
+address register, the fill placement of W and the pseudo-LRU update register, and
+the wire to the data and check macros belongs to cycle D. Behind a 1,000 ps period
+the cycle has 30 ps of uncertainty and 240 ps of tag macro output (218 ps plus 10%),
+which leaves 1,000 - 30 - 240 = 730 ps, less the setup of those flops, for compare,
+way choice and forwarding (an estimate).
 
 Bank pipeline
 -------------
@@ -171,82 +181,190 @@ Bank pipeline
 The tag macro holds one set per word, 64 bits per way (tag VA[47:14], PID, key, four
 group marks written 0 in the base revision, valid). Set is VA[13:8] and bank VA[7:6].
 Pseudo-LRU is 3 bits per set in flops, as specified in *Remote access cache: ports
-and registers*, section Pseudo-LRU.
+and registers*, section Pseudo-LRU. After reset the bank writes its 64 tag words
+invalid, one a cycle, and keeps ``lk_ready`` and ``fl_ready`` low until then.
 
 Stages:
 
 - **P, port.** A two-entry lookup buffer behind ``lk_ready`` and a two-entry fill
-  buffer behind ``fl_ready``, both readies from flops. The sweep engine, the
-  diagnostic request and the double-error clear request also wait here.
+  buffer behind ``fl_ready``, both readies from flops. The sweep counter, the
+  diagnostic request and a five-entry queue of double-error clears also wait here.
   ``lk_region_ok`` arrives on the edge after its lookup and is stored with it.
 - **I, issue (cycle 2).** An arbiter picks at most one operation and starts its tag
   read. A write-type operation (fill install, sweep step, double-error clear,
-  diagnostic tag write) also reserves the tag port two cycles later for its write, and
-  nothing issues in that cycle. Lookups go first, but a waiting sweep step, fill,
-  diagnostic access or clear gets an issue slot at least every other cycle, and neither
-  fills nor the sweep starve. An idle bank sweeps two cycles a set.
+  diagnostic tag write) writes its word two cycles later in W, and nothing issues in
+  that cycle. Lookups go first, but when a lookup issues while another operation
+  waits, the next issue goes to that operation. Among the others a clear goes first,
+  then a diagnostic access, a sweep step and a fill. Lookups wait while a clear is
+  queued.
 - **C, compare (cycle 3).** Directly behind the tag macro, each way is checked for
   valid and equal tag, PID and key. A lookup hits or misses, and a lookup with its
   region result low is dropped with no state change. A fill picks the way that
   already holds the same line, else the lowest invalid way, else the pseudo-LRU way,
   and a fill whose epoch is not the bank's current one (taken from ``iv_epoch`` at
-  ``iv_start``) is dropped here.
-  A sweep step clears each valid way with the invalidation's PID and key. A
-  double-error clear clears its way only if it is still valid and still holds the
-  failing line's tag, PID and key. A diagnostic tag write replaces its 32-bit lane.
-  Pseudo-LRU is updated on a hit and on an install, and the new tag word is
-  registered for the write.
-- **W (cycle 4).** The reserved write of the tag word.
-- **D, data (cycle 4).** A hit reads the four data macros and the check macro at
-  {set, way}. A fill writes its line and the check bits, which are encoded before D.
-  A miss or a drop touches no data macro.
-- **E, syndrome (cycle 5).** The (72,64) extended Hamming syndrome of each word.
+  ``iv_start``) is dropped here. A sweep step clears each valid way with the
+  invalidation's PID and key. A double-error clear clears its way only if it is still
+  valid, still holds the failing line's tag, PID and key, and has not been cancelled.
+  A diagnostic tag write replaces its 32-bit lane. The edited word is registered for
+  W, and the way is registered for D.
+- **W (cycle 4).** The reserved write of the tag word. A fill's own entry is placed
+  into its way here, from the registered way, and not in C.
+- **D, data (cycle 4).** The data and check macro addresses and enables come from
+  flops loaded at C. A hit reads the four data macros and the check macro at
+  {set, way}. A fill writes its line and the check bits, which are encoded in C from
+  the fill buffer. A miss or a drop touches no data macro.
+- **E, syndrome (cycle 5).** The (72,64) extended Hamming syndrome of each word is
+  computed from the macro outputs and registered with the data.
 - **F, correct (cycle 6).** A single error is corrected and pulses ``err_single``. A
   double error pulses ``err_double``, queues a double-error clear of its way and is
-  reported as a miss. All lookups are reported here, in order, on ``rpt``. A clean or
-  corrected hit enters the skid with its tag.
+  reported as a miss. Every lookup enters the two-entry report queue here, in order,
+  and leaves it on ``rpt``. A clean or corrected hit enters the skid with its tag, at
+  edge 7.
 
 Forwarding. A tag write is always the second half of a read and write pair that
 passed through C, and is built from the newest word of its set. The operation in C
-takes the word being written in W instead of the macro output when W writes the same
-set and that write had not reached the macro when the C operation read. Because of
-the reserved slot, only the operation issued one slot after the writer can be in that
-position, and one comparator with one word multiplexer covers the hazard.
+takes the word that W is writing, fill entry included, instead of the macro output
+when W writes the same set. Because of the reserved slot, only the operation issued
+in the cycle after the writer can meet this, and one comparator with one word
+multiplexer covers it. The pseudo-LRU update of a hit or an install is registered and
+written one cycle later, and the pending update is forwarded to an operation of the
+same set in the same way. Placing the fill entry in W and writing the pseudo-LRU bits
+late keeps everything but the hit and way bits off the compare cycle.
 
-Stall. The skid holds ``RSP_SKID_LINES`` lines (default 2, legal 1 to 3) and drives
-``rd_valid`` from a flop. A registered stall, raised by the almost-full of the skid
-and of the report path, holds I, C and D. Nothing issues, the operation in C reads
-its set again on a free tag-port cycle before it may advance (its earlier read data
-is gone), and the operation in D repeats its data and check reads. E and F drain into
-the skid. A write already in W completes. The almost-full rule must leave room for
-all lines that can still reach the skid after the stall decision. The open item
-below shows what that rule costs.
+Stall. The skid holds ``RSP_SKID_LINES`` lines (3, legal 1 to 3) and drives
+``rd_valid`` from a flop. Every stage from I to F holds on one registered stall. The
+stall register is set at an edge when, after that edge, the skid will be full and F
+holds a hit, or the report queue will be full and F holds a lookup. Since every stage
+holds, only the entry in F can still need room, and neither buffer overflows. A
+stream of hits in one bank runs at one line a cycle with a skid of 2 or 3 lines, and
+at one line every two cycles with 1.
+
+While the stall is up nothing issues, and a write already in W completes. The
+operation in C reads its set again whenever the tag port is free, because the macro
+output is lost after any cycle without a read. C advances only in a cycle whose
+macro output comes from a read in the cycle before, so a stall that ends right after
+a W write costs one more cycle. D keeps its address, and the operation in E reads
+its line again in every stall cycle, so that its data is at the macro outputs in the
+cycle it moves on.
+
+Double-error clears. A double error queues a clear of its {set, way} with the failing
+line's tag, PID and key. A fill installed into that {set, way} after the failing read
+holds a newer line, possibly a new copy of the same one, with clean data. It
+therefore cancels the older clears of that way, in the queue and in C, and marks the
+older lookups of that way, which are in E or F by then, so that their clears are not
+queued. Lookups wait
+while a clear is queued, which bounds the queue to the failing lookup and the four
+that can be past issue behind it.
 
 Invalidation. ``iv_start`` pulses with ``iv_pid``, ``iv_key`` and ``iv_epoch``. The
 bank takes the new epoch, sweeps its 64 sets with one write-type operation per set
-and pulses ``iv_done`` once the last sweep write is in the macro. A fill that is past
-C at ``iv_start`` is an ordinary install that the sweep will meet.
+and pulses ``iv_done`` in the cycle after the last sweep write. Sweep steps go before
+fills, so that under traffic the sweep keeps two of every three tag cycles, three
+cycles a set. Fills wait meanwhile, at most for one sweep. An idle bank sweeps two
+cycles a set. A fill in C in the cycle of ``iv_start`` still sees the old epoch, and a
+fill that is past C is an ordinary install that the sweep will meet.
 
 Diagnostic access. One at a time. A read returns the 32-bit lane ``dg_lane`` of the
 word at ``dg_addr`` in macro ``dg_sel``. A write replaces that lane raw, without new
 check bits, which is how tests inject errors. For the tag macro the write is a read
-and write pair through I and C like any other tag write.
+and write pair through I and C like any other tag write. For a data or check macro
+the write reads the word first and writes it back with the lane replaced in a second
+pass, and fills wait until it is done, so that no fill lands in between.
 
-What the pipeline model checked, at what size, and what it leaves out is recorded in
-*Remote access cache: protocol models*. A fault that the model finds is fixed there
-and followed here.
+The stall rule, the tag port order, the re-read after a stall, the forwarding and the
+clear cancel were checked in the bank pipeline model. Its size, its properties and
+what it leaves out are given in *Remote access cache: protocol models*, section Bank
+pipeline model. The RTL goes beyond the model in three points, which the model does
+not cover:
 
-Stall rule and throughput (open). Because the stall is registered, the lines in D,
-E and F can still reach the skid after the decision, and no line is sure to leave
-after that cycle. The rule that never overflows therefore stalls when the skid plus
-the lines in D, E and F exceed ``RSP_SKID_LINES``. A stream of hits in one bank
-keeps one line in the skid and one in each of D, E and F, four in all. With E and F
-draining, a two-line skid lets a one-bank stream through at about 500 lines per 1,000
-cycles by our count (750 with three lines), against the limit of 990. Holding E and
-F with D costs no re-read, because both are registers. Only the line in F then has to
-find room, and a two-line skid carries one line a cycle (a one-line skid about half
-of that). The rule has to be settled in the pipeline model before the bank RTL is
-written. The throughput figure in the budgets assumes the second rule.
+- Clears wait in a five-entry queue, each entry with its own cancel bit, where the
+  model holds one clear and drops a second double error.
+- Lookups wait while a clear is queued, where the model lets them issue.
+- Sweep steps go before fills, where the model alternates them.
+
+Hub
+---
+
+The hub holds the slot table, the translation cache with its four way macros, the
+four translation-wait entries, the miss and translation ports, the epochs with the
+invalidation handshake, and the fill input. The request copy ``hq_*`` comes a long
+way from the west strip, so the hub registers it once before it spreads over the
+slots.
+
+Slot table. Each of the 16 request slots has a 119-bit entry in the hub: the request
+fields, the translation result (hit, physical page, epoch) and its state. The
+translation cache is read for the slots in arrival order, oldest pending slot first.
+A slot that ends before its read, because its bank reported a hit or a drop first,
+drops the read. Each slot has a one-bit generation that flips at every new use, and
+a translation result that comes back with the old generation is dropped.
+
+Translation cache port. The four way macros share one address and do one operation a
+cycle, given in this order:
+
+1. the init sweep after reset,
+2. the invalidation sweep, whenever it did not have the port in the cycle before,
+3. an install write,
+4. a diagnostic access,
+5. an install read,
+6. a lookup,
+7. the invalidation sweep again, when the port is otherwise free.
+
+The invalidation sweep thus takes at least every other cycle, and every idle one.
+
+Sweep. The sweep reads every set and compares every way with the invalidation's PID
+and key. It writes only the sets that hold matching ways, and it keeps at most two
+sets read ahead of their writes. An idle sweep therefore takes one cycle for a set
+without a match and two for a set with one. On an idle cache the acknowledge was
+measured in simulation at 262 cycles with nothing matching and 517 with every entry
+matching.
+
+Install. A current translation response without a fault is installed. The hub reads
+the set and picks the way that already holds the page, else the lowest invalid way,
+else the way named by a round-robin counter shared by all sets, which moves at each
+install into a full set. The write is made only while the response's epoch is still
+current, because an invalidation taken after the read may already have swept the set.
+Otherwise the install is dropped.
+
+Translation-wait entries. A bank miss whose translation missed takes one of the four
+entries, which sends ``xlat_req`` with the current epoch. A current response serves
+every waiting entry of its page, PID and key, including one that has not sent its own
+request yet. Each served entry leaves as a miss with the response's page and epoch,
+or as a translation fault. A stale response is not installed, and only the entries of
+its page that have sent their request send it again with the current epoch. This
+includes an entry that sent with a later epoch than the response, which the cache and
+host model leaves waiting. Its extra request is answered like any other.
+
+Misses and reports. A decided miss passes a one-entry stage before the two-entry miss
+output buffer. Translated wait entries go to the stage first, because they free
+entries. Behind them the bank reports take turns for the stage, and a second
+round-robin gives a free wait entry, so one miss and one wait allocation are decided
+a cycle. A hit or drop report
+ends its slot at once. A miss report waits at the head of its bank's report buffer
+until its translation result is there and it gets the miss stage or a wait entry.
+Later reports of that bank, hits included, wait behind it. The cache and host model
+takes such a report at once and keeps the request in its slot instead.
+
+Epoch counts. The hub keeps one 10-bit count per epoch value. A miss is counted when
+it enters the miss output buffer, and a translation request when it is sent. A fill
+is subtracted when it leaves the fill input buffer, and a translation response when
+it is taken. A miss or translation request of an epoch is sent only while that
+epoch's count is below 1,019, which leaves room for the additions that land after
+the registered room flag was read, so a count never overflows. The miss stage waits
+while its epoch's count is at that limit. Fills and responses are subtracted one
+cycle late, which only keeps a count high for longer. Translation requests are added
+one cycle late, which is safe because they carry the current epoch and the next
+advance cannot reach it.
+
+``inv_ready`` is high when the core is ready, no invalidation is in progress and the
+epoch value that the next advance would reach has a count of zero. It is also held
+low while that value is carried by an undecided translation: a slot that holds a
+translation hit, a translated wait entry or the miss stage.
+
+Fill input. Fills enter a two-entry input buffer and pass one forwarding register
+that drives all four bank ports. The install flag and the epoch are checked when the
+fill leaves the input buffer, against the epoch current then, and a fill that fails
+is dropped there. A kept fill waits in the forwarding register until its bank takes
+it, and the bank checks the epoch again at C.
 
 Flow control and throughput
 ---------------------------
@@ -258,13 +376,14 @@ Flow control and throughput
   therefore carry one request a cycle with about 8 left for misses that wait on the
   miss port or on a translation. ``req_ready`` falls when no slot is free.
 - Only a bank miss whose translation missed takes one of the 4 translation-wait
-  entries and sends ``xlat_req``. A hit never waits for a translation.
+  entries and sends ``xlat_req``. A hit never waits for its own translation, but it
+  waits behind an earlier miss of its bank that cannot leave yet (section Hub).
 - The response chain is a series of two-entry stages with registered readies, merging
   the banks round-robin, and the west output stage is a two-entry buffer behind
   ``rsp_ready``. It carries one line a cycle for a stream in one bank and for one
   spread over all four.
-- Each fill and each tag write takes an issue slot from the lookups of its bank (a
-  write-type operation takes its issue slot and its reserved write slot).
+- Each fill, sweep step and other tag write takes two tag cycles from the lookups of
+  its bank, its read and its reserved write.
 
 Invalidation and epochs
 -----------------------
@@ -275,17 +394,20 @@ Invalidation and epochs
   ``miss_epoch``. While an invalidation runs, a translation hit that matches its PID
   and key counts as a translation miss.
 - A fill or translation response whose epoch is not current is not installed. The
-  hub checks the fill on arrival and the bank checks it again at C. A stale
-  translation response makes each miss that waited on it ask again with the current
-  epoch.
+  hub checks the fill when it leaves the fill input buffer, and the bank checks it
+  again at C. A stale translation response makes each wait entry of its page that
+  has sent its request send it again with the current epoch.
 - The hub counts outstanding misses and translation requests for each epoch value.
   ``inv_ready`` stays low while the value that the next advance would reach still has
-  any outstanding. A value is thus not reused while a fill or response may still
-  carry it.
-- Each bank sweeps its 64 sets and the translation cache its 256 sets, two cycles a
-  set, in parallel. The translation cache sets the time: 256 x 2 = 512 cycles, plus
-  about 8 cycles from ``inv_valid`` to the first sweep read and from the last write to
-  ``inv_ack``, about 520 cycles against the limit of 600 on an idle cache.
+  any outstanding, or is carried by an undecided translation. A value is thus not
+  reused while a fill or response may still carry it.
+- Each bank sweeps its 64 sets in 128 cycles and the translation cache its 256 sets
+  in one or two cycles a set, in parallel, so on an idle cache the translation cache
+  sets the time (section Hub).
+- Under traffic both sweeps keep a fixed share of their ports (sections Bank pipeline
+  and Hub), so the acknowledge stays bounded as long as the banks are not stalled. A
+  stalled bank holds its sweep with everything else, so ``rsp_ready`` or
+  ``miss_ready`` held low can hold the acknowledge back.
 
 The rules that a user sees are in *Remote access cache: ports and registers*, section
 Epochs and invalidation.
@@ -309,6 +431,43 @@ patch to a copy of the frozen design. The requirements fix the following.
 - Outline, pins, SRAM shapes, latency and targets stay as frozen. Both revisions are
   delivered and signed off.
 
+Size
+----
+
+The first synthesis ran at SS, with the slow-corner Liberty and the synthesis tool's
+layout estimate.
+
+==========================  ======  =========  ===========  =====  ========
+level                       cells   registers  clock gates  SLVT   estimate
+==========================  ======  =========  ===========  =====  ========
+bank, skid of 3 lines       19,686  4,957      8            1.5%   22,000
+top, banks as black boxes   43,049  10,936     10           1.4%   15,000
+==========================  ======  =========  ===========  =====  ========
+
+With a skid of 2 lines the bank has 18,971 cells. ``RSP_SKID_LINES`` is therefore 3,
+the depth nearest the partition estimate. The third line also leaves a one-bank
+stream a line of slack against the top's response stages. The bank stays about 10%
+under its estimate, because its logic is what the function needs and nothing was
+added to reach the figure.
+
+The top is about 2.9 times its estimate of 15,000 cells. The estimate did not count
+the 512-bit buffers that full-rate valid/ready transfers need. The hub alone is about
+22,000 cells, and most of its registers hold requests and lines:
+
+==================================================  =====
+hub block                                           flops
+==================================================  =====
+slot table, 16 slots of 119 bits                    2,125
+fill input buffer and forwarding register           1,735
+translation cache control                           538
+translation-wait entries                            468
+==================================================  =====
+
+The two-line stages of the response path are 522 bits wide and carry about 4,000
+flops. Nothing was padded or cut to move either count. The size check of the sign-off
+allows the synthesized top 1.5 times the locked figure of 30,000 cells, that is
+45,000, and the top is about 1,950 cells below it.
+
 Floorplan
 ---------
 
@@ -317,8 +476,7 @@ Partition outline
 
 The outline follows from the macros and from the cell estimate at 51% utilization,
 where utilization is standard-cell area (taps included, filler and decap excluded)
-over the core less the macros. The figures below are recomputed from the first
-synthesis of the bank and frozen at RTL freeze.
+over the core less the macros. The derivation below rests on the planning estimate.
 
 Macro area:
 
@@ -348,6 +506,11 @@ macros: 84 + 2.58 + 46.8 = 133.38 um, which is 494 rows of 0.27 um. The width is
 Outline. A core inset of 1.08 um (4 rows) on each side gives a partition of
 **110.592 x 135.54 um**. Utilization is 3,350 / (108.432 x 133.38 - 7,876.26) = 50.9%,
 and with 8% more logic in the final revision (3,250 x 1.08 + 100) / 6,586 = 54.8%.
+
+The first placement of the bank did not hold this. To route, it needed alleys of
+16 um at the data macros' pin faces, in an outline of 133.1 x 156.9 um, and it reached
+26% utilization. A floorplan that reaches 51% is being worked on, and the partition
+outline, with the top outline that follows from it, is frozen at RTL freeze.
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -718,13 +881,15 @@ Clock tree
 - All four bank clock pins lie on their port edges, which face the band or top strip
   (about 46 um from the bank's west edge, beside the tag macro), and the trunk passes
   each of them.
-- Each bank balances its own tree to its 4,300 registers and six macros. Its timing
+- Each bank balances its own tree to its 4,957 registers and six macros. Its timing
   view carries the tree's insertion delay, and the top balances its own sinks to that
   latency. The flop-to-flop crossings at the bank ports then see the same skew as
   other paths.
-- Register groups that load together sit behind ``rac_clock_gate``: skid lines, fill
-  entries, the E and F registers, request slots, translation-wait entries and the
-  response stage entries. The gate's test enable is ``scan_en``.
+- Register groups that load together sit behind ``rac_clock_gate``. In the bank
+  these are the skid lines, the report queue entries, the two fill entries and the
+  line register of F, 8 gates in all, and the top has 10 after the first synthesis.
+  The hub's slots, wait entries and buffers use load enables. The gate's test enable
+  is ``scan_en``.
 - ``apb_clk`` enters on the south edge and drives a small tree in the south of the
   strip for the APB slave and its half of the crossing.
 - In shift mode both clocks run at 100 MHz through the same trees.
@@ -735,7 +900,7 @@ Scan
 - Chains stay within one clock domain. The top has ``scan_in[8:0]`` and
   ``scan_out[8:0]`` on the south edge. Chains 0 to 7 shift on ``clk`` and chain 8 on
   ``apb_clk``.
-- Each bank has two chains, ``scan_in[1:0]`` and ``scan_out[1:0]``, of about 2,150
+- Each bank has two chains, ``scan_in[1:0]`` and ``scan_out[1:0]``, of about 2,480
   flops each, stitched by location inside the partition. Top chain k passes through
   chain k mod 2 of bank k div 2, so chains 0 and 1 run through ``u_bank0`` and chains
   6 and 7 through ``u_bank3``.
@@ -758,19 +923,19 @@ Budgets
 
    * - item
      - target
-     - plan
+     - plan or result
    * - cells
      - about 22,000 per partition (skid of 2 lines), about 15,000 at the top
-     - as the target, recomputed at the first synthesis
+     - 19,686 per partition (skid of 3 lines) and 43,049 at the top, first synthesis
    * - partition utilization
      - 51% base, about 55% final
-     - 50.9% and 54.8%
+     - 50.9% and 54.8% planned, 26% in the first placement
    * - channels between partitions
      - at most 12 um
      - 12 um
    * - SLVT cells
      - at most 32% of cells, at each level and overall
-     - measured after synthesis
+     - 1.5% in the bank and 1.4% at the top, first synthesis
    * - static IR drop per rail
      - 2.5% top, 0.5% partition
      - 2.18% and 0.18% (estimates)
@@ -791,13 +956,13 @@ Budgets
      - 11 (``u_bank1``, ``u_bank2``), 10 (``u_bank0``, ``u_bank3``)
    * - hit throughput
      - at least 990 lines per 1,000 cycles
-     - 1,000, with the stall rule that holds E and F
+     - 1,000, with every bank stage held by the stall and a skid of 3 lines
    * - invalidation acknowledge
      - at most 600 cycles on an idle cache
-     - about 520
+     - 262 to 517, measured in simulation
    * - compare cycle
      - one cycle behind the tag macro
-     - 675 ps for the logic (estimate)
+     - 730 ps less flop setup for the logic (estimate)
 
 Utilization, channel width, SLVT share, flat timing across the levels, scan shift
 through every chain and the four-state check after reset are measured by our own
@@ -806,10 +971,18 @@ scripts, because the sign-off command does not measure them across the hierarchy
 Open items
 ----------
 
-- The stall rule of the bank pipeline, as described under Bank pipeline.
-- The partition outline rests on a mean cell area of 0.148 um\ :sup:`2`. It is
-  recomputed from the first synthesis and frozen at RTL freeze, and the top outline
-  follows it.
+- The partition outline rests on a mean cell area of 0.148 um\ :sup:`2`. The first
+  placement needed 16 um alleys and reached 26% utilization. A floorplan for 51% is
+  being worked on, and the outline, with the top outline that follows it, is frozen
+  at RTL freeze.
+- The top has about 2.9 times its estimated cells, and the hub alone about 22,000.
+  The hub region and the strips were sized for the estimate, so the top floorplan has
+  to be checked against the synthesized count.
+- The clear queue, the block on lookups while a clear is queued and the order of
+  sweep steps before fills are not in the bank pipeline model.
+- Hits of a bank wait behind an earlier miss of that bank that cannot get the miss
+  stage or a wait entry. The cache and host model takes such a report at once, so
+  this case was not model-checked.
 - The IR estimate rests on our allowance of 1 uW per cell and on the 6 um feed
   radius. The first routed layouts and the workload's activity replace both.
 - The band and top strip loads, and the M7 risers over ``u_bank0``, are checked in
