@@ -61,14 +61,29 @@
   "bench": {
     "top": "rac_tb",
     "files": [
+      "model/rac_ref_pkg.sv",
+      "tb/rac_tb_checker.sv",
       "tb/rac_tb.sv"
     ],
+    "inc": [],
+    "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=inval",
+      "+test=ecc",
+      "+test=region",
+      "+test=xlat",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=diag",
+      "+test=backpressure",
+      "+test=models"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/rac_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -49,15 +49,29 @@
       "rtl/rac_regs.sv",
       "rtl/rac_apb_slave.sv",
       "rtl/rac_top.sv",
+      "model/rac_ref_pkg.sv",
+      "tb/rac_tb_checker.sv",
       "tb/rac_tb.sv"
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=inval",
+      "+test=ecc",
+      "+test=region",
+      "+test=xlat",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=diag",
+      "+test=backpressure",
+      "+test=models"
+    ],
+    "seconds": 40
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/rac_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

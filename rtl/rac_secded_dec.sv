@@ -14,17 +14,21 @@ module rac_secded_dec (
   logic        parity_error;
   logic [63:0] flip;
 
-  // Code word position of a data bit: the places that are not powers of two, in order.
-  function automatic logic [6:0] data_position(int index);
-    int position;
+  // Code word position of each data bit: the places that are not powers of two, in order.
+  function automatic logic [63:0][6:0] data_positions();
+    logic [63:0][6:0] positions;
+    int               position;
     position = 2;
-    for (int count = 0; count <= index; count++) begin
+    for (int index = 0; index < 64; index++) begin
       position++;
       if ((position & (position - 1)) == 0)
         position++;
+      positions[index] = 7'(position);
     end
-    return 7'(position);
+    return positions;
   endfunction
+
+  localparam logic [63:0][6:0] POSITIONS = data_positions();
 
   // SYNDROME
   rac_secded_enc u_enc (
@@ -48,7 +52,7 @@ module rac_secded_dec (
   // CORRECTION
   always_comb begin
     for (int index = 0; index < 64; index++)
-      flip[index] = parity_error && syndrome[6:0] == data_position(index);
+      flip[index] = parity_error && syndrome[6:0] == POSITIONS[index];
   end
 
   assign corrected = data_q ^ flip;

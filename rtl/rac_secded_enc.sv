@@ -4,27 +4,29 @@ module rac_secded_enc (
   output logic [7:0]  check
 );
 
-  // Code word position of a data bit: the places that are not powers of two, in order.
-  function automatic logic [6:0] data_position(int index);
-    int position;
+  // Data bits that each Hamming check bit covers, from the code word positions
+  // of the data bits (the places that are not powers of two, in order).
+  function automatic logic [6:0][63:0] coverage_masks();
+    logic [6:0][63:0] masks;
+    int               position;
+    masks    = '0;
     position = 2;
-    for (int count = 0; count <= index; count++) begin
+    for (int index = 0; index < 64; index++) begin
       position++;
       if ((position & (position - 1)) == 0)
         position++;
+      for (int j = 0; j < 7; j++)
+        masks[j][index] = position[j];
     end
-    return 7'(position);
+    return masks;
   endfunction
+
+  localparam logic [6:0][63:0] MASKS = coverage_masks();
 
   // PARITIES
   always_comb begin
-    check = '0;
-    for (int index = 0; index < 64; index++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (data_position(index)[j])
-          check[j] = check[j] ^ data[index];
-      end
-    end
+    for (int j = 0; j < 7; j++)
+      check[j] = ^(data & MASKS[j]);
     check[7] = ^{data, check[6:0]};
   end
 
