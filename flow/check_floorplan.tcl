@@ -12,15 +12,20 @@ source $flow_dir/$design/settings.tcl
 # The bank's band holds the base revision's 51% and the final revision's 55%,
 # with the buffers that placement adds; the top has only a ceiling. The pin
 # room is the strip before each SRAM pin face that no other macro may enter:
-# 12 um for the bank's faces, and half of a shared alley in the hub.
+# 12 um for the bank's faces, and half of a shared alley in the hub. A face
+# that looks onto the outline needs less, because its line pins sit level with
+# its own pins on that edge; its strip ends at the core edge and must still be
+# edge_room wide. Pin sides take a bit range after a bus name.
 set targets(rac_bank) {
   utilization  {0.46 0.60}
   orientations {R0 MY}
   halo         1.0
   pin_room     12.0
+  edge_room    10.0
   top_layer    M5
   pin_layers   {M4 M5}
-  pin_sides    {north {rd_data* fl_data*} west *}
+  pin_sides    {west {rd_data[0:127] fl_data[0:127]} east {rd_data[384:511] fl_data[384:511]}
+                north {fl_data[128:383]} south *}
   chains       {clk 2}
   channel      {}
 }
@@ -29,6 +34,7 @@ set targets(rac_top) {
   orientations {R0 MY}
   halo         1.0
   pin_room     8.0
+  edge_room    8.0
   top_layer    M7
   pin_layers   {M4 M5}
   pin_sides    {west {clk rst_n req_* rsp_*} notch {fill_* miss_* xlat_* inv_*} south {apb_* scan_*}}
@@ -122,10 +128,16 @@ for {set i 0} {$i < $count} {incr i} {
 }
 set margin [expr {$core_lx - $die_lx}]
 set core_area [expr {abs($die_area) - $perimeter * $margin + 4 * $margin * $margin}]
+# Only the part of a macro inside the core counts, since macros may stand in
+# the core margin.
 set macro_area 0.0
 foreach inst $macros {
   lassign [box_of $inst] x0 y0 x1 y1
-  set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
+  set width [expr {min($x1, $core_ux) - max($x0, $core_lx)}]
+  set height [expr {min($y1, $core_uy) - max($y0, $core_ly)}]
+  if {$width > 0 && $height > 0} {
+    set macro_area [expr {$macro_area + $width * $height}]
+  }
 }
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
@@ -185,9 +197,12 @@ foreach macro $macros {
     }
   }
   lassign $strip sx0 sy0 sx1 sy1
-  set inside [expr {$sx0 >= $core_lx - 0.01 && $sx1 <= $core_ux + 0.01}]
-  verdict "pin room [$macro getName]" [expr {[llength $blocked] == 0 && $inside}] \
-    [expr {$inside ? "[llength $blocked] macros in the $target(pin_room) um strip" : "strip leaves the core"}]
+  set sx0 [expr {max($sx0, $core_lx)}]
+  set sx1 [expr {min($sx1, $core_ux)}]
+  set room [expr {$sx1 - $sx0}]
+  set enough [expr {$room >= $target(pin_room) - 0.01 || $room >= $target(edge_room) - 0.01}]
+  verdict "pin room [$macro getName]" [expr {[llength $blocked] == 0 && $enough}] \
+    [format "%d macros in the strip, %.2f um to the core edge or the strip's end" [llength $blocked] $room]
 }
 
 # CHANNELS
@@ -254,7 +269,13 @@ foreach bterm [$block getBTerms] {
   set wanted ""
   foreach {side patterns} $target(pin_sides) {
     foreach pattern $patterns {
-      if {$wanted eq "" && [string match $pattern $name]} {
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus low high]} {
+        set matched [expr {[regexp {^(\w+)\[(\d+)\]$} $name -> pin_bus bit] && $pin_bus eq $bus
+                           && $bit >= $low && $bit <= $high}]
+      } else {
+        set matched [string match $pattern $name]
+      }
+      if {$wanted eq "" && $matched} {
         set wanted $side
       }
     }

@@ -1,26 +1,27 @@
 # FLOORPLAN
 set site            asap7sc7p5t
 set core_margin     1.08            ;# four rows, twenty sites
-set alley_width     16.0            ;# the macro's pins and its quarter of the line datapath
-set read_band       12.96           ;# read datapath and the way across, above the tag band
-set north_band      10.8            ;# port registers and the way across, above the data band
+set alleys          {12.15 18.68 10.26} ;# A, B and C, west to east
+set band_gap        6.0             ;# between the tag band and the data macros
+set track_step      0.048           ;# M4 pitch, so macro pins sit on tracks
 
 # MACROS
 set data_macros     {u_data0 u_data1 u_data2 u_data3}
+set data_orients    {R0 MY R0 MY}
 set check_macro     u_check
 set tag_macro       u_tag
-set tag_place       {38.0 R0}       ;# from the core's west edge, and orientation
 set macro_halo      1.08
 
 # PINS
-set pin_layer_north M5
-set pin_layer_west  M4
+set pin_layer_edge  M5              ;# north and south
+set pin_layer_side  M4              ;# west and east
 set pin_length      0.4
-set quarter_buses   {rd_data fl_data}
-set west_pins {
-  lk_* rpt_* fl_valid fl_ready fl_va* fl_pid* fl_key* fl_epoch* iv_*
-  clk rst_n dg_* err_* scan_* rd_valid rd_ready rd_tag*
+set quarter_bits    128
+set control_pins {
+  lk_* rpt_* fl_valid fl_ready fl_va* fl_pid* fl_key* fl_epoch* iv_* clk rst_n
 }
+set response_pins   {rd_valid rd_ready rd_tag*}
+set test_pins       {dg_* err_* scan_*}
 
 # POWER
 set strap_layer     M5
