@@ -731,8 +731,21 @@ module rac_bank
     if (diag_macros[4])
       diag_read = {64'd0, check_rdata};
     diag_edited = diag_read;
-    if (!diag_lane[2])
-      diag_edited[32*diag_lane[1:0] +: 32] = diag_wdata;
+    for (int l = 0; l < 4; l++) begin
+      if (!diag_lane[2] && diag_lane[1:0] == 2'(l))
+        diag_edited[32*l +: 32] = diag_wdata;
+    end
+  end
+
+  // A selected lane beyond the word reads 0.
+  logic [31:0] diag_read_lane;
+
+  always_comb begin
+    diag_read_lane = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (!diag_lane[2] && diag_lane[1:0] == 2'(l))
+        diag_read_lane = diag_read[32*l +: 32];
+    end
   end
 
   assign diag_word_load = !hold && e_valid && !e_lookup;
@@ -875,7 +888,7 @@ module rac_bank
     if (diag_tag_done)
       dg_rdata <= lane_word;
     else if (diag_read_done)
-      dg_rdata <= diag_lane[2] ? 32'd0 : diag_read[32*diag_lane[1:0] +: 32];
+      dg_rdata <= diag_read_lane;
   end
 
   // SCAN

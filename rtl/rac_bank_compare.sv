@@ -68,8 +68,10 @@ module rac_bank_compare
   // EDITED WORD
   always_comb begin
     edited = word;
-    if (lane_write)
-      edited[32*lane +: 32] = lane_data;
+    for (int l = 0; l < 8; l++) begin
+      if (lane_write && lane == 3'(l))
+        edited[32*l +: 32] = lane_data;
+    end
     for (int w = 0; w < WAYS; w++) begin
       kill[w] = sweep && owner[w] || clear && match[w] && clear_way == 2'(w);
       if (kill[w])
@@ -77,6 +79,12 @@ module rac_bank_compare
     end
   end
 
-  assign lane_word = word[32*lane +: 32];
+  always_comb begin
+    lane_word = '0;
+    for (int l = 0; l < 8; l++) begin
+      if (lane == 3'(l))
+        lane_word = word[32*l +: 32];
+    end
+  end
 
 endmodule
