@@ -1,6 +1,12 @@
 # TOOLS
 SYNTH := gatesyn
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+# A layout run of the flow stops on a constraint that matches nothing, or anything
+# else that the tool would drop or guess. Unconstrained scan inputs before the
+# chains are stitched (STA-9764) are let pass, because the flow checks its own
+# list of endpoints at that stage. The hook names the checks that end the run.
+PNR_CHECKED := laypnr --no-guess --allow STA-9764 -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOK := tools/pnr_checks.tcl
 SIM := poppy
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell gatesyn --version)
