@@ -107,7 +107,7 @@ define layout
 	@test -f flow/run.tcl || { echo "flow/run.tcl is not there, so the layout of $(1) cannot run"; exit 1; }
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout of $(1) up to $(2): $(BUILD)/$(1)/$(2).log"
-	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(THREADS) $(3) $(PNR) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(THREADS) PNR_HOOK=$(PNR_HOOK) $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@for file in $(4); do test -f $$file || { echo "the layout did not write $$file"; exit 1; }; done
 endef

@@ -13,6 +13,12 @@ set platform    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 file mkdir $results $results/reports
 set_thread_count $threads
 
+# TOOL HOOK
+# The make include may name a hook of the layout tool's own, kept with the tools.
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
 source $flow_dir/libraries.tcl
 source $flow_dir/$design/settings.tcl
 
