@@ -150,7 +150,7 @@ equiv-bank: $(EQUIV_BANK_NETLIST) $(BANK_NETLIST)
 	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(BUILD_FOLDER)/rac_bank/eqcheck,'clk',scan_en: 0,scan_out)
 
 # CHECKS
-TEST_CHECKS := lock,design,bench
+TEST_CHECKS := lock,design,bench,mutants
 EARLY_BANK_LAYOUT ?= $(BANK_PLACED_DEF)
 SLVT_LIMIT_PCT := 32
 
