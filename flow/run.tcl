@@ -91,26 +91,33 @@ foreach {number stage section script} $stages {
 if {[lsearch $stage_names $stop_after] < 0} {
   error "no stage $stop_after; the stages are [join $stage_names {, }]"
 }
-if {$first_stale eq ""} {
+# A run with every stage current reads the last database again, so that the
+# checks that end a run judge it as after a full run.
+set all_current [expr {$first_stale eq ""}]
+if {$all_current} {
   puts "All stages up to $stop_after are current in $results."
-  exit 0
 }
 
 # LOAD
 foreach lib $lib_files {
   read_liberty $lib
 }
-set start [lsearch $stage_names $first_stale]
-if {$start == 0} {
-  foreach lef $lef_files {
-    read_lef $lef
-  }
-  read_verilog $netlist
-  link_design $design
+if {$all_current} {
+  set start [llength $stage_names]
+  read_db $stage_file($stop_after).odb
 } else {
-  set previous [lindex $stage_names [expr {$start - 1}]]
-  puts "Restarting at $first_stale from $stage_file($previous).odb"
-  read_db $stage_file($previous).odb
+  set start [lsearch $stage_names $first_stale]
+  if {$start == 0} {
+    foreach lef $lef_files {
+      read_lef $lef
+    }
+    read_verilog $netlist
+    link_design $design
+  } else {
+    set previous [lindex $stage_names [expr {$start - 1}]]
+    puts "Restarting at $first_stale from $stage_file($previous).odb"
+    read_db $stage_file($previous).odb
+  }
 }
 read_sdc $sdc_file
 source $platform/setRC.tcl
