@@ -80,7 +80,8 @@
       "+test=diag",
       "+test=backpressure",
       "+test=models"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rac_ref_pkg.sv",

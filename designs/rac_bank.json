@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=models"
     ],
-    "seconds": 40
+    "seconds": 40,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rac_ref_pkg.sv",
