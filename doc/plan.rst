@@ -213,8 +213,8 @@ Stages:
   flops loaded at C. A hit reads the four data macros and the check macro at
   {set, way}. A fill writes its line and the check bits, which are encoded in C from
   the fill buffer. A miss or a drop touches no data macro.
-- **E, syndrome (cycle 5).** The (72,64) extended Hamming syndrome of each word is
-  computed from the macro outputs and registered with the data.
+- **E, syndrome (cycle 5).** The Hamming syndrome of each word and the parity of the
+  whole received word are computed from the macro outputs and registered with the data.
 - **F, correct (cycle 6).** A single error is corrected and pulses ``err_single``. A
   double error pulses ``err_double``, queues a double-error clear of its way and is
   reported as a miss. Every lookup enters the two-entry report queue here, in order,
@@ -268,8 +268,9 @@ Diagnostic access. One at a time. A read returns the 32-bit lane ``dg_lane`` of 
 word at ``dg_addr`` in macro ``dg_sel``. A write replaces that lane raw, without new
 check bits, which is how tests inject errors. For the tag macro the write is a read
 and write pair through I and C like any other tag write. For a data or check macro
-the write reads the word first and writes it back with the lane replaced in a second
-pass, and fills wait until it is done, so that no fill lands in between.
+the write is one operation that reads the word in D and writes it back from E in the
+next cycle, raw with the lane replaced, so nothing lands in between. Nothing issues in
+the cycle in which it leaves C, which keeps the data port free for that write.
 
 The stall rule, the tag port order, the re-read after a stall, the forwarding and the
 clear cancel were checked in the bank pipeline model. Its size, its properties and

@@ -106,6 +106,7 @@ module rac_bank
 
   localparam int CLEAR_DEPTH  = 5;   // one double error and the four lookups behind it
   localparam int REPORT_DEPTH = 2;
+  localparam int QUARTER_BITS = LINE_BITS / 4;   // one data macro
 
   // RESET
   // The reset arrives late in the cycle from the top, so it is registered once
@@ -162,7 +163,8 @@ module rac_bank
   fill_address_t fill_next;
 
   rac_bank_fill_buffer #(
-    .WIDTH($bits(fill_t))
+    .WIDTH($bits(fill_t)),
+    .SLICE(QUARTER_BITS)
   ) u_fills (
     .clk          (clk),
     .rst_n        (reset_n),
@@ -215,7 +217,6 @@ module rac_bank
   // DIAGNOSTIC REQUEST
   logic        diag_valid;
   logic        diag_issued;
-  logic        diag_phase;     // a data or check write has read its word
   logic        diag_write;
   logic [2:0]  diag_sel;
   logic [7:0]  diag_addr;
@@ -223,15 +224,13 @@ module rac_bank
   logic [31:0] diag_wdata;
   logic [4:0]  diag_macros;    // data 0 to 3, check
   logic        diag_on_tag;
-  logic        diag_rmw;
   logic        diag_take;
   logic        diag_tag_done;
   logic        diag_read_done;
   logic        diag_write_done;
-  logic        diag_word_load;
+  logic        diag_at_e;      // a data or check access in the syndrome stage
 
   assign diag_on_tag = diag_sel == DIAG_TAG;
-  assign diag_rmw    = diag_valid && diag_write && !diag_on_tag;
 
   always_comb begin
     diag_macros = '0;
@@ -243,16 +242,11 @@ module rac_bank
     if (!reset_n) begin
       diag_valid  <= 1'b0;
       diag_issued <= 1'b0;
-      diag_phase  <= 1'b0;
     end else if (dg_valid) begin
       diag_valid  <= 1'b1;
       diag_issued <= 1'b0;
-      diag_phase  <= 1'b0;
     end else if (diag_tag_done || diag_read_done || diag_write_done) begin
       diag_valid <= 1'b0;
-    end else if (diag_word_load && diag_write) begin
-      diag_issued <= 1'b0;
-      diag_phase  <= 1'b1;
     end else if (diag_take) begin
       diag_issued <= 1'b1;
     end
@@ -321,7 +315,11 @@ module rac_bank
   // every other issue. Lookups wait while clears are queued, which bounds the
   // clear queue to the lookups already past issue. Sweep steps go before fills,
   // so that under traffic the sweep keeps two of every three tag cycles.
+  // A diagnostic write of a data or check word writes it back from E in the
+  // cycle after its read, so nothing issues as it leaves C, and the data
+  // stage is empty in that cycle.
   logic hold;
+  logic [3:0] quarter_hold;   // copies of hold, one per quarter
   logic c_valid;
   logic c_fresh;
   logic c_go;
@@ -336,10 +334,11 @@ module rac_bank
   logic other_turn;
 
   assign c_go           = c_valid && c_fresh && !hold;
-  assign can_issue      = !init_active && !hold && !w_valid && (!c_valid || c_fresh);
+  assign can_issue      = !init_active && !hold && !w_valid && (!c_valid || c_fresh)
+                       && !(c_go && c_op == OP_DATA_WRITE);
   assign lookup_ready   = lookup_valid && !clear_valid;
   assign diag_ready     = diag_valid && !diag_issued;
-  assign fill_ready_now = fill_next_valid && !diag_rmw;
+  assign fill_ready_now = fill_next_valid;
   assign other_ready    = clear_valid || diag_ready || sweep_pending || fill_ready_now;
   assign pick_other     = other_ready && (other_turn || !lookup_ready);
   assign issue          = can_issue && (lookup_ready || other_ready);
@@ -377,7 +376,7 @@ module rac_bank
       if (diag_on_tag)
         i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
       else
-        i_op = diag_phase ? OP_DATA_WRITE : OP_DATA_READ;
+        i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
     end else if (sweep_take) begin
       i_op        = OP_SWEEP;
       i_set       = sweep_set;
@@ -489,13 +488,26 @@ module rac_bank
   assign install_addr = {c_set, way};
 
   // FILL CHECK BITS
-  // A fill in the compare stage is the spare entry exactly when the data stage holds the head.
+  // A fill in the compare stage is the spare entry exactly when the data stage
+  // holds the head. That select is registered once in every quarter, beside
+  // the 128 multiplexers that it drives, as a copy of d_valid && d_fill.
   logic                 d_valid;
   logic                 d_fill;
+  logic [3:0]           encode_spare;
   logic [LINE_BITS-1:0] fill_line;
   logic [63:0]          fill_check;
 
-  assign fill_line = d_valid && d_fill ? fill_spare.data : fill_head.data;
+  for (genvar k = 0; k < 4; k++) begin : gen_fill_line
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        encode_spare[k] <= 1'b0;
+      else if (!quarter_hold[k])
+        encode_spare[k] <= c_go && c_op == OP_FILL;
+    end
+
+    assign fill_line[QUARTER_BITS*k +: QUARTER_BITS] =
+      encode_spare[k] ? fill_spare.data[QUARTER_BITS*k +: QUARTER_BITS] : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
+  end
 
   for (genvar i = 0; i < 8; i++) begin : gen_encode
     rac_secded_enc u_enc (
@@ -570,8 +582,6 @@ module rac_bank
 
   // DATA STAGE
   logic                   d_lookup;
-  logic                   d_data_read;
-  logic                   d_data_write;
   logic                   d_hit;
   logic                   d_miss;
   logic [ID_BITS-1:0]     d_id;
@@ -579,7 +589,6 @@ module rac_bank
   owner_t                 d_owner;
   logic [7:0]             d_addr;
   logic [4:0]             d_ce;
-  logic                   d_we;
   logic [63:0]            d_check;
 
   always_ff @(posedge clk) begin
@@ -593,27 +602,32 @@ module rac_bank
     if (c_go && c_to_data) begin
       d_lookup     <= c_op == OP_LOOKUP;
       d_fill       <= c_op == OP_FILL;
-      d_data_read  <= c_op == OP_DATA_READ;
-      d_data_write <= c_op == OP_DATA_WRITE;
       d_hit        <= c_lookup_hit;
       d_miss       <= c_op == OP_LOOKUP && c_region_ok && !hit;
       d_id         <= c_id;
       d_req_tag    <= c_req_tag;
       d_owner      <= c_owner;
-      d_check      <= fill_check;
       if (c_op == OP_LOOKUP || c_op == OP_FILL) begin
         d_addr <= {c_set, way};
         d_ce   <= {5{c_lookup_hit || c_op == OP_FILL && !c_stale}};
-        d_we   <= c_op == OP_FILL;
       end else begin
         d_addr <= diag_addr;
         d_ce   <= diag_macros;
-        d_we   <= c_op == OP_DATA_WRITE;
       end
     end
   end
 
   assign fill_retire = !hold && d_valid && d_fill;
+
+  // Only a fill in D uses the check bits, so they load at every edge that
+  // moves the pipeline, which keeps the late compare-stage enable off them.
+  // The bits of each quarter follow that quarter's copy of the stall.
+  for (genvar k = 0; k < 4; k++) begin : gen_check_bits
+    always_ff @(posedge clk) begin
+      if (!quarter_hold[k])
+        d_check[16*k +: 16] <= fill_check[16*k +: 16];
+    end
+  end
 
   // SYNDROME STAGE
   logic                   e_valid;
@@ -632,11 +646,11 @@ module rac_bank
     if (!reset_n)
       e_valid <= 1'b0;
     else if (!hold)
-      e_valid <= d_valid && (d_lookup || d_data_read);
+      e_valid <= d_valid && !d_fill;
   end
 
   always_ff @(posedge clk) begin
-    if (!hold && d_valid && (d_lookup || d_data_read)) begin
+    if (!hold && d_valid && !d_fill) begin
       e_lookup  <= d_lookup;
       e_hit     <= d_hit;
       e_miss    <= d_miss;
@@ -655,21 +669,99 @@ module rac_bank
 
   // DATA PORT
   // Under the stall the syndrome stage reads its line again, so that its data
-  // is there in the cycle it moves on. Otherwise the data stage uses the port.
-  logic [7:0]   data_addr;
-  logic [4:0]   data_ce;
-  logic         data_we;
-  logic [127:0] diag_word;
-  logic [511:0] line_rdata;
-  logic [63:0]  check_rdata;
-  logic [511:0] line_wdata;
-  logic [63:0]  check_wdata;
+  // is there in the cycle it moves on. A diagnostic write puts its word back
+  // from the syndrome stage, raw and with one lane replaced, in the cycle
+  // after its read. The data stage is empty then and still holds the same
+  // address, so the address needs no third choice. Otherwise the data stage
+  // uses the port.
+  logic                 e_write;
+  logic [4:0]           e_rmw;          // a copy for each data macro and the check macro
+  logic [7:0]           data_addr;
+  logic [4:0]           data_ce;
+  logic                 data_we;
+  logic [LINE_BITS-1:0] line_rdata;
+  logic [63:0]          check_rdata;
+  logic [LINE_BITS-1:0] line_wdata;
+  logic [63:0]          check_wdata;
+  logic [63:0]          check_edited;
 
-  assign data_addr   = hold ? e_addr : d_addr;
-  assign data_ce     = hold ? e_ce & {5{e_valid}} : d_ce & {5{d_valid}};
-  assign data_we     = !hold && d_valid && d_we;
-  assign line_wdata  = d_data_write ? {4{diag_word}} : fill_head.data;
-  assign check_wdata = d_data_write ? diag_word[63:0] : d_check;
+  assign diag_at_e = e_valid && !e_lookup;
+  assign e_write   = !hold && diag_at_e && diag_write;
+
+  // E holds a diagnostic write. The select of the write data is registered
+  // beside each macro, since it chooses 128 bits there.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      e_rmw <= '0;
+    else if (!hold)
+      e_rmw <= {5{d_valid && !d_fill && !d_lookup && diag_write}};
+  end
+
+  assign data_addr = hold ? e_addr : d_addr;
+  assign data_ce   = hold ? e_ce & {5{e_valid}} : d_ce & {5{d_valid}} | e_ce & {5{e_write}};
+  assign data_we   = e_write || !hold && d_valid && d_fill;
+
+  // QUARTERS
+  // Each data macro has its own slice of the diagnostic logic, with its own
+  // register of the lane that an access picks. The request registers are
+  // steady for at least three cycles before the access reaches E, so that
+  // copy may follow them a cycle late. The lane that a read picks is kept as
+  // a wire of each quarter, because synthesis would otherwise share that
+  // logic between the quarters and send 128 bits of every quarter across the
+  // bank.
+  logic [4:0][31:0] lane_read;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_quarter
+    logic [3:0]              lane_pick;
+    (* keep *) logic [31:0]  lane;
+    logic [QUARTER_BITS-1:0] word;
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 4; l++)
+        lane_pick[l] <= diag_macros[k] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
+    end
+
+    always_comb begin
+      word = line_rdata[QUARTER_BITS*k +: QUARTER_BITS];
+      lane = '0;
+      for (int l = 0; l < 4; l++) begin
+        if (lane_pick[l]) begin
+          word[32*l +: 32] = diag_wdata;
+          lane             = line_rdata[QUARTER_BITS*k + 32*l +: 32];
+        end
+      end
+    end
+
+    assign lane_read[k] = lane;
+    assign line_wdata[QUARTER_BITS*k +: QUARTER_BITS] =
+      e_rmw[k] ? word : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
+
+    picked_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      diag_at_e |-> lane_pick == ({4{diag_macros[k] && !diag_lane[2]}} & 4'(1 << diag_lane[1:0])));
+  end
+
+  // A lane beyond the 64-bit check word reads 0 and writes nothing.
+  logic [1:0]  check_pick;
+  logic [31:0] check_lane;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++)
+      check_pick[l] <= diag_macros[4] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
+  end
+
+  always_comb begin
+    check_edited = check_rdata;
+    check_lane   = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (check_pick[l]) begin
+        check_edited[32*l +: 32] = diag_wdata;
+        check_lane               = check_rdata[32*l +: 32];
+      end
+    end
+  end
+
+  assign lane_read[4] = check_lane;
+  assign check_wdata = e_rmw[4] ? check_edited : d_check;
 
   rac_sram_256x128 u_data0 (
     .clk  (clk),
@@ -716,45 +808,6 @@ module rac_bank
     .rdata(check_rdata)
   );
 
-  // DIAGNOSTIC WORD
-  // A data or check write reads its word first, replaces the lane and writes it
-  // back raw in a second pass. Fills wait meanwhile, so none lands in between.
-  logic [127:0] diag_read;
-  logic [127:0] diag_edited;
-
-  always_comb begin
-    diag_read = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (diag_macros[k])
-        diag_read = line_rdata[128*k +: 128];
-    end
-    if (diag_macros[4])
-      diag_read = {64'd0, check_rdata};
-    diag_edited = diag_read;
-    for (int l = 0; l < 4; l++) begin
-      if (!diag_lane[2] && diag_lane[1:0] == 2'(l))
-        diag_edited[32*l +: 32] = diag_wdata;
-    end
-  end
-
-  // A selected lane beyond the word reads 0.
-  logic [31:0] diag_read_lane;
-
-  always_comb begin
-    diag_read_lane = '0;
-    for (int l = 0; l < 4; l++) begin
-      if (!diag_lane[2] && diag_lane[1:0] == 2'(l))
-        diag_read_lane = diag_read[32*l +: 32];
-    end
-  end
-
-  assign diag_word_load = !hold && e_valid && !e_lookup;
-
-  always_ff @(posedge clk) begin
-    if (diag_word_load)
-      diag_word <= diag_edited;
-  end
-
   // CORRECTION STAGE
   logic                   f_valid;
   logic                   f_hit;
@@ -763,7 +816,7 @@ module rac_bank
   logic                   f_cancel_now;
   logic [ID_BITS-1:0]     f_id;
   logic [REQTAG_BITS-1:0] f_req_tag;
-  logic                   f_clk;
+  logic [3:0]             f_clk;        // one gate per quarter
   logic [LINE_BITS-1:0]   corrected;
   logic [7:0]             single;
   logic [7:0]             double;
@@ -788,16 +841,18 @@ module rac_bank
     end
   end
 
-  rac_clock_gate u_line_gate (
-    .clk    (clk),
-    .enable (!hold && e_valid && e_hit),
-    .scan_en(scan_en),
-    .gclk   (f_clk)
-  );
+  for (genvar k = 0; k < 4; k++) begin : gen_line_gate
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (!quarter_hold[k] && e_valid && e_hit),
+      .scan_en(scan_en),
+      .gclk   (f_clk[k])
+    );
+  end
 
   for (genvar i = 0; i < 8; i++) begin : gen_decode
     rac_secded_dec u_dec (
-      .clk      (f_clk),
+      .clk      (f_clk[i / 2]),
       .data     (line_rdata[64*i +: 64]),
       .check    (check_rdata[8*i +: 8]),
       .corrected(corrected[64*i +: 64]),
@@ -818,19 +873,23 @@ module rac_bank
   logic skid_full_next;
   logic report_full_next;
 
+  // A line is written into the skid on a hit and kept there only without a
+  // double error, which is known late in the cycle.
   rac_bank_skid #(
     .DEPTH(RSP_SKID_LINES),
-    .WIDTH(LINE_BITS + REQTAG_BITS)
+    .WIDTH(LINE_BITS + REQTAG_BITS),
+    .SLICE(QUARTER_BITS)
   ) u_skid (
     .clk      (clk),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
+    .in_write (!hold && f_valid && f_hit),
     .in_valid (!hold && f_valid && f_hit && !any_double),
-    .in_data  ({corrected, f_req_tag}),
+    .in_data  ({f_req_tag, corrected}),
     .full_next(skid_full_next),
     .out_valid(rd_valid),
     .out_ready(rd_ready),
-    .out_data ({rd_data, rd_tag})
+    .out_data ({rd_tag, rd_data})
   );
 
   rac_bank_skid #(
@@ -840,6 +899,7 @@ module rac_bank
     .clk      (clk),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
+    .in_write (!hold && f_valid),
     .in_valid (!hold && f_valid),
     .in_data  ({f_id, f_miss || f_hit && any_double}),
     .full_next(report_full_next),
@@ -858,17 +918,26 @@ module rac_bank
   assign f_line_next   = hold ? f_valid && f_hit : e_valid && e_lookup && e_hit;
   assign f_report_next = hold ? f_valid : e_valid && e_lookup;
 
+  // Each quarter has its own copy of the stall for the registers beside its
+  // data macro, which keeps the stall's own fan-out in the middle of the bank.
+  logic hold_next;
+
+  assign hold_next = skid_full_next && f_line_next || report_full_next && f_report_next;
+
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      hold <= 1'b0;
-    else
-      hold <= skid_full_next && f_line_next || report_full_next && f_report_next;
+    if (!reset_n) begin
+      hold         <= 1'b0;
+      quarter_hold <= '0;
+    end else begin
+      hold         <= hold_next;
+      quarter_hold <= {4{hold_next}};
+    end
   end
 
   // EVENTS AND DIAGNOSTIC RESULTS
   assign diag_tag_done   = c_go && (c_op == OP_TAG_READ || c_op == OP_TAG_WRITE);
-  assign diag_read_done  = diag_word_load && !diag_write;
-  assign diag_write_done = !hold && d_valid && d_data_write;
+  assign diag_read_done  = !hold && diag_at_e && !diag_write;
+  assign diag_write_done = e_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -888,7 +957,7 @@ module rac_bank
     if (diag_tag_done)
       dg_rdata <= lane_word;
     else if (diag_read_done)
-      dg_rdata <= diag_read_lane;
+      dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
   end
 
   // SCAN
@@ -896,7 +965,11 @@ module rac_bank
   assign scan_out = '0;
 
   // CHECKS
-  one_invalidation : assert property (@(posedge clk) disable iff (!reset_n) iv_start |-> !sweep_pending);
-  one_diagnostic   : assert property (@(posedge clk) disable iff (!reset_n) dg_valid |-> !diag_valid);
+  one_invalidation : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) iv_start |-> !sweep_pending);
+  one_diagnostic   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dg_valid |-> !diag_valid);
+  free_write_slot  : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) e_write |-> !d_valid && d_addr == e_addr);
+  spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) encode_spare == {4{d_valid && d_fill}});
+  stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) quarter_hold == {4{hold}});
+  write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) e_rmw == {5{diag_at_e && diag_write}});
 
 endmodule

@@ -80,6 +80,6 @@ module rac_bank_clear_queue #(
   end
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && shifted[DEPTH-1]));
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && shifted[DEPTH-1]));
 
 endmodule

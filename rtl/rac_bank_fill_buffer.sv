@@ -1,6 +1,7 @@
 // Two-entry fill buffer that keeps every fill until it has passed the data stage.
 module rac_bank_fill_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int SLICE = WIDTH     // bits under one clock gate of an entry
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,15 +28,16 @@ module rac_bank_fill_buffer #(
   logic       head_free;
   logic       head_load;
   logic       spare_load;
-  logic       head_clk;
-  logic       spare_clk;
   logic [1:0] count_next;
+  logic       spare_valid_next;
 
   assign push       = in_valid && in_ready;
   assign head_free  = !head_valid || retire;
   assign head_load  = head_free && (spare_valid || push);
   assign spare_load = push && (spare_valid || !head_free);
   assign count_next = 2'(head_valid) + 2'(spare_valid) + 2'(push) - 2'(retire);
+
+  assign spare_valid_next = head_free ? spare_valid && push : spare_valid || push;
 
   // ISSUE ORDER
   // Fills issue and retire in order, so the head is always the older one.
@@ -53,43 +55,71 @@ module rac_bank_fill_buffer #(
       spare_issued <= 1'b0;
       in_ready     <= 1'b0;
     end else begin
+      spare_valid <= spare_valid_next;
       if (head_free) begin
         head_valid   <= spare_valid || push;
         head_issued  <= spare_valid && spare_issued_now;
-        spare_valid  <= spare_valid && push;
         spare_issued <= 1'b0;
       end else begin
         head_issued <= head_issued_now;
-        if (push) begin
-          spare_valid  <= 1'b1;
+        if (push)
           spare_issued <= 1'b0;
-        end else begin
+        else
           spare_issued <= spare_issued_now;
-        end
       end
       in_ready <= open && count_next != 2'd2;
     end
   end
 
   // ENTRIES
-  rac_clock_gate u_head_gate (
-    .clk    (clk),
-    .enable (head_load),
-    .scan_en(scan_en),
-    .gclk   (head_clk)
-  );
+  // Each slice of an entry has its own clock gate and its own copy of
+  // spare_valid for the head's select, so that a wide entry's slices can sit
+  // apart with short clock and select nets.
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  rac_clock_gate u_spare_gate (
-    .clk    (clk),
-    .enable (spare_load),
-    .scan_en(scan_en),
-    .gclk   (spare_clk)
-  );
+  logic [SLICES-1:0] spare_copy;
 
-  always_ff @(posedge head_clk)
-    head_data <= spare_valid ? spare_data : in_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      spare_copy <= '0;
+    else
+      spare_copy <= {SLICES{spare_valid_next}};
+  end
 
-  always_ff @(posedge spare_clk)
-    spare_data <= in_data;
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    localparam int LOW  = s * SLICE;
+    localparam int SIZE = WIDTH - LOW < SLICE ? WIDTH - LOW : SLICE;
+
+    logic            head_clk;
+    logic            spare_clk;
+    logic [SIZE-1:0] head;
+    logic [SIZE-1:0] spare;
+
+    rac_clock_gate u_head_gate (
+      .clk    (clk),
+      .enable (head_load),
+      .scan_en(scan_en),
+      .gclk   (head_clk)
+    );
+
+    rac_clock_gate u_spare_gate (
+      .clk    (clk),
+      .enable (spare_load),
+      .scan_en(scan_en),
+      .gclk   (spare_clk)
+    );
+
+    always_ff @(posedge head_clk)
+      head <= spare_copy[s] ? spare : in_data[LOW +: SIZE];
+
+    always_ff @(posedge spare_clk)
+      spare <= in_data[LOW +: SIZE];
+
+    assign head_data[LOW +: SIZE]  = head;
+    assign spare_data[LOW +: SIZE] = spare;
+  end
+
+  // CHECKS
+  spare_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare_copy == {SLICES{spare_valid}});
 
 endmodule

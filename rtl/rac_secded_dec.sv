@@ -10,7 +10,9 @@ module rac_secded_dec (
 
   logic [7:0]  expected;
   logic [63:0] data_q;
-  logic [7:0]  syndrome;
+  (* keep *) logic [6:0] hamming;
+  (* keep *) logic       data_parity;
+  logic [6:0]  syndrome;
   logic        parity_error;
   logic [63:0] flip;
 
@@ -36,23 +38,31 @@ module rac_secded_dec (
     .check(expected)
   );
 
+  // The parity of the whole received word equals the parity of the syndrome
+  // byte, and is registered directly, because its tree is shallower than the
+  // syndrome's bit 7 and takes the parity off the correction stage, so bit 7
+  // of the expected byte is not used. The check bits come from the one check
+  // macro, far from the outer quarters, so the trees over the data are kept
+  // apart and the check bits join at their ends.
+  assign hamming     = expected[6:0];
+  assign data_parity = ^data;
+
   always_ff @(posedge clk) begin
-    data_q   <= data;
-    syndrome <= check ^ expected;
+    data_q       <= data;
+    syndrome     <= check[6:0] ^ hamming;
+    parity_error <= data_parity ^ (^check);
   end
 
   // CLASSIFICATION
-  // The syndrome byte holds the Hamming syndrome in bits 6:0, and its parity is
-  // the parity of the whole received word. An odd error count that points past
-  // position 71 cannot be a single error.
-  assign parity_error = ^syndrome;
-  assign single       = parity_error && syndrome[6:0] < 7'd72;
-  assign double       = parity_error ? syndrome[6:0] >= 7'd72 : syndrome[6:0] != 7'd0;
+  // The Hamming syndrome points at the failing position. An odd error count
+  // that points past position 71 cannot be a single error.
+  assign single = parity_error && syndrome < 7'd72;
+  assign double = parity_error ? syndrome >= 7'd72 : syndrome != 7'd0;
 
   // CORRECTION
   always_comb begin
     for (int index = 0; index < 64; index++)
-      flip[index] = parity_error && syndrome[6:0] == POSITIONS[index];
+      flip[index] = parity_error && syndrome == POSITIONS[index];
   end
 
   assign corrected = data_q ^ flip;

@@ -49,3 +49,15 @@ foreach inst [$block getInsts] {
   }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# CROSSING GAPS
+# The gaps over the tag and check macros are the only horizontal ways from
+# alleys A and C to the logic block, since no horizontal layer crosses a macro.
+# Soft blockages keep them for the wires that quarters 0 and 3 send to the
+# logic block, and the rows below alley A stay open for quarter 0's own cells.
+set tag_box [[$block findInst [macro_of fakeram7_64x256 $tag_macro]] getBBox]
+set check_box [[$block findInst [macro_of fakeram_256x64 $check_macro]] getBBox]
+create_blockage -soft -region [list [expr {$core_lx + $alley_a}] [microns [$tag_box yMax]] \
+  [expr {[microns [$tag_box xMax]] + $macro_halo}] $data_y]
+create_blockage -soft -region [list [expr {[microns [$check_box xMin]] - $macro_halo}] [microns [$check_box yMax]] \
+  $die_ux $data_y]

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set site            asap7sc7p5t
 set core_margin     1.08            ;# four rows, twenty sites
-set alleys          {12.15 18.68 10.26} ;# A, B and C, west to east
+set alleys          {11.43 18.68 10.0} ;# A, B and C, west to east
 set band_gap        6.0             ;# between the tag band and the data macros
 set track_step      0.048           ;# M4 pitch, so macro pins sit on tracks
 
