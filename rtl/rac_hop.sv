@@ -17,12 +17,15 @@ module rac_hop #(
   logic             push;
   logic             pop;
   logic             head_free;
-  logic [1:0]       count_next;
+  logic             full_next;
 
-  assign push       = in_valid && in_ready;
-  assign pop        = out_valid && out_ready;
-  assign head_free  = !out_valid || pop;
-  assign count_next = 2'(out_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
+  assign push      = in_valid && in_ready;
+  assign pop       = out_valid && out_ready;
+  assign head_free = !out_valid || pop;
+
+  // Both entries stay taken only if nothing leaves, and a push comes only while an
+  // entry is free, so the late out_ready passes few gates.
+  assign full_next = spare_valid ? !out_ready : out_valid && push && !out_ready;
 
   // CONTROL
   // The head drives the outputs, so a long wire after this stage starts at a flop.
@@ -38,7 +41,7 @@ module rac_hop #(
       end else if (push) begin
         spare_valid <= 1'b1;
       end
-      in_ready <= count_next != 2'd2;
+      in_ready <= !full_next;
     end
   end
 
@@ -54,5 +57,8 @@ module rac_hop #(
     if (push && (spare_valid || !head_free))
       spare_data <= in_data;
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) full_next == (2'(out_valid) + 2'(spare_valid) + 2'(push) - 2'(pop) == 2'd2));
 
 endmodule

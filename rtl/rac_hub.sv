@@ -3,7 +3,8 @@ module rac_hub
   import rac_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,          // synchronous, from the reset synchronizer
+  input  logic                          rst_n,          // synchronous, from the reset tree
+  input  logic                          scan_en,
   input  logic                          core_ready,     // every init sweep has ended
   output logic                          init_done,
 
@@ -24,13 +25,13 @@ module rac_hub
   input  logic [BANKS-1:0]              rpt_miss,
 
   // FILLS TO THE BANKS
-  output logic [BANKS-1:0]              fl_valid,
-  input  logic [BANKS-1:0]              fl_ready,
-  output logic [47:8]                   fl_va,
-  output logic [PID_BITS-1:0]           fl_pid,
-  output logic [KEY_BITS-1:0]           fl_key,
-  output logic [EPOCH_BITS-1:0]         fl_epoch,
-  output logic [LINE_BITS-1:0]          fl_data,
+  output logic [BANKS-1:0]                 fl_valid,
+  input  logic [BANKS-1:0]                 fl_ready,
+  output logic [BANKS-1:0][47:8]           fl_va,          // one copy per bank
+  output logic [BANKS-1:0][PID_BITS-1:0]   fl_pid,
+  output logic [BANKS-1:0][KEY_BITS-1:0]   fl_key,
+  output logic [BANKS-1:0][EPOCH_BITS-1:0] fl_epoch,
+  output logic [LINE_BITS-1:0]             fl_data,
 
   // INVALIDATION OF THE BANKS
   output logic                          iv_start,
@@ -439,6 +440,7 @@ module rac_hub
   rac_hub_fill u_fill (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .core_ready  (core_ready),
     .epoch       (epoch),
     .fill_valid  (fill_valid),

@@ -150,6 +150,6 @@ module rac_hub_epochs
   end
 
   // INTERFACE CHECKS
-  a_done_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) iv_done != '0 |-> inv_busy);
+  a_done_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) iv_done != '0 |-> inv_busy);
 
 endmodule

@@ -290,10 +290,10 @@ module rac_hub_slots
   end
 
   // INTERFACE CHECKS
-  a_slot_free: assert property (@(posedge clk) disable iff (!rst_n) new_valid |-> !live[new_id]);
+  a_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) new_valid |-> !live[new_id]);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_report_check
-    a_report_live: assert property (@(posedge clk) disable iff (!rst_n)
+    a_report_live: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                     report_valid[b] |-> live[report_id[b]]);
   end
 

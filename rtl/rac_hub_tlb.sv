@@ -430,7 +430,7 @@ module rac_hub_tlb
   end
 
   // INTERFACE CHECKS
-  a_diag_single: assert property (@(posedge clk) disable iff (!rst_n) hd_valid |-> !diag_pending);
-  a_sweep_single: assert property (@(posedge clk) disable iff (!rst_n) sweep_start |-> !sweep_active);
+  a_diag_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_valid |-> !diag_pending);
+  a_sweep_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sweep_start |-> !sweep_active);
 
 endmodule

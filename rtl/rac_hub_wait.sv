@@ -175,6 +175,6 @@ module rac_hub_wait
   end
 
   // INTERFACE CHECKS
-  a_alloc_room: assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> alloc_ready);
+  a_alloc_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_valid |-> alloc_ready);
 
 endmodule

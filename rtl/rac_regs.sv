@@ -41,11 +41,11 @@ module rac_regs
 
   // BANK MACROS
   output logic [BANKS-1:0]            dg_valid,
-  output logic                        dg_write,
-  output logic [2:0]                  dg_sel,
-  output logic [7:0]                  dg_addr,
-  output logic [2:0]                  dg_lane,
-  output logic [31:0]                 dg_wdata,
+  output logic [BANKS-1:0]            dg_write,
+  output logic [BANKS-1:0][2:0]       dg_sel,
+  output logic [BANKS-1:0][7:0]       dg_addr,
+  output logic [BANKS-1:0][2:0]       dg_lane,
+  output logic [BANKS-1:0][31:0]      dg_wdata,
   input  logic [BANKS-1:0]            dg_done,
   input  logic [BANKS-1:0][31:0]      dg_rdata
 );
@@ -184,6 +184,16 @@ module rac_regs
       diag_addr <= bus_wdata[13:0];
   end
 
+  // Each bank gets its own copy of the address, one cycle behind and placed on the
+  // way to it, because the banks lie far apart. DIAG_ADDR is written by an access of
+  // its own, so the copies have settled before any command.
+  diag_addr_t bank_addr [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      bank_addr[b] <= diag_addr;
+  end
+
   // DIAG_DATA
   for (genvar k = 0; k < 8; k++) begin : g_lane
     logic        load;
@@ -240,8 +250,12 @@ module rac_regs
   assign rg_wdata = diag_data[3:0];
   assign hd_addr  = diag_addr.word;
   assign hd_wdata = diag_data[3:0];
-  assign dg_sel   = diag_addr.macro;
-  assign dg_addr  = diag_addr.word;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      dg_sel[b]  = bank_addr[b].macro;
+      dg_addr[b] = bank_addr[b].word;
+    end
+  end
 
   // ERROR COUNTERS
   // The bank pulses are counted into a register first because they come over long

@@ -31,9 +31,9 @@ module rac_regs_diag
 
   // BANK MACROS
   output logic [BANKS-1:0]            dg_valid,
-  output logic                        dg_write,
-  output logic [2:0]                  dg_lane,
-  output logic [31:0]                 dg_wdata,
+  output logic [BANKS-1:0]            dg_write,
+  output logic [BANKS-1:0][2:0]       dg_lane,
+  output logic [BANKS-1:0][31:0]      dg_wdata,
   input  logic [BANKS-1:0]            dg_done,
   input  logic [BANKS-1:0][31:0]      dg_rdata
 );
@@ -43,7 +43,11 @@ module rac_regs_diag
   logic             to_region;
   logic             to_way;
   logic [BANKS-1:0] to_bank;
+  logic [7:0]       bank_lane;      // a bank access, one copy per DIAG_DATA lane
   logic [BANKS-1:0] bank_select;
+  logic [2:0]       lane;
+  logic [31:0]      lane_data;
+  logic [BANKS-1:0] bank_valid;
   logic [2:0]       lane_last;
   logic [2:0]       lane_next;
   logic             answer;         // registered done of the current access
@@ -53,8 +57,8 @@ module rac_regs_diag
   logic [31:0]      bank_rdata;
 
   assign bank_select = group == 3'd0 ? '0 : BANKS'(1) << (group - 3'd1);
-  assign finished    = answer && dg_lane == lane_last;
-  assign lane_next   = start ? 3'd0 : dg_lane + 3'd1;
+  assign finished    = answer && lane == lane_last;
+  assign lane_next   = start ? 3'd0 : lane + 3'd1;
 
   // SEQUENCE
   // A bank takes one 32-bit lane per access, so a bank word is walked lane by lane.
@@ -62,19 +66,19 @@ module rac_regs_diag
     if (!rst_n) begin
       busy     <= 1'b0;
       done     <= 1'b0;
-      rg_valid <= 1'b0;
-      hd_valid <= 1'b0;
-      dg_valid <= '0;
+      rg_valid   <= 1'b0;
+      hd_valid   <= 1'b0;
+      bank_valid <= '0;
     end else begin
       done     <= finished;
       rg_valid <= start && group == 3'd0 && macro == 3'd0;
       hd_valid <= start && group == 3'd0 && macro != 3'd0;
       if (start)
-        dg_valid <= bank_select;
+        bank_valid <= bank_select;
       else if (answer && !finished)
-        dg_valid <= to_bank;
+        bank_valid <= to_bank;
       else
-        dg_valid <= '0;
+        bank_valid <= '0;
       if (start)
         busy <= 1'b1;
       else if (finished)
@@ -89,6 +93,7 @@ module rac_regs_diag
       to_region  <= group == 3'd0 && macro == 3'd0;
       to_way     <= group == 3'd0 && macro != 3'd0;
       to_bank    <= bank_select;
+      bank_lane  <= {8{|bank_select}};
       hd_way     <= 2'(macro - 3'd1);
       if (group == 3'd0)
         lane_last <= 3'd0;
@@ -103,29 +108,59 @@ module rac_regs_diag
 
   always_ff @(posedge clk) begin
     if (start || answer) begin
-      dg_lane  <= lane_next;
-      dg_wdata <= data[lane_next];
+      lane      <= lane_next;
+      lane_data <= data[lane_next];
     end
+  end
+
+  // BANK COPIES
+  // The banks lie far apart, so each gets its own copy of the access, one cycle
+  // behind, placed on the way to it. A bank access therefore takes one more cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dg_valid <= '0;
+    else
+      dg_valid <= bank_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    dg_write <= {BANKS{write_held}};
+    dg_lane  <= {BANKS{lane}};
+    dg_wdata <= {BANKS{lane_data}};
   end
 
   assign rg_write = write_held;
   assign hd_write = write_held;
-  assign dg_write = write_held;
 
   // ANSWER CAPTURE
   // The done pulses and read data come over long wires from the banks and the hub,
-  // so they are registered before they reach the clock gates of DIAG_DATA.
+  // so they are registered before they reach the clock gates of DIAG_DATA. A bank's
+  // answer is registered once more on its way, like its access.
+  logic [BANKS-1:0]       bank_done;
+  logic [BANKS-1:0][31:0] bank_answer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_done <= '0;
+    else
+      bank_done <= dg_done;
+  end
+
+  always_ff @(posedge clk) begin
+    bank_answer <= dg_rdata;
+  end
+
   always_comb begin
     bank_rdata = '0;
     for (int b = 0; b < BANKS; b++)
-      bank_rdata = bank_rdata | (dg_rdata[b] & {32{to_bank[b]}});
+      bank_rdata = bank_rdata | (bank_answer[b] & {32{to_bank[b]}});
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       answer <= 1'b0;
     else
-      answer <= busy && (rg_done || hd_done || |(dg_done & to_bank));
+      answer <= busy && (rg_done || hd_done || |(bank_done & to_bank));
   end
 
   rac_clock_gate u_answer_gate (
@@ -140,12 +175,13 @@ module rac_regs_diag
   end
 
   // READ RESULT
+  // Each lane has its own copy of the access kind, because the lanes fan out to
+  // 256 DIAG_DATA flops.
   always_comb begin
-    result_lanes = '0;
-    if (answer && !write_held)
-      result_lanes = |to_bank ? 8'd1 << dg_lane : 8'h0f;
+    for (int k = 0; k < 8; k++) begin
+      result_lanes[k] = answer && !write_held && (bank_lane[k] ? lane == 3'(k) : k < 4);
+      result_data[k]  = bank_lane[k] ? answer_data[31:0] : answer_data[32*(k%4) +: 32];
+    end
   end
-
-  assign result_data = |to_bank ? {8{answer_data[31:0]}} : {2{answer_data}};
 
 endmodule

@@ -30,16 +30,16 @@ module rac_req_pipe
   output logic [REQTAG_BITS-1:0]  hq_tag,
   input  logic [SLOTS-1:0]        id_free,
 
-  // LOOKUPS TO THE BANKS
-  output logic [BANKS-1:0]        lk_valid,
-  input  logic [BANKS-1:0]        lk_ready,
-  output logic [ID_BITS-1:0]      lk_id,
-  output logic [47:8]             lk_va,
-  output logic [PID_BITS-1:0]     lk_pid,
-  output logic [KEY_BITS-1:0]     lk_key,
-  output logic [GROUP_BITS-1:0]   lk_group,
-  output logic [REQTAG_BITS-1:0]  lk_tag,
-  output logic                    lk_region_ok,
+  // LOOKUPS TO THE BANKS, ONE COPY PER BANK
+  output logic [BANKS-1:0]                  lk_valid,
+  input  logic [BANKS-1:0]                  lk_ready,
+  output logic [BANKS-1:0][ID_BITS-1:0]     lk_id,
+  output logic [BANKS-1:0][47:8]            lk_va,
+  output logic [BANKS-1:0][PID_BITS-1:0]    lk_pid,
+  output logic [BANKS-1:0][KEY_BITS-1:0]    lk_key,
+  output logic [BANKS-1:0][GROUP_BITS-1:0]  lk_group,
+  output logic [BANKS-1:0][REQTAG_BITS-1:0] lk_tag,
+  output logic [BANKS-1:0]                  lk_region_ok,
 
   // REGION FAULTS TO THE RESPONSE PATH
   output logic                    rf_valid,
@@ -71,23 +71,34 @@ module rac_req_pipe
     logic [47:6]                  base;
   } region_t;
 
+  typedef struct packed {
+    logic [ID_BITS-1:0]     id;
+    request_t               request;
+  } lookup_t;
+
   request_t               head;
   logic                   head_valid;
   logic                   advance;
-  request_t               stage;
-  logic [ID_BITS-1:0]     stage_id;
-  logic                   stage_fresh;    // first cycle in stage 1, region table output valid
-  logic                   stage_busy;
-  logic                   stage_open;
+  lookup_t                entry [2];
+  logic [1:0]             entry_region;   // region result of each entry, once checked
+  logic                   first;          // entry at the front of stage 1
+  logic [1:0]             count;
+  logic                   room;
+  logic                   write_entry;
+  logic                   fresh;          // an entry's first cycle, region table output valid
+  logic                   fresh_entry;
+  lookup_t                checked;
   logic                   lookup_go;
   region_t                region_entry;
   logic                   region_pass;
-  logic                   region_ok;
+  logic                   front_region;
+  logic                   taken_region;
   logic                   sent;
   logic [REQTAG_BITS-1:0] sent_tag;
   logic                   fault_push;
   logic                   fault_ready;
   logic                   fault_room;
+  logic [1:0]             fault_free;
   logic [SLOTS-1:0]       slot_free;
   logic [ID_BITS-1:0]     slot_next;
   logic                   init_busy;
@@ -139,56 +150,108 @@ module rac_req_pipe
   end
 
   // STAGE 1
-  // A request that may still fail its region check enters only when the fault
-  // buffer can hold its answer, because lk_valid is a flop and cannot be withdrawn.
-  assign lookup_go  = |(lk_valid & lk_ready);
-  assign stage_busy = |lk_valid;
-  assign stage_open = !stage_busy || lookup_go;
+  // Two entries, kept in place and read through pointers, so that a bank's ready,
+  // which comes from across the die, steers only the few flops of the pointers and
+  // the lookup valids, and the decision to take a request waits on no bank.
+  assign lookup_go   = |(lk_valid & lk_ready);
+  assign write_entry = first ^ (count != 2'd0);
+  assign checked     = fresh_entry ? entry[1] : entry[0];
 
+  // A request that may still fail its region check enters only when the fault
+  // buffer can hold the answers of it and of every lookup ahead of it, because
+  // lk_valid is a flop and cannot be withdrawn.
   always_comb begin
-    case ({stage_busy, fault_push})
-      2'b00:   fault_room = fault_ready;
-      2'b11:   fault_room = 1'b0;
-      default: fault_room = !rf_valid;
-    endcase
+    if (!rf_valid)
+      fault_free = 2'd2;
+    else if (fault_ready)
+      fault_free = 2'd1;
+    else
+      fault_free = 2'd0;
   end
 
-  assign advance = head_valid && stage_open && |slot_free && !rg_valid && fault_room;
+  assign fault_room = {1'b0, fault_free} >= 3'(count) + 3'(fault_push) + 3'd1;
+  assign advance    = head_valid && room && |slot_free && !rg_valid && fault_room;
+
+  logic [1:0] count_next;
+  logic       first_next;
+  logic [1:0] front_bank;
+
+  assign count_next = count + 2'(advance) - 2'(lookup_go);
+  assign first_next = first ^ lookup_go;
+  assign front_bank = advance && write_entry == first_next ? head.va[7:6]
+                    : first_next ? entry[1].request.va[7:6] : entry[0].request.va[7:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid    <= '0;
-      stage_fresh <= 1'b0;
+      count    <= '0;
+      first    <= 1'b0;
+      room     <= 1'b0;
+      lk_valid <= '0;
+      fresh    <= 1'b0;
     end else begin
-      if (advance)
-        lk_valid <= BANKS'(1) << head.va[7:6];
-      else if (lookup_go)
-        lk_valid <= '0;
-      stage_fresh <= advance;
+      count    <= count_next;
+      first    <= first_next;
+      room     <= count_next != 2'd2;
+      lk_valid <= count_next == 2'd0 ? '0 : BANKS'(1) << front_bank;
+      fresh    <= advance;
     end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic    entry_clk;
+    lookup_t value;
+
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (advance && write_entry == 1'(i)),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {slot_next, head};
+    end
+
+    assign entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      stage    <= head;
-      stage_id <= slot_next;
-    end
+    if (!rst_n)
+      fresh_entry <= 1'b0;
+    else if (advance)
+      fresh_entry <= write_entry;
   end
 
-  assign hq_valid = stage_fresh;
-  assign hq_id    = stage_id;
-  assign hq_va    = stage.va;
-  assign hq_pid   = stage.pid;
-  assign hq_key   = stage.key;
-  assign hq_group = stage.group;
-  assign hq_tag   = stage.tag;
+  assign hq_valid = fresh;
+  assign hq_id    = checked.id;
+  assign hq_va    = checked.request.va;
+  assign hq_pid   = checked.request.pid;
+  assign hq_key   = checked.request.key;
+  assign hq_group = checked.request.group;
+  assign hq_tag   = checked.request.tag;
 
-  assign lk_id    = stage_id;
-  assign lk_va    = stage.va[47:8];
-  assign lk_pid   = stage.pid;
-  assign lk_key   = stage.key;
-  assign lk_group = stage.group;
-  assign lk_tag   = stage.tag;
+  // Each bank reads the front through its own copy of the pointer, so that each
+  // lookup bus runs from its own multiplexer to one bank.
+  logic [BANKS-1:0] bank_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_first <= '0;
+    else
+      bank_first <= {BANKS{first_next}};
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_lookup
+    lookup_t copy;
+
+    assign copy        = bank_first[b] ? entry[1] : entry[0];
+    assign lk_id[b]    = copy.id;
+    assign lk_va[b]    = copy.request.va[47:8];
+    assign lk_pid[b]   = copy.request.pid;
+    assign lk_key[b]   = copy.request.key;
+    assign lk_group[b] = copy.request.group;
+    assign lk_tag[b]   = copy.request.tag;
+  end
 
   // REGION CHECK
   // The bounds are compared as a tree of 6-bit groups, because the check has only
@@ -209,21 +272,33 @@ module rac_req_pipe
 
   assign region_entry = region_rdata[100:0];
   assign region_pass  = region_entry.valid &&
-                        region_entry.owner == stage.pid &&
-                        at_least(stage.va, region_entry.base) &&
-                        at_least(region_entry.limit, stage.va) &&
-                        region_entry.permit[stage.group];
+                        region_entry.owner == checked.request.pid &&
+                        at_least(checked.request.va, region_entry.base) &&
+                        at_least(region_entry.limit, checked.request.va) &&
+                        region_entry.permit[checked.request.group];
 
-  // The result is taken while the macro output is valid and held while the lookup
-  // waits for its bank, so it drives lk_region_ok in the cycle after the transfer.
+  // The result is taken while the macro output is valid and kept with its entry.
+  // The front's result is registered in every cycle, so after a transfer it drives
+  // lk_region_ok for the lookup just taken.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      region_ok <= 1'b0;
-    else if (stage_fresh)
-      region_ok <= region_pass;
+      entry_region <= '0;
+    else if (fresh)
+      entry_region <= fresh_entry ? {region_pass, entry_region[0]} : {entry_region[1], region_pass};
   end
 
-  assign lk_region_ok = region_ok;
+  assign front_region = fresh && fresh_entry == first ? region_pass
+                      : first ? entry_region[1] : entry_region[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_region <= 1'b0;
+      lk_region_ok <= '0;
+    end else begin
+      taken_region <= front_region;
+      lk_region_ok <= {BANKS{front_region}};
+    end
+  end
 
   // REGION FAULTS
   always_ff @(posedge clk) begin
@@ -234,11 +309,10 @@ module rac_req_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_go)
-      sent_tag <= stage.tag;
+    sent_tag <= first ? entry[1].request.tag : entry[0].request.tag;
   end
 
-  assign fault_push = sent && !region_ok;
+  assign fault_push = sent && !taken_region;
 
   rac_hop #(
     .WIDTH(REQTAG_BITS)
@@ -309,8 +383,9 @@ module rac_req_pipe
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) fault_push |-> fault_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) (id_free & slot_free) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) rg_valid |-> !init_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fault_push |-> fault_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_first == {BANKS{first}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (id_free & slot_free) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rg_valid |-> !init_busy);
 
 endmodule

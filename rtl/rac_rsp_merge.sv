@@ -6,6 +6,7 @@ module rac_rsp_merge #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [INPUTS-1:0]            in_valid,
   output logic [INPUTS-1:0]            in_ready,
   input  logic [INPUTS-1:0][WIDTH-1:0] in_data,
@@ -24,7 +25,9 @@ module rac_rsp_merge #(
   logic [WIDTH-1:0]  first_data;
   logic [WIDTH-1:0]  second_data;
   logic              head_free;
-  logic [1:0]        count_next;
+  logic              full_next;
+  logic              empty_next;
+  logic [1:0]        count_next;    // for the checks
   logic [INPUTS-2:0] last;          // waiting input served last, zero for the top one
   logic [INPUTS-1:0] after_last;
   logic [INPUTS-1:0] waiting;
@@ -43,12 +46,32 @@ module rac_rsp_merge #(
   assign head_free  = !out_valid || out_ready;
   assign count_next = 2'(out_valid) + 2'(spare_valid) + 2'(|push) + 2'(|second) - 2'(out_valid && out_ready);
 
+  // OCCUPANCY AFTER THE EDGE
+  // Spelled out case by case instead of counted, so that the late out_ready passes
+  // few gates: a full stage takes no push, one line takes at most one, and only an
+  // empty stage takes two.
+  assign full_next  = spare_valid ? !out_ready : out_valid ? |push && !out_ready : |second;
+  assign empty_next = !spare_valid && !(|push) && head_free;
+
+  // DATA SELECT
+  // The data multiplexers are steered by the registered readies and the valids,
+  // never by the ready from downstream, which would otherwise share their fanout
+  // with the handshake of the stage before. At most two inputs are offered a slot,
+  // and an offer that no valid takes up selects data that is not kept.
+  logic [INPUTS-1:0] ready_low;
+  logic [INPUTS-1:0] ready_high;
+  logic [INPUTS-1:0] first_pick;
+
+  assign ready_low  = lowest(in_ready);
+  assign ready_high = in_ready & ~ready_low;
+  assign first_pick = |(in_valid & ready_low) || ready_high == '0 ? ready_low : ready_high;
+
   always_comb begin
     first_data  = '0;
     second_data = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      first_data  = first_data | (in_data[i] & {WIDTH{first[i]}});
-      second_data = second_data | (in_data[i] & {WIDTH{second[i]}});
+      first_data  = first_data | (in_data[i] & {WIDTH{first_pick[i]}});
+      second_data = second_data | (in_data[i] & {WIDTH{ready_high[i]}});
     end
   end
 
@@ -82,38 +105,57 @@ module rac_rsp_merge #(
         spare_valid <= spare_valid || |push;
       end
 
-      if (count_next == 2'd2)
+      if (full_next)
         in_ready <= '0;
       else if (|waiting)
         in_ready <= waiting_first;
-      else if (count_next == 2'd0)
+      else if (empty_next)
         in_ready <= PREFERRED;
       else if (|push)
         in_ready <= push;
       else
         in_ready <= FIRST_PREFERRED;
 
-      if (count_next != 2'd2 && |waiting)
+      if (!full_next && |waiting)
         last <= waiting_first[INPUTS-2:0];
     end
   end
 
   // DATA
   // The head reloads whenever it is free, also with nothing to take while out_valid
-  // falls, so that the late out_ready drives one enable alone.
-  always_ff @(posedge clk) begin
-    if (head_free)
-      out_data <= spare_valid ? spare_data : first_data;
+  // falls, so that the late out_ready drives one clock gate alone. Its fanout to the
+  // data flops then stays off the control paths.
+  logic head_clk;
+  logic spare_clk;
+
+  rac_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (head_free),
+    .scan_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  rac_clock_gate u_spare_gate (
+    .clk    (clk),
+    .enable (|push),
+    .scan_en(scan_en),
+    .gclk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= spare_valid ? spare_data : first_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (|push)
-      spare_data <= |second ? second_data : first_data;
+  always_ff @(posedge spare_clk) begin
+    spare_data <= |second ? second_data : first_data;
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(spare_valid && |push));
-  assert property (@(posedge clk) disable iff (!rst_n) !(out_valid && |second));
-  assert property (@(posedge clk) disable iff (!rst_n) count_next == 2'd0 |-> !(|push));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid && |push));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(out_valid && |second));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next == 2'd0 |-> !(|push));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) full_next == (count_next == 2'd2) && empty_next == (count_next == 2'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |push |-> first == (push & first_pick));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |second |-> second == ready_high);
 
 endmodule

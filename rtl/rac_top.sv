@@ -88,12 +88,37 @@ module rac_top
 
   // RESETS
   logic core_rst_n;
+  logic west_ready_rst_n;
+  logic host_ready_rst_n;
   logic apb_reset_n;
 
   rac_reset_sync u_core_reset (
     .clk      (clk),
     .rst_in_n (rst_n),
     .rst_out_n(core_rst_n)
+  );
+
+  // The response path, far from the hub's loads, has a synchronizer of its own.
+  logic response_rst_n;
+
+  rac_reset_sync u_response_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .rst_out_n(response_rst_n)
+  );
+
+  // The ready gates have synchronizers of their own beside their pins, so that no
+  // ready output waits on the core reset tree.
+  rac_reset_sync u_west_ready_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .rst_out_n(west_ready_rst_n)
+  );
+
+  rac_reset_sync u_host_ready_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .rst_out_n(host_ready_rst_n)
   );
 
   rac_reset_sync u_apb_reset (
@@ -138,13 +163,13 @@ module rac_top
 
   logic [BANKS-1:0]                    lk_valid;
   logic [BANKS-1:0]                    lk_ready;
-  logic [ID_BITS-1:0]                  lk_id;
-  logic [47:8]                         lk_va;
-  logic [PID_BITS-1:0]                 lk_pid;
-  logic [KEY_BITS-1:0]                 lk_key;
-  logic [GROUP_BITS-1:0]               lk_group;
-  logic [REQTAG_BITS-1:0]              lk_tag;
-  logic                                lk_region_ok;
+  logic [BANKS-1:0][ID_BITS-1:0]       lk_id;
+  logic [BANKS-1:0][47:8]              lk_va;
+  logic [BANKS-1:0][PID_BITS-1:0]      lk_pid;
+  logic [BANKS-1:0][KEY_BITS-1:0]      lk_key;
+  logic [BANKS-1:0][GROUP_BITS-1:0]    lk_group;
+  logic [BANKS-1:0][REQTAG_BITS-1:0]   lk_tag;
+  logic [BANKS-1:0]                    lk_region_ok;
 
   logic [BANKS-1:0]                    rpt_valid;
   logic [BANKS-1:0]                    rpt_ready;
@@ -158,10 +183,10 @@ module rac_top
 
   logic [BANKS-1:0]                    fl_valid;
   logic [BANKS-1:0]                    fl_ready;
-  logic [47:8]                         fl_va;
-  logic [PID_BITS-1:0]                 fl_pid;
-  logic [KEY_BITS-1:0]                 fl_key;
-  logic [EPOCH_BITS-1:0]               fl_epoch;
+  logic [BANKS-1:0][47:8]              fl_va;
+  logic [BANKS-1:0][PID_BITS-1:0]      fl_pid;
+  logic [BANKS-1:0][KEY_BITS-1:0]      fl_key;
+  logic [BANKS-1:0][EPOCH_BITS-1:0]    fl_epoch;
   logic [LINE_BITS-1:0]                fl_data;
 
   logic                                iv_start;
@@ -171,11 +196,11 @@ module rac_top
   logic [BANKS-1:0]                    iv_done;
 
   logic [BANKS-1:0]                    dg_valid;
-  logic                                dg_write;
-  logic [2:0]                          dg_sel;
-  logic [7:0]                          dg_addr;
-  logic [2:0]                          dg_lane;
-  logic [31:0]                         dg_wdata;
+  logic [BANKS-1:0]                    dg_write;
+  logic [BANKS-1:0][2:0]               dg_sel;
+  logic [BANKS-1:0][7:0]               dg_addr;
+  logic [BANKS-1:0][2:0]               dg_lane;
+  logic [BANKS-1:0][31:0]              dg_wdata;
   logic [BANKS-1:0]                    dg_done;
   logic [BANKS-1:0][31:0]              dg_rdata;
 
@@ -216,7 +241,7 @@ module rac_top
   logic                                bus_error;
 
   // READY GATING
-  // Each ready port is also forced low by its reset synchronizer, which asserts as soon
+  // Each ready port is also forced low by a reset synchronizer, which asserts as soon
   // as the reset pin falls, so no port takes a transfer while its reset pin is low.
   logic req_ready_held;
   logic fill_ready_held;
@@ -224,10 +249,10 @@ module rac_top
   logic xlat_rsp_ready_held;
   logic apb_pready_held;
 
-  assign req_ready      = req_ready_held && core_rst_n;
-  assign fill_ready     = fill_ready_held && core_rst_n;
-  assign inv_ready      = inv_ready_held && core_rst_n;
-  assign xlat_rsp_ready = xlat_rsp_ready_held && core_rst_n;
+  assign req_ready      = req_ready_held && west_ready_rst_n;
+  assign fill_ready     = fill_ready_held && host_ready_rst_n;
+  assign inv_ready      = inv_ready_held && host_ready_rst_n;
+  assign xlat_rsp_ready = xlat_rsp_ready_held && host_ready_rst_n;
   assign apb_pready     = apb_pready_held && apb_reset_n;
 
   // WEST STRIP
@@ -276,6 +301,7 @@ module rac_top
   rac_hub u_hub (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .core_ready    (core_ready),
     .init_done     (hub_init_done),
     .hq_valid      (hq_valid),
@@ -360,13 +386,13 @@ module rac_top
     .rst_n       (bank_rst_n[0]),
     .lk_valid    (lk_valid[0]),
     .lk_ready    (lk_ready[0]),
-    .lk_id       (lk_id),
-    .lk_va       (lk_va),
-    .lk_pid      (lk_pid),
-    .lk_key      (lk_key),
-    .lk_group    (lk_group),
-    .lk_tag      (lk_tag),
-    .lk_region_ok(lk_region_ok),
+    .lk_id       (lk_id[0]),
+    .lk_va       (lk_va[0]),
+    .lk_pid      (lk_pid[0]),
+    .lk_key      (lk_key[0]),
+    .lk_group    (lk_group[0]),
+    .lk_tag      (lk_tag[0]),
+    .lk_region_ok(lk_region_ok[0]),
     .rpt_valid   (rpt_valid[0]),
     .rpt_ready   (rpt_ready[0]),
     .rpt_id      (rpt_id[0]),
@@ -377,10 +403,10 @@ module rac_top
     .rd_tag      (rd_tag[0]),
     .fl_valid    (fl_valid[0]),
     .fl_ready    (fl_ready[0]),
-    .fl_va       (fl_va),
-    .fl_pid      (fl_pid),
-    .fl_key      (fl_key),
-    .fl_epoch    (fl_epoch),
+    .fl_va       (fl_va[0]),
+    .fl_pid      (fl_pid[0]),
+    .fl_key      (fl_key[0]),
+    .fl_epoch    (fl_epoch[0]),
     .fl_data     (fl_data),
     .iv_start    (iv_start),
     .iv_pid      (iv_pid),
@@ -388,11 +414,11 @@ module rac_top
     .iv_epoch    (iv_epoch),
     .iv_done     (iv_done[0]),
     .dg_valid    (dg_valid[0]),
-    .dg_write    (dg_write),
-    .dg_sel      (dg_sel),
-    .dg_addr     (dg_addr),
-    .dg_lane     (dg_lane),
-    .dg_wdata    (dg_wdata),
+    .dg_write    (dg_write[0]),
+    .dg_sel      (dg_sel[0]),
+    .dg_addr     (dg_addr[0]),
+    .dg_lane     (dg_lane[0]),
+    .dg_wdata    (dg_wdata[0]),
     .dg_done     (dg_done[0]),
     .dg_rdata    (dg_rdata[0]),
     .err_single  (err_single[0]),
@@ -407,13 +433,13 @@ module rac_top
     .rst_n       (bank_rst_n[1]),
     .lk_valid    (lk_valid[1]),
     .lk_ready    (lk_ready[1]),
-    .lk_id       (lk_id),
-    .lk_va       (lk_va),
-    .lk_pid      (lk_pid),
-    .lk_key      (lk_key),
-    .lk_group    (lk_group),
-    .lk_tag      (lk_tag),
-    .lk_region_ok(lk_region_ok),
+    .lk_id       (lk_id[1]),
+    .lk_va       (lk_va[1]),
+    .lk_pid      (lk_pid[1]),
+    .lk_key      (lk_key[1]),
+    .lk_group    (lk_group[1]),
+    .lk_tag      (lk_tag[1]),
+    .lk_region_ok(lk_region_ok[1]),
     .rpt_valid   (rpt_valid[1]),
     .rpt_ready   (rpt_ready[1]),
     .rpt_id      (rpt_id[1]),
@@ -424,10 +450,10 @@ module rac_top
     .rd_tag      (rd_tag[1]),
     .fl_valid    (fl_valid[1]),
     .fl_ready    (fl_ready[1]),
-    .fl_va       (fl_va),
-    .fl_pid      (fl_pid),
-    .fl_key      (fl_key),
-    .fl_epoch    (fl_epoch),
+    .fl_va       (fl_va[1]),
+    .fl_pid      (fl_pid[1]),
+    .fl_key      (fl_key[1]),
+    .fl_epoch    (fl_epoch[1]),
     .fl_data     (fl_data),
     .iv_start    (iv_start),
     .iv_pid      (iv_pid),
@@ -435,11 +461,11 @@ module rac_top
     .iv_epoch    (iv_epoch),
     .iv_done     (iv_done[1]),
     .dg_valid    (dg_valid[1]),
-    .dg_write    (dg_write),
-    .dg_sel      (dg_sel),
-    .dg_addr     (dg_addr),
-    .dg_lane     (dg_lane),
-    .dg_wdata    (dg_wdata),
+    .dg_write    (dg_write[1]),
+    .dg_sel      (dg_sel[1]),
+    .dg_addr     (dg_addr[1]),
+    .dg_lane     (dg_lane[1]),
+    .dg_wdata    (dg_wdata[1]),
     .dg_done     (dg_done[1]),
     .dg_rdata    (dg_rdata[1]),
     .err_single  (err_single[1]),
@@ -454,13 +480,13 @@ module rac_top
     .rst_n       (bank_rst_n[2]),
     .lk_valid    (lk_valid[2]),
     .lk_ready    (lk_ready[2]),
-    .lk_id       (lk_id),
-    .lk_va       (lk_va),
-    .lk_pid      (lk_pid),
-    .lk_key      (lk_key),
-    .lk_group    (lk_group),
-    .lk_tag      (lk_tag),
-    .lk_region_ok(lk_region_ok),
+    .lk_id       (lk_id[2]),
+    .lk_va       (lk_va[2]),
+    .lk_pid      (lk_pid[2]),
+    .lk_key      (lk_key[2]),
+    .lk_group    (lk_group[2]),
+    .lk_tag      (lk_tag[2]),
+    .lk_region_ok(lk_region_ok[2]),
     .rpt_valid   (rpt_valid[2]),
     .rpt_ready   (rpt_ready[2]),
     .rpt_id      (rpt_id[2]),
@@ -471,10 +497,10 @@ module rac_top
     .rd_tag      (rd_tag[2]),
     .fl_valid    (fl_valid[2]),
     .fl_ready    (fl_ready[2]),
-    .fl_va       (fl_va),
-    .fl_pid      (fl_pid),
-    .fl_key      (fl_key),
-    .fl_epoch    (fl_epoch),
+    .fl_va       (fl_va[2]),
+    .fl_pid      (fl_pid[2]),
+    .fl_key      (fl_key[2]),
+    .fl_epoch    (fl_epoch[2]),
     .fl_data     (fl_data),
     .iv_start    (iv_start),
     .iv_pid      (iv_pid),
@@ -482,11 +508,11 @@ module rac_top
     .iv_epoch    (iv_epoch),
     .iv_done     (iv_done[2]),
     .dg_valid    (dg_valid[2]),
-    .dg_write    (dg_write),
-    .dg_sel      (dg_sel),
-    .dg_addr     (dg_addr),
-    .dg_lane     (dg_lane),
-    .dg_wdata    (dg_wdata),
+    .dg_write    (dg_write[2]),
+    .dg_sel      (dg_sel[2]),
+    .dg_addr     (dg_addr[2]),
+    .dg_lane     (dg_lane[2]),
+    .dg_wdata    (dg_wdata[2]),
     .dg_done     (dg_done[2]),
     .dg_rdata    (dg_rdata[2]),
     .err_single  (err_single[2]),
@@ -501,13 +527,13 @@ module rac_top
     .rst_n       (bank_rst_n[3]),
     .lk_valid    (lk_valid[3]),
     .lk_ready    (lk_ready[3]),
-    .lk_id       (lk_id),
-    .lk_va       (lk_va),
-    .lk_pid      (lk_pid),
-    .lk_key      (lk_key),
-    .lk_group    (lk_group),
-    .lk_tag      (lk_tag),
-    .lk_region_ok(lk_region_ok),
+    .lk_id       (lk_id[3]),
+    .lk_va       (lk_va[3]),
+    .lk_pid      (lk_pid[3]),
+    .lk_key      (lk_key[3]),
+    .lk_group    (lk_group[3]),
+    .lk_tag      (lk_tag[3]),
+    .lk_region_ok(lk_region_ok[3]),
     .rpt_valid   (rpt_valid[3]),
     .rpt_ready   (rpt_ready[3]),
     .rpt_id      (rpt_id[3]),
@@ -518,10 +544,10 @@ module rac_top
     .rd_tag      (rd_tag[3]),
     .fl_valid    (fl_valid[3]),
     .fl_ready    (fl_ready[3]),
-    .fl_va       (fl_va),
-    .fl_pid      (fl_pid),
-    .fl_key      (fl_key),
-    .fl_epoch    (fl_epoch),
+    .fl_va       (fl_va[3]),
+    .fl_pid      (fl_pid[3]),
+    .fl_key      (fl_key[3]),
+    .fl_epoch    (fl_epoch[3]),
     .fl_data     (fl_data),
     .iv_start    (iv_start),
     .iv_pid      (iv_pid),
@@ -529,11 +555,11 @@ module rac_top
     .iv_epoch    (iv_epoch),
     .iv_done     (iv_done[3]),
     .dg_valid    (dg_valid[3]),
-    .dg_write    (dg_write),
-    .dg_sel      (dg_sel),
-    .dg_addr     (dg_addr),
-    .dg_lane     (dg_lane),
-    .dg_wdata    (dg_wdata),
+    .dg_write    (dg_write[3]),
+    .dg_sel      (dg_sel[3]),
+    .dg_addr     (dg_addr[3]),
+    .dg_lane     (dg_lane[3]),
+    .dg_wdata    (dg_wdata[3]),
     .dg_done     (dg_done[3]),
     .dg_rdata    (dg_rdata[3]),
     .err_single  (err_single[3]),
@@ -549,7 +575,8 @@ module rac_top
   // RESPONSE PATH
   rac_rsp_path u_rsp_path (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (response_rst_n),
+    .scan_en   (scan_en),
     .rd_valid  (rd_valid),
     .rd_ready  (rd_ready),
     .rd_data   (rd_data),

@@ -150,3 +150,213 @@ no DRC count exists for them yet.
      - not run
      - 51.3%
      - bank_floorplan_d.rst
+   * - E: D with the diagnostic word in each quarter's decoder registers
+     - bank
+     - global route
+     - -0.129
+     - -15.459
+     - -0.008
+     - 13,875
+     - not run
+     - 50.8%
+     - bank_floorplan_e.rst
+   * - E: one-pass diagnostic write, lanes kept in each quarter
+     - bank
+     - global route
+     - -0.097
+     - -0.250
+     - -0.008
+     - 787
+     - not run
+     - 50.0%
+     - bank_floorplan_e.rst
+   * - E: encoder select and check-bit load by quarter
+     - bank
+     - global route
+     - -0.063
+     - -0.345
+     - -0.008
+     - 256
+     - not run
+     - 50.0%
+     - bank_floorplan_e.rst
+   * - F: tag macro under the west pair, alleys 10, 20.55 and 10 um
+     - bank
+     - global route
+     - -0.179
+     - -0.380
+     - -0.009
+     - 19,357
+     - not run
+     - 51.6%
+     - bank_floorplan_f.rst
+   * - G: gaps soft-blocked, alleys 13.2, 18.68 and 9.21 um
+     - bank
+     - global route
+     - 0.000
+     - 0.000
+     - -0.008
+     - 50
+     - not run
+     - 50.0%
+     - bank_floorplan_g.rst
+   * - G: alleys 12.4, 18.68 and 10.0 um
+     - bank
+     - global route
+     - 0.000
+     - 0.000
+     - -0.009
+     - 748
+     - not run
+     - 50.1%
+     - bank_floorplan_g.rst
+   * - G: alleys 11.43, 18.68 and 10.0 um
+     - bank
+     - global route
+     - -0.027
+     - -0.056
+     - -0.009
+     - 4,619
+     - not run
+     - 51.1%
+     - bank_floorplan_g.rst
+   * - G: skid and fill selects by quarter, rows under alley A open
+     - bank
+     - global route
+     - 0.000
+     - 0.000
+     - -0.008
+     - 26
+     - not run
+     - 50.9%
+     - bank_floorplan_g.rst
+   * - G committed: stall copies by quarter, parity registered (19,121 cells)
+     - bank
+     - trial detailed route
+     - 0.000
+     - 0.000
+     - -0.009
+     - 12
+     - 0
+     - 51.1%
+     - bank_floorplan_g.rst
+   * - top 1: first placement, 133 x 157 um bank, 510 x 336 um outline
+     - top
+     - global route
+     - -0.537
+     - -122.458
+     - 0.019
+     - 54,217
+     - not run
+     - 24.9%
+     - top_place_1.rst
+   * - top 1: sliced response stages, fill slots, ready synchronizers
+     - top
+     - global route
+     - -0.375
+     - -64.026
+     - -0.007
+     - 64,616
+     - not run
+     - 24.3%
+     - top_place_1.rst
+   * - top 2: 110 x 137 um bank, 488.6 x 305.4 um outline, two-entry stage 1
+     - top
+     - global route
+     - -0.196
+     - -8.320
+     - -0.007
+     - 180
+     - not run
+     - 19.3%
+     - top_place_2.rst
+   * - top 3: stages held in placement regions
+     - top
+     - global placement
+     - -1.745
+     - -3296.398
+     - not run
+     - not run
+     - not run
+     - not placed
+     - top_place_3.rst
+   * - top 4a: merge registers behind clock gates, diagnostic copies
+     - top
+     - global route
+     - -0.097
+     - -2.516
+     - -0.007
+     - 82
+     - not run
+     - 18.7%
+     - top_place_4.rst
+   * - top 4b: diagnostic copies a cycle behind, response reset, chain order
+     - top
+     - global route
+     - -0.108
+     - -1.129
+     - -0.007
+     - 1,084
+     - not run
+     - 18.7%
+     - top_place_4.rst
+   * - top 4c: merge data steered by readies, fill pointer copies
+     - top
+     - global route
+     - -0.150
+     - -3.640
+     - -0.007
+     - 1,121
+     - not run
+     - 18.9%
+     - top_place_4.rst
+   * - top 4d: occupancy logic, fill header per bank, diagnostic answer copies
+     - top
+     - global route
+     - -0.101
+     - -1.593
+     - -0.007
+     - 1,631
+     - not run
+     - 19.1%
+     - top_place_4.rst
+   * - top 4e: region table turned to face stage 1
+     - top
+     - global route
+     - -0.082
+     - -0.613
+     - -0.007
+     - 3,003
+     - not run
+     - 19.1%
+     - top_place_4.rst
+   * - top 5a: south strip 16.2 um
+     - top
+     - global route
+     - -0.108
+     - -0.305
+     - -0.007
+     - 589
+     - not run
+     - 17.8%
+     - top_place_5.rst
+   * - top 5b: lookup bus per bank
+     - top
+     - global route
+     - -0.010
+     - -0.017
+     - -0.007
+     - 2,167
+     - not run
+     - 18.0%
+     - top_place_5.rst
+   * - top 5c: south strip 21.6 um, 504.1 x 315.1 um outline (committed)
+     - top
+     - global route
+     - 0.000
+     - 0.000
+     - -0.007
+     - 126
+     - not run
+     - 16.6%
+     - top_place_5.rst

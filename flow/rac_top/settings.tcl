@@ -2,16 +2,19 @@
 set site            asap7sc7p5t
 set core_margin     1.08
 set bank_master     rac_bank
-set west_strip      85.0            ;# request and response pins, region table, output stage
-set channel         12.0            ;# between partitions, at the limit
-set hub_width       104.0           ;# two facing pairs of translation macros, two shared alleys
-set north_strip     8.1             ;# above u_bank3, for its line pins
+set aspect          1.6             ;# outline width over height; the west strip takes what is left
+set channel         12.0            ;# between partitions, at the limit, and beside the outer bank edges
+set south_strip     21.6            ;# lookups, response stages and control pins of the bottom banks
+set top_strip       24.0            ;# fill stage and fill pins above u_bank1 and u_bank2
+set north_strip     5.4             ;# fill pins on the north edge of u_bank3
+set hub_width       100.0           ;# two facing pairs of translation macros, two shared alleys
 
 # MACROS
 set bottom_banks    {u_bank0 u_bank1 u_bank2}
 set north_bank      u_bank3
+set control_pin     lk_valid        ;# every bank turns the edge of this pin south
 set region_macro    u_region
-set region_at       {34.0 6.0}      ;# from the core's corner, within the west strip
+set region_at       {12.0 60.0}     ;# from the core's corner, within the west strip
 set tlb_macros      {u_tlb_way0 u_tlb_way1 u_tlb_way2 u_tlb_way3}
 set tlb_notch_gap   4.0             ;# between the last translation macro and the notch pins
 set macro_halo      1.08
@@ -20,11 +23,14 @@ set macro_halo      1.08
 set pin_layer_vertical   M4         ;# pins on west and east facing edges
 set pin_layer_horizontal M5         ;# pins on north and south facing edges
 set pin_length      0.4
-set west_pins       {req_* clk rst_n rsp_*}
-set notch_west_pins {fill_*}
-set notch_south_pins {xlat_* inv_* miss_*}
-set notch_south_span 60.0
-set south_pins      {apb_* scan_*}
+set response_span   58.0            ;# from the core's corner up the west edge; requests above
+set response_pins   {rsp_*}
+set request_pins    {clk rst_n req_*}
+set notch_south_pins {fill_*}
+set notch_south_span 70.0
+set notch_west_pins {miss_* xlat_* inv_*}
+set south_pins      {apb_*}
+set scan_pin_span   4.0             ;# each bank's chain pins, below its own scan pins
 
 # POWER
 set strap_layer     M5
@@ -49,7 +55,8 @@ set tap_distance    25
 # SCAN
 set scan_swaps      {DFFHQN SDFH DFFLQN SDFL}
 set scan_enable     scan_en
-set scan_chains     {clk {0 1 2 3 4 5 6 7} apb_clk {8}}
+# Chains take their pieces of the placed flops in this order, the farthest bank first.
+set scan_chains     {clk {4 5 2 3 0 1 6 7} apb_clk {8}}
 set scan_blocks {
   0 {u_bank0 0} 1 {u_bank0 1} 2 {u_bank1 0} 3 {u_bank1 1}
   4 {u_bank2 0} 5 {u_bank2 1} 6 {u_bank3 0} 7 {u_bank3 1}
@@ -60,6 +67,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set func_untimed    {scan_out*}     ;# timed in shift mode, cut in the functional SDC
+set async_inputs    {rst_n apb_rst_n} ;# asynchronous, bounded by set_max_delay alone
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set layer_adjustment 0.25
