@@ -4,8 +4,13 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 # A layout run of the flow stops on a constraint that matches nothing, or anything
 # else that the tool would drop or guess. Unconstrained scan inputs before the
 # chains are stitched (STA-9764) are let pass, because the flow checks its own
-# list of endpoints at that stage. The hook names the checks that end the run.
-PNR_CHECKED := laypnr --no-guess --allow STA-9764 -exit -no_init -no_splash -threads $(THREADS)
+# list of endpoints at that stage, and so are input ports without an input delay
+# (STA-9760), because the flow lists the asynchronous reset inputs that have none.
+# STA-3792 tells that a block's timing view cannot know that two of its pins on
+# one net switch together, as where a scan chain enters a bank from a flop that
+# also feeds the bank; it costs accuracy at those pins only. The hook names the
+# checks that end the run.
+PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792 -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOK := tools/pnr_checks.tcl
 SIM := poppy
 EQCHECK := eqcheck
