@@ -51,8 +51,8 @@ define content_key
 endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE)
 
-.PHONY: all synth-bank synth-top place-bank place-top route-bank route-top model test early early-bank early-top \
-  equiv-bank check-floorplan cell-report signoff FORCE
+.PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top model test early early-bank early-top \
+  equiv-bank check-floorplan check-floorplan-top cell-report signoff FORCE
 all: synth-bank synth-top
 
 # SYNTHESIS: RAC_BANK
@@ -127,7 +127,18 @@ $(BANK_DEF): $(BANK_NETLIST) FORCE
 
 route-bank: $(BANK_DEF)
 
-$(TOP_PLACED_DEF): $(TOP_NETLIST) FORCE
+# BANK VIEWS
+# Until the bank is routed, the top is placed against an abstract and a slow view
+# of the placed bank, which makes its figures estimates.
+$(BANK_LIB_SS) $(BANK_LEF) &: $(BANK_PLACED_DEF)
+	@echo "views of the placed bank: $(BUILD)/rac_bank/views.log"
+	@mkdir -p $(BUILD)/rac_bank/views
+	@LAYOUT_DB=$(BANK_PLACED_DB) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/views.tcl \
+	  > $(BUILD)/rac_bank/views.log 2>&1 || { tail -20 $(BUILD)/rac_bank/views.log; exit 1; }
+
+bank-views: $(BANK_LIB_SS) $(BANK_LEF)
+
+$(TOP_PLACED_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LEF) FORCE
 	$(call layout,rac_top,$(TOP_PLACE_STOP),$(TOP_LAYOUT_SETTINGS),$(TOP_PLACED_DEF))
 
 place-top: $(TOP_PLACED_DEF)
@@ -139,6 +150,9 @@ route-top: $(TOP_DEF)
 
 check-floorplan: $(BANK_PLACED_DEF)
 	$(CHECK_FLOORPLAN)
+
+check-floorplan-top: $(TOP_PLACED_DEF)
+	DESIGN=rac_top DEF=$(TOP_PLACED_DEF) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/check_floorplan.tcl
 
 # EQUIVALENCE
 # The scan outputs are left out of both sides, and scan_en is held low, since the RTL

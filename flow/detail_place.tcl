@@ -1,5 +1,5 @@
 # CONSTRAINTS
-check_constraints $results/reports/detail_place_setup.rpt $func_untimed
+check_constraints $results/reports/detail_place_setup.rpt [concat $func_untimed $async_inputs]
 
 # REPAIR
 estimate_parasitics -placement

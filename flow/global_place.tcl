@@ -4,7 +4,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # CONSTRAINTS
 # Scan inputs stay open until the chains are stitched after this placement.
-check_constraints $results/reports/global_place_setup.rpt [concat $func_untimed */SI]
+check_constraints $results/reports/global_place_setup.rpt [concat $func_untimed $async_inputs */SI]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

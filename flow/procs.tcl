@@ -151,7 +151,7 @@ proc place_pin_row {ports edge from to layer length {position ""}} {
 # the sign-off's early run, since a set_max_delay bounds some of them instead.
 proc check_constraints {report {ignore {}}} {
   check_setup -verbose > $report
-  check_setup -verbose -unconstrained_endpoints -no_clock > $report.gaps
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay > $report.gaps
   set channel [open $report.gaps]
   set lines [split [read $channel] "\n"]
   close $channel

@@ -44,6 +44,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set func_untimed    {scan_out*}     ;# timed in shift mode, cut in the functional SDC
+set async_inputs    {}              ;# asynchronous, bounded by set_max_delay alone
 set signal_layers   M2-M5
 set clock_layers    M4-M5
 set layer_adjustment 0.25

@@ -1,0 +1,28 @@
+# Abstract and slow timing view of the placed bank, for the top's layout.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/procs.tcl
+
+set design   rac_bank
+set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set database [setting LAYOUT_DB build/rac_bank/place/9_detail_place.odb]
+set out_lef  [setting BANK_LEF build/rac_bank/views/rac_bank.lef]
+set out_lib  [setting BANK_LIB build/rac_bank/views/rac_bank_ss.lib]
+source $flow_dir/libraries.tcl
+
+foreach lib $lib_files {
+  read_liberty $lib
+}
+read_db $database
+
+# CONSTRAINTS
+# The view is written without the ports' driving cell (see the bank's SDC).
+set ::bank_views 1
+read_sdc constraints/rac_bank.func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+report_wns
+
+# VIEWS
+file mkdir [file dirname $out_lef] [file dirname $out_lib]
+write_timing_model -library_name rac_bank $out_lib
+write_abstract_lef -bloat_occupied_layers $out_lef
