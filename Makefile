@@ -130,13 +130,19 @@ route-bank: $(BANK_DEF)
 # BANK VIEWS
 # Until the bank is routed, the top is placed against an abstract and a slow view
 # of the placed bank, which makes its figures estimates.
-$(BANK_LIB_SS) $(BANK_LEF) &: $(BANK_PLACED_DEF)
-	@echo "views of the placed bank: $(BUILD)/rac_bank/views.log"
-	@mkdir -p $(BUILD)/rac_bank/views
-	@LAYOUT_DB=$(BANK_PLACED_DB) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/views.tcl \
-	  > $(BUILD)/rac_bank/views.log 2>&1 || { tail -20 $(BUILD)/rac_bank/views.log; exit 1; }
+define bank_view
+	@LAYOUT_DB=$(BANK_PLACED_DB) BANK_LEF=$(BANK_LEF) BANK_LIB=$(2) CORNER=$(1) $(PNR) flow/views.tcl \
+	  > $(BUILD)/rac_bank/views_$(1).log 2>&1 || { tail -20 $(BUILD)/rac_bank/views_$(1).log; exit 1; }
+endef
 
-bank-views: $(BANK_LIB_SS) $(BANK_LEF)
+$(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF) &: $(BANK_PLACED_DEF)
+	@echo "views of the placed bank: $(BUILD)/rac_bank/views_*.log"
+	@mkdir -p $(BUILD)/rac_bank/views
+	$(call bank_view,SS,$(BANK_LIB_SS))
+	$(call bank_view,TT,$(BANK_LIB_TT))
+	$(call bank_view,FF,$(BANK_LIB_FF))
+
+bank-views: $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF)
 
 $(TOP_PLACED_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LEF) FORCE
 	$(call layout,rac_top,$(TOP_PLACE_STOP),$(TOP_LAYOUT_SETTINGS),$(TOP_PLACED_DEF))
@@ -176,7 +182,7 @@ early: early-bank early-top
 early-bank: $(EARLY_BANK_LAYOUT)
 	signoff run signoff/rac_bank.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/rac_bank.early
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_PLACED_DEF)
 	signoff run signoff/rac_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/rac_top.early
 
 cell-report: $(BANK_NETLIST) $(TOP_NETLIST)

@@ -1,4 +1,3 @@
-# Abstract and slow timing view of the placed bank, for the top's layout.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/procs.tcl
 
@@ -7,7 +6,11 @@ set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set database [setting LAYOUT_DB build/rac_bank/place/9_detail_place.odb]
 set out_lef  [setting BANK_LEF build/rac_bank/views/rac_bank.lef]
 set out_lib  [setting BANK_LIB build/rac_bank/views/rac_bank_ss.lib]
+set corner   [setting CORNER SS]
 source $flow_dir/libraries.tcl
+
+# One corner a session, so that each view has its own corner's clock-to-output.
+set lib_files [string map [list _SS_ _${corner}_] $lib_files]
 
 foreach lib $lib_files {
   read_liberty $lib
@@ -25,4 +28,6 @@ report_wns
 # VIEWS
 file mkdir [file dirname $out_lef] [file dirname $out_lib]
 write_timing_model -library_name rac_bank $out_lib
-write_abstract_lef -bloat_occupied_layers $out_lef
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_lef
+}
