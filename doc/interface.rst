@@ -122,7 +122,7 @@ signal                    dir  meaning
 ``xlat_req_vpn[47:12]``   out  virtual page
 ``xlat_req_pid[11:0]``    out  process ID
 ``xlat_req_key[7:0]``     out  region key
-``xlat_req_epoch[1:0]``   out  current epoch when it was sent
+``xlat_req_epoch[1:0]``   out  epoch of the request (section Epochs and invalidation)
 ``xlat_rsp_valid``        in   translation response valid
 ``xlat_rsp_ready``        out  cache takes it
 ``xlat_rsp_vpn[47:12]``   in   page of the request it answers
@@ -257,7 +257,9 @@ fault, on the response port with ``XLAT_FAULT``.
 
 A translation response whose epoch is not current is not installed. Every miss of
 its page, PID and key that has sent its ``xlat_req`` sends it again with the
-current epoch, whatever epoch it sent with before. The host can therefore see more
+current epoch, whatever epoch it sent with before. This holds for a stale response
+with ``xlat_rsp_fault`` set too. Its waiting misses ask again and are not answered
+with ``XLAT_FAULT``. The host can therefore see more
 than one ``xlat_req`` outstanding for one page, and it answers each of them.
 
 A current response without a fault is installed in set ``vpn[19:12]`` of the
@@ -274,7 +276,10 @@ Epochs and invalidation
 The epoch is a 2-bit count, 0 after core reset, advanced by one (modulo 4) at the
 edge at which an invalidation transfers. A request takes the current epoch when it
 reads the translation cache, and that value leaves as ``miss_epoch``, even if an
-invalidation is taken before the miss leaves.
+invalidation is taken before the miss leaves. An ``xlat_req`` carries the epoch that
+is current when the request enters the cache's translation output buffer. If an
+invalidation is taken while it waits there, ``xlat_req_epoch`` is one behind the
+current epoch when it transfers, and its response is stale.
 
 The cache counts the misses and translation requests outstanding for each epoch
 value. A miss counts from when it enters the cache's miss output buffer, before its
@@ -304,6 +309,8 @@ cache port and every other issue of each bank. While the banks keep moving, the
 acknowledge therefore takes at most about twice its idle time. A bank that has
 stopped because a response or outcome cannot leave holds its sweep too, so
 ``rsp_ready`` or ``miss_ready`` held low can hold ``inv_ack`` back.
+
+A request taken at the same edge as ``inv_ack`` counts as taken before it.
 
 What a user may rely on:
 
@@ -353,15 +360,20 @@ Single and double errors
 ------------------------
 
 Each 64-bit word of a line has 8 check bits of an extended Hamming (72,64) code
-(SEC-DED). A single flipped bit is corrected in the returned line and counted in
-``ERR_CORRECTED``. A double error is counted in ``ERR_UNCORRECTED``, the way is
+(SEC-DED). A single flipped bit is corrected in the returned line.
+``ERR_CORRECTED`` counts one for each lookup that corrected at least one word, however
+many of its eight words were corrected, and a lookup with any double error counts
+only in ``ERR_UNCORRECTED``. A double error is counted in ``ERR_UNCORRECTED``, the way is
 cleared (if it still holds the failing line), and the request leaves as a miss.
 Errors are injected by diagnostic writes of data or check words, which write the
 bits as given, without new check bits.
 
-Check bit ``j`` (0 to 6) of word ``i`` is the even parity of the data bits whose
-position ``p`` (1 to 71, counting the 72-bit code word with check bits at the
-powers of two) has bit ``j`` set. Check bit 7 is the even parity of the other 71
+The code word positions run from 1 to 71. Check bits 0 to 6 take the positions
+that are powers of two (1, 2, 4 and so on up to 64). Data bit ``k`` takes the
+``k``-th position that is not a power of two, counting from ``k`` = 0, so data bits 0,
+1, 2 and 3 sit at positions 3, 5, 6 and 7, and data bit 63 at position 71. Check bit
+``j`` of word ``i`` is the even parity of the data bits whose position has bit ``j``
+set. Check bit 7 is the even parity of the other 71
 bits of the code word. The check byte of word ``i`` is at bits ``[8i+7:8i]`` of
 the check word.
 
@@ -371,7 +383,9 @@ Pseudo-LRU
 Each set keeps three bits. Bit 0 points at the pair of ways to replace next (0 for
 ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way within ways 0 and 1, bit 2 at
 the way within ways 2 and 3. A hit or an install of way ``w`` points every bit on
-its path away from ``w``. The bits are 0 after reset and after the init sweep.
+its path away from ``w``. A lookup whose tag matches counts as a hit here even when
+its data then shows a double error, because the bits are updated at the tag compare,
+before the error is known. The bits are 0 after reset and after the init sweep.
 
 Resets
 ------
@@ -381,7 +395,9 @@ and releases after two edges of its own clock. Every ready output
 (``req_ready``, ``fill_ready``, ``inv_ready``, ``xlat_rsp_ready``,
 ``apb_pready``) is forced low by its domain's reset synchronizer, which asserts as
 soon as the reset pin falls, so no port takes a transfer at an edge at which its
-reset pin is low.
+reset pin is low. Every valid output (``rsp_valid``, ``miss_valid``,
+``xlat_req_valid``) and ``inv_ack`` is low within three edges of ``clk`` after
+``rst_n`` falls, and stays low while ``rst_n`` is low.
 
 Core reset alone. All core state is cleared and the host interface is reset with
 the cache, so nothing owed across the reset is returned: no outcome, fill or
@@ -416,10 +432,11 @@ offset      name                 type  fields
 ``0x010``   ``ERR_CORRECTED``    RW    [15:0] single errors corrected, saturating. A write
                                        clears it
 ``0x014``   ``ERR_UNCORRECTED``  RW    [15:0] double errors, saturating. A write clears it
-``0x020``   ``DIAG_ADDR``        RW    [7:0] word address, [10:8] macro, [13:11] group
+``0x020``   ``DIAG_ADDR``        RW    [7:0] word address, [10:8] macro, [13:11] group.
+                                       0 after core reset
 ``0x024``   ``DIAG_CMD``         WO    1: read the word into ``DIAG_DATA``. 2: write
                                        ``DIAG_DATA`` into the word. The access completes
-                                       when the macro access has completed
+                                       when the macro access has completed. Reads 0
 ``0x040``   ``DIAG_DATA0``       RW    word bits [31:0]
 ``0x044``   ``DIAG_DATA1``       RW    word bits [63:32], and so on in steps of 4 bytes
                                        and 32 bits up to ``DIAG_DATA6`` at ``0x058``
@@ -437,6 +454,10 @@ group  macro  instance                     words  width
 1-4    1-4    data 0 to 3 of that bank     256    128, address ``{set, way}``
 1-4    5      check bits of that bank      256    64, ``DIAG_DATA0`` and ``DIAG_DATA1``
 =====  =====  ===========================  =====  =========================================
+
+The ``DIAG_DATA`` registers have no reset value. A read of one that has not been
+written by the APB or by a diagnostic read since power-up returns an undefined
+value.
 
 Any other group and macro ends with ``PSLVERR``. For a word narrower than 256 bits
 the higher ``DIAG_DATA`` registers are not written by a read and not used by a

@@ -475,353 +475,262 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline follows from the macros and from the cell estimate at 51% utilization,
-where utilization is standard-cell area (taps included, filler and decap excluded)
-over the core less the macros. The derivation below rests on the planning estimate.
+The planning estimate below set the target. Utilization is standard-cell area (taps
+included, filler and decap excluded) over the core less the macros.
 
-Macro area:
+- Macros. Four data macros (4 x 16.72 x 84 = 5,617.92 um\ :sup:`2`), one check
+  macro (16.72 x 42 = 702.24 um\ :sup:`2`) and one tag macro (33.25 x 46.8 =
+  1,556.10 um\ :sup:`2`) take 7,876.26 um\ :sup:`2`.
+- Cells. About 4,300 of the 22,000 planned cells are registers, SDFHx1 cells of
+  0.365 um\ :sup:`2` after the scan swap. The other 17,700 are taken at 0.095
+  um\ :sup:`2`, between NAND2xp5 (0.058) and the XOR2xp5 and AO22x1 cells (0.131)
+  that dominate the syndrome, compare and multiplexer logic. The mean is 0.148
+  um\ :sup:`2`, about 3,250 um\ :sup:`2` of cells, plus about 100 um\ :sup:`2` of
+  taps (a tap every 25 um, end caps at row ends and macro edges).
+- At 51% this asks for about 6,570 um\ :sup:`2` of placement area beside the macros.
 
-- four data macros, 4 x 16.72 x 84 = 5,617.92 um\ :sup:`2`
-- one check macro, 16.72 x 42 = 702.24 um\ :sup:`2`
-- one tag macro, 33.25 x 46.8 = 1,556.10 um\ :sup:`2`
-- total 7,876.26 um\ :sup:`2`
+The placed bank (record ``bank_floorplan_g``) holds 3,452 um\ :sup:`2` of cells and
+taps in 6,761 um\ :sup:`2` of core outside the macros, which is **51.1%**, on a
+netlist of 19,121 cells and 4,873 flops. Its outline is **109.188 x 136.89 um**
+(core inset 1.08 um on each side). The height is the data macros, a 6 um gap and the
+tag macro (84 + 6 + 46.8 um, rounded up to rows). The width is the four data macros
+and the three alleys (4 x 16.72 + 11.43 + 18.68 + 10.0 um, rounded up to sites).
 
-Mean cell area. About 4,300 of the 22,000 cells are registers: lookup buffer 150,
-fill buffer 1,148 and its check bits 64, stage registers of I, W and D 367, E and F
-1,192, skid 1,040, report queue 12, pseudo-LRU 192, sweep, diagnostic and error state
-about 150. After the scan swap they are SDFHx1 cells of 1.350 x 0.270 = 0.365
-um\ :sup:`2`. The other 17,700 cells are taken at 0.095 um\ :sup:`2`, a cell about
-0.35 um wide, between NAND2xp5 (0.058) and the XOR2xp5 and AO22x1 cells (0.131) that
-dominate the syndrome, compare and multiplexer logic. The mean is
-(4,300 x 0.365 + 17,700 x 0.095) / 22,000 = 0.148 um\ :sup:`2`, and the cells take
-about 3,250 um\ :sup:`2`.
-
-Taps. With a tap every 25 um and end caps at each row end and macro edge, the rows
-below hold about 3,450 tap cells of 0.108 x 0.270 um, or 100 um\ :sup:`2`.
-
-Core. (3,250 + 100) / 0.51 = 6,569 um\ :sup:`2` of placement area, plus the macros,
-gives 14,445 um\ :sup:`2`. The height is set by the tag macro standing above the data
-macros: 84 + 2.58 + 46.8 = 133.38 um, which is 494 rows of 0.27 um. The width is
-14,445 / 133.38 = 108.30 um, rounded up to 2,008 sites of 0.054 um, 108.432 um.
-
-Outline. A core inset of 1.08 um (4 rows) on each side gives a partition of
-**110.592 x 135.54 um**. Utilization is 3,350 / (108.432 x 133.38 - 7,876.26) = 50.9%,
-and with 8% more logic in the final revision (3,250 x 1.08 + 100) / 6,586 = 54.8%.
-
-The first placement of the bank did not hold this. To route, it needed alleys of
-16 um at the data macros' pin faces, in an outline of 133.1 x 156.9 um, and it reached
-26% utilization. A floorplan that reaches 51% is being worked on, and the partition
-outline, with the top outline that follows from it, is frozen at RTL freeze.
+With 8% more logic in the final revision the estimate gives about 55%. That logic
+has not been placed, and alley A has the least room for it.
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
 
-All macros stand upright, because its signal and supply pins are on M4 and its M4
-power stripes must cross the M5 straps. A data macro's 267 signal pins all lie on one
-84 um face (read data low, write data in the middle, address and controls at the top).
-We place the data macros as two back-to-back pairs with each pin face looking into an
-alley of logic, and the tag macro stands above the west pair with its pins facing the
-lookup logic.
+All macros stand upright, because their signal and supply pins are on M4 and their
+M4 power stripes must cross the M5 straps. A data macro's 267 signal pins all lie on
+one 84 um face, with the read data at its south end. The data macros stand along the
+north edge as two back-to-back pairs, and each pin face looks into an alley of logic.
+The tag macro stands in the southwest corner facing east onto the lookup logic, and
+the check macro in the southeast corner facing west. The logic block lies between
+them, under alley B.
 
-Positions are the lower-left corners in the partition, for the unmirrored bank.
+Positions are the lower-left corners in the partition, in um.
 
 =============  ===============  ======  ================  ==============================
-instance       macro            orient  lower left (um)   pin face
+instance       macro            orient  lower left        pin face
 =============  ===============  ======  ================  ==============================
-``u_data0``    fakeram_256x128  R0      11.08, 1.08       west, into alley A
-``u_data1``    fakeram_256x128  MY      27.80, 1.08       east, into alley B
-``u_data2``    fakeram_256x128  R0      66.072, 1.08      west, into alley B
-``u_data3``    fakeram_256x128  MY      82.792, 1.08      east, into alley C
-``u_tag``      fakeram7_64x256  MY      11.27, 87.66      east, into the port region
-``u_check``    fakeram_256x64   R0      72.92, 87.66      west, into the port region
+``u_data0``    fakeram_256x128  R0      12.51, 52.848     west, into alley A
+``u_data1``    fakeram_256x128  MY      29.23, 52.848     east, into alley B
+``u_data2``    fakeram_256x128  R0      64.63, 52.848     west, into alley B
+``u_data3``    fakeram_256x128  MY      81.35, 52.848     east, into alley C
+``u_tag``      fakeram7_64x256  MY      0, 0              east, onto the logic block
+``u_check``    fakeram_256x64   R0      92.468, 0         west, onto the logic block
 =============  ===============  ======  ================  ==============================
 
 =============  ==================  ===============  ==================================
 region         x (um)              y (um)           contents
 =============  ==================  ===============  ==================================
-alley A        1.08 to 11.08       1.08 to 134.46   quarter 0 of the line (bits
-                                                    [127:0]): E, F, skid, fill data
-                                                    and encoder
-alley B        44.52 to 66.072     1.08 to 85.08    quarters 1 and 2
-alley C        99.512 to 109.512   1.08 to 134.46   quarter 3
-gap row        1.08 to 109.512     85.08 to 87.66   addresses, check bytes and controls
-                                                    of alleys A and C
-port region    44.52 to 109.512    87.66 to 134.46  port buffers, arbiter, compare,
+alley A        1.08 to 12.51       52.848 to top    quarter 0 of the line (bits
+                                                    [127:0])
+alley B        45.95 to 64.63      52.848 to top    quarters 1 and 2
+alley C        98.07 to 108.07     52.848 to top    quarter 3
+tag gap        12.51 to 34.33      46.8 to 52.848   soft placement blockage, wires of
+                                                    quarter 0
+check gap      91.39 to 109.188    42.0 to 52.848   soft placement blockage, wires of
+                                                    quarter 3
+logic block    34.33 to 91.39      below 52.848     port buffers, arbiter, compare,
                                                     pseudo-LRU, sweep, diagnostic,
                                                     report, fill header
 =============  ==================  ===============  ==================================
 
-Alley widths follow from the logic of a quarter: about 816 register bits (E and F
-registers with their check bytes, two skid lines, two fill entries) and the syndrome,
-correction and encoder logic of two words, about 430 um\ :sup:`2` of cells, which
-needs about 845 um\ :sup:`2` at 51%. Alleys A and C are 10 um wide and hold one
-quarter each (840 um\ :sup:`2` in the macro band, more along the edge above it).
-Alley B is 21.552 um wide and holds two. The compare logic drives the address pins of
-``u_data1`` and ``u_data2``, which sit at the top of alley B directly below it, and
-reaches ``u_data0``, ``u_data3`` and ``u_check`` through the gap row in about 40 um.
+No horizontal layer crosses a macro, so the gap over the tag macro (6.05 um, about
+160 tracks) is quarter 0's only way to the logic block, and the gap over the check
+macro (10.85 um) quarter 3's. The soft blockages keep cells out of both gaps, so
+that they hold wires. The rows directly under alley A stay open, because the low
+bits of quarter 0 sit there next to the read pins at the foot of ``u_data0``.
 
-Standard cells keep 1.08 um from each macro edge that faces logic, to leave room for
-the pin stubs and the strap vias. Back-to-back macro edges abut.
+The alleys were sized for 51%. Alley C is the 10 um that the floorplan check asks of
+a face on the outline, alley B the 18.68 um that holds 256 fill pins at 1.5 tracks a
+pin, and alley A takes the rest.
 
-Pin escape
-~~~~~~~~~~
+The line datapath is sliced by quarter, and each quarter keeps its own register
+copies of the signals that would otherwise steer all four from one flop:
 
-The technology LEF gives the routing pitches: M3 0.036 um (vertical), M4 0.048 um
-(horizontal), M5 0.048 um (vertical), M6 and M7 0.064 um (horizontal and vertical).
+- the skid occupancy,
+- the spare-entry valid of the fill buffer,
+- the stall register,
+- the lane select and the write select of a diagnostic access.
 
-- At a data macro's face, 84 / 0.048 = 1,750 M4 tracks meet 267 pins, 15% of them, and
-  each pin leaves on a track of its own.
-- If the nets had to turn and run along the face, one macro would need
-  267 x 0.048 = 12.8 um of M5, and a pair sharing an alley 25.6 um. The logic that uses
-  the pins (E registers, write data, address drivers) therefore sits in the alley, and
-  most nets end within a few micrometres of their pin.
-- Into the port region, across the top of the macro band (y = 85), cross only the
-  line data of alley B, the check bytes and the addresses. Alleys A and C keep their
-  quarters in their own columns up to the side pins. The crossing nets are 512 line
-  bits, 64 check bits each way and about 40 addresses and controls, about 680. They
-  have 2,259 M5 tracks over the core width less 9.3% for straps, 2,049, plus half the
-  M3 tracks of the alleys, 41.55 / 0.036 / 2 = 577, in all about 2,630 tracks, a use
-  of 26%.
-- The busiest column is alley B: about 600 nets on 407 M5 tracks over the alley, 299
-  M3 tracks (half of them) and 158 M5 tracks over the west half of ``u_data2``, 864 in
-  all, a use of 69%.
+The skid writes on every hit, and only its occupancy waits for the double error. The
+parity of each word is registered directly, and the check bits from the check macro
+join the data trees at their ends. Without these copies, timing-driven placement
+pulled quarter 0 out of alley A and the route overflowed by 4,619 tracks at this
+outline.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-The bank has 1,296 signal pins, 1,024 of them line bits. The line quarters leave on
-the edge next to their alley, and the rest on the north (port) edge, away from the tag
-macro.
+The bank has 1,296 signal pins, 1,024 of them line bits. The control edge is south,
+where the logic block is. The top turns every bank so that this edge faces its
+strip or band.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 7 18 8 43 8 8
+===========  ======  =========================================================
+edge         layer   pins
+===========  ======  =========================================================
+west         M4      ``rd_data[127:0]`` and ``fl_data[127:0]``, each level with
+                     its pin on ``u_data0``
+east         M4      ``rd_data[511:384]`` and ``fl_data[511:384]``, level with
+                     ``u_data3``
+north        M5      ``fl_data[383:128]`` over alley B
+south        M5      from the tag macro's face eastward: lookup, report, fill
+                     header and handshake, invalidation, ``clk``, ``rst_n``, then
+                     ``rd_data[383:128]`` with ``rd_valid``, ``rd_ready`` and
+                     ``rd_tag``, then ``dg_*``, ``err_*`` and ``scan_*``
+===========  ======  =========================================================
 
-   * - edge
-     - layer
-     - span (um)
-     - tracks
-     - ports
-     - pins
-     - use
-   * - north
-     - M5
-     - x 44.52 to 109.512
-     - 1,354
-     - ``rd_data[383:128]``, ``rd_valid``, ``rd_ready``, ``rd_tag``,
-       ``fl_data[383:128]``, fill header and handshake, ``lk_*``, ``rpt_*``, ``iv_*``,
-       ``clk``, ``rst_n``
-     - 696
-     - 51%
-   * - west
-     - M4
-     - y 1.08 to 134.46
-     - 2,778
-     - ``rd_data[127:0]`` in the north half, ``fl_data[127:0]`` in the south half
-     - 256
-     - 9%
-   * - east
-     - M4
-     - y 1.08 to 134.46
-     - 2,778
-     - ``rd_data[511:384]`` in the north half, ``fl_data[511:384]`` in the south half,
-       ``dg_*``, ``err_*``, ``scan_*``
-     - 344
-     - 12%
+Partition results
+~~~~~~~~~~~~~~~~~
 
-Putting the line quarters on the side edges keeps the north edge at about one pin per
-two tracks. All 1,296 pins on the free 65 um of the north edge would need 96% of its
-M5 tracks.
+The figures of record ``bank_floorplan_g`` are at SS with ideal clocks, before the
+clock tree and before any timing or hold repair:
+
+================================  ====================
+figure                            value
+================================  ====================
+utilization                       51.1%
+WNS / TNS at placement            0 / 0 ps
+WNS / TNS at global route         0 / 0 ps
+worst hold at placement           -9 ps
+trial global route overflow       12 tracks
+trial detailed route              0 violations
+================================  ====================
+
+Four more seeds of the global placer gave 9, 5, 43 and 27 tracks of overflow, all
+with WNS 0 at global route. What overflow is left lies at the mouth of alley B. The
+trial detailed route ran once, on the default seed, with the clock as one net.
 
 Top outline
 ~~~~~~~~~~~
 
-The top is an L: a bottom leg holding the west strip and ``u_bank0`` to ``u_bank2``,
-and a northwest leg holding ``u_bank3`` and the hub. The northeast corner is left to
-the host-interface block.
+The top is an L. The bottom leg holds the west strip and ``u_bank0`` to
+``u_bank2`` over a south strip. The north-west leg holds ``u_bank3`` and the hub.
+The north-east corner is the notch, left to the host-interface block. All banks
+stand in R0, so that every control edge faces south.
 
-- The height is 1.08 + 135.54 (bottom leg) + 12 (band between the legs) + 135.54
-  (northwest leg) + 1.08 = 285.24 um.
-- The outline is 1.6:1, which makes it 1.6 x 285.24 = 456.38 um wide. Three
-  partitions and three 12 um channels (between the banks and east of ``u_bank2``)
-  take 3 x 110.592 + 3 x 12 = 367.78 um and leave 88.6 um for the west strip, set to
-  88.56 um. The outline is **456.336 x 285.24 um** (1.60:1).
-- The northwest leg holds a 12 um channel at the west edge, ``u_bank3``, a 12 um
-  channel and the 100 um hub, 12 + 110.592 + 12 + 100 = 234.592 um.
-- The notch is 456.336 - 234.592 = 221.744 um wide and runs from y = 160.62 (the top
-  of the 24 um top strip) to the top, 124.62 um. That is 48.6% of the width and 43.7%
-  of the height, a little less than a quarter, because the top strip takes 12 um of
-  it. The outline covers 102,532 um\ :sup:`2`.
+The figures below are those of record ``top_place_5``, run 5c, which placed the top
+with the timing view and abstract written from the placed bank of record
+``bank_floorplan_d`` (110.16 x 136.89 um). The bank of record ``bank_floorplan_g`` is
+0.97 um narrower, and the top has not been placed with it yet.
 
-All coordinates in um, origin at the southwest corner:
+- Height: margin 1.08, south strip 21.6, bank 136.89, band 12, bank 136.89, north
+  strip 5.4 and margin 1.08 um, rounded to the M4 pitch and to rows, 315.090 um.
+- Width: 1.6 times the height, 504.144 um (1.60:1).
+- Along the bottom leg, three banks, two 12 um channels between them and a 12 um
+  channel east of ``u_bank2`` leave the west strip the rest, 135.5 um.
+- The top strip under the notch is 24 um high and holds the fill stage. The notch
+  starts at x = 235.278 and y = 183.33 um.
+- The south strip was first 12 um. Its trial route overflowed by 3,003 tracks
+  (run 4e), and it was widened to 16.2 um (589) and then 21.6 um (126).
 
-================  ======================  ==================  ===============================
-region            x                       y                   contents
-================  ======================  ==================  ===============================
-west strip        0 to 88.56              0 to 136.62         request and response pins,
-                                                              input register, ``u_region``,
-                                                              west output stage, APB block,
-                                                              reset synchronizers, clock root
-``u_bank0``       88.56 to 199.152        1.08 to 136.62      R0
-channel           199.152 to 211.152      1.08 to 136.62      response stage slices
-``u_bank1``       211.152 to 321.744      1.08 to 136.62      R0
-channel           321.744 to 333.744      1.08 to 136.62      response stage slices
-``u_bank2``       333.744 to 444.336      1.08 to 136.62      R0
-east channel      444.336 to 456.336      1.08 to 136.62      quarter 3 of ``u_bank2``
-band              0 to 234.592            136.62 to 148.62    channel between the legs,
-                                                              stages near ``u_bank0``
-top strip         234.592 to 456.336      136.62 to 160.62    stages near ``u_bank1``, fill
-                                                              to ``u_bank1`` and ``u_bank2``
-west channel      0 to 12                 148.62 to 284.16    quarter 3 of ``u_bank3``
-``u_bank3``       12 to 122.592           148.62 to 284.16    R180, port edge facing south
-hub channel       122.592 to 134.592      148.62 to 284.16    quarter 0 of ``u_bank3``
-hub               134.592 to 234.592      148.62 to 284.16    translation macros and hub
-                                                              logic
-================  ======================  ==================  ===============================
+All coordinates in um, origin at the south-west corner, rounded to 0.1 um:
 
-``u_bank3`` is mirrored about both axes (R180), so that its port edge faces the band
-and its north-edge pins lie above the west strip. Its macros then stand in MX and R180,
-which keep them upright (no 90 degree turn), with the same pin layer and stripe
-direction as R0 and MY.
+================  ================  ================  ====================================
+region            x                 y                 contents
+================  ================  ================  ====================================
+south strip       1.1 to 503.1      1.1 to 22.7       lookups to the bottom banks,
+                                                      response slices of quarters 1
+                                                      and 2, bank control nets
+west strip        1.1 to 136.6      22.7 to 159.6     request and response pins, input
+                                                      register, stage 1, ``u_region``,
+                                                      west output stage, APB block
+``u_bank0``       136.6 to 246.7    22.7 to 159.6     R0
+channel           246.7 to 258.7    22.7 to 159.6     quarter 3 slice of the merge
+                                                      beside ``u_bank1``
+``u_bank1``       258.7 to 368.9    22.7 to 159.6     R0
+channel           368.9 to 380.9    22.7 to 159.6     quarter 3 of ``u_bank1``
+``u_bank2``       380.9 to 491.0    22.7 to 159.6     R0
+east channel      491.0 to 503.1    22.7 to 159.6     quarter 3 of ``u_bank2``
+band              1.1 to 235.3      159.6 to 171.6    control edge of ``u_bank3``
+top strip         235.3 to 503.1    159.6 to 183.3    fill slots under the fill pins
+``u_bank3``       13.1 to 123.3     171.6 to 308.4    R0, control edge on the band
+north strip       13.1 to 123.3     308.4 to 314.0    north fill pins of ``u_bank3``
+hub               135.3 to 231.3    171.6 to 314.0    translation macros and hub logic
+================  ================  ================  ====================================
 
-The channels between partitions, and between a partition and the outline, are 12 um.
-The top strip is not a channel. Its 24 um carry the fill header and quarters 1 and 2
-to ``u_bank1`` and ``u_bank2`` and the lookups of ``u_bank1`` (399 nets) on M6 and
-M4, about 514 usable tracks after straps, and hold the stages near ``u_bank1``.
+``u_region`` stands 12 um in from the west edge and 60 um up in the west strip,
+turned MY, so that its pin face looks east onto the input register, the region check
+and stage 1.
 
-West strip and hub
-~~~~~~~~~~~~~~~~~~
+The four translation macros stand at the hub's north side in two facing pairs, the
+inner faces of each pair sharing a 14.6 um alley that opens south onto the hub
+logic. The last macro keeps 4 um from the notch.
 
-The west strip is 88.56 x 136.62 um. Its request and response pins (606 on the west
-edge, 2,846 M4 tracks, 21%) face the input register and the west output stage.
-``u_region`` stands upright (R0) 12 um in from the west edge at the height of the
-request pins, where ``req_key`` reaches its address pins within the input cycle. APB
-and scan pins (102) sit on the south edge below the strip, next to the APB block. The
-strip holds far less logic than its area, because its width is set by the outline.
+Top pins
+~~~~~~~~
 
-The hub is 100 x 135.54 um. The four translation macros stand in two facing pairs at
-its north end, each pair sharing a 12 um alley that holds the way compare and the
-page-number select: 4.56 + (16.72 + 12 + 16.72) x 2 + 4.56 = 100 um. The macros take
-y = 200.16 to 284.16, and the hub logic takes the 51.54 um below them, next to the
-band and the inner corner of the L.
+==========================  =======================  ==================================
+ports                       edge                     place
+==========================  =======================  ==================================
+``rsp_*``                   west, M4                 lowest 58 um of the edge
+``req_*``, ``clk``,         west, M4                 above the responses
+``rst_n``
+``fill_*``                  notch south edge, M5     70 um from the notch corner
+                                                     eastward
+``miss_*``, ``xlat_*``,     notch west edge, M4      beside the hub
+``inv_*``
+``apb_*``                   south, M5                below the west strip
+``scan_in[k]``,             south, M5                below the bank that chain k
+``scan_out[k]``                                      visits, under its own scan pins
+==========================  =======================  ==================================
 
-==================  ======  ==================
-instance            orient  lower left (um)
-==================  ======  ==================
-``u_tlb_way0``      MY      139.152, 200.16
-``u_tlb_way1``      R0      167.872, 200.16
-``u_tlb_way2``      MY      184.592, 200.16
-``u_tlb_way3``      R0      213.312, 200.16
-==================  ======  ==================
+Stage placement
+~~~~~~~~~~~~~~~
 
-The fill port (579 pins) sits on the notch's south edge from the inner corner
-eastward (x = 234.6 to 299.6, 1,354 M5 tracks, 43%). The miss, translation and
-shootdown ports (306 pins) sit on the notch's west edge next to the hub logic
-(y = 160.62 to 200.16, 823 M4 tracks, 37%).
+Placement regions were tried and dropped (record ``top_place_3``), because the
+placer fenced every other cell out of them. The stages are placed by what they
+connect to, which is set by the RTL:
 
-Bus routes
-~~~~~~~~~~
+- Every response stage is cut into four slices, one per line quarter. Each slice
+  keeps its own copy of the stage's valid, ready and round-robin state, so a ready
+  steers only its own quarter. In run 5c quarters 1 and 2 of both merges sit in the
+  south strip, quarter 3 of the merge beside ``u_bank1`` in the channel east of it,
+  quarter 0 of the merge beside ``u_bank0`` west of that bank, and the west output
+  stage at the response pins. The stage from ``u_bank3`` landed beside the west
+  output stage, so its long wire is the one from the bank.
+- The fill path is three fill slots that stay put from arrival to departure. Only
+  the slot pointers move, and the header, each line quarter and each bank's header
+  multiplexer have their own pointer copy. The slots sit in the top strip under the
+  fill pins.
+- Stage 1 of the request pipeline has two entries read through pointers. Each bank
+  has its own copy of the read pointer, its own lookup multiplexer and its own
+  ``lk_region_ok`` flop, so each lookup bus runs from its own driver to one bank.
+- Each bank gets its own copy of the diagnostic request, a cycle behind the engine.
 
-The response chain and the fill bus each carry 512 line bits. The response chain runs
-over the north halves of the bottom partitions and the fill bus over their south
-halves, so the two never share an M6 track range. Each stage of the response chain is
-split by line quarter and placed where its quarter leaves the banks, with its valid,
-ready and merge state kept in each slice, and all slices make the same decision.
+Top results
+~~~~~~~~~~~
 
-- Quarters 0 and 3 of the response leave a bank's side edges into the channel or
-  strip beside it. Their stage slices sit in the channels, and they cross partitions
-  on M6 in the north halves. The stage near ``u_bank1`` has its quarter 0 slice in
-  the channel west of ``u_bank1`` and its quarter 3 slice in the channel east of it.
-  The stage near ``u_bank0`` has them in the west strip and in the channel east of
-  ``u_bank0``.
-- Quarters 1 and 2 leave the north edge into the band or top strip, where their stage
-  slices sit. Between stages they drop on M7 to M6 over the north halves and rise
-  again near the next stage.
-- ``u_bank3`` has its own stage, with slices in the west channel, the hub channel and
-  the band above the west strip. Its hub-side quarter crosses ``u_bank3`` on M6 to
-  the west channel.
-- The fill quarters 0 and 3 drop from the hub on M7 over the east part of
-  ``u_bank0``, run on M6 over the south halves and enter the channels at the side
-  pins. Quarters 1 and 2 and the fill header reach ``u_bank0`` straight from the hub,
-  ``u_bank1`` and ``u_bank2`` along the top strip, and ``u_bank3`` over its port-side
-  half.
-- The lookups of ``u_bank0`` and ``u_bank1``, the request copy to the hub, the
-  reports and the invalidation run in the band and top strip (about 200 nets at the
-  busiest point of the band, of about 257 usable tracks). The lookup of ``u_bank2``
-  and the diagnostic, error and scan nets of ``u_bank1`` and ``u_bank2`` run over the
-  south halves of ``u_bank0`` and ``u_bank1``.
+Run 5c, repeated from the Makefile with the same figures, at SS with placement
+parasitics and ideal clocks. The SRAMs have typical-only timing views. The bank view
+carries placement parasitics and ideal clocks, so every timing figure here is a
+placement estimate.
 
-A hop of the response chain runs at most about 300 um from flop to flop, and the
-longest fill path (hub to the east side of ``u_bank2``) about 400 um, inside the
-450 ps that the bank constraints leave outside the partition. Repeaters sit only in
-the strip, band, channels and hub. A channel comes at least every 123 um along the
-bottom leg, so no unbuffered run is longer than one partition.
+================================  ====================
+figure                            value
+================================  ====================
+synthesized cells                 38,749
+standard-cell utilization         16.6%
+WNS / TNS at placement            0 / 0 ps
+worst setup slack at placement    +80 ps
+WNS / TNS at global route         0 / 0 ps
+worst hold at placement           -7 ps
+trial global route overflow       126 tracks
+================================  ====================
 
-Track budget over the partitions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Of the 126 overflowed tracks, 109 lie in the south strip, 9 in the band, 6 near the
+notch corner and 1 in the hub. The hold misses are the fill slot flops fed straight
+from the fill pins, left to hold repair after the clock tree. With the fast-corner
+cell views the SRAM inputs keep at least 12 ps of hold slack, 161 of 690 of them
+under 50 ps, mostly the write data of the translation macros.
 
-The top's power straps take 22.9% of M6 and of M7 (derived under Power grid and IR
-drop below). A half partition is 67.77 um high, 1,059 M6 tracks, and a partition is
-110.592 um wide, 1,728 M7 tracks. The limit is about 80% of either layer, straps
-included.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 10 30 10
-
-   * - partition
-     - M6, north half (signals)
-     - M6
-     - M6, south half (signals)
-     - M6
-   * - ``u_bank0``
-     - response chain, 522
-     - 72.2%
-     - fill quarter 0 (128), lookup of ``u_bank2``, diagnostic, error and scan of
-       ``u_bank1`` and ``u_bank2`` (205), 333 in all
-     - 54.3%
-   * - ``u_bank1``
-     - response chain, 522
-     - 72.2%
-     - fill quarters 0 and 3 (256), lookup, diagnostic, error and scan of ``u_bank2``
-       (165), 421 in all
-     - 62.7%
-   * - ``u_bank2``
-     - own quarters 1 to 3 with tag and handshake, 394
-     - 60.1%
-     - fill quarter 3, 128
-     - 35.0%
-   * - ``u_bank3``
-     - port half: fill header and quarters 1 and 2 (322), own hub-side quarter (128),
-       450 in all
-     - 65.4%
-     - far half: fill quarter 3, 128
-     - 35.0%
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 78 10
-
-   * - partition
-     - M7, signals across the width
-     - M7
-   * - ``u_bank0``
-     - fill quarters 0 and 3 dropping from the hub (256), risers of the stage near
-       ``u_bank0`` (532), 788 in all
-     - 68.5%
-   * - ``u_bank1``
-     - risers of the stage near ``u_bank1``, 532
-     - 53.7%
-   * - ``u_bank2``
-     - own quarters 1 and 2 down to M6, 266
-     - 38.3%
-   * - ``u_bank3``
-     - fill header and quarters 1 and 2 down to the port edge, 322
-     - 41.5%
-
-Each share is signals over tracks plus 22.9%, for example 522 / 1,059 + 22.9% = 72.2%.
-The fill drop and the risers over ``u_bank0`` crowd its east 64.6 um (1,009 tracks),
-where the local use is 522 / 1,009 + 22.9% = 74.6%.
+The first check of the layout flow stops on ``rst_n`` and ``apb_rst_n``, which the
+constraints bound by ``set_max_delay`` alone, and run 5c was made with that one
+message let pass.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -835,7 +744,7 @@ Power basis:
   47 mW per bank,
 - standard cells at 1 uW per cell (22 mW per bank, 103 mW in all), our planning
   allowance until the workload run gives the activity,
-- the densest region is a bank, 69 mW on 14,990 um\ :sup:`2` = 4.60 W/mm\ :sup:`2`
+- the densest region is a bank, 69 mW on 14,947 um\ :sup:`2` = 4.62 W/mm\ :sup:`2`
   (the whole outline averages 3.28).
 
 Grid:
@@ -930,7 +839,7 @@ Budgets
      - 19,686 per partition (skid of 3 lines) and 43,049 at the top, first synthesis
    * - partition utilization
      - 51% base, about 55% final
-     - 50.9% and 54.8% planned, 26% in the first placement
+     - 51.1% placed (record ``bank_floorplan_g``), final revision not placed
    * - channels between partitions
      - at most 12 um
      - 12 um
@@ -940,9 +849,10 @@ Budgets
    * - static IR drop per rail
      - 2.5% top, 0.5% partition
      - 2.18% and 0.18% (estimates)
-   * - M6 or M7 over a partition cut
-     - at most about 80%, straps included
-     - at most 72.2% (74.6% locally)
+   * - top routing
+     - trial global route without blocking overflow
+     - 126 tracks of overflow (run 5c), bank 12 tracks and 0 detailed-route
+       violations
    * - clock uncertainty
      - setup 30 ps, hold 10 ps
      - as the target
@@ -952,6 +862,10 @@ Budgets
    * - port delays
      - west 500/500 ps, host interface 400/400 ps, APB 4 ns
      - bank ports with 450 ps outside the partition on each side
+   * - setup at SS
+     - 1,000 ps
+     - WNS 0 at global route in the bank and the top, ideal clocks (placement
+       estimate)
    * - hit latency
      - at most 12 cycles
      - 11 (``u_bank1``, ``u_bank2``), 10 (``u_bank0``, ``u_bank3``)
@@ -972,20 +886,22 @@ scripts, because the sign-off command does not measure them across the hierarchy
 Open items
 ----------
 
-- The partition outline rests on a mean cell area of 0.148 um\ :sup:`2`. The first
-  placement needed 16 um alleys and reached 26% utilization. A floorplan for 51% is
-  being worked on, and the outline, with the top outline that follows it, is frozen
-  at RTL freeze.
-- The top has about 2.9 times its estimated cells, and the hub alone about 22,000.
-  The hub region and the strips were sized for the estimate, so the top floorplan has
-  to be checked against the synthesized count.
+- The top was placed with the 110.16 um bank of record ``bank_floorplan_d``. It must
+  be placed again with the 109.188 um bank of record ``bank_floorplan_g``, which
+  gives the west strip about 138.4 um.
+- Neither level has been routed. Clock tree, timing repair, hold repair,
+  extraction and corners other than SS remain, and the timing figures rest on
+  placement parasitics, ideal clocks and typical-only SRAM views.
+- Hold into the macros is repaired after the clock tree. At the fast corner 161 of
+  the 690 SRAM inputs of the top keep less than 50 ps.
+- The top has about 2.6 times its estimated cells, 38,749 synthesized against
+  15,000.
+- The static IR estimate rests on our allowance of 1 uW per cell and the 6 um feed
+  radius. The first routed layouts and the workload's activity replace both.
+- The final revision's 8% of logic has not been placed in the bank.
 - The clear queue, the block on lookups while a clear is queued and the order of
   sweep steps before fills are not in the bank pipeline model.
 - Hits of a bank wait behind an earlier miss of that bank that cannot get the miss
   stage or a wait entry. The cache and host model takes such a report at once, so
   this case was not model-checked.
-- The IR estimate rests on our allowance of 1 uW per cell and on the 6 um feed
-  radius. The first routed layouts and the workload's activity replace both.
-- The band and top strip loads, and the M7 risers over ``u_bank0``, are checked in
-  the first global route of the top.
 - The compare-cycle budget rests on the typical-only macro views.

@@ -360,3 +360,13 @@ no DRC count exists for them yet.
      - not run
      - 16.6%
      - top_place_5.rst
+   * - top 6: make place-top on bank G, views written by the flow
+     - top
+     - placement
+     - -0.007
+     - -0.007
+     - -0.007
+     - not run
+     - not run
+     - 16.4%
+     - top_place_6.rst
