@@ -75,8 +75,8 @@ Resets:
   which asserts at once and releases after two edges of its clock. All other flops
   use a synchronous reset from it, because the ASAP7 scan flops have no asynchronous
   reset.
-- Each bank receives the synchronized core reset through one register stage in the
-  band or top strip at its port edge. The bank registers it once more inside, so that
+- Each bank receives the synchronized core reset through two plain register stages
+  in the top, which carry it over the long wires. The bank registers it once more inside, so that
   its own reset tree gets a whole cycle, and it therefore leaves reset one cycle after
   the top's tree.
 - Each ready output is forced low by the output of its domain's synchronizer, which
@@ -755,6 +755,10 @@ Grid:
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
   6.144 um. A strap blocks 11 tracks, and the two rails take 22 / 96 = 22.9% of each
   layer. The top's own cells have the same M1, M2 and M5 structure as a partition.
+  The first top placements use narrower straps (M6 0.288 um every 5.4 um, M7
+  0.544 um every 10.8 um, ``flow/rac_top/settings.tcl``), which by the estimate
+  below drop more than the 2.5% share. The grid is settled at the first IR run of
+  a routed top, and until then this is an open item.
 - Feed: each rail's bumps lie on a 50 um grid, and each M7 strap of that rail that
   passes under a 16 um pad is joined to it (two or three straps per pad). A partition
   is fed at the crossings of the top's M6 straps with its M5 straps.
