@@ -167,7 +167,7 @@ EQUIV_BANK_NETLIST ?= $(BANK_PLACED_NETLIST)
 BUILD_FOLDER = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing: link it to a build folder under /var/cache))
 
 equiv-bank: $(EQUIV_BANK_NETLIST) $(BANK_NETLIST)
-	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(BUILD_FOLDER)/rac_bank/eqcheck,'clk',scan_en: 0,scan_out)
+	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(BUILD_FOLDER)/rac_bank/equiv,'clk',scan_en: 0,scan_out)
 
 # CHECKS
 TEST_CHECKS := lock,design,bench,mutants
