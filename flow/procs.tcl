@@ -260,3 +260,11 @@ proc notch_corner {} {
   }
   return {}
 }
+
+# The scan enable is left free from the clock tree on, so that repair sees the
+# shift paths as well as the functional ones. Sign-off holds it by case analysis
+# in each mode.
+proc free_scan_enable {} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+}

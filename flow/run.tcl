@@ -34,6 +34,10 @@ set stages {
   7 global_place PLACEMENT  global_place.tcl
   8 scan_stitch  SCAN       scan_stitch.tcl
   9 detail_place PLACEMENT  detail_place.tcl
+  10 clock_tree  {CLOCK TREE} clock_tree.tcl
+  11 global_route ROUTING   global_route.tcl
+  12 detail_route ROUTING   detail_route.tcl
+  13 final       FINAL      final.tcl
 }
 
 proc text_hash {text} {
@@ -62,13 +66,13 @@ proc settings_section {path section} {
 # A stage's key covers its script, its settings section and the key before it,
 # so a change reruns that stage and every later one.
 set settings_file $flow_dir/$design/settings.tcl
-set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl $netlist {*}$lef_files {*}$lib_files]
+set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl $netlist {*}$lef_files {*}$lib_files {*}$fast_lib_files]
 set key [text_hash [lmap path $inputs {file_hash $path}]]
 set first_stale ""
 foreach {number stage section script} $stages {
   set script [string map [list DESIGN $design] $script]
   set parts [list $key [file_hash $flow_dir/$script] [settings_section $settings_file $section]]
-  if {$stage eq "global_place"} {
+  if {$stage in {global_place clock_tree}} {
     lappend parts [file_hash $sdc_file]
   }
   set key [text_hash $parts]
@@ -79,7 +83,7 @@ foreach {number stage section script} $stages {
   if {[file exists $stage_file($stage).key]} {
     set stored [string trim [read_text $stage_file($stage).key]]
   }
-  if {$first_stale eq "" && ($stored ne $key || ![file exists $stage_file($stage).odb])} {
+  if {$first_stale eq "" && ($stored ne $key || ![file exists $stage_file($stage).odb] || ![file exists $stage_file($stage).def])} {
     set first_stale $stage
   }
   lappend stage_names $stage
@@ -99,8 +103,13 @@ if {$all_current} {
 }
 
 # LOAD
+# Every stage sees the slow and the fast corner, so that repair mends setup and hold together.
+define_corners slow fast
 foreach lib $lib_files {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
 }
 if {$all_current} {
   set start [llength $stage_names]
@@ -119,9 +128,15 @@ if {$all_current} {
     read_db $stage_file($previous).odb
   }
 }
+# A database saved behind the clock tree is timed with propagated clocks.
+set tree_at [lsearch $stage_names clock_tree]
+if {$tree_at >= 0 && $start > $tree_at} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # RUN
 foreach stage [lrange $stage_names $start end] {

@@ -18,12 +18,23 @@ foreach lib $lib_files {
 read_db $database
 
 # CONSTRAINTS
-# The view is written without the ports' driving cell (see the bank's SDC).
+# The view is written without the ports' driving cell (see the bank's SDC). A
+# routed bank is read with its tree and its extracted wires, a placed one with
+# ideal clocks and estimated wires.
 set ::bank_views 1
+set spef [setting SPEF ""]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/rac_bank.func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 report_wns
+report_worst_slack -min
 
 # VIEWS
 file mkdir [file dirname $out_lef] [file dirname $out_lib]

@@ -72,3 +72,24 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set layer_adjustment 0.25
 set place_density   0.55
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
+set clock_ndr       half
+set setup_margin    10
+set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
+
+# ROUTING
+set route_iterations 64
+set filler_cells {}
+foreach tag {R L SL} {
+  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${kind}_ASAP7_75t_$tag
+  }
+}
+
+# FINAL
+set physical_cells  {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,25 @@
+# CONSTRAINTS
+free_scan_enable
+set handoff [setting HANDOFF build/$design/final]
+file mkdir $handoff
+
+# PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $handoff/$design.spef
+read_spef $handoff/$design.spef
+
+# REPORTS
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $results/reports/final_timing.rpt
+report_checks -path_delay min -group_path_count 20 >> $results/reports/final_timing.rpt
+report_clock_skew > $results/reports/final_skew.rpt
+report_wns > $results/reports/final_wns.rpt
+report_tns >> $results/reports/final_wns.rpt
+report_worst_slack -min >> $results/reports/final_wns.rpt
+report_design_area >> $results/reports/final_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_drv.rpt
+
+# HAND-OFF
+write_def $handoff/$design.def
+write_verilog -remove_cells $physical_cells $handoff/$design.v
+write_sdc $handoff/$design.sdc

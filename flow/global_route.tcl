@@ -1,0 +1,29 @@
+# CONSTRAINTS
+free_scan_enable
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion -congestion_report_file $results/reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns > $results/reports/global_route_before_repair.rpt
+report_tns >> $results/reports/global_route_before_repair.rpt
+report_worst_slack -min >> $results/reports/global_route_before_repair.rpt
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 50
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/global_route_congestion_final.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $results/reports/global_route_timing.rpt
+report_checks -path_delay min -group_path_count 20 >> $results/reports/global_route_timing.rpt
+report_wns > $results/reports/global_route_wns.rpt
+report_tns >> $results/reports/global_route_wns.rpt
+report_worst_slack -min >> $results/reports/global_route_wns.rpt
+report_design_area >> $results/reports/global_route_wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/global_route_drv.rpt
