@@ -8,9 +8,15 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 # (STA-9760), because the flow lists the asynchronous reset inputs that have none.
 # STA-3792 tells that a block's timing view cannot know that two of its pins on
 # one net switch together, as where a scan chain enters a bank from a flop that
-# also feeds the bank; it costs accuracy at those pins only. The hook names the
-# checks that end the run.
-PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792 -exit -no_init -no_splash -threads $(THREADS)
+# also feeds the bank; it costs accuracy at those pins only. STA-1122 tells that
+# the fast view of XOR2x2 and XNOR2x2 (RVT) has a third, non-unate arc group from
+# each input, which the slow view lacks; the unate groups of both corners are
+# read, so every arc stays timed. STA-1556 comes from the checks that end a run,
+# which ask whether every register is clocked and every endpoint timed, the same
+# at either corner. DRT-9890 tells that the router does not hold the technology
+# LEF's metal density rules, which are for fill and are judged at sign-off. The
+# hook names the checks that end a run.
+PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792,STA-1122,STA-1556,DRT-9890 -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOK := tools/pnr_checks.tcl
 SIM := poppy
 EQCHECK := eqcheck

@@ -1,6 +1,11 @@
 # CHECKS THAT END A LAYOUT RUN
 # Under --no-guess the run exits non-zero unless these pass at its last stage: a
 # legal placement with legal macros, every supply pin on a net, every register
-# clocked and every endpoint timed. Setup, hold and limits are judged later, after
-# the clock tree, so they are left out here.
-check_run {placement power_grid clocked timed}
+# clocked and every endpoint timed, and from detailed routing on every net
+# routed. Setup, hold, limits, routing rules and antennas are judged by sign-off,
+# so that a layout that misses them still reaches GDS with its misses listed.
+set pnr_checks {placement power_grid clocked timed}
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) in {detail_route final}} {
+  lappend pnr_checks routed
+}
+check_run $pnr_checks
