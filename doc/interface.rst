@@ -202,13 +202,15 @@ Translation fault. A current translation response with ``xlat_rsp_fault`` set
 answers every miss waiting on its page, PID and key with ``XLAT_FAULT`` on the
 response port. Nothing leaves on the miss port for them, and no fill follows.
 
-Order within a bank. The requests of one bank are settled in the order they were
-taken. A miss that cannot leave yet therefore holds back the bank behind it. This
-happens while ``miss_ready`` is low, while its epoch's count is at its limit
-(section Epochs and invalidation), and while all four translation-wait entries are
-taken by misses that wait for their ``xlat_rsp``. A few later hits of that bank may
-still be answered meanwhile (how many is not specified). Then the bank stops, its
-hits included, until the miss moves on.
+Waiting misses. A miss that cannot leave yet waits inside the cache, and only other
+misses can be held up behind it. This happens while ``miss_ready`` is low, while its epoch's count
+is at its limit (section Epochs and invalidation), and while all four
+translation-wait entries are taken by misses that wait for their ``xlat_rsp``.
+Meanwhile hits and region faults are answered and fills are taken as usual, so a
+host may hold ``miss_ready`` low until it has a fill taken. Waiting misses take
+request slots, of which the cache has 16. When they are all taken, ``req_ready``
+falls after at most a few more requests (how many is not specified), and it rises
+again when a waiting miss moves on. Waiting misses leave in a free order.
 
 Latency and throughput
 ----------------------
@@ -242,9 +244,12 @@ outstanding miss or translation request is a protocol error, and its effect is
 undefined.
 
 A fill is installed when ``fill_install`` is high and ``fill_epoch`` equals the
-current epoch, both when the fill leaves the cache's fill input buffer, one or more
-cycles after its transfer, and when it reaches its bank's compare stage. A fill
-taken shortly before an invalidation may therefore be dropped. An installed fill
+current epoch when the fill leaves the cache's fill input buffer, one or more
+cycles after its transfer, and equals its bank's epoch when it reaches the bank's
+compare stage. A bank takes the new epoch a few cycles after an invalidation
+transfers, before its sweep starts. A fill taken shortly before an invalidation may
+therefore be dropped, or installed and then cleared by the sweep if it matches the
+invalidation's PID and key. An installed fill
 goes into the way that already holds the same line, else into the lowest invalid
 way, else into the pseudo-LRU way, so a line is never held twice. Otherwise the
 fill is taken and dropped.
@@ -307,8 +312,17 @@ one cycle for each set of the translation cache that holds a matching entry, abo
 Under traffic the sweeps still get at least every other cycle of the translation
 cache port and every other issue of each bank. While the banks keep moving, the
 acknowledge therefore takes at most about twice its idle time. A bank that has
-stopped because a response or outcome cannot leave holds its sweep too, so
-``rsp_ready`` or ``miss_ready`` held low can hold ``inv_ack`` back.
+stopped because its responses cannot leave holds its sweep too, so ``rsp_ready``
+held low can hold ``inv_ack`` back.
+
+``inv_ack`` also waits until every request that found its translation before the
+invalidation was taken, in the translation cache or in an ``xlat_rsp``, has either
+left on the miss port or been answered on the response port. The miss port therefore never carries an earlier epoch after the
+acknowledge: between ``inv_ack`` and the next ``inv_valid`` transfer every miss
+carries the current epoch, and while an invalidation is in progress a miss carries
+the current epoch or the one before it. A ``miss_ready`` held low can thus hold
+``inv_ack`` back, and the host must not wait for ``inv_ack`` before it takes a
+miss.
 
 A request taken at the same edge as ``inv_ack`` counts as taken before it.
 
@@ -318,6 +332,9 @@ What a user may rely on:
   was present, or whose fill was outstanding, when the invalidation was taken.
 - No miss taken after ``inv_ack`` leaves with a translation of the named PID and
   key that the cache held, or had requested, when the invalidation was taken.
+- No miss leaves after ``inv_ack`` with a translation read before the invalidation
+  was taken, whenever its request was taken. A miss with such a translation leaves
+  before the acknowledge, so the host can finish its read before it reuses the page.
 - A request taken before ``inv_ack`` may still hit a line that the sweep has not
   reached yet. That outcome is free.
 - A fill of another PID or key that was outstanding when the invalidation was
@@ -413,8 +430,10 @@ whether it took effect is free.
 
 APB reset alone. The APB half returns to idle. An access in progress is abandoned
 (the requester is reset too). The core half finishes the access it was doing, which
-may therefore take effect, and returns to idle. No access is repeated. Core
-traffic is not disturbed.
+may therefore take effect, and returns to idle without acknowledging it. The first
+access after the reset is started in the core only after that, so it is never
+completed by the end of the abandoned one. No access is repeated. Core traffic is
+not disturbed.
 
 Registers
 ---------

@@ -335,15 +335,18 @@ its page that have sent their request send it again with the current epoch. This
 includes an entry that sent with a later epoch than the response, which the cache and
 host model leaves waiting. Its extra request is answered like any other.
 
-Misses and reports. A decided miss passes a one-entry stage before the two-entry miss
-output buffer. Translated wait entries go to the stage first, because they free
-entries. Behind them the bank reports take turns for the stage, and a second
-round-robin gives a free wait entry, so one miss and one wait allocation are decided
-a cycle. A hit or drop report
-ends its slot at once. A miss report waits at the head of its bank's report buffer
-until its translation result is there and it gets the miss stage or a wait entry.
-Later reports of that bank, hits included, wait behind it. The cache and host model
-takes such a report at once and keeps the request in its slot instead.
+Misses and reports. The hub takes every bank report in the cycle it arrives. A hit
+or drop ends its slot at once, and a miss marks its slot and stays there until it
+leaves. A decided miss passes a one-entry stage before the two-entry miss output
+buffer. Translated wait entries go to the stage first, because they free entries.
+Behind them a round-robin over the slots picks a missed slot whose translation hit,
+and a second one gives a free wait entry to a missed slot whose translation missed,
+so one miss and one wait allocation are decided a cycle. A miss that waits for
+``miss_ready``, its epoch's count or a wait entry thus holds only its own slot. The
+bank never stalls on the miss port, and its fills, hits and sweep go on. When
+waiting misses hold all 16 slots, the west strip stops taking requests. This is the
+rule of the cache and host model, which takes a report at once and keeps the
+request in its slot.
 
 Epoch counts. The hub keeps one 10-bit count per epoch value. A miss is counted when
 it enters the miss output buffer, and a translation request when it is sent. A fill
@@ -377,8 +380,11 @@ Flow control and throughput
   therefore carry one request a cycle with about 8 left for misses that wait on the
   miss port or on a translation. ``req_ready`` falls when no slot is free.
 - Only a bank miss whose translation missed takes one of the 4 translation-wait
-  entries and sends ``xlat_req``. A hit never waits for its own translation, but it
-  waits behind an earlier miss of its bank that cannot leave yet (section Hub).
+  entries and sends ``xlat_req``. A hit never waits for its own translation, nor for
+  an earlier miss that cannot leave yet, which waits in its slot (section Hub).
+- A bank stalls only when its responses cannot leave. Fills therefore pass while
+  ``miss_ready`` is low, and a host that holds ``miss_ready`` low until it has a
+  fill taken cannot deadlock the cache.
 - The response chain is a series of two-entry stages with registered readies, merging
   the banks round-robin, and the west output stage is a two-entry buffer behind
   ``rsp_ready``. It carries one line a cycle for a stream in one bank and for one
@@ -407,8 +413,15 @@ Invalidation and epochs
   sets the time (section Hub).
 - Under traffic both sweeps keep a fixed share of their ports (sections Bank pipeline
   and Hub), so the acknowledge stays bounded as long as the banks are not stalled. A
-  stalled bank holds its sweep with everything else, so ``rsp_ready`` or
-  ``miss_ready`` held low can hold the acknowledge back.
+  stalled bank holds its sweep with everything else, so ``rsp_ready`` held low can
+  hold the acknowledge back.
+- The acknowledge also waits until no translation read under an earlier epoch is
+  left in the cache: no slot holds a translation hit of an earlier epoch, and no
+  translated wait entry, miss stage or miss output buffer entry carries one. The
+  hub counts the misses in the output buffer and, at the advance, marks them all
+  as old, which needs two 2-bit counters. The host may reuse a page after the
+  acknowledge, so a miss with the old physical address must have left before it.
+  ``miss_ready`` held low can therefore hold the acknowledge back.
 
 The rules that a user sees are in *Remote access cache: ports and registers*, section
 Epochs and invalidation.
@@ -905,7 +918,4 @@ Open items
 - The final revision's 8% of logic has not been placed in the bank.
 - The clear queue, the block on lookups while a clear is queued and the order of
   sweep steps before fills are not in the bank pipeline model.
-- Hits of a bank wait behind an earlier miss of that bank that cannot get the miss
-  stage or a wait entry. The cache and host model takes such a report at once, so
-  this case was not model-checked.
 - The compare-cycle budget rests on the typical-only macro views.

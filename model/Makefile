@@ -32,9 +32,13 @@ dr06_epoch_wrap.expect          = epoch reused while still outstanding
 dr06_held_miss.source           = cache_host
 dr06_held_miss.switch           = COUNT_HELD: false;
 dr06_held_miss.expect           = epoch reused while still outstanding
+ack_before_held_miss.source     = cache_host
+ack_before_held_miss.switch     = HELD_BEFORE_ACK: false;
+ack_before_held_miss.expect     = miss left after inv_ack with a translation read before the invalidation
 
 VARIANTS = bank_no_forwarding bank_no_clear_cancel dr01_sweep_hit \
-           dr02_stale_response dr06_late_epoch dr06_epoch_wrap dr06_held_miss
+           dr02_stale_response dr06_late_epoch dr06_epoch_wrap dr06_held_miss \
+           ack_before_held_miss
 
 .PHONY: all check counterexamples rumur $(MODELS) $(VARIANTS)
 

@@ -13,6 +13,7 @@ const
   EPOCH_AT_TRANSLATION: true;   -- false: a miss takes the epoch as it leaves
   EPOCH_COUNTS: true;           -- false: inv_ready ignores outstanding epochs
   COUNT_HELD: true;             -- false: inv_ready ignores misses not yet sent
+  HELD_BEFORE_ACK: true;        -- false: inv_ack ignores translations not yet sent
 
 type
   slot_t: scalarset(SLOTS);
@@ -44,6 +45,8 @@ type
     bank_hit: boolean;
     hit_generation: generation_t;
     oldest: generation_t;   -- mapping that the last inv_ack before it promised
+    read_before_inv: boolean;  -- translation held when an invalidation was taken
+    read_before_ack: boolean;  -- and that invalidation has been acknowledged
   end;
 
   miss_t: record
@@ -135,6 +138,15 @@ begin
     end;
   end;
   return count;
+end;
+
+-- A translation read under an earlier epoch that has not left as a miss.
+function old_held(): boolean;
+begin
+  return exists s: slot_t do
+    (requests[s].phase = TRANSLATED | requests[s].phase = LOOKED_UP
+     | requests[s].phase = MISS_QUEUED)
+    & requests[s].translated & requests[s].epoch != epoch endexists;
 end;
 
 function inv_ready(): boolean;
@@ -247,6 +259,8 @@ begin
         requests[s].translated := true;
         requests[s].generation := 0;
         requests[s].oldest := 0;
+        requests[s].read_before_inv := false;
+        requests[s].read_before_ack := false;
         taken := 1;
       end;
     end;
@@ -298,6 +312,8 @@ ruleset s: slot_t do
     requests[s].phase := TRANSLATED;
     requests[s].epoch := epoch;
     requests[s].translated := tlb_valid & !(SWEEP_HIT_MISSES & inv_active);
+    requests[s].read_before_inv := false;
+    requests[s].read_before_ack := false;
     if requests[s].translated then
       requests[s].generation := tlb_generation;
     end;
@@ -329,6 +345,8 @@ ruleset s: slot_t do
       requests[s].phase := WAIT_SEND;
       undefine requests[s].epoch;
       undefine requests[s].generation;
+      undefine requests[s].read_before_inv;
+      undefine requests[s].read_before_ack;
     end;
     undefine requests[s].bank_hit;
     undefine requests[s].hit_generation;
@@ -351,6 +369,8 @@ ruleset s: slot_t; c: channel_t do
   begin
     assert requests[s].generation >= requests[s].oldest
       "miss left with a translation from before the invalidation";
+    assert !requests[s].read_before_ack
+      "miss left after inv_ack with a translation read before the invalidation";
     misses[c].valid := true;
     misses[c].line := requests[s].line;
     misses[c].generation := requests[s].generation;
@@ -445,6 +465,8 @@ ruleset c: channel_t do
             requests[s].epoch := response.epoch;
             requests[s].translated := true;
             requests[s].generation := response.generation;
+            requests[s].read_before_inv := false;
+            requests[s].read_before_ack := false;
           end;
         end;
       end;
@@ -468,6 +490,12 @@ begin
   assert outstanding(epoch, true) = 0 "epoch reused while still outstanding";
   inv_active := true;
   inv_mapping := mapping;
+  for s: slot_t do
+    if (requests[s].phase = TRANSLATED | requests[s].phase = LOOKED_UP
+        | requests[s].phase = MISS_QUEUED) & requests[s].translated then
+      requests[s].read_before_inv := true;
+    end;
+  end;
   iv_start_pending := true;
   tlb_swept := false;
 end;
@@ -481,13 +509,22 @@ begin
   undefine tlb_generation;
 end;
 
+-- The acknowledge waits for every translation read under an earlier epoch to
+-- leave, because the host may reuse the page once it has the acknowledge.
 rule "inv_ack"
   inv_active & tlb_swept & !iv_start_pending & bank_sweep_next = LINES
+  & !(HELD_BEFORE_ACK & old_held())
 ==>
 begin
   inv_active := false;
   tlb_swept := false;
   acked_mapping := inv_mapping;
+  for s: slot_t do
+    if (requests[s].phase = TRANSLATED | requests[s].phase = LOOKED_UP
+        | requests[s].phase = MISS_QUEUED) & requests[s].translated then
+      requests[s].read_before_ack := requests[s].read_before_inv;
+    end;
+  end;
 end;
 
 -- BANK
@@ -544,5 +581,7 @@ cover "hit after an acknowledge" exists s: slot_t do
   & requests[s].oldest > OLD_INVALIDATIONS endexists;
 cover "translation hit refused during the sweep" exists s: slot_t do
   requests[s].phase = TRANSLATED & !requests[s].translated & tlb_valid & inv_active endexists;
+cover "acknowledge held by a translation not yet sent" inv_active & tlb_swept
+  & !iv_start_pending & bank_sweep_next = LINES & old_held();
 cover "fill installed behind the sweep" bank_fills[0].valid & bank_fills[0].epoch = bank_epoch
   & bank_sweep_next < LINES & bank_fills[0].line < bank_sweep_next;

@@ -483,6 +483,8 @@ module rac_hub
     .sweep_done    (sweep_done),
     .miss_sent     (stage_sent),
     .miss_epoch    (stage_epoch),
+    .miss_out      (miss_valid && miss_ready),
+    .miss_out_epoch(miss_epoch),
     .request_sent  (send_take),
     .fill_taken    (fill_taken),
     .fill_epoch    (fill_taken_epoch),

@@ -25,14 +25,16 @@ module rac_hub_epochs
   input  logic                  sweep_done,
 
   // OUTSTANDING COUNTS
-  input  logic                  miss_sent,
+  input  logic                  miss_sent,      // into the miss output buffer
   input  logic [EPOCH_BITS-1:0] miss_epoch,
+  input  logic                  miss_out,       // transfer on the miss port
+  input  logic [EPOCH_BITS-1:0] miss_out_epoch,
   input  logic                  request_sent,   // translation request, at the current epoch
   input  logic                  fill_taken,
   input  logic [EPOCH_BITS-1:0] fill_epoch,
   input  logic                  response_taken,
   input  logic [EPOCH_BITS-1:0] response_epoch,
-  input  logic [EPOCHS-1:0]     held_epochs,    // undecided translations that will leave as misses
+  input  logic [EPOCHS-1:0]     held_epochs,    // translations not yet in the miss output buffer
   output logic [EPOCHS-1:0]     epoch_room
 );
 
@@ -49,9 +51,35 @@ module rac_hub_epochs
   logic                  cache_swept;
   logic                  finish;
 
+  logic [1:0]            buffered;       // misses in the output buffer
+  logic [1:0]            buffered_old;   // of those, misses of an earlier epoch
+  logic [1:0]            buffered_next;
+  logic                  old_held;
+
   assign inv_take   = inv_valid && inv_ready;
-  assign finish     = inv_busy && cache_swept && bank_swept == '1;
+  assign finish     = inv_busy && cache_swept && bank_swept == '1 && !old_held;
   assign next_epoch = epoch + EPOCH_BITS'(1);
+
+  // OLD TRANSLATIONS
+  // The acknowledge waits until every translation read under an earlier epoch has
+  // left on the miss port or ended, because the host may reuse the page after it.
+  // At the advance every miss in the output buffer becomes one of an earlier epoch.
+  assign old_held      = (held_epochs & ~(EPOCHS'(1) << epoch)) != '0 || buffered_old != '0;
+  assign buffered_next = buffered + 2'(miss_sent) - 2'(miss_out);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffered     <= '0;
+      buffered_old <= '0;
+    end else begin
+      buffered <= buffered_next;
+      if (inv_take)
+        buffered_old <= buffered_next;
+      else
+        buffered_old <= buffered_old + 2'(miss_sent && miss_epoch != epoch)
+                                     - 2'(miss_out && miss_out_epoch != epoch);
+    end
+  end
 
   // OUTSTANDING COUNTS
   // Answers are subtracted one cycle late, which only keeps a count high for longer
@@ -151,5 +179,9 @@ module rac_hub_epochs
 
   // INTERFACE CHECKS
   a_done_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) iv_done != '0 |-> inv_busy);
+  a_held_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                   !inv_busy |-> !old_held);
+  a_buffer_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                   buffered <= 2'd2 && buffered_old <= buffered);
 
 endmodule

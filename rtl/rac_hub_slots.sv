@@ -1,4 +1,4 @@
-// Slot table of the requests in flight between the west strip and their bank reports.
+// Slot table of the requests in flight, from the west strip until their outcome.
 module rac_hub_slots
   import rac_pkg::*;
 #(
@@ -63,6 +63,7 @@ module rac_hub_slots
   logic                    done       [SLOTS];    // translation result present
   logic                    generation [SLOTS];
   logic                    found      [SLOTS];    // translation cache hit
+  logic                    missed     [SLOTS];    // bank reported a miss
   logic [EPOCH_BITS-1:0]   stamp      [SLOTS];
   logic [PPN_BITS-1:0]     ppn        [SLOTS];
   logic [REQUEST_BITS-1:0] request    [SLOTS];
@@ -129,60 +130,44 @@ module rac_hub_slots
   assign lookup_key   = lookup_request[GROUP_BITS+REQTAG_BITS +: KEY_BITS];
 
   // REPORT DECISIONS
+  // Every report is taken at once, and a miss waits in its slot for the miss stage or
+  // a wait entry. A bank thus never stalls on the miss port, and its fills go on while
+  // miss_ready is low.
   logic [BANKS-1:0]   report_end;
-  logic [BANKS-1:0]   miss_candidate;
-  logic [BANKS-1:0]   wait_candidate;
-  logic [BANKS-1:0]   miss_grant;
-  logic [BANKS-1:0]   wait_grant;
-
+  logic [BANKS-1:0]   report_missed;
   logic [SLOTS-1:0]   translated;       // ready to leave as a miss
   logic [SLOTS-1:0]   untranslated;     // ready for a translation-wait entry
+  logic [SLOTS-1:0]   miss_slot;
+  logic [SLOTS-1:0]   wait_slot;
+
+  assign report_pop = report_valid;
 
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      report_end[b]    = report_valid[b] && !report_miss[b];
+      report_missed[b] = report_valid[b] && report_miss[b];
+    end
     for (int i = 0; i < SLOTS; i++) begin
-      translated[i]   = done[i] && found[i];
-      untranslated[i] = done[i] && !found[i];
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      report_end[b]        = report_valid[b] && !report_miss[b];
-      miss_candidate[b] = report_valid[b] && report_miss[b] && translated[report_id[b]];
-      wait_candidate[b] = report_valid[b] && report_miss[b] && untranslated[report_id[b]];
+      translated[i]   = live[i] && missed[i] && done[i] && found[i];
+      untranslated[i] = live[i] && missed[i] && done[i] && !found[i];
     end
   end
 
-  rac_hub_round_robin #(.WIDTH(BANKS)) u_miss_choice (
+  rac_hub_round_robin #(.WIDTH(SLOTS)) u_miss_choice (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(miss_candidate),
+    .request(translated),
     .advance(miss_take),
-    .grant  (miss_grant)
+    .grant  (miss_slot)
   );
 
-  rac_hub_round_robin #(.WIDTH(BANKS)) u_wait_choice (
+  rac_hub_round_robin #(.WIDTH(SLOTS)) u_wait_choice (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(wait_candidate),
+    .request(untranslated),
     .advance(wait_take),
-    .grant  (wait_grant)
+    .grant  (wait_slot)
   );
-
-  // The chosen slot is selected one-hot, so the slot decode runs beside the choice.
-  logic [BANKS-1:0][SLOTS-1:0] report_slot;
-  logic [SLOTS-1:0]            miss_slot;
-  logic [SLOTS-1:0]            wait_slot;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      report_slot[b] = SLOTS'(1) << report_id[b];
-    miss_slot = '0;
-    wait_slot = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (miss_grant[b])
-        miss_slot = miss_slot | report_slot[b];
-      if (wait_grant[b])
-        wait_slot = wait_slot | report_slot[b];
-    end
-  end
 
   always_comb begin
     miss_request = '0;
@@ -200,15 +185,13 @@ module rac_hub_slots
     end
   end
 
-  assign miss_valid = |miss_candidate;
-  assign wait_valid = |wait_candidate;
-
-  assign report_pop = report_end | (miss_take ? miss_grant : '0) | (wait_take ? wait_grant : '0);
+  assign miss_valid = |translated;
+  assign wait_valid = |untranslated;
 
   always_comb begin
-    ended = '0;
+    ended = (miss_take ? miss_slot : '0) | (wait_take ? wait_slot : '0);
     for (int b = 0; b < BANKS; b++) begin
-      if (report_pop[b])
+      if (report_end[b])
         ended[report_id[b]] = 1'b1;
     end
   end
@@ -243,6 +226,7 @@ module rac_hub_slots
         live[i]       <= 1'b0;
         pending[i]    <= 1'b0;
         done[i]       <= 1'b0;
+        missed[i]     <= 1'b0;
         generation[i] <= 1'b0;
       end
     end else begin
@@ -250,6 +234,10 @@ module rac_hub_slots
         pending[lookup_id] <= 1'b0;
       if (result_current)
         done[result_id] <= 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (report_missed[b])
+          missed[report_id[b]] <= 1'b1;
+      end
       for (int i = 0; i < SLOTS; i++) begin
         if (ended[i]) begin
           live[i]    <= 1'b0;
@@ -260,6 +248,7 @@ module rac_hub_slots
         live[new_id]       <= 1'b1;
         pending[new_id]    <= 1'b1;
         done[new_id]       <= 1'b0;
+        missed[new_id]     <= 1'b0;
         generation[new_id] <= !generation[new_id];
       end
     end
