@@ -256,7 +256,8 @@ fill is taken and dropped.
 
 A translation response with the current epoch serves every waiting miss with the
 same page, PID and key, including a miss whose own ``xlat_req`` has not been sent
-yet. Such a miss then never sends it. Each served miss leaves on the miss port with
+yet. Such a miss then sends no request, but a request that already waits in the
+output stage of ``xlat_req`` still leaves. Each served miss leaves on the miss port with
 the response's page and with ``miss_epoch`` equal to the response's epoch, or, for a
 fault, on the response port with ``XLAT_FAULT``.
 
