@@ -1,0 +1,60 @@
+# SIMULATION
+# Netlists run from x with the kit's cell models, copied for every flavour by
+# scripts/sim_cells.tcl, and without specify blocks. The root Makefile gives
+# SIM_CELLS and SRAM_MODELS.
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_GATES = -nospecify
+
+# A check ends with $(call sim_verdict,FOLDER,EXPECTED). With EXPECTED empty it
+# passes when the check passed. Otherwise the input is a bad one, and it passes
+# only when the check failed and the logs in FOLDER hold every pattern of
+# EXPECTED, separated by semicolons.
+define sim_verdict
+	@status=$$(cat $(1)/status); patterns='$(2)'; \
+	if test -z "$$patterns"; then exit $$status; fi; \
+	if test $$status -eq 0; then echo "the check passed on a bad input ($(1))"; exit 1; fi; \
+	IFS=';'; for pattern in $$patterns; do \
+	  grep -q -E -- "$$pattern" $(1)/*.log || { echo "the check failed, but not with '$$pattern' ($(1))"; exit 1; }; \
+	done; \
+	echo "failed as expected: $$patterns"
+endef
+
+# SCAN SHIFT
+# $(call scan_shift,TOP,SETTINGS,NETLISTS,FOLDER,EXPECTED) traces the chains of
+# NETLISTS and shifts a pattern through all of them at once with scan_en high.
+define scan_shift
+	@echo "scan shift of $(1) in $(firstword $(3)): $(4)"
+	@rm -rf $(4)
+	@mkdir -p $(4)
+	@status=0; \
+	tclsh scripts/scan_chains.tcl -top $(1) -settings $(2) -clocks 'clk apb_clk' -plusargs $(4)/chains.f $(3) \
+	  > $(4)/trace.log 2>&1 || status=1; \
+	cat $(4)/trace.log; \
+	if test -s $(4)/chains.f; then \
+	  $(SIM_RUN) $(SIM_GATES) $(if $(filter rac_top,$(1)),+define+SCAN_TOP) --top rac_scan_shift_tb -f $(4)/chains.f \
+	    $(SIM_CELLS) $(SRAM_MODELS) $(3) tb/rac_scan_shift_tb.sv > $(4)/sim.log 2>&1 || status=1; \
+	  grep -E '^(chain |ERROR|FATAL|SCAN SHIFT)' $(4)/sim.log || tail -20 $(4)/sim.log; \
+	  grep -q '^SCAN SHIFT PASSED' $(4)/sim.log || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	echo $$status > $(4)/status
+	$(call sim_verdict,$(4),$(5))
+endef
+
+# RESET
+# $(call reset_x,FILES,FOLDER,LEVEL,EXPECTED) runs rac_top from x through both
+# resets, idle, and fails on any control output that is x or z afterwards.
+# LEVEL is rtl or gates.
+define reset_x
+	@echo "reset x check of the $(3) of rac_top: $(2)"
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@status=0; \
+	$(SIM_RUN) $(if $(filter gates,$(3)),$(SIM_GATES)) --top rac_reset_x_tb \
+	  $(SIM_CELLS) $(SRAM_MODELS) $(1) tb/rac_reset_x_tb.sv > $(2)/sim.log 2>&1 || status=1; \
+	grep -E 'after reset|: (known|unknown)|RESET X' $(2)/sim.log || tail -20 $(2)/sim.log; \
+	grep -q '^RESET X PASSED' $(2)/sim.log || status=1; \
+	echo $$status > $(2)/status
+	$(call sim_verdict,$(2),$(4))
+endef
