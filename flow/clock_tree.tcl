@@ -21,20 +21,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
 
-# Each SRAM joins the leaf of its old net's tree whose driver is nearest. The
-# walk goes down through tree buffers only, so a gated clock stays gated.
+# Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer of
+# its old net's tree, fed from the same net. Hung on that leaf instead, its large
+# clock pin made the leaf's registers late, and the register that starts a scan
+# chain beside a data macro missed the port skew limit by 45 ps. The walk goes
+# down through tree buffers only, so a gated clock stays gated.
 proc tree_leaves {net} {
   set leaves {}
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-      lappend leaves {*}[tree_leaves [$output getNet]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]]
     } elseif {[[$inst getMaster] getType] eq "CORE"} {
       incr sinks
     }
@@ -54,26 +55,47 @@ proc net_driver {net} {
   return NULL
 }
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 foreach entry $sram_pins {
   lassign $entry pin old_net
-  lassign [[$pin getInst] getLocation] pin_x pin_y
-  set best $old_net
+  lassign [pin_centre $pin] pin_x pin_y
+  set leaf_driver NULL
   set best_distance 1e18
   foreach net [tree_leaves $old_net] {
     set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set leaf_driver $driver
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName] clocked from [$best getName]"
+  set sram [[$pin getInst] getName]
+  if {$leaf_driver eq "NULL"} {
+    $pin connect $old_net
+    puts "$sram clocked from [$old_net getName], which has no tree buffer"
+    continue
+  }
+  set suffix [regsub -all {\W} $sram _]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$suffix]
+  set net [odb::dbNet_create $block clknet_sram_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "$sram clocked by [$buffer getName], beside [$leaf_driver getName]"
 }
+global_connect
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival once the tree is built.

@@ -1,6 +1,11 @@
 # CONSTRAINTS
 check_constraints $results/reports/detail_place_setup.rpt [concat $func_untimed $async_inputs]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, so that its load and slew
+# are the buffer's and not those of the logic behind it.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

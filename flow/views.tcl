@@ -38,7 +38,7 @@ report_worst_slack -min
 
 # VIEWS
 file mkdir [file dirname $out_lef] [file dirname $out_lib]
-write_timing_model -library_name rac_bank $out_lib
+write_timing_model -library_name rac_bank_[string tolower $corner] $out_lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_lef
 }

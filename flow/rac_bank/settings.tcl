@@ -61,6 +61,7 @@ set hold_margin     5               ;# flat timing reads hold inside a bank a fe
 
 # ROUTING
 set route_iterations 64
+set route_time_limit 1200       ;# seconds
 set filler_cells {}
 foreach tag {R L SL} {
   foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -4,7 +4,7 @@ set core_margin     1.08
 set bank_master     rac_bank
 set aspect          1.6             ;# outline width over height; the west strip takes what is left
 set channel         12.0            ;# between partitions, at the limit, and beside the outer bank edges
-set south_strip     21.6            ;# lookups, response stages and control pins of the bottom banks
+set south_strip     27.0            ;# lookups, response stages and control pins of the bottom banks
 set top_strip       24.0            ;# fill stage and fill pins above u_bank1 and u_bank2
 set north_strip     5.4             ;# fill pins on the north edge of u_bank3
 set hub_width       100.0           ;# two facing pairs of translation macros, two shared alleys
@@ -84,6 +84,7 @@ set hold_margin     5               ;# flat timing reads hold inside a bank a fe
 
 # ROUTING
 set route_iterations 64
+set route_time_limit 1800       ;# seconds
 set filler_cells {}
 foreach tag {R L SL} {
   foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
