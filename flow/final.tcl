@@ -4,8 +4,10 @@ set handoff [setting HANDOFF build/$design/final]
 file mkdir $handoff
 
 # PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The kit has one set of extraction rules, so one SPEF serves every corner. A
+# layout that the router left with shorts is still extracted, so that it reaches
+# sign-off with its misses listed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $handoff/$design.spef
 read_spef $handoff/$design.spef
 

@@ -262,9 +262,11 @@ proc notch_corner {} {
 }
 
 # The scan enable is left free from the clock tree on, so that repair sees the
-# shift paths as well as the functional ones. Sign-off holds it by case analysis
-# in each mode.
+# shift paths as well as the functional ones, and timed as a core input. Sign-off
+# holds it by case analysis in each mode.
 proc free_scan_enable {} {
-  global scan_enable
+  global scan_enable scan_enable_budget
   unset_case_analysis [get_ports $scan_enable]
+  set_input_delay {*}[at_mean_arrival clk] -max $scan_enable_budget [get_ports $scan_enable]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $scan_enable]
 }

@@ -27,7 +27,7 @@ set test_pins       {dg_* err_* scan_*}
 set strap_layer     M5
 set strap_width     0.12
 set strap_spacing   0.072
-set strap_pitch     5.4
+set strap_pitch     4.32            ;# the first routed bank dropped 0.54% at 5.4
 set strap_offset    0.3
 
 # TAPS
@@ -56,6 +56,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
+set scan_enable_budget 450        ;# ps, as the other core inputs
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
 

@@ -79,6 +79,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
+set scan_enable_budget 500        ;# ps, as the other core inputs
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
 
