@@ -51,7 +51,7 @@ define content_key
 endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE)
 
-.PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top model test early early-bank early-top \
+.PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
   equiv-bank check-floorplan check-floorplan-top cell-report signoff FORCE
 all: synth-bank synth-top
 
@@ -80,26 +80,34 @@ $(TOP_NETLIST): $(BUILD)/rac_top/synth/inputs.key
 
 synth-top: $(TOP_NETLIST)
 
-# LAYOUT HOOKS
+# LAYOUT
 # flow/run.tcl runs the layout of one level and restarts at the first stage whose
 # content changed, so it is called every time. The files below are what it writes.
+BANK_STAGES := $(BUILD)/rac_bank/place
 BANK_PLACE_STOP ?= detail_place
-BANK_PLACED_DB ?= $(BUILD)/rac_bank/place/9_detail_place.odb
-BANK_PLACED_DEF ?= $(BUILD)/rac_bank/place/9_detail_place.def
-BANK_PLACED_NETLIST ?= $(BUILD)/rac_bank/place/rac_bank.v
-BANK_ROUTE_STOP ?= final
-BANK_DEF ?= $(BUILD)/rac_bank/final/rac_bank.def
-BANK_GDS ?= $(BUILD)/rac_bank/final/rac_bank.gds
-BANK_LEF ?= $(BUILD)/rac_bank/views/rac_bank.lef
-BANK_LIB_SS ?= $(BUILD)/rac_bank/views/rac_bank_ss.lib
-BANK_LIB_TT ?= $(BUILD)/rac_bank/views/rac_bank_tt.lib
-BANK_LIB_FF ?= $(BUILD)/rac_bank/views/rac_bank_ff.lib
+BANK_PLACED_DB ?= $(BANK_STAGES)/9_detail_place.odb
+BANK_PLACED_DEF ?= $(BANK_STAGES)/9_detail_place.def
+BANK_PLACED_NETLIST ?= $(BANK_STAGES)/rac_bank.v
+BANK_ROUTED_DB ?= $(BANK_STAGES)/13_final.odb
+BANK_FINAL := $(BUILD)/rac_bank/final
+BANK_DEF ?= $(BANK_FINAL)/rac_bank.def
+BANK_SPEF ?= $(BANK_FINAL)/rac_bank.spef
+BANK_GDS ?= $(BANK_FINAL)/rac_bank.gds
+BANK_VIEWS := $(BUILD)/rac_bank/views
+BANK_LEF ?= $(BANK_VIEWS)/rac_bank.lef
+BANK_LIB_SS ?= $(BANK_VIEWS)/rac_bank_ss.lib
+BANK_LIB_TT ?= $(BANK_VIEWS)/rac_bank_tt.lib
+BANK_LIB_FF ?= $(BANK_VIEWS)/rac_bank_ff.lib
+TOP_STAGES := $(BUILD)/rac_top/place
 TOP_PLACE_STOP ?= detail_place
-TOP_PLACED_DEF ?= $(BUILD)/rac_top/place/9_detail_place.def
-TOP_ROUTE_STOP ?= final
-TOP_DEF ?= $(BUILD)/rac_top/final/rac_top.def
-TOP_GDS ?= $(BUILD)/rac_top/final/rac_top.gds
-TOP_LAYOUT_SETTINGS ?= BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS)
+TOP_PLACED_DB ?= $(TOP_STAGES)/9_detail_place.odb
+TOP_PLACED_DEF ?= $(TOP_STAGES)/9_detail_place.def
+TOP_ROUTED_DB ?= $(TOP_STAGES)/13_final.odb
+TOP_FINAL := $(BUILD)/rac_top/final
+TOP_DEF ?= $(TOP_FINAL)/rac_top.def
+TOP_SPEF ?= $(TOP_FINAL)/rac_top.spef
+TOP_GDS ?= $(TOP_FINAL)/rac_top.gds
+TOP_LAYOUT_SETTINGS ?= BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) BANK_LIB_FF=$(BANK_LIB_FF)
 CHECK_FLOORPLAN ?= DESIGN=rac_bank DEF=$(BANK_PLACED_DEF) $(PNR) flow/check_floorplan.tcl
 
 # $(call layout,DESIGN,LAST_STAGE,SETTINGS,FILES_WRITTEN)
@@ -112,6 +120,23 @@ define layout
 	@for file in $(4); do test -f $$file || { echo "the layout did not write $$file"; exit 1; }; done
 endef
 
+# GDS MERGE
+# KLayout streams the routed DEF with the cells' layouts. The SRAMs of the kit
+# have no layout, so their cells stay empty, and the top takes the bank's GDS.
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+KLAYOUT ?= klayout
+
+# $(call merge_gds,DESIGN,DEF,GDS_FILES,LEF_FILES)
+define merge_gds
+	@echo "GDS of $(1): $(@D)/gds.log"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(@D)/$(1).lyt --lef-files $(TECH_LEF) $(4) --reference-dir $(@D) > $(@D)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(3)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/$(1).lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+endef
+
+# RAC_BANK
 $(BANK_PLACED_DEF): $(BANK_NETLIST) FORCE
 	$(call layout,rac_bank,$(BANK_PLACE_STOP),,$(BANK_PLACED_DEF) $(BANK_PLACED_DB))
 
@@ -123,36 +148,68 @@ $(BANK_PLACED_NETLIST): $(BANK_PLACED_DEF)
 place-bank: $(BANK_PLACED_DEF)
 
 $(BANK_DEF): $(BANK_NETLIST) FORCE
-	$(call layout,rac_bank,$(BANK_ROUTE_STOP),,$(BANK_DEF) $(BANK_GDS) $(BANK_LEF) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF))
+	$(call layout,rac_bank,final,,$(BANK_DEF) $(BANK_SPEF) $(BANK_ROUTED_DB))
 
-route-bank: $(BANK_DEF)
+$(BANK_GDS): $(BANK_DEF)
+	$(call merge_gds,rac_bank,$(BANK_DEF),$(CELL_GDS),$(CELL_LEFS) $(MACRO_LEFS))
+
+route-bank: $(BANK_GDS) bank-views
 
 # BANK VIEWS
-# Until the bank is routed, the top is placed against an abstract and a slow view
-# of the placed bank, which makes its figures estimates.
+# The top is laid out against the routed bank's abstract and timing views, one
+# corner a session. CI places the top against views of the placed bank instead
+# (BANK_VIEWS_FROM=placed), which makes its top figures estimates.
+BANK_VIEWS_FROM ?= routed
+ifeq ($(BANK_VIEWS_FROM),placed)
+BANK_VIEW_INPUTS := LAYOUT_DB=$(BANK_PLACED_DB)
+BANK_VIEW_SOURCE := $(BANK_PLACED_DEF)
+else
+BANK_VIEW_INPUTS := LAYOUT_DB=$(BANK_ROUTED_DB) SPEF=$(BANK_SPEF)
+BANK_VIEW_SOURCE := $(BANK_DEF)
+endif
+
+$(BANK_VIEWS)/source.key: $(BANK_VIEW_SOURCE)
+	$(call content_key,$(BANK_VIEW_SOURCE) flow/views.tcl constraints/rac_bank.func.sdc constraints/rac_bank.common.sdc,$(BANK_VIEWS_FROM))
+
 define bank_view
-	@LAYOUT_DB=$(BANK_PLACED_DB) BANK_LEF=$(BANK_LEF) BANK_LIB=$(2) CORNER=$(1) $(PNR) flow/views.tcl \
-	  > $(BUILD)/rac_bank/views_$(1).log 2>&1 || { tail -20 $(BUILD)/rac_bank/views_$(1).log; exit 1; }
+	@$(BANK_VIEW_INPUTS) BANK_LEF=$(BANK_LEF) BANK_LIB=$(2) CORNER=$(1) $(PNR) flow/views.tcl \
+	  > $(BANK_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(BANK_VIEWS)/views_$(1).log; exit 1; }
 endef
 
-$(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF) &: $(BANK_PLACED_DEF)
-	@echo "views of the placed bank: $(BUILD)/rac_bank/views_*.log"
-	@mkdir -p $(BUILD)/rac_bank/views
+$(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF) &: $(BANK_VIEWS)/source.key
+	@echo "views of the $(BANK_VIEWS_FROM) bank: $(BANK_VIEWS)/views_*.log"
+	@mkdir -p $(BANK_VIEWS)
 	$(call bank_view,SS,$(BANK_LIB_SS))
 	$(call bank_view,TT,$(BANK_LIB_TT))
 	$(call bank_view,FF,$(BANK_LIB_FF))
 
 bank-views: $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF)
 
-$(TOP_PLACED_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LEF) FORCE
+# RAC_TOP
+$(TOP_PLACED_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LEF) FORCE
 	$(call layout,rac_top,$(TOP_PLACE_STOP),$(TOP_LAYOUT_SETTINGS),$(TOP_PLACED_DEF))
 
 place-top: $(TOP_PLACED_DEF)
 
-$(TOP_DEF): $(TOP_NETLIST) FORCE
-	$(call layout,rac_top,$(TOP_ROUTE_STOP),$(TOP_LAYOUT_SETTINGS),$(TOP_DEF) $(TOP_GDS))
+$(TOP_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LEF) FORCE
+	$(call layout,rac_top,final,$(TOP_LAYOUT_SETTINGS),$(TOP_DEF) $(TOP_SPEF) $(TOP_ROUTED_DB))
 
-route-top: $(TOP_DEF)
+$(TOP_GDS): $(TOP_DEF) $(BANK_GDS)
+	$(call merge_gds,rac_top,$(TOP_DEF),$(CELL_GDS) $(BANK_GDS),$(CELL_LEFS) $(MACRO_LEFS) $(BANK_LEF))
+
+route-top: $(TOP_GDS)
+
+# PICTURES
+# $(call picture,DESIGN,DEF,IMAGE)
+define picture
+	@echo "picture of $(2): $(3)"
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=$(2) IMAGE=$(3) BANK_LEF=$(BANK_LEF) openroad -exit -no_init -no_splash \
+	  flow/picture.tcl > $(3:.png=.log) 2>&1 || { tail -20 $(3:.png=.log); exit 1; }
+endef
+
+pictures: $(BANK_DEF) $(TOP_DEF)
+	$(call picture,rac_bank,$(BANK_DEF),$(BANK_FINAL)/rac_bank.png)
+	$(call picture,rac_top,$(TOP_DEF),$(TOP_FINAL)/rac_top.png)
 
 check-floorplan: $(BANK_PLACED_DEF)
 	$(CHECK_FLOORPLAN)
@@ -168,6 +225,80 @@ BUILD_FOLDER = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing: link it to
 
 equiv-bank: $(EQUIV_BANK_NETLIST) $(BANK_NETLIST)
 	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(BUILD_FOLDER)/rac_bank/equiv,'clk',scan_en: 0,scan_out)
+
+include tools/sim.mk
+
+# SIMULATION CHECKS
+# Scan shift through every chain and the four-state check after reset run on the
+# routed netlists. CI gives the placed ones (SIM_NETLISTS_FROM=placed).
+TOP_PLACED_NETLIST ?= $(TOP_STAGES)/rac_top.v
+SIM_NETLISTS_FROM ?= routed
+ifeq ($(SIM_NETLISTS_FROM),placed)
+BANK_SIM_NETLIST ?= $(BANK_PLACED_NETLIST)
+TOP_SIM_NETLIST ?= $(TOP_PLACED_NETLIST)
+else
+BANK_SIM_NETLIST ?= $(BANK_FINAL)/rac_bank.v
+TOP_SIM_NETLIST ?= $(TOP_FINAL)/rac_top.v
+endif
+SIM_BUILD := $(BUILD)/sim
+SIM_CELLS := $(SIM_BUILD)/cells.v
+SRAM_MODELS := $(wildcard model/sram/*.sv)
+SIM_FAULTS := $(SIM_BUILD)/bad_inputs
+
+$(TOP_PLACED_NETLIST): $(TOP_PLACED_DEF)
+	@echo "netlist of $(TOP_PLACED_DB): $@"
+	@LAYOUT_DB=$(TOP_PLACED_DB) NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	  { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(BANK_FINAL)/rac_bank.v: $(BANK_DEF)
+$(TOP_FINAL)/rac_top.v: $(TOP_DEF)
+
+$(SIM_CELLS): scripts/sim_cells.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/sim_cells.tcl $(PLATFORM)/verilog/stdcell $@
+
+.PHONY: scan-shift scan-shift-bank scan-shift-top reset-x reset-x-rtl reset-x-top sim-bad-inputs
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(SIM_CELLS) $(BANK_SIM_NETLIST)
+	$(call scan_shift,rac_bank,flow/rac_bank/settings.tcl,$(BANK_SIM_NETLIST),$(SIM_BUILD)/scan_bank)
+
+scan-shift-top: $(SIM_CELLS) $(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST)
+	$(call scan_shift,rac_top,flow/rac_top/settings.tcl,$(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST),$(SIM_BUILD)/scan_top)
+
+reset-x: reset-x-rtl reset-x-top
+
+reset-x-rtl: $(SIM_CELLS)
+	$(call reset_x,$(TOP_FILES),$(SIM_BUILD)/reset_rtl,rtl)
+
+reset-x-top: $(SIM_CELLS) $(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST)
+	$(call reset_x,rtl/rac_pkg.sv $(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST),$(SIM_BUILD)/reset_top,gates)
+
+# BAD INPUTS
+# Each check must fail on a netlist or RTL with one known fault (tests/cases).
+sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
+	@mkdir -p $(SIM_FAULTS)
+	tclsh tests/cases/scan_faults/inject.tcl cut $(BANK_SIM_NETLIST) $(SIM_FAULTS)/bank_cut.v
+	$(call scan_shift,rac_bank,flow/rac_bank/settings.tcl,$(SIM_FAULTS)/bank_cut.v,$(SIM_FAULTS)/cut,FAIL: broken after;SCAN TRACE FAILED;SCAN SHIFT FAILED)
+	tclsh tests/cases/scan_faults/inject.tcl enable $(BANK_SIM_NETLIST) $(SIM_FAULTS)/bank_enable.v
+	$(call scan_shift,rac_bank,flow/rac_bank/settings.tcl,$(SIM_FAULTS)/bank_enable.v,$(SIM_FAULTS)/enable,SCAN TRACE PASSED;SCAN SHIFT FAILED)
+	tclsh tests/cases/scan_faults/inject.tcl clock $(TOP_SIM_NETLIST) $(SIM_FAULTS)/top_clock.v
+	$(call scan_shift,rac_top,flow/rac_top/settings.tcl,$(SIM_FAULTS)/top_clock.v $(BANK_SIM_NETLIST),$(SIM_FAULTS)/clock,not on clk alone;SCAN SHIFT FAILED)
+	@rm -rf $(SIM_FAULTS)/unreset
+	@mkdir -p $(SIM_FAULTS)/unreset
+	@cp -r rtl $(SIM_FAULTS)/unreset/
+	patch -s -p1 -d $(SIM_FAULTS)/unreset < tests/cases/reset_x_unreset_valid/rac_hop.patch
+	$(call reset_x,$(patsubst rtl/%,$(SIM_FAULTS)/unreset/rtl/%,$(TOP_FILES)),$(SIM_FAULTS)/unreset/sim,rtl,miss_valid is x at cycle;RESET X FAILED)
+
+# SUPPLY FEED
+# The IR-drop analysis of the top is fed at its M7 straps under the bumps, and that
+# of the bank where the top's M6 straps cross its M5 straps over u_bank0. Both
+# lists are generated from the routed layouts and committed with the configurations.
+POWER_FEEDS := signoff/rac_top.power.toml signoff/rac_bank.power.toml
+
+power-feeds: $(TOP_DEF) $(BANK_DEF)
+	python3 scripts/power_sources.py top $(TOP_DEF) signoff/rac_top.power.toml
+	python3 scripts/power_sources.py bank $(BANK_DEF) signoff/rac_bank.power.toml $(TOP_DEF) u_bank0
 
 # CHECKS
 TEST_CHECKS := lock,design,bench,mutants

@@ -181,6 +181,89 @@ cache: protocol models*, with the scenarios that the testbench run models replay
        grid and the M6 and M7 use of the top. The sign-off power and IR checks need
        routed layouts, and no routing or IR run exists yet.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases. Each
+was worked through the RTL and given a directed test before any change. Two were
+faults of the design and were fixed. Three were handled by the design already, and
+the plan's text now says how. One concerned the top's power analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - A miss that hit the translation cache waits at the miss port with its old
+       physical address. An invalidation of its page is taken, both sweeps end and
+       ``inv_ack`` is given. The host reuses the page, ``miss_ready`` rises and the
+       miss reads another process's data.
+     - high
+     - ``inv_ack`` also waits until no request that read its translation under an
+       earlier epoch remains in a request slot, a translation-wait entry or the miss
+       output stage. The host must not wait for ``inv_ack`` before taking a miss.
+     - Testbench runs inval (``held_misses_across_ack``, one miss held at the port
+       and six in the cache) and models (scenarios ``dr06_held`` and
+       ``dr06_held_miss_three_invalidations``), and every run's check that a miss
+       after ``inv_ack`` carries the current epoch. Cache and host model, variant
+       ``ack_before_held_miss``. Failed on the design before the fix.
+   * - DR-14
+     - A host that keeps N reads outstanding holds ``miss_ready`` low until a fill
+       is taken. A bank's next miss waited at the head of its report buffer, so the
+       bank stalled, the fill for that bank could not pass its compare stage, and
+       the cache deadlocked.
+     - high
+     - The hub takes every bank report at once. A miss waits in its request slot,
+       and round-robin choices over the 16 slots feed the miss stage and the
+       translation-wait entries. Hits, region faults and fills go on while
+       ``miss_ready`` is low, and ``req_ready`` falls when every slot is taken.
+     - Testbench run backpressure (``limited_reads``, a host with 4, 2 and 1 reads
+       outstanding, then random traffic with 3), and the stall check of every run.
+       Failed on the design before the fix.
+   * - DR-15
+     - A hit whose syndrome shows a double error two cycles after the hit was
+       reported has lost its translation to a later request, and leaves as a miss
+       with that request's physical address.
+     - high
+     - Already so in the design: a bank reports a lookup only after its syndrome
+       check, and the hub frees a slot and its translation only on the final
+       outcome.
+     - Testbench run ecc (``double_error_in_stream``, the failing request at four
+       places of a back-to-back stream).
+   * - DR-16
+     - A fill passes the epoch check in the hub, a matching invalidation is taken in
+       the next cycle, and the fill is installed behind the sweep in set 0, so that
+       a request after ``inv_ack`` hits the stale line.
+     - high
+     - Already so in the design: the bank compares a fill's epoch at its compare
+       stage against its own epoch, which changes as its sweep starts. A fill taken
+       just before an invalidation is dropped, or installed and then swept.
+     - Testbench run inval (``fill_before_sweep``, 46 fills taken 0 to 7 cycles
+       before the invalidation, in sets 0, 1 and 63 of the banks).
+   * - DR-17
+     - An APB reset while a diagnostic read waits in a stalled bank. The first
+       access after the reset is a region-table write, and the core half's
+       acknowledge of the old read completes it without the write being done.
+     - high
+     - Already so in the design: the core half marks an access whose request fell
+       as abandoned, ends it without an acknowledge, and only then takes a new
+       request.
+     - Testbench run apb_reset (``reset_during_stalled_read``, four rounds with
+       ``rsp_ready`` low for 30 to 400 cycles, and the written word read back).
+   * - DR-18
+     - The top's IR-drop analysis has no power for the four partitions, so the
+       2.5% check passes with 45 of the 233 mW of macro power.
+     - medium
+     - A partition's power in the top's analysis is the total of its own sign-off
+       run, drawn at its M5 supply pins, which is the sign-off command's rule for a
+       hardened block. The top is fed at the M7 straps under its bumps.
+     - The top's sign-off power and IR checks.
+
 The protocol models pass, and every variant fails as it should, as recorded in
 *Remote access cache: protocol models*. The testbench runs are named here as the
 covering checks, and this table does not record their results. For DR-10, DR-11 and

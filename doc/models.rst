@@ -248,7 +248,8 @@ Properties
 Covers reached: a stale response that makes its entry send again, a miss held at
 the miss port across an invalidation, ``inv_ready`` held low by an old epoch, an
 old-epoch fill at the bank compare, a hit after an acknowledge, a translation hit
-refused during the sweep, and a fill installed into a set the sweep had passed.
+refused during the sweep, an acknowledge held back by a translation that has not
+left yet, and a fill installed into a set the sweep had passed.
 
 Results
 ~~~~~~~
@@ -256,16 +257,16 @@ Results
 ======================  =====================================================
 item                    result
 ======================  =====================================================
-states                  1,026,219
-rules fired             5,957,063
-run time                15 s, two threads, on a shared machine
+states                  1,002,705
+rules fired             5,840,410
+run time                18 s, two threads, on a shared machine
 memory                  75 MB
 errors                  none
-covers                  all 7 reached
+covers                  all 8 reached
 ======================  =====================================================
 
-``make model`` as a whole, with both models and the seven old-design variants, took
-4 minutes 25 seconds.
+``make model`` as a whole, with both models and the eight old-design variants, took
+5 minutes 4 seconds.
 
 Rules decided in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,6 +278,11 @@ Rules decided in the model
   whose response has not been taken. Counting only what left the cache lets a miss
   held at the miss port across three invalidations leave with a reused epoch
   (scenario ``dr06_held_miss_three_invalidations``).
+- **Acknowledge after held translations.** ``inv_ack`` waits, besides the sweeps,
+  until no request that read its translation under an earlier epoch is still in a
+  request slot, a translation-wait entry or the miss output stage. A miss held by
+  ``miss_ready`` therefore holds the acknowledge back, and no miss leaves after
+  ``inv_ack`` with a mapping from before it (variant ``ack_before_held_miss``).
 - **Invalidation in progress** means from the ``inv_valid`` transfer to ``inv_ack``.
   A translation hit of the invalidation's PID and key counts as a miss in that whole
   window, also after the translation cache sweep has passed its set.
@@ -332,10 +338,12 @@ the model.
    ``miss_ready`` low.
 2. The host remaps the page, and an invalidation is taken and acknowledged while A
    waits.
-3. ``miss_ready`` rises. Expected: A leaves with the epoch of its translation read,
-   the host answers it with that epoch, and the fill is not installed. A request
-   after ``inv_ack`` misses. In the old design A took the new epoch as it left and
-   its stale fill was installed.
+3. ``miss_ready`` rises. Expected: ``inv_ack`` does not come while A waits. A
+   leaves with the epoch of its translation read, the host answers it with that
+   epoch, and the fill is not installed. ``inv_ack`` follows, and a request after it
+   misses. In the old design A took the new epoch as it left and its stale fill was
+   installed, and in the first reviewed design ``inv_ack`` came while A still waited
+   with the old physical address.
 
 ``dr06_epoch_wrap_outstanding_fill`` (variant ``dr06_epoch_wrap``):
 
@@ -352,11 +360,13 @@ still queued at the miss port. The same check fails for a fill held by the host.
 
 1. Request A takes epoch e at its translation read and waits at the miss port with
    ``miss_ready`` low.
-2. Three invalidations are taken and acknowledged.
-3. Expected: ``inv_ready`` stays low while A waits. Once A leaves and its fill is
-   taken, the fourth invalidation is taken. A count of only the misses that left
-   lets the fourth invalidation in, and A then leaves with epoch e while e is
-   current again.
+2. In the first reviewed design, three invalidations were taken and acknowledged
+   while A waited, and a count of only the misses that left let a fourth one in, so
+   that A left with epoch e while e was current again.
+3. Expected now: the first invalidation is taken, and neither its ``inv_ack`` nor a
+   second invalidation comes while A waits. Once ``miss_ready`` rises, A leaves with
+   epoch e and the acknowledge follows. The variant, with held requests left out of
+   the count, still fails with the expected message.
 
 Open points
 -----------

@@ -1,4 +1,4 @@
-include = "signoff/rac_bank.limits.toml"
+include = ["signoff/rac_bank.limits.toml", "signoff/rac_bank.power.toml"]
 design = "designs/rac_bank.json"
 name = "rac_bank-$variant"
 
@@ -41,6 +41,12 @@ model = ["model/sram/fakeram_256x64.sv", "model/sram/rac_sram_model.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv", "model/sram/rac_sram_model.sv"]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["lk_group"]
+reason = "the requester group of each lookup is a pin of the bank for the group-aware replacement of the final revision, and the base revision does not read it"
 
 # SCAN
 [[inserted]]

@@ -1,4 +1,4 @@
-include = "signoff/rac_top.limits.toml"
+include = ["signoff/rac_top.limits.toml", "signoff/rac_top.power.toml"]
 design = "design.json"
 name = "rac_top-$variant"
 
@@ -90,6 +90,12 @@ reason = "held by the APB half while its request is up, and read on clk only in 
 scheme = "qualified"
 from = ["u_regs.bus_rdata", "u_regs.bus_error"]
 reason = "held by the core half while its acknowledge is up, and read on apb_clk only once the synchronized acknowledge is seen"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["req_va[0]", "req_va[1]", "req_va[2]", "req_va[3]", "req_va[4]", "req_va[5]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "a request names a whole 64-byte line, so the offset bits of req_va are not read; registers are 32-bit words, so apb_paddr[1:0] are not read; the APB slave starts its access in the setup phase, the first cycle of psel, and so needs no penable"
 
 # SCAN
 [[inserted]]
