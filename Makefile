@@ -52,7 +52,7 @@ endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE)
 
 .PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
-  equiv-bank check-floorplan check-floorplan-top cell-report signoff FORCE
+  equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final cell-report signoff FORCE
 all: synth-bank synth-top
 
 # SYNTHESIS: RAC_BANK
@@ -200,22 +200,20 @@ $(TOP_GDS): $(TOP_DEF) $(BANK_GDS)
 route-top: $(TOP_GDS)
 
 # PICTURES
+# The routed layouts are drawn by OpenROAD and cut down to a small palette for the
+# documents, which hold the pictures that this target writes.
 # $(call picture,DESIGN,DEF,IMAGE)
 define picture
 	@echo "picture of $(2): $(3)"
-	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=$(2) IMAGE=$(3) BANK_LEF=$(BANK_LEF) openroad -exit -no_init -no_splash \
-	  flow/picture.tcl > $(3:.png=.log) 2>&1 || { tail -20 $(3:.png=.log); exit 1; }
+	@mkdir -p $(BUILD)/pictures
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=$(2) IMAGE=$(BUILD)/pictures/$(1).png IMAGE_WIDTH=900 BANK_LEF=$(BANK_LEF) \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/pictures/$(1).log 2>&1 || { tail -20 $(BUILD)/pictures/$(1).log; exit 1; }
+	@convert $(BUILD)/pictures/$(1).png -resize 480x -colors 32 $(3)
 endef
 
 pictures: $(BANK_DEF) $(TOP_DEF)
-	$(call picture,rac_bank,$(BANK_DEF),$(BANK_FINAL)/rac_bank.png)
-	$(call picture,rac_top,$(TOP_DEF),$(TOP_FINAL)/rac_top.png)
-
-check-floorplan: $(BANK_PLACED_DEF)
-	$(CHECK_FLOORPLAN)
-
-check-floorplan-top: $(TOP_PLACED_DEF)
-	DESIGN=rac_top DEF=$(TOP_PLACED_DEF) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/check_floorplan.tcl
+	$(call picture,rac_bank,$(BANK_DEF),doc/images/rac_bank_routed.png)
+	$(call picture,rac_top,$(TOP_DEF),doc/images/rac_top_routed.png)
 
 # EQUIVALENCE
 # The scan outputs are left out of both sides, and scan_en is held low, since the RTL
@@ -290,6 +288,63 @@ sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	patch -s -p1 -d $(SIM_FAULTS)/unreset < tests/cases/reset_x_unreset_valid/rac_hop.patch
 	$(call reset_x,$(patsubst rtl/%,$(SIM_FAULTS)/unreset/rtl/%,$(TOP_FILES)),$(SIM_FAULTS)/unreset/sim,rtl,miss_valid is x at cycle;RESET X FAILED)
 
+# FLAT TIMING
+# Both levels' netlists are linked flat, one session a mode and a corner, with the
+# bank's SPEF read once for each copy. FLAT_STAGE=place times the placed netlists
+# with the placement's estimate of the wires and ideal clocks.
+FLAT_STAGE ?= final
+FLAT_REPORTS := $(BUILD)/flat_timing/$(FLAT_STAGE)
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+ifeq ($(FLAT_STAGE),place)
+FLAT_INPUTS := TOP_NETLIST=$(TOP_PLACED_NETLIST) BANK_NETLIST=$(BANK_PLACED_NETLIST) TOP_DB=$(TOP_PLACED_DB) BANK_DB=$(BANK_PLACED_DB)
+FLAT_PREREQUISITES := $(TOP_PLACED_NETLIST) $(BANK_PLACED_NETLIST)
+else
+FLAT_INPUTS := TOP_NETLIST=$(TOP_FINAL)/rac_top.v BANK_NETLIST=$(BANK_FINAL)/rac_bank.v TOP_SPEF=$(TOP_SPEF) BANK_SPEF=$(BANK_SPEF)
+FLAT_PREREQUISITES :=
+endif
+
+# $(call flat_command,CHECKS,MODE,CORNER,RUN,SETTINGS) runs the check and keeps its log.
+define flat_command
+mkdir -p $(FLAT_REPORTS); \
+MODE=$(2) CORNER=$(3) CHECKS=$(1) LIBS='$(LIB_$(3)) $(MACRO_LIBS)' BANK_VIEW_LIB=$(BANK_LIB_$(3)) REPORTS=$(FLAT_REPORTS)/$(4) \
+  $(FLAT_INPUTS) $(5) $(PNR) scripts/flat_timing.tcl > $(FLAT_REPORTS)/$(4).log 2>&1
+endef
+flat_summary = grep -E '^(FLAT TIMING|PORT SKEW|FAULT|failing|(setup|hold) .*worst slack)' $(FLAT_REPORTS)/$(1).log
+
+.PHONY: flat-timing port-skew $(FLAT_RUNS:%=flat-timing-%) port-skew-SS port-skew-FF test-flat-timing test-port-skew
+flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+
+$(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(FLAT_PREREQUISITES)
+	@echo "flat timing $*: $(FLAT_REPORTS)/timing_$*.log"
+	@status=0; $(call flat_command,timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),timing_$*) || status=$$?; \
+	  $(call flat_summary,timing_$*); exit $$status
+
+# SKEW AT PORT REGISTERS
+port-skew: port-skew-SS port-skew-FF
+
+port-skew-SS port-skew-FF: port-skew-%: $(FLAT_PREREQUISITES)
+	@echo "port skew $*: $(FLAT_REPORTS)/skew_$*.log, table in $(FLAT_REPORTS)/skew_$*/port_skew.rpt"
+	@status=0; $(call flat_command,skew,func,$*,skew_$*) || status=$$?; \
+	  $(call flat_summary,skew_$*); exit $$status
+
+# BAD INPUTS
+# Each check must fail on its case in tests/cases, and for the case's own reason.
+test-flat-timing: $(FLAT_PREREQUISITES)
+	@echo "flat timing on a 300 ps clock: $(FLAT_REPORTS)/bad_period.log"
+	@if $(call flat_command,timing,func,SS,bad_period,SDC=tests/cases/flat_timing_short_period/rac_top.func.sdc); then \
+	  echo "flat timing passed a 300 ps clock"; exit 1; fi
+	@awk '/^setup func SS: worst slack/ { found = 1; if ($$6 > -300) exit 1 } END { exit !found }' $(FLAT_REPORTS)/bad_period.log || \
+	  { echo "flat timing failed, but not by 300 ps of setup"; exit 1; }
+	@$(call flat_summary,bad_period)
+
+test-port-skew: $(FLAT_PREREQUISITES)
+	@echo "port skew with 1.5 ns of latency on u_bank1: $(FLAT_REPORTS)/bad_latency.log"
+	@if $(call flat_command,skew,func,SS,bad_latency,EXTRA_SDC=tests/cases/port_skew_bank_latency/rac_bank_latency.sdc); then \
+	  echo "port skew passed 1.5 ns of latency on u_bank1"; exit 1; fi
+	@awk '$$1 == "u_bank1" && $$2 == "fl_data" { found = 1; if ($$(NF-2) < 500 && $$(NF-2) > -500) exit 1 } END { exit !found }' \
+	  $(FLAT_REPORTS)/bad_latency/port_skew.rpt || { echo "port skew failed, but not at u_bank1's port registers"; exit 1; }
+	@grep -E '^(u_bank1 +fl_data|PORT SKEW)' $(FLAT_REPORTS)/bad_latency.log
+
 # SUPPLY FEED
 # The IR-drop analysis of the top is fed at its M7 straps under the bumps, and that
 # of the bank where the top's M6 straps cross its M5 straps over u_bank0. Both
@@ -301,7 +356,7 @@ power-feeds: $(TOP_DEF) $(BANK_DEF)
 	python3 scripts/power_sources.py bank $(BANK_DEF) signoff/rac_bank.power.toml $(TOP_DEF) u_bank0
 
 # CHECKS
-TEST_CHECKS := lock,design,bench,mutants
+TEST_CHECKS := lock,design,bench,mutants,coverage
 EARLY_BANK_LAYOUT ?= $(BANK_PLACED_DEF)
 SLVT_LIMIT_PCT := 32
 
@@ -327,13 +382,23 @@ model:
 # The bank's layout comes first, in a make of its own, so that the top's synthesis
 # sees the bank's views. The bank's sign-off runs first too, since the top's level
 # check looks for its verdict under build/signoff.
+# Every level is rebuilt to GDS, then the sign-off command judges the bank and the
+# top, and the project's own checks run on the routed layouts. A failing step does
+# not stop the later ones, and the target fails if any did.
+OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew test-flat-timing test-port-skew \
+  scan-shift reset-x sim-bad-inputs
+
 signoff:
 	$(MAKE) route-bank
-	$(MAKE) route-top check-floorplan
-	signoff run signoff/rac_bank.toml -j $(THREADS) --out $(BUILD)/signoff/rac_bank
-	signoff run signoff/rac_top.toml -j $(THREADS) --out $(BUILD)/signoff/rac_top
-	tclsh scripts/cell_report.tcl $(BUILD)/signoff/rac_bank/layout/final.v $(SLVT_LIMIT_PCT)
-	tclsh scripts/cell_report.tcl $(BUILD)/signoff/rac_top/layout/final.v $(SLVT_LIMIT_PCT)
+	$(MAKE) route-top
+	$(MAKE) power-feeds
+	@failed=0; \
+	signoff run signoff/rac_bank.toml -j $(THREADS) --out $(BUILD)/signoff/rac_bank || failed=1; \
+	signoff run signoff/rac_top.toml -j $(THREADS) --out $(BUILD)/signoff/rac_top || failed=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; failed=1; }; done; \
+	tclsh scripts/cell_report.tcl $(BANK_FINAL)/rac_bank.v $(SLVT_LIMIT_PCT) || failed=1; \
+	tclsh scripts/cell_report.tcl $(TOP_FINAL)/rac_top.v $(SLVT_LIMIT_PCT) || failed=1; \
+	exit $$failed
 
 FORCE:
 

@@ -626,44 +626,45 @@ The top is an L. The bottom leg holds the west strip and ``u_bank0`` to
 The north-east corner is the notch, left to the host-interface block. All banks
 stand in R0, so that every control edge faces south.
 
-The figures below are those of record ``top_place_5``, run 5c, which placed the top
-with the timing view and abstract written from the placed bank of record
-``bank_floorplan_d`` (110.16 x 136.89 um). The bank of record ``bank_floorplan_g`` is
-0.97 um narrower, and the top has not been placed with it yet.
+The outline below is the one of the first routed top (record ``top_route_1``, run
+1b and later), with the bank of record ``bank_floorplan_g``:
 
-- Height: margin 1.08, south strip 21.6, bank 136.89, band 12, bank 136.89, north
-  strip 5.4 and margin 1.08 um, rounded to the M4 pitch and to rows, 315.090 um.
-- Width: 1.6 times the height, 504.144 um (1.60:1).
-- Along the bottom leg, three banks, two 12 um channels between them and a 12 um
-  channel east of ``u_bank2`` leave the west strip the rest, 135.5 um.
+- Height: margin 1.08, south strip 27.0, bank 136.89, band 12, bank 136.89, north
+  strip 5.4 and margin 1.08 um, rounded to the M4 pitch and to rows, 320.490 um.
+- Width: 1.6 times the height, 512.784 um (1.60:1).
+- Along the bottom leg, three banks of 109.188 um, two 12 um channels between them
+  and a 12 um channel east of ``u_bank2`` leave the west strip the rest, 147.1 um.
 - The top strip under the notch is 24 um high and holds the fill stage. The notch
-  starts at x = 235.278 and y = 183.33 um.
+  starts at x = 234.306 and y = 188.73 um.
 - The south strip was first 12 um. Its trial route overflowed by 3,003 tracks
-  (run 4e), and it was widened to 16.2 um (589) and then 21.6 um (126).
+  (run 4e), and it was widened to 16.2 um (589) and then 21.6 um (126). Routed with
+  the tree, port buffers and hold cells, 21.6 um left the detailed route stuck near
+  270 violations over the south faces of the banks, and the strip became 27 um
+  (record ``top_route_1``).
 
 All coordinates in um, origin at the south-west corner, rounded to 0.1 um:
 
 ================  ================  ================  ====================================
 region            x                 y                 contents
 ================  ================  ================  ====================================
-south strip       1.1 to 503.1      1.1 to 22.7       lookups to the bottom banks,
+south strip       1.1 to 511.7      1.1 to 28.1       lookups to the bottom banks,
                                                       response slices of quarters 1
                                                       and 2, bank control nets
-west strip        1.1 to 136.6      22.7 to 159.6     request and response pins, input
+west strip        1.1 to 148.1      28.1 to 165.0     request and response pins, input
                                                       register, stage 1, ``u_region``,
                                                       west output stage, APB block
-``u_bank0``       136.6 to 246.7    22.7 to 159.6     R0
-channel           246.7 to 258.7    22.7 to 159.6     quarter 3 slice of the merge
+``u_bank0``       148.1 to 257.3    28.1 to 165.0     R0
+channel           257.3 to 269.3    28.1 to 165.0     quarter 3 slice of the merge
                                                       beside ``u_bank1``
-``u_bank1``       258.7 to 368.9    22.7 to 159.6     R0
-channel           368.9 to 380.9    22.7 to 159.6     quarter 3 of ``u_bank1``
-``u_bank2``       380.9 to 491.0    22.7 to 159.6     R0
-east channel      491.0 to 503.1    22.7 to 159.6     quarter 3 of ``u_bank2``
-band              1.1 to 235.3      159.6 to 171.6    control edge of ``u_bank3``
-top strip         235.3 to 503.1    159.6 to 183.3    fill slots under the fill pins
-``u_bank3``       13.1 to 123.3     171.6 to 308.4    R0, control edge on the band
-north strip       13.1 to 123.3     308.4 to 314.0    north fill pins of ``u_bank3``
-hub               135.3 to 231.3    171.6 to 314.0    translation macros and hub logic
+``u_bank1``       269.3 to 378.5    28.1 to 165.0     R0
+channel           378.5 to 390.5    28.1 to 165.0     quarter 3 of ``u_bank1``
+``u_bank2``       390.5 to 499.7    28.1 to 165.0     R0
+east channel      499.7 to 511.7    28.1 to 165.0     quarter 3 of ``u_bank2``
+band              1.1 to 234.3      165.0 to 176.9    control edge of ``u_bank3``
+top strip         234.3 to 511.7    165.0 to 188.7    fill slots under the fill pins
+``u_bank3``       13.1 to 122.3     176.9 to 313.8    R0, control edge on the band
+north strip       13.1 to 122.3     313.8 to 319.4    north fill pins of ``u_bank3``
+hub               134.3 to 230.3    176.9 to 319.4    translation macros and hub logic
 ================  ================  ================  ====================================
 
 ``u_region`` stands 12 um in from the west edge and 60 um up in the west strip,

@@ -11,6 +11,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connectio
 write_spef $handoff/$design.spef
 read_spef $handoff/$design.spef
 
+# CONSTRAINTS
+# Inputs that the RTL never reads drive nothing, and are left out of the check.
+check_constraints $results/reports/final_setup.rpt [concat $func_untimed $async_inputs $unread_inputs]
+
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $results/reports/final_timing.rpt
 report_checks -path_delay min -group_path_count 20 >> $results/reports/final_timing.rpt

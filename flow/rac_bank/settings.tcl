@@ -71,4 +71,5 @@ foreach tag {R L SL} {
 }
 
 # FINAL
+set unread_inputs {}
 set physical_cells  {TAPCELL* FILLER* DECAP*}

@@ -79,7 +79,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
-set scan_enable_budget 500        ;# ps, as the other core inputs
+set scan_enable_budget 0          ;# ps; scan_en moves in shift mode only, and its gates sit early in the tree
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
 
@@ -94,4 +94,5 @@ foreach tag {R L SL} {
 }
 
 # FINAL
+set unread_inputs {{req_va\[[0-5]\]} {apb_paddr\[[01]\]} apb_penable} ;# line offset, byte address, APB enable
 set physical_cells  {TAPCELL* FILLER* DECAP*}
