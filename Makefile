@@ -150,7 +150,11 @@ place-bank: $(BANK_PLACED_DEF)
 $(BANK_DEF): $(BANK_NETLIST) FORCE
 	$(call layout,rac_bank,final,,$(BANK_DEF) $(BANK_SPEF) $(BANK_ROUTED_DB))
 
-$(BANK_GDS): $(BANK_DEF)
+# The DEF is checked on every make, so the GDS follows its content, not its date.
+$(BANK_FINAL)/gds.key: $(BANK_DEF)
+	$(call content_key,$(BANK_DEF) $(CELL_GDS),merge)
+
+$(BANK_GDS): $(BANK_FINAL)/gds.key
 	$(call merge_gds,rac_bank,$(BANK_DEF),$(CELL_GDS),$(CELL_LEFS) $(MACRO_LEFS))
 
 route-bank: $(BANK_GDS) bank-views
@@ -194,7 +198,10 @@ place-top: $(TOP_PLACED_DEF)
 $(TOP_DEF): $(TOP_NETLIST) $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LEF) FORCE
 	$(call layout,rac_top,final,$(TOP_LAYOUT_SETTINGS),$(TOP_DEF) $(TOP_SPEF) $(TOP_ROUTED_DB))
 
-$(TOP_GDS): $(TOP_DEF) $(BANK_GDS)
+$(TOP_FINAL)/gds.key: $(TOP_DEF) $(BANK_GDS)
+	$(call content_key,$(TOP_DEF) $(CELL_GDS) $(BANK_GDS) $(BANK_LEF),merge)
+
+$(TOP_GDS): $(TOP_FINAL)/gds.key
 	$(call merge_gds,rac_top,$(TOP_DEF),$(CELL_GDS) $(BANK_GDS),$(CELL_LEFS) $(MACRO_LEFS) $(BANK_LEF))
 
 route-top: $(TOP_GDS)

@@ -1,18 +1,18 @@
-# CONSTRAINTS
-free_scan_enable
-set handoff [setting HANDOFF build/$design/final]
-file mkdir $handoff
-
 # PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves every corner. A
 # layout that the router left with shorts is still extracted, so that it reaches
 # sign-off with its misses listed.
+set handoff [setting HANDOFF build/$design/final]
+file mkdir $handoff
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $handoff/$design.spef
 read_spef $handoff/$design.spef
 
 # CONSTRAINTS
-# Inputs that the RTL never reads drive nothing, and are left out of the check.
+# The scan enable is freed once the wires are read, since its budget counts from
+# the registers' clock arrival. Inputs that the RTL never reads drive nothing, and
+# are left out of the check.
+free_scan_enable
 check_constraints $results/reports/final_setup.rpt [concat $func_untimed $async_inputs $unread_inputs]
 
 # REPORTS
