@@ -614,9 +614,13 @@ trial global route overflow       12 tracks
 trial detailed route              0 violations
 ================================  ====================
 
-Four more seeds of the global placer gave 9, 5, 43 and 27 tracks of overflow, all
-with WNS 0 at global route. What overflow is left lies at the mouth of alley B. The
-trial detailed route ran once, on the default seed, with the clock as one net.
+Routed with its clock tree, hold repair and the port buffers (record
+``bank_route_1``, run 5 with the 4.32 um strap pitch), the bank routes with no
+violation in under a minute. Sign-off's figures for that layout are in the README
+and ``runs/runs.rst``. Hold repair dominates the added cells: the SRAM inputs ask
+about 50 ps at FF, and the bank's inputs, whose budget lets them arrive at the
+mean clock edge, up to 40 ps more than their flops' later clocks give. The kit's
+delay cells, freed for hold repair alone, halved the count to about 6,400.
 
 Top outline
 ~~~~~~~~~~~
@@ -764,8 +768,10 @@ Power basis:
 Grid:
 
 - Partition: M1 and M2 rails on every row, and M5 straps 0.12 um wide, each rail
-  every 5.184 um (9.3% of M5). The M5 straps are the partition's supply pins and
-  strap the macros' M4 stripes.
+  every 4.32 um. The M5 straps are the partition's supply pins and strap the
+  macros' M4 stripes. The first routed bank had them every 5.4 um and dropped
+  0.54% on VDD against 0.5%, fed at the top's M6 crossings, and at 4.32 um it
+  drops 0.34% (2.36 mV at 71 mW, record ``bank_route_1``).
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
   6.144 um. A strap blocks 11 tracks, and the two rails take 22 / 96 = 22.9% of each
   layer. The top's own cells have the same M1, M2 and M5 structure as a partition.
@@ -797,7 +803,10 @@ parallel) x 5.184\ :sup:`2` / 8 = 0.27 mV. The M5 straps (0.463 ohm per square,
 9.5 uA/um\ :sup:`2`) to the M6 crossings: 9.5e-6 x 5.184 x 3.86 ohm/um x
 6.144\ :sup:`2` / 8 = 0.89 mV. The sum is 1.16 mV, 0.18%.
 
-Both figures are estimates until the first routed layouts are analysed.
+Both figures were estimates before the first routed layouts were analysed. The
+partition's measured drop is 0.34%, about twice the estimate, because the macros
+draw 65 mW by their Liberty views and sign-off's workload, not 47, and the cells
+6 mW. The top's figure is in the README with the run that gave it.
 
 Clock tree
 ----------
@@ -821,6 +830,11 @@ Clock tree
 - ``apb_clk`` enters on the south edge and drives a small tree in the south of the
   strip for the APB slave and its half of the crossing.
 - In shift mode both clocks run at 100 MHz through the same trees.
+- The SRAMs come off the clock while the tree is built, so that the tree builder
+  does not give them a tree of their own, and each then gets a copy of the nearest
+  leaf buffer of its old net's tree. Hung on a leaf directly, an SRAM's clock pin
+  made that leaf's registers late, and a scan chain's first register beside a data
+  macro stood 95 ps after the mean, against 50.
 
 Scan
 ----
@@ -900,6 +914,40 @@ Budgets
 Utilization, channel width, SLVT share, flat timing across the levels, scan shift
 through every chain and the four-state check after reset are measured by our own
 scripts, because the sign-off command does not measure them across the hierarchy.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records this section. Later changes to
+``rtl/`` need a reason from a sign-off report, a review finding or a failing test,
+named in the commit.
+
+The last changes before the freeze came from the plan's second review (the hub
+takes every bank report at once, and ``inv_ack`` waits for older translations,
+*Remote access cache: design review*, DR-13 and DR-14). The first full pass called
+for no change in the one-cycle way-choice path, since the bank closes setup with
++69 ps at SS in sign-off, nor for hold into the SRAMs, which the layout's hold
+repair mends with delay cells. The congestion at the banks' pin faces in the top
+was met in the floorplan, by the wider south strip, and not in the RTL.
+
+Frozen outline:
+
+==========  ==================================  ==================================
+level       die                                 core
+==========  ==================================  ==================================
+rac_bank    109.188 x 136.890 um                107.028 x 134.730 um, inset 1.08
+rac_top     L, 512.784 x 320.490 um, notch      the outline inset 1.08 um
+            from x 234.306 and y 188.730 um
+==========  ==================================  ==================================
+
+The bank's outline is derived from 51% utilization on the base netlist: its
+19,121 cells, with the scan flops swapped in and the taps placed, take 3,452
+um\ :sup:`2` of the 6,761 um\ :sup:`2` of core outside the six macros, which is
+51.1% (record ``bank_floorplan_g``). The height is the data macros, a 6 um gap and
+the tag macro, and the width the four data macros and their three alleys, both
+rounded up to rows and sites. The top's outline follows from four such banks, the
+strips and channels under *Top outline*, and a width of 1.6 times the height. The
+final revision's 8% of logic must fit the same outlines (about 55%).
 
 Open items
 ----------

@@ -11,7 +11,9 @@ close $channel
 array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0}
 set macros {}
 set keywords {module input output inout wire reg assign endmodule supply0 supply1}
-foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\($} $text] {
+# An instance line is a master, an instance name and an open parenthesis, which a
+# synthesized netlist ends the line with and a routed one follows with the pins.
+foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\(} $text] {
     if {$master in $keywords} {
         continue
     }
@@ -27,6 +29,11 @@ foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*
     } else {
         dict incr macros $master
     }
+}
+
+if {$count(standard) == 0} {
+    puts stderr "no standard cell found in $netlist"
+    exit 1
 }
 
 # REPORT
