@@ -100,6 +100,6 @@ reason = "a request names a whole 64-byte line, so the offset bits of req_va are
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "the scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
+reason = "the scan flops are swapped in and stitched by location after synthesis, the RTL ties the scan outputs low, and each bank's scan inputs are rewired from the top's scan input pins to the end of the top's own part of that chain"
