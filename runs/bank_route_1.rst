@@ -20,29 +20,35 @@ ask about 50 ps of hold, and only 183 are scan inputs.
     clock network delay (propagated)  165.90 launch (mean, port budget), 191.66 capture
 
 Run 2 lowered the margin to 5 ps, since the hold uncertainty of 10 ps is already in
-the constraints. The count hardly moved (8,926 and 911 buffers): the inputs and
+the constraints. The count hardly moved (8,926 buffers at the tree and 911 more at global route): the inputs and
 SRAM pins need their delay whatever the margin. Run 3 freed the kit's delay cells
 (HB1 to HB4, which the platform bars with the other xp sizes) for hold repair, and
 the count halved. Run 4 put a buffer on every port, after the sign-off run of run 3
-found 55 ports that met logic directly.
+found 55 ports that met logic directly. Run 5 gave each SRAM its own leaf buffer,
+after the same run found the first register of scan chain 1, beside a data macro,
+clocked 95 ps after the mean (limit 50), and set the M5 straps every 4.32 um in
+place of 5.4 um, after the IR check dropped 0.54% on VDD (limit 0.5).
 
-========================  =========  =========  =========  ===================
-figure                    run 1      run 2      run 3      run 4 (committed)
-========================  =========  =========  =========  ===================
-hold margin               20 ps      5 ps       5 ps       5 ps
-delay cells allowed       no         no         yes        yes
-hold cells added          ~9,600     ~9,800     5,500      about 5,700
-detailed route            not run    not run    0 DRC      0 DRC
-WNS, SS, own extraction   0          0          0          0
-worst hold, own extract.  -62 ps     -3.8 ps    +5.7 ps    +7.0 ps
-========================  =========  =========  =========  ===================
+========================  =========  =========  =========  =========  ===================
+figure                    run 1      run 2      run 3      run 4      run 5 (committed)
+========================  =========  =========  =========  =========  ===================
+hold margin               20 ps      5 ps       5 ps       5 ps       5 ps
+delay cells allowed       no         no         yes        yes        yes
+hold cells added          ~9,600     ~9,900     ~5,500     not kept   5,531 delay cells
+detailed route            not run    not run    0 DRC      0 DRC      0 DRC
+WNS, SS, own extraction   0          0          0          0          0
+worst hold, own extract.  -62 ps     -3.8 ps    +5.7 ps    +7.0 ps    +6.6 ps
+========================  =========  =========  =========  =========  ===================
 
-The clock tree of run 4 reaches 4,873 flops with 303 buffers, 290 to 313 ps of
-latency and 23 ps of skew at the tree's own reading, and the six SRAMs are clocked
-from the register tree's nearest leaves. Detailed routing takes about 20 seconds and
-ends with no violation. The routed bank holds 21,302 logic cells and 6,446 delay
-cells (27,748 without fillers and taps, against 19,121 in synthesis).
+The hold cell counts of runs 1 to 3 add up the repair reports of the clock-tree and
+global-route stages, and that of run 5 counts the delay cells in its DEF.
+
+The clock tree of runs 1 to 3 reached 4,873 flops with 303 buffers, 290 to 313 ps of
+latency and 23 ps of skew at the tree's own reading. Detailed routing takes about
+20 seconds and ends with no violation. The routed bank of run 5 holds 26,712 cells
+without fillers and taps (21,181 logic and 5,531 delay cells), against 19,121 in
+synthesis, and 0.2% of them are SLVT.
 
 The figures above come from the flow's own extraction with the flow's constraints,
-in which the scan enable is free. Sign-off's figures for run 3 and run 4 are in
-``runs/runs.rst``.
+in which the scan enable is free. Sign-off's figures for run 5 are in
+``runs/signoff_1.rst``.

@@ -2,9 +2,12 @@ Runs
 ====
 
 One line a run. Timing is the slow corner with the functional constraints. WNS
-and TNS are at the last stage reached, hold is at placement with ideal clocks,
-and overflow is the global router's. Bank runs stop at a trial global route, so
-no DRC count exists for them yet.
+and TNS are at the last stage reached, and overflow is the global router's. Up to
+the placement runs, hold is at placement with ideal clocks and the bank runs stop
+at a trial global route. From the route runs on, hold is the worst of SS and FF
+after repair, WNS, TNS and hold come from the flow's own extraction, and DRC is the
+router's count at the end of detailed routing; the sign-off rows give the sign-off
+command's figures.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +373,93 @@ no DRC count exists for them yet.
      - not run
      - 16.4%
      - top_place_6.rst
+   * - bank route 1: hold margin 20 ps
+     - bank
+     - global route
+     - 0.000
+     - 0.000
+     - -0.062
+     - not kept
+     - not run
+     - 51.1% (placement)
+     - bank_route_1.rst
+   * - bank route 2: hold margin 5 ps
+     - bank
+     - global route
+     - 0.000
+     - 0.000
+     - -0.004
+     - not kept
+     - not run
+     - 51.1% (placement)
+     - bank_route_1.rst
+   * - bank route 3: delay cells freed for hold
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.006
+     - not kept
+     - 0
+     - 51.1% (placement)
+     - bank_route_1.rst
+   * - bank route 4: a buffer on every port
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - not kept
+     - 0
+     - 52.2% (placement)
+     - bank_route_1.rst
+   * - bank route 5: SRAM leaf buffers, straps every 4.32 um (committed)
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - not kept
+     - 0
+     - 52.2% (placement)
+     - bank_route_1.rst
+   * - sign-off of bank route 5: SIGNOFF PASS, 27 checks
+     - bank
+     - sign-off
+     - +0.048 (worst slack)
+     - 0.000
+     - +0.006
+     - n/a
+     - 0 (routing check)
+     - 52.2% (placement)
+     - signoff_1.rst
+   * - top route 1a: south strip 21.6 um
+     - top
+     - detailed route, stopped
+     - -0.002
+     - -0.002
+     - -0.006
+     - 1,159
+     - 264
+     - not measured
+     - top_route_1.rst
+   * - top route 1b: south strip 27 um
+     - top
+     - final, with shorts
+     - -0.007
+     - -0.011
+     - -0.009
+     - 594
+     - 2,026
+     - not measured
+     - top_route_1.rst
+   * - top route 2: scan enable timed, first top sign-off
+     - top
+     - final, with shorts
+     - -0.006
+     - -0.008
+     - +0.001
+     - 654
+     - 2,008
+     - not measured
+     - signoff_1.rst

@@ -11,10 +11,12 @@ NETS = ("VDD", "VSS")
 
 # BUMPS
 # Each rail's bumps lie on a 50 um grid, VSS half a pitch off VDD in both axes,
-# and each strap of the top layer that passes under a 16 um pad is joined to it.
+# and each strap of the top layer that passes under a 16 um pad is joined to it
+# along the pad's whole length, which the feed takes as a point every micron.
 BUMP_PITCH = 50.0
 BUMP_START = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 PAD_SIZE = 16.0
+PAD_STEP = 1.0
 TOP_LAYER = "M7"
 
 # PARTITION FEED
@@ -84,10 +86,15 @@ def top_points(path):
             while bump_x <= ux - PAD_SIZE / 2:
                 for vertical, centre, low, high, width in lines:
                     across = bump_x if vertical else bump_y
-                    along = bump_y if vertical else bump_x
-                    if abs(centre / units - across) <= (PAD_SIZE - width / units) / 2 and low / units <= along <= high / units:
-                        x, y = (centre / units, along) if vertical else (along, centre / units)
-                        found.append((TOP_LAYER, round(x, 3), round(y, 3)))
+                    middle = bump_y if vertical else bump_x
+                    if abs(centre / units - across) > (PAD_SIZE - width / units) / 2:
+                        continue
+                    steps = int(PAD_SIZE / PAD_STEP)
+                    for step in range(steps + 1):
+                        along = middle - PAD_SIZE / 2 + step * PAD_STEP
+                        if low / units <= along <= high / units:
+                            x, y = (centre / units, along) if vertical else (along, centre / units)
+                            found.append((TOP_LAYER, round(x, 3), round(y, 3)))
                 bump_x += BUMP_PITCH
             bump_y += BUMP_PITCH
         if not found:

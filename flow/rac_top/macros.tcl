@@ -40,11 +40,16 @@ switch [pin_edge $bank_master $control_pin] {
 }
 
 # BOTTOM LEG
-set x [snap_down [expr {$core_ux - 3 * $bank_width - 3 * $channel}] $block_step]
+# Each bank's origin stays on the M4 and M5 track pitch, so that its edge pins
+# lie on the top's tracks. Off the pitch by three quarters of a track, the pins of
+# u_bank1 and u_bank2 could only be reached by vias from M6, and their rows of
+# pins left 264 spacing faults and shorts on M6 and M7 (sign-off 1).
+set bank_step [snap_down [expr {$bank_width + $channel}] $block_step]
+set x [snap_up [expr {$core_ux - $channel - $bank_width - 2 * $bank_step}] $block_step]
 set bank_y [snap_up [expr {$core_ly + $south_strip}] $block_step]
 foreach bank $bottom_banks {
   place_macro -macro_name [block_named $bank] -location [list $x $bank_y] -orientation $bank_orient -exact
-  set x [expr {$x + $bank_width + $channel}]
+  set x [expr {$x + $bank_step}]
 }
 
 # NORTH-WEST LEG
