@@ -150,9 +150,9 @@ cache: protocol models*, with the scenarios that the testbench run models replay
        two facing pairs in a hub 100 um wide, and the outline grows to
        456.336 x 285.24 um, to be recomputed from the synthesized cell counts and
        frozen at RTL freeze.
-     - The floorplan and placement runs of the top recorded in runs/, with the
-       floorplan check (macro orientation, keep-outs, channels). No routing run
-       exists yet.
+     - The floorplan check of the top (macro orientation, keep-outs, channels),
+       and the routed top of record ``top_route_2``, whose hub and its four
+       translation macros route with the rest of the top.
    * - DR-11
      - With the data and check macros along the outer edge of a 125 x 119 um
        partition and the tag macro at the port edge, 24.9 um of free width remains at
@@ -162,10 +162,9 @@ cache: protocol models*, with the scenarios that the testbench run models replay
      - The macros stand upright with logic in front of each pin face, and the tag
        macro stands beside the lookup logic. The plan derives the crossing, about
        680 nets on about 2,630 tracks (26%), and 69% in the busiest alley.
-     - The floorplan and placement runs of the bank recorded in runs/, with their
-       global-route congestion. The first placement needed 16 um alleys at the data
-       macros' pin faces and reached 26% utilization against 51%, so the finding is
-       not closed. No routing run exists yet.
+     - The bank of record ``bank_floorplan_g`` at 51.1% utilization, routed in
+       record ``bank_route_1`` with no router violation, and signed off
+       (``runs/signoff_1.rst``, routing, drc and lvs among its 27 checks).
    * - DR-12
      - 233 mW of macro power on about 82,500 um\ :sup:`2` is about 2.8 W/mm\ :sup:`2`.
        Fed at one point per bump on a 50 um grid, 2.0% at the top needs at least 30%
@@ -177,9 +176,9 @@ cache: protocol models*, with the scenarios that the testbench run models replay
        split as 2.5% for the top and 0.5% for a partition. The partition is analysed
        with its feed at the crossings of the top's M6 straps. The response chain and
        the fill bus run over different halves of the partitions.
-     - The floorplan and placement runs of both levels recorded in runs/, for the
-       grid and the M6 and M7 use of the top. The sign-off power and IR checks need
-       routed layouts, and no routing or IR run exists yet.
+     - The sign-off IR checks of both routed levels (``runs/signoff_1.rst``). The
+       bank drops 0.34% against 0.5%, fed at the top's M6 crossings. The top's
+       figure and whether it meets 2.5% are given there and in the README.
 
 Second review
 -------------
@@ -265,10 +264,9 @@ the plan's text now says how. One concerned the top's power analysis.
      - The top's sign-off power and IR checks.
 
 The protocol models pass, and every variant fails as it should, as recorded in
-*Remote access cache: protocol models*. The testbench runs are named here as the
-covering checks, and this table does not record their results. For DR-10, DR-11 and
-DR-12 the floorplan and placement runs are the only layout runs so far, so these
-findings are fixed in the plan but not yet shown fixed in a routed layout.
+*Remote access cache: protocol models*. Every testbench run named here passes in
+the sign-off runs of ``runs/signoff_1.rst``, and the layout rows rest on the routed
+layouts recorded there.
 
 Later changes to the architecture, the final revision among them, are reviewed in the
 same way before their design work, and their findings are added to this table.

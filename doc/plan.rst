@@ -847,8 +847,11 @@ Scan
   chain k mod 2 of bank k div 2, so chains 0 and 1 run through ``u_bank0`` and chains
   6 and 7 through ``u_bank3``.
 - The top's ``clk`` flops are split into eight segments, each stitched by location
-  near the bank its chain visits, before and after the bank chain. Chain 8 holds the
-  ``apb_clk`` flops of the APB block.
+  near the bank its chain visits. A chain enters its bank straight from its
+  ``scan_in`` pin, as the RTL wires the bank's scan inputs, and the top's segment
+  follows the bank's ``scan_out`` to the top's ``scan_out`` pin, so the bank's inputs
+  match the RTL in the sign-off comparison. Chain 8 holds the ``apb_clk`` flops of
+  the APB block.
 - Flops become scan flops after the floorplan and are stitched after the first global
   placement. The asynchronous flops of the two reset synchronizers are the only flops
   off the chains, and the macros are not on them.

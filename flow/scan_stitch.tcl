@@ -113,13 +113,24 @@ foreach {domain bits} $scan_chains {
 
   set free $pieces
   foreach bit $bits {
+    # A chain that visits a bank enters the bank straight from its scan_in pin,
+    # as the RTL wires it, and the top's own flops follow the bank's scan_out.
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
     set start_at [centre [$block findBTerm "scan_in\[$bit\]"]]
     if {[dict exists $scan_blocks $bit]} {
       lassign [dict get $scan_blocks $bit] block_name block_bit
-      set end_at [centre [[$block findInst $block_name] findITerm "scan_in\[$block_bit\]"]]
-    } else {
-      set end_at [centre [$block findBTerm "scan_out\[$bit\]"]]
+      set block_inst [$block findInst $block_name]
+      drive_input [$block_inst findITerm "scan_in\[$block_bit\]"] $net
+      set out [$block_inst findITerm "scan_out\[$block_bit\]"]
+      if {[$out getNet] ne "NULL"} {
+        $out disconnect
+      }
+      set net [odb::dbNet_create $block "scan_${block_name}_$block_bit"]
+      $out connect $net
+      set start_at [centre $out]
     }
+    set end_at [centre [$block findBTerm "scan_out\[$bit\]"]]
+
     set best ""
     foreach piece $free {
       foreach turned [list $piece [lreverse $piece]] {
@@ -132,28 +143,15 @@ foreach {domain bits} $scan_chains {
     set chain [lindex $best 1]
     set free [lsearch -all -inline -not -exact $free [lindex $best 2]]
 
-    if {![dict exists $scan_blocks $bit]} {
-      set last [expr {[llength $chain] - 1}]
-      while {$last > 0 && [string match $sync_first_stage [[lindex $chain $last] getName]]} {
-        incr last -1
-      }
-      set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    set last [expr {[llength $chain] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $chain $last] getName]]} {
+      incr last -1
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
-    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
     foreach inst $chain {
       drive_input [$inst findITerm SI] $net
       set net [output_net $inst]
-    }
-    if {[dict exists $scan_blocks $bit]} {
-      set block_inst [$block findInst $block_name]
-      drive_input [$block_inst findITerm "scan_in\[$block_bit\]"] $net
-      set out [$block_inst findITerm "scan_out\[$block_bit\]"]
-      set net [$out getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_${block_name}_$block_bit"]
-        $out connect $net
-      }
     }
     drive_port "scan_out\[$bit\]" $net
     puts "Scan chain $bit on $domain: [llength $chain] flops"

@@ -102,6 +102,6 @@ reason = "a request names a whole 64-byte line, so the offset bits of req_va are
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and stitched by location after synthesis, the RTL ties the scan outputs low, and each bank's scan inputs are rewired from the top's scan input pins to the end of the top's own part of that chain"
+reason = "the scan flops are swapped in and stitched by location after synthesis, and each top chain leaves its bank for the top's own flops before it reaches its scan_out pin"
