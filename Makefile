@@ -52,7 +52,7 @@ endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE)
 
 .PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
-  equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final cell-report signoff FORCE
+  equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan cell-report signoff FORCE
 all: synth-bank synth-top
 
 # SYNTHESIS: RAC_BANK
@@ -221,6 +221,30 @@ endef
 pictures: $(BANK_DEF) $(TOP_DEF)
 	$(call picture,rac_bank,$(BANK_DEF),doc/images/rac_bank_routed.png)
 	$(call picture,rac_top,$(TOP_DEF),doc/images/rac_top_routed.png)
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(BANK_PLACED_DEF)
+	$(CHECK_FLOORPLAN)
+
+check-floorplan-top: $(TOP_PLACED_DEF)
+	DESIGN=rac_top DEF=$(TOP_PLACED_DEF) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/check_floorplan.tcl
+
+# The check must fail on its bad input, with the failures that the case lists.
+test-check-floorplan:
+	@echo "floorplan check on tests/cases/floorplan_bad: $(BUILD)/floorplan_bad.log"
+	@if DESIGN=rac_bank DEF=tests/cases/floorplan_bad/rac_bank.def PENDING=/dev/null $(PNR) flow/check_floorplan.tcl \
+	  > $(BUILD)/floorplan_bad.log 2>&1; then echo "the floorplan check passed a bad bank"; exit 1; fi
+	@grep -q 'FAILED: floorplan and scan check of rac_bank, 12 failures' $(BUILD)/floorplan_bad.log || \
+	  { tail -5 $(BUILD)/floorplan_bad.log; echo "the floorplan check failed, but not with the 12 failures of the case"; exit 1; }
+	@echo "failed as expected: 12 failures"
+
+# The same checks on the routed layouts, where utilization counts the tree and
+# repair cells too.
+check-floorplan-final:
+	DESIGN=rac_bank DEF=$(BANK_DEF) $(PNR) flow/check_floorplan.tcl
+
+check-floorplan-top-final:
+	DESIGN=rac_top DEF=$(TOP_DEF) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/check_floorplan.tcl
 
 # EQUIVALENCE
 # The scan outputs are left out of both sides, and scan_en is held low, since the RTL
@@ -392,7 +416,7 @@ model:
 # Every level is rebuilt to GDS, then the sign-off command judges the bank and the
 # top, and the project's own checks run on the routed layouts. A failing step does
 # not stop the later ones, and the target fails if any did.
-OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew test-flat-timing test-port-skew \
+OWN_CHECKS := check-floorplan-final check-floorplan-top-final test-check-floorplan flat-timing port-skew test-flat-timing test-port-skew \
   scan-shift reset-x sim-bad-inputs
 
 signoff:
