@@ -118,13 +118,34 @@ foreach level {top bank} {
 # Port delays count from the mean clock arrival once the tree is built, so the
 # SDC needs clock_tree_built before it is read. Set loads are timed wrongly until
 # the parasitics are read again, so the top's SPEF is read a second time.
+#
+# The top's port budgets count from the mean arrival at the top's own registers,
+# where each bank is a block, as sign-off reads them. Flat, the banks' registers
+# would join that mean and move every port's reference, so the register list that
+# the SDC asks for while it is read leaves out the banks' pins.
 set ::clock_tree_built [setting CLOCK_TREE [expr {[llength $estimated] == 0}]]
 set sdc_files [concat [setting SDC constraints/rac_top.$mode.sdc] [setting EXTRA_SDC ""]]
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set found [flat_all_registers {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set kept {}
+  foreach pin $found {
+    if {![string match {u_bank[0-9]/*} [get_full_name $pin]]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
 foreach sdc $sdc_files {
   if {[readable $sdc SDC] && [catch {read_sdc $sdc} message]} {
     fault "SDC $sdc: $message"
   }
 }
+rename all_registers ""
+rename flat_all_registers all_registers
 if {[file readable $spef(top)]} {
   read_spef $spef(top)
 }

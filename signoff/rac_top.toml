@@ -59,10 +59,8 @@ model = ["model/sram/fakeram_256x64.sv", "model/sram/rac_sram_model.sv"]
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv", "model/sram/rac_sram_model.sv"]
 
-# At the top the hardened bank is simulated by its routed netlist, as it is built.
 [[macro]]
 name = "rac_bank"
-model = ["build/rac_bank/final/rac_bank.v"]
 lef = "build/rac_bank/views/rac_bank.lef"
 gds = "build/rac_bank/final/rac_bank.gds"
 lib = { slow = "build/rac_bank/views/rac_bank_ss.lib", typical = "build/rac_bank/views/rac_bank_tt.lib", fast = "build/rac_bank/views/rac_bank_ff.lib" }
