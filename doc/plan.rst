@@ -955,18 +955,19 @@ final revision's 8% of logic must fit the same outlines (about 55%).
 Open items
 ----------
 
-- The top was placed with the 110.16 um bank of record ``bank_floorplan_d``. It must
-  be placed again with the 109.188 um bank of record ``bank_floorplan_g``, which
-  gives the west strip about 138.4 um.
-- Neither level has been routed. Clock tree, timing repair, hold repair,
-  extraction and corners other than SS remain, and the timing figures rest on
-  placement parasitics, ideal clocks and typical-only SRAM views.
-- Hold into the macros is repaired after the clock tree. At the fast corner 161 of
-  the 690 SRAM inputs of the top keep less than 50 ps.
-- The top has about 2.6 times its estimated cells, 38,749 synthesized against
-  15,000.
-- The static IR estimate rests on our allowance of 1 uW per cell and the 6 um feed
-  radius. The first routed layouts and the workload's activity replace both.
+- The top misses hold by up to 10 ps on a few scan paths at sign-off, where the
+  flow's own extraction read them met. A hold ECO on the routed top is next.
+- The top's static drop is 3.08% on VDD and 4.48% on VSS against 2.5%, at the hub's
+  translation macros. The first top grid is narrower than the one derived above,
+  and the VSS bumps nearest the hub's east macros fall in the notch. The grid is
+  settled by the next IR run, with the derived straps.
+- The bank's RTL assertions compare registers that start random before a reset
+  reaches the bank, which fails the top's gate-level runs from random starts.
+- Flat timing reads 45.9 ps of setup miss on the fill inputs to the hub's fill slots
+  at SS, which the top's own sign-off meets. The difference is not explained.
+- Port registers lie up to 50.2 ps from the mean at SS across the levels, against 50.
+- The router counts markers between the notch's pins and the notch, which it takes
+  for an obstruction, and ends each top route on them.
 - The final revision's 8% of logic has not been placed in the bank.
 - The clear queue, the block on lookups while a clear is queued and the order of
   sweep steps before fills are not in the bank pipeline model.

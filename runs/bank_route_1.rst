@@ -1,5 +1,5 @@
 Bank route 1: clock tree, hold repair and routing of the bank
-===========================================================
+============================================================
 
 The bank of record G was taken through the new stages of ``flow/run.tcl`` (clock
 tree, global route, detailed route, extraction) at eight threads, with the slow and
@@ -20,14 +20,15 @@ ask about 50 ps of hold, and only 183 are scan inputs.
     clock network delay (propagated)  165.90 launch (mean, port budget), 191.66 capture
 
 Run 2 lowered the margin to 5 ps, since the hold uncertainty of 10 ps is already in
-the constraints. The count hardly moved (8,926 buffers at the tree and 911 more at global route): the inputs and
-SRAM pins need their delay whatever the margin. Run 3 freed the kit's delay cells
-(HB1 to HB4, which the platform bars with the other xp sizes) for hold repair, and
-the count halved. Run 4 put a buffer on every port, after the sign-off run of run 3
-found 55 ports that met logic directly. Run 5 gave each SRAM its own leaf buffer,
-after the same run found the first register of scan chain 1, beside a data macro,
-clocked 95 ps after the mean (limit 50), and set the M5 straps every 4.32 um in
-place of 5.4 um, after the IR check dropped 0.54% on VDD (limit 0.5).
+the constraints. The count hardly moved (8,926 buffers at the tree and 911 more at
+global route): the inputs and SRAM pins need their delay whatever the margin. Run 3
+freed the kit's delay cells (HB1 to HB4, which the platform bars with the other xp
+sizes) for hold repair, and the count halved. Run 4 put a buffer on every port,
+after the sign-off run of run 3 found 55 ports that met logic directly. Run 5 gave
+each SRAM its own leaf buffer, after the same run found the first register of scan
+chain 1, beside a data macro, clocked 95 ps after the mean (limit 50), and set the
+M5 straps every 4.32 um in place of 5.4 um, after the IR check dropped 0.54% on VDD
+(limit 0.5).
 
 ========================  =========  =========  =========  =========  ===================
 figure                    run 1      run 2      run 3      run 4      run 5 (committed)

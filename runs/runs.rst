@@ -453,13 +453,43 @@ command's figures.
      - 2,026
      - not measured
      - top_route_1.rst
-   * - top route 2: scan enable timed, first top sign-off
+   * - top route 2a: scan enable timed, first top sign-off
      - top
      - final, with shorts
      - -0.006
      - -0.008
      - +0.001
      - 654
-     - 2,008
+     - 2,008 (1,770 at the notch)
      - not measured
+     - top_route_2.rst
+   * - top route 2b: banks on the track pitch
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - -0.006
+     - not kept
+     - 1,770 at the notch only
+     - not measured
+     - top_route_2.rst
+   * - top route 2c: chains enter each bank from the scan_in pin (committed)
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - -0.010
+     - not kept
+     - 1,770 at the notch only
+     - 18.3% (routed)
+     - top_route_2.rst
+   * - sign-off of top route 2c: hold and IR miss
+     - top
+     - sign-off
+     - +0.036 (worst slack)
+     - 0.000
+     - -0.010
+     - n/a
+     - 0 (routing check)
+     - 18.3% (routed)
      - signoff_1.rst
