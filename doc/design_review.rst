@@ -207,7 +207,7 @@ the plan's text now says how. One concerned the top's power analysis.
        earlier epoch remains in a request slot, a translation-wait entry or the miss
        output stage. The host must not wait for ``inv_ack`` before taking a miss.
      - Testbench runs inval (``held_misses_across_ack``, one miss held at the port
-       and six in the cache) and models (scenarios ``dr06_held`` and
+       and six in the cache) and models (scenarios ``dr06_miss_held_across_invalidation`` and
        ``dr06_held_miss_three_invalidations``), and every run's check that a miss
        after ``inv_ack`` carries the current epoch. Cache and host model, variant
        ``ack_before_held_miss``. Failed on the design before the fix.
