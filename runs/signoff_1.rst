@@ -94,3 +94,24 @@ port-register skew                  fail at SS (50.2 ps from the mean, 54.8 ps b
                                     sides), pass at FF (32.4 ps)
 cell report, SLVT share             bank 0.2%, top 13.6%
 ==================================  =====================================================
+
+The run ended ``SIGNOFF FAIL rac_top-base (not signed off): 25 passed; failed:
+structure, ir, slack, levels``::
+
+  FAIL  structure    6 of 7 items passed, 112 s
+          fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": rebuffer3661.A, rebuffer3663.A
+  PASS  drc          3 of 3 items passed, 4744 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail rac_bank: no run of its own has judged this GDS; see 'signoff help levels'
+  figures: ... power_mw=82.416 period_ns=1 setup_slack_ns=0.035581 hold_slack_ns=-0.010033 timed_endpoints=54806 ...
+
+Two faults came from the build, not the design. The bank's GDS had been merged
+again by a later make (same DEF, a new file), so the bank's own run had not judged
+the GDS that the top read (levels). And the bank's timing views were written again
+by a make during the top's run, the top was synthesized again against them, and
+its layout was rebuilt at 08:27, ten minutes into this run. The run judged the
+layout it had exported at its start. Of the project's own checks above, the
+floorplan check read that layout too, and the scan shift, reset, flat timing, port
+skew and cell report read the rebuilt one, of the same commit and floorplan. Both rebuilds follow from targets
+that make takes as changed whenever their recipe runs; the GDS now follows its
+DEF's content, and the views' rebuild is open.
