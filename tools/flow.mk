@@ -17,8 +17,10 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 # LEF's metal density rules, which are for fill and are judged at sign-off.
 # RCX-0572 and RCX-0577 name the nets that a route left touching another net; the
 # layout is still extracted so that it reaches sign-off, whose routing check
-# fails on every short. The hook names the checks that end a run.
-PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792,STA-1122,STA-1556,DRT-9890,RCX-0572,RCX-0577 -exit -no_init -no_splash -threads $(THREADS)
+# fails on every short. ANT-9700 tells that the kit's LEF has no antenna rules, so
+# the routed repair's own antenna check finds nothing; sign-off judges antennas.
+# The hook names the checks that end a run.
+PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792,STA-1122,STA-1556,DRT-9890,RCX-0572,RCX-0577,ANT-9700 -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 PNR_HOOK := tools/pnr_checks.tcl
 SIM := poppy
 EQCHECK := eqcheck
@@ -31,12 +33,13 @@ comma := ,
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,FILES,RESETS,BLACKBOXES,BLOCK_LIBS) writes $@ and its reports beside it.
 define synthesize
+	@$(build_guard)
 	@echo "synthesis of $(1): $(@D)/synth.log"
 	@rm -rf $(@D)/stages
 	@mkdir -p $(@D)
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_FILES='$(3)' SYNTH_RESETS='$(4)' SYNTH_BLACKBOXES='$(5)' \
 	SYNTH_LIBS='$(LIB_SS) $(6) $(MACRO_LIBS)' SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' \
-	SYNTH_RC=$(PLATFORM)/setRC.tcl SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_RC=$(PLATFORM)/setRC.tcl SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(LAYOUT_THREADS) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]|PROOF-001' $(@D)/synth.log | grep -v 'WIR-001' || true
 endef
