@@ -6,6 +6,10 @@ SHELL := bash
 THREADS ?= 4
 BUILD := build
 
+# A layout or synthesis repeats exactly only with the same thread count, so theirs
+# is fixed here and takes no part in THREADS, which the checks use.
+LAYOUT_THREADS := 8
+
 include tools/flow.mk
 
 # KIT
@@ -41,6 +45,13 @@ json_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".j
 TOP_FILES := $(call json_files,design.json)
 BANK_FILES := $(call json_files,designs/rac_bank.json)
 
+# SIGN-OFF LOCK
+# A sign-off run holds this lock while it reads the layouts. Every recipe that
+# writes a netlist, a layout, a GDS or a view takes it for an instant first, so a
+# second make cannot change what the run is judging.
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+build_guard = mkdir -p $(BUILD) && flock -n $(SIGNOFF_LOCK) true || { echo "a sign-off run is reading $(BUILD), so $@ is not rebuilt now"; exit 1; }
+
 # CONTENT KEYS
 # A key changes only when the content of what a stage reads, or its settings, change,
 # so a stage restarts after an edit and not after a touch or a fresh checkout.
@@ -49,7 +60,7 @@ define content_key
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE)
+SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE) threads=$(LAYOUT_THREADS)
 
 .PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
   equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan cell-report signoff FORCE
@@ -113,9 +124,10 @@ CHECK_FLOORPLAN ?= DESIGN=rac_bank DEF=$(BANK_PLACED_DEF) $(PNR) flow/check_floo
 # $(call layout,DESIGN,LAST_STAGE,SETTINGS,FILES_WRITTEN)
 define layout
 	@test -f flow/run.tcl || { echo "flow/run.tcl is not there, so the layout of $(1) cannot run"; exit 1; }
+	@$(build_guard)
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout of $(1) up to $(2): $(BUILD)/$(1)/$(2).log"
-	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(THREADS) PNR_HOOK=$(PNR_HOOK) $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(LAYOUT_THREADS) PNR_HOOK=$(PNR_HOOK) $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@for file in $(4); do test -f $$file || { echo "the layout did not write $$file"; exit 1; }; done
 endef
@@ -128,6 +140,7 @@ KLAYOUT ?= klayout
 
 # $(call merge_gds,DESIGN,DEF,GDS_FILES,LEF_FILES)
 define merge_gds
+	@$(build_guard)
 	@echo "GDS of $(1): $(@D)/gds.log"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/$(1).lyt --lef-files $(TECH_LEF) $(4) --reference-dir $(@D) > $(@D)/gds.log 2>&1
@@ -172,6 +185,16 @@ BANK_VIEW_INPUTS := LAYOUT_DB=$(BANK_ROUTED_DB) SPEF=$(BANK_SPEF)
 BANK_VIEW_SOURCE := $(BANK_DEF)
 endif
 
+# A build folder holds one kind of bank views. Views of the other kind would make
+# the top synthesize and lay out again against them, so a make that asks for the
+# other kind stops here and wants a build folder of its own.
+BUILT_VIEWS_FROM := $(shell cat $(BUILD)/views_from 2>/dev/null)
+ifneq ($(BUILT_VIEWS_FROM),)
+ifneq ($(BUILT_VIEWS_FROM),$(BANK_VIEWS_FROM))
+$(error $(BUILD) holds a build against the $(BUILT_VIEWS_FROM) bank's views, not the $(BANK_VIEWS_FROM) one's: link build to another folder)
+endif
+endif
+
 $(BANK_VIEWS)/source.key: $(BANK_VIEW_SOURCE)
 	$(call content_key,$(BANK_VIEW_SOURCE) flow/views.tcl constraints/rac_bank.func.sdc constraints/rac_bank.common.sdc,$(BANK_VIEWS_FROM))
 
@@ -181,8 +204,10 @@ define bank_view
 endef
 
 $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF) $(BANK_LEF) &: $(BANK_VIEWS)/source.key
+	@$(build_guard)
 	@echo "views of the $(BANK_VIEWS_FROM) bank: $(BANK_VIEWS)/views_*.log"
 	@mkdir -p $(BANK_VIEWS)
+	@echo $(BANK_VIEWS_FROM) > $(BUILD)/views_from
 	$(call bank_view,SS,$(BANK_LIB_SS))
 	$(call bank_view,TT,$(BANK_LIB_TT))
 	$(call bank_view,FF,$(BANK_LIB_FF))
@@ -424,8 +449,10 @@ signoff:
 	$(MAKE) route-top
 	$(MAKE) power-feeds
 	@failed=0; \
+	exec 9> $(SIGNOFF_LOCK); flock -n 9 || { echo "another sign-off run is reading $(BUILD)"; exit 1; }; \
 	signoff run signoff/rac_bank.toml -j $(THREADS) --out $(BUILD)/signoff/rac_bank || failed=1; \
 	signoff run signoff/rac_top.toml -j $(THREADS) --out $(BUILD)/signoff/rac_top || failed=1; \
+	flock -u 9; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; failed=1; }; done; \
 	tclsh scripts/cell_report.tcl $(BANK_FINAL)/rac_bank.v $(SLVT_LIMIT_PCT) || failed=1; \
 	tclsh scripts/cell_report.tcl $(TOP_FINAL)/rac_top.v $(SLVT_LIMIT_PCT) || failed=1; \

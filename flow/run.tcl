@@ -64,10 +64,11 @@ proc settings_section {path section} {
 
 # CONTENT KEYS
 # A stage's key covers its script, its settings section and the key before it,
-# so a change reruns that stage and every later one.
+# so a change reruns that stage and every later one. The thread count is part of
+# the first key, because placement and routing differ with it.
 set settings_file $flow_dir/$design/settings.tcl
 set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl $netlist {*}$lef_files {*}$lib_files {*}$fast_lib_files]
-set key [text_hash [lmap path $inputs {file_hash $path}]]
+set key [text_hash [list threads=$threads {*}[lmap path $inputs {file_hash $path}]]]
 set first_stale ""
 foreach {number stage section script} $stages {
   set script [string map [list DESIGN $design] $script]
