@@ -270,3 +270,64 @@ proc free_scan_enable {} {
   set_input_delay {*}[at_mean_arrival clk] -max $scan_enable_budget [get_ports $scan_enable]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $scan_enable]
 }
+
+# DANGLING BUFFERS
+# Placement repairs the nets from the banks' scan outputs before the chains exist.
+# Once stitching takes those outputs off their nets, the buffers that placement put
+# there drive nothing or are driven by nothing, so they are removed with their nets.
+proc is_buffer {inst} {
+  return [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [llength [signal_iterms $inst]] == 2}]
+}
+
+proc signal_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc prune_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set ports [llength [$net getBTerms]]
+  set next {}
+  if {$driver eq "NULL" && $ports == 0} {
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[is_buffer $inst]} {
+        lappend next [[[$inst findITerm Y] getNet] getName]
+        odb::dbInst_destroy $inst
+        incr ::pruned
+      }
+    }
+  } elseif {$driver ne "NULL" && ![llength $loads] && $ports == 0} {
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      lappend next [[[$inst findITerm A] getNet] getName]
+      odb::dbInst_destroy $inst
+      incr ::pruned
+    }
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+  foreach other $next {
+    prune_net $other
+  }
+}

@@ -22,7 +22,9 @@ proc output_net {inst} {
 }
 
 proc drive_input {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::left_nets [$old getName]
     $iterm disconnect
   }
   $iterm connect $net
@@ -61,6 +63,9 @@ proc drive_port {name net} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 }
+
+set left_nets {}
+set pruned 0
 
 # FLOPS BY DOMAIN
 set scan_masters {}
@@ -123,6 +128,7 @@ foreach {domain bits} $scan_chains {
       drive_input [$block_inst findITerm "scan_in\[$block_bit\]"] $net
       set out [$block_inst findITerm "scan_out\[$block_bit\]"]
       if {[$out getNet] ne "NULL"} {
+        lappend ::left_nets [[$out getNet] getName]
         $out disconnect
       }
       set net [odb::dbNet_create $block "scan_${block_name}_$block_bit"]
@@ -157,3 +163,8 @@ foreach {domain bits} $scan_chains {
     puts "Scan chain $bit on $domain: [llength $chain] flops"
   }
 }
+
+foreach name [lsort -unique $left_nets] {
+  prune_net $name
+}
+puts "Removed $pruned buffers left without a driver or a load"
