@@ -330,6 +330,10 @@ reset-x-top: $(SIM_CELLS) $(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST)
 
 # BAD INPUTS
 # Each check must fail on a netlist or RTL with one known fault (tests/cases).
+# The assertions that stand for unreachable states each fire on a copy of the
+# RTL that reaches the state, in the testbench run that the case names.
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+ASSERTION_CASES := bank_reports_held bank_clears_past_three bank_epoch_stuck tlb_install_behind_lookups
 sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	@mkdir -p $(SIM_FAULTS)
 	tclsh tests/cases/scan_faults/inject.tcl cut $(BANK_SIM_NETLIST) $(SIM_FAULTS)/bank_cut.v
@@ -343,6 +347,14 @@ sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	@cp -r rtl $(SIM_FAULTS)/unreset/
 	patch -s -p1 -d $(SIM_FAULTS)/unreset < tests/cases/reset_x_unreset_valid/rac_hop.patch
 	$(call reset_x,$(patsubst rtl/%,$(SIM_FAULTS)/unreset/rtl/%,$(TOP_FILES)),$(SIM_FAULTS)/unreset/sim,rtl,miss_valid is x at cycle;RESET X FAILED)
+	@for case in $(ASSERTION_CASES); do \
+	  rm -rf $(SIM_FAULTS)/$${case%%:*} && mkdir -p $(SIM_FAULTS)/$${case%%:*} && cp -r rtl $(SIM_FAULTS)/$${case%%:*}/ && \
+	  patch -s -p1 -d $(SIM_FAULTS)/$${case%%:*} < $$(ls tests/cases/$${case%%:*}/*.patch) || exit 1; \
+	done
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_reports_held/rtl/%,$(TOP_FILES)),+test=workload,$(SIM_FAULTS)/bank_reports_held/sim,report_room)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_clears_past_three/rtl/%,$(TOP_FILES)),+test=ecc,$(SIM_FAULTS)/bank_clears_past_three/sim,three_clears)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_epoch_stuck/rtl/%,$(TOP_FILES)),+test=inval,$(SIM_FAULTS)/bank_epoch_stuck/sim,epoch_in_step)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/tlb_install_behind_lookups/rtl/%,$(TOP_FILES)),+test=random +seed=1,$(SIM_FAULTS)/tlb_install_behind_lookups/sim,a_install_write)
 
 # FLAT TIMING
 # Both levels' netlists are linked flat, one session a mode and a corner, with the

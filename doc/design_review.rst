@@ -223,7 +223,9 @@ the plan's text now says how. One concerned the top's power analysis.
        ``miss_ready`` is low, and ``req_ready`` falls when every slot is taken.
      - Testbench run backpressure (``limited_reads``, a host with 4, 2 and 1 reads
        outstanding, then random traffic with 3), and the stall check of every run.
-       Failed on the design before the fix.
+       Failed on the design before the fix. The bank's check ``report_room``, in
+       every run, fails if a report buffer ever holds two reports outside a core
+       reset.
    * - DR-15
      - A hit whose syndrome shows a double error two cycles after the hit was
        reported has lost its translation to a later request, and leaves as a miss
@@ -243,7 +245,9 @@ the plan's text now says how. One concerned the top's power analysis.
        stage against its own epoch, which changes as its sweep starts. A fill taken
        just before an invalidation is dropped, or installed and then swept.
      - Testbench run inval (``fill_before_sweep``, 46 fills taken 0 to 7 cycles
-       before the invalidation, in sets 0, 1 and 63 of the banks).
+       before the invalidation, in sets 0, 1 and 63 of the banks). The bank's check
+       ``epoch_in_step``, in every run, fails if a bank's epoch ever differs from
+       the hub's outside the start of an invalidation or a core reset.
    * - DR-17
      - An APB reset while a diagnostic read waits in a stalled bank. The first
        access after the reset is a region-table write, and the core half's

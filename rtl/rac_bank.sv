@@ -116,6 +116,15 @@ module rac_bank
   always_ff @(posedge clk)
     reset_n <= rst_n;
 
+  // Sign-off's gate-level runs of the top start the bank from random values before
+  // the reset reaches it, so the checks below hold only once this reset has been seen.
+  logic reset_seen = 1'b0;   // read by assertions alone
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // INIT SWEEP
   logic       init_active;
   logic [5:0] init_set;
@@ -737,7 +746,7 @@ module rac_bank
       e_rmw[k] ? word : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
 
     picked_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      diag_at_e |-> lane_pick == ({4{diag_macros[k] && !diag_lane[2]}} & 4'(1 << diag_lane[1:0])));
+      reset_seen && diag_at_e |-> lane_pick == ({4{diag_macros[k] && !diag_lane[2]}} & 4'(1 << diag_lane[1:0])));
   end
 
   // A lane beyond the 64-bit check word reads 0 and writes nothing.
@@ -965,11 +974,21 @@ module rac_bank
   assign scan_out = '0;
 
   // CHECKS
-  one_invalidation : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) iv_start |-> !sweep_pending);
-  one_diagnostic   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dg_valid |-> !diag_valid);
-  free_write_slot  : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) e_write |-> !d_valid && d_addr == e_addr);
-  spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) encode_spare == {4{d_valid && d_fill}});
-  stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) quarter_hold == {4{hold}});
-  write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) e_rmw == {5{diag_at_e && diag_write}});
+  one_invalidation : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen && iv_start |-> !sweep_pending);
+  one_diagnostic   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen && dg_valid |-> !diag_valid);
+  free_write_slot  : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen && e_write |-> !d_valid && d_addr == e_addr);
+  spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
+  stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
+  write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
+
+  // The hub takes every report at once, so the report buffer holds two only after
+  // the hub has been reset and before the reset reaches this bank.
+  report_room      : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                                      reset_seen && report_full_next |=> !rst_n);
+
+  // Away from an invalidation's start, the epoch differs from the hub's only after
+  // the hub has been reset and before the reset reaches this bank.
+  epoch_in_step    : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                                      reset_seen && !iv_start && epoch != iv_epoch |=> !rst_n);
 
 endmodule

@@ -80,6 +80,19 @@ module rac_bank_clear_queue #(
   end
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && shifted[DEPTH-1]));
+  // Gate-level runs of the top start the bank from random values, so the checks
+  // hold only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(in_valid && shifted[DEPTH-1]));
+
+  // The bank's issue rule keeps at most three clears queued, so the last two places
+  // stay empty.
+  three_clears : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> filled[DEPTH-1:3] == '0);
 
 endmodule

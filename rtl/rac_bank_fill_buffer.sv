@@ -120,6 +120,15 @@ module rac_bank_fill_buffer #(
   end
 
   // CHECKS
-  spare_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare_copy == {SLICES{spare_valid}});
+  // Gate-level runs of the top start the bank from random values, so the check
+  // holds only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  spare_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> spare_copy == {SLICES{spare_valid}});
 
 endmodule

@@ -29,6 +29,15 @@ module rac_bank_skid #(
 
   assign out_valid = filled[0][0];
 
+  // Gate-level runs of the top start the bank from random values, so the checks
+  // hold only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     localparam int LOW  = s * SLICE;
     localparam int SIZE = WIDTH - LOW < SLICE ? WIDTH - LOW : SLICE;
@@ -87,13 +96,13 @@ module rac_bank_skid #(
     if (s == 0) begin : gen_first
       assign full_next = shifted[DEPTH-1] || take_valid[DEPTH-1];
 
-      overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && shifted[DEPTH-1]));
+      overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(in_valid && shifted[DEPTH-1]));
     end
 
-    copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) filled[s] == filled[0]);
+    copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> filled[s] == filled[0]);
   end
 
   // CHECKS
-  written  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_write);
+  written  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen && in_valid |-> in_write);
 
 endmodule

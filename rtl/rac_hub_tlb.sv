@@ -433,4 +433,9 @@ module rac_hub_tlb
   a_diag_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_valid |-> !diag_pending);
   a_sweep_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sweep_start |-> !sweep_active);
 
+  // A sweep that wants the port two cycles after an install's read has either taken
+  // the cycle between, or begun with a new epoch that makes the install stale, so a
+  // current install's write always gets the port it asks for.
+  a_install_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) install_write_want |-> go_install_write);
+
 endmodule

@@ -58,3 +58,16 @@ define reset_x
 	echo $$status > $(2)/status
 	$(call sim_verdict,$(2),$(4))
 endef
+
+# BENCH RUN
+# $(call bench_run,FILES,PLUSARGS,FOLDER,EXPECTED) runs the top-level testbench
+# on FILES, the RTL of a bad input, and fails on any failed check or assertion.
+define bench_run
+	@echo "bench $(2) on $(firstword $(1)): $(3)"
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@status=0; \
+	$(SIM_RUN) --top rac_tb $(SIM_CELLS) $(SRAM_MODELS) $(1) $(BENCH_FILES) $(2) +period_ns=1 > $(3)/sim.log 2>&1 || status=1; \
+	echo $$status > $(3)/status
+	$(call sim_verdict,$(3),$(4))
+endef

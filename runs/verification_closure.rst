@@ -1,0 +1,151 @@
+Verification closure: the bank's checks at gate level, survivors and uncovered branches
+=======================================================================================
+
+Gate-level runs of the top
+--------------------------
+
+Sign-off's gatesim check runs the testbench on the top's synthesized and routed
+netlists, with the four banks simulated by their RTL, from three random starts and
+from all ones. The bank's reset comes from the top's registered tree and is
+registered once more in the bank, so for the first edges the bank's registers hold
+their random start values while its reset is still high. The bank's checks compare
+such registers (``stall_copies`` compares the four copies of the stall with the
+stall), so every run failed at its first edge, as listed in ``signoff/pending``.
+
+We gave each module of the bank with checks (``rac_bank``, ``rac_bank_clear_queue``,
+``rac_bank_fill_buffer``, ``rac_bank_skid``) a flag ``reset_seen``. It starts at 0
+and is set at the first edge at which the module's reset is low. Every check of
+these modules now holds only from the edge after that. The flag goes into the
+checks' sampled expressions and not into ``disable iff``, because ``disable iff``
+reads current values: at the edge that sets the flag it would already see it set
+and judge registers that the same edge is only now resetting. A first form put it
+in ``disable iff``, and in a small case run by the simulator it still failed from
+4 of 20 random starts.
+
+The flag is read only by assertions, so synthesis removes it. The bank was
+synthesized before and after the change (``make synth-bank THREADS=4``), and the
+two netlists are the same file, byte for byte (``cmp``, MD5
+``1c220c3edf4e8dd5312c793075ed60f8``, 19,121 cells and 4,873 registers in both).
+No equivalence run was needed. The register record of the second run lists the
+five flags (``reset_seen``, and those of ``u_clears``, ``u_fills``, ``u_reports``
+and ``u_skid``) as removed because nothing reads them, and it is otherwise the
+same as the first. Synthesis now warns once for each flag that cells hold no start
+value, and those five warnings are the only new ones.
+
+The gatesim check was run on the top's synthesized netlist (``make synth-top
+THREADS=4``, against the bank's views of the current bank layout) and on the
+routed top of the current layout, copied into this build folder, once on the RTL
+before the change and once after::
+
+  signoff run signoff/rac_top.toml --only gatesim -j 4 --out build/signoff/gatesim
+
+Before the change all 96 runs (12 runs, two netlists, four starts) failed at the
+first edge (1 ns), 60 on ``stall_copies`` and 36 on ``one_diagnostic``::
+
+  OPEN  gatesim      0 of 24 items passed, 434 s
+          fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: rac_bank.sv:972:
+          Assertion failed in rac_tb.dut.u_u_bank0.stall_copies: 'assert' failed. ...
+
+With the flags every run passes. The check still fails, but only on the row of
+``signoff/pending`` that listed the fault, which must now be removed::
+
+  FAIL  gatesim      24 of 25 items passed, 861 s
+          fail pending/*: nothing fails under the pending row rac_top:gatesim: remove the row
+
+==================================  ==================  ==================
+gate-level runs                     before              after
+==================================  ==================  ==================
+synthesized netlist, 12 runs        0 pass              12 pass
+routed netlist, 12 runs             0 pass              12 pass
+first failure                       first edge, 1 ns    none
+==================================  ==================  ==================
+
+A first run with the flags failed ``core_reset`` on both netlists and from every
+start, on a new check of this change, ``report_room``, in the first form described
+under the next heading::
+
+  OPEN  gatesim      22 of 24 items passed, 812 s
+          fail synth/test=core_reset: fails from seed1, seed2, seed3, ones: ... report_room ...
+
+Survivors and uncovered branches
+--------------------------------
+
+The mutation check left three survivors and the coverage check two uncovered
+branches. We worked each through the RTL. None of them can be reached, or shown at
+the ports, by inputs that follow the specification, so no better test can catch
+them. The README gives the reason for each. For the four in the bank we added a
+check that fires if a run ever reaches the state, and ran the testbench on a
+copy of the RTL with a fault that forces the state (``tests/cases``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - logic
+     - check
+     - bad input and run
+     - result on the bad input
+   * - mutant 10, the report buffer's almost-full
+     - ``report_room``
+     - ``bank_reports_held``, workload
+     - fires 3,077 times from 2,355.5 ns, and the scoreboard fails on
+       throughput
+   * - mutant 19, and the clear queue's last place
+     - ``three_clears``
+     - ``bank_clears_past_three``, ecc
+     - fires 20 times from 280,469.5 ns, and the scoreboard passes
+   * - mutant 107, the bank's epoch
+     - ``epoch_in_step``
+     - ``bank_epoch_stuck``, inval
+     - fires in all four banks from 3,205.5 ns
+   * - the translation install's write arm
+     - none
+     - not run
+     - not run
+
+The bad inputs were run by the simulator on a patched copy of the RTL, with the
+cell models of ``build/sim/cells.v``. On the unpatched RTL the states that the
+checks bound are reached: the clear queue holds three clears twice in the ecc run,
+and in ``core_reset`` every bank's epoch differs from the hub's in the two cycles
+before its reset, and one report buffer holds two reports there. The first form of
+``report_room`` held that the report buffer never holds two reports. The top's
+gate-level runs showed that it does in ``core_reset``, in the cycles after a core
+reset has reached the hub and before it reaches the bank, so the check now allows
+exactly those cycles, as ``epoch_in_step`` does.
+
+For the clear queue's bound we also searched every state of the bank's issue
+rule, compare stage, write stage and data stages, with the operation kinds, double
+errors, cancels and stalls left free. The search found at most three clears
+waiting. It was a short script outside the repository, so the check in every run
+stands as the proof.
+
+The translation cache's branch is not checked: its assertion belongs in
+``rtl/rac_hub_tlb.sv``, which this change does not touch. The assertion
+``install_write_want |-> go_install_write`` was tried on a copy of the RTL. It held
+in all twelve runs, and on a second copy that puts lookups ahead of the install's
+write it fired 708 times in ``random`` with seed 1.
+
+The test command (``make test THREADS=4``) was run before and after the change.
+The draw of mutants is the same, and so are the survivors::
+
+  PASS  coverage     3 of 3 items passed, 246 s
+  PASS  mutants      2 of 2 items passed, 964 s
+          note: survivor 10 (all): rtl/rac_bank_skid.sv:97: u_bank2.u_reports.gen_slice[0].take_valid[1] stuck at 0 ...
+          note: survivor 19 (all): rtl/rac_bank_clear_queue.sv:71: u_bank2.u_clears.owner[164] inverted ...
+          note: survivor 107 (control): rtl/rac_bank.sv:208: u_hub.u_epochs.iv_start stuck at 1 ...
+
+==========================  ==========================  ==========================
+figure                      before                      after
+==========================  ==========================  ==========================
+lines                       1,287 of 1,287, 100%        1,303 of 1,303, 100%
+branches                    576 of 578, 99.65%          584 of 586, 99.66%
+mutants, all                28 of 30, 2 equivalent      28 of 30, 2 equivalent
+mutants, control            19 of 20, 2 equivalent      19 of 20, 2 equivalent
+RTL simulation, all runs    30.5 s                      34.6 s
+==========================  ==========================  ==========================
+
+The new lines and branches are those of the flags. The checks do not change the
+mutation figures, because the mutants are simulated without assertions, and the
+three survivors stay survivors with the reason given in the README. The
+simulation time rose by 4.1 s, which holds the new checks and the machine's other
+load, and it stays under the 40 s that the testbench is given.
