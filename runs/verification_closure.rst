@@ -99,9 +99,9 @@ copy of the RTL with a fault that forces the state (``tests/cases``):
      - ``bank_epoch_stuck``, inval
      - fires in all four banks from 3,205.5 ns
    * - the translation install's write arm
-     - none
-     - not run
-     - not run
+     - ``a_install_write``
+     - ``tlb_install_behind_lookups``, random seed 1
+     - fires 708 times
 
 The bad inputs were run by the simulator on a patched copy of the RTL, with the
 cell models of ``build/sim/cells.v``. On the unpatched RTL the states that the
@@ -119,11 +119,11 @@ errors, cancels and stalls left free. The search found at most three clears
 waiting. It was a short script outside the repository, so the check in every run
 stands as the proof.
 
-The translation cache's branch is not checked: its assertion belongs in
-``rtl/rac_hub_tlb.sv``, which this change does not touch. The assertion
-``install_write_want |-> go_install_write`` was tried on a copy of the RTL. It held
-in all twelve runs, and on a second copy that puts lookups ahead of the install's
-write it fired 708 times in ``random`` with seed 1.
+The translation cache's branch is bounded by ``a_install_write``
+(``install_write_want |-> go_install_write``) in ``rtl/rac_hub_tlb.sv``. It holds in
+all twelve runs, and on a copy that puts lookups ahead of the install's write it
+fires 708 times in ``random`` with seed 1. ``make sim-bad-inputs`` runs all four
+bad inputs and passes only when each named check fires.
 
 The test command (``make test THREADS=4``) was run before and after the change.
 The draw of mutants is the same, and so are the survivors::

@@ -4,8 +4,8 @@ set channel [open $input]
 set text [read $channel]
 close $channel
 
-# The scan flop halfway down the file, or for a clock fault the first one on
-# the bare clk net, so that its new clock differs from its old one.
+# The scan flop halfway down the file, or for a clock fault the first one on a
+# net of the clk tree (not the apb_clk tree), so that its new clock differs from its old one.
 set flops [regexp -all -indices -inline {\n\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s[^;]*;} $text]
 if {[llength $flops] == 0} {
   error "no scan flop in $input"
@@ -14,13 +14,13 @@ set target [lindex $flops [expr {[llength $flops] / 2}]]
 if {$kind eq "clock"} {
   set target ""
   foreach range $flops {
-    if {[regexp {\.CLK\(clk\)} [string range $text {*}$range]]} {
+    if {[regexp {\.CLK\((clk|clknet_[^ )]*[^b]_clk)\)} [string range $text {*}$range]]} {
       set target $range
       break
     }
   }
   if {$target eq ""} {
-    error "no scan flop on the clk net in $input"
+    error "no scan flop on the clk tree in $input"
   }
 }
 set statement [string range $text {*}$target]
@@ -33,7 +33,7 @@ switch $kind {
     set changed [regsub {\.SE\([^)]*\)} $statement {.SE(1'b0)} statement]
   }
   clock {
-    set changed [regsub {\.CLK\(clk\)} $statement {.CLK(apb_clk)} statement]
+    set changed [regsub {\.CLK\((clk|clknet_[^ )]*[^b]_clk)\)} $statement {.CLK(apb_clk)} statement]
   }
   default {
     error "unknown fault '$kind': cut, enable or clock"
