@@ -271,6 +271,20 @@ check-floorplan-final:
 check-floorplan-top-final:
 	DESIGN=rac_top DEF=$(TOP_DEF) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_SS) $(PNR) flow/check_floorplan.tcl
 
+# ROUTER MARKERS
+# The router counts every pin on the notch's edges as touching the notch, which it
+# takes for an obstruction although nothing is drawn there. Each marker must be
+# such a contact, and any other marker fails the check.
+.PHONY: route-markers test-route-markers
+route-markers: $(TOP_DEF)
+	python3 scripts/route_markers.py $(TOP_STAGES)/reports/detail_route_drc.rpt $(TOP_DEF)
+
+test-route-markers:
+	@if python3 scripts/route_markers.py tests/cases/route_markers_bad/detail_route_drc.rpt tests/cases/route_markers_bad/rac_top.def \
+	  > $(BUILD)/route_markers_bad.log 2>&1; then echo "the marker check passed a short"; exit 1; fi
+	@grep -q 'others: 2' $(BUILD)/route_markers_bad.log || { cat $(BUILD)/route_markers_bad.log; exit 1; }
+	@echo "failed as expected: 2 markers that are no notch contact"
+
 # EQUIVALENCE
 # The scan outputs are left out of both sides, and scan_en is held low, since the RTL
 # has no chains.
@@ -454,6 +468,7 @@ model:
 # top, and the project's own checks run on the routed layouts. A failing step does
 # not stop the later ones, and the target fails if any did.
 OWN_CHECKS := check-floorplan-final check-floorplan-top-final test-check-floorplan flat-timing port-skew test-flat-timing test-port-skew \
+  route-markers test-route-markers \
   scan-shift reset-x sim-bad-inputs
 
 signoff:
