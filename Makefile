@@ -401,6 +401,15 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(FLAT_PREREQUISITES)
 	@status=0; $(call flat_command,timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),timing_$*) || status=$$?; \
 	  $(call flat_summary,timing_$*); exit $$status
 
+# INPUT BUDGET OF THE BANKS
+# The earliest data at each bank input group at FF, from that bank's mean clock,
+# which the bank's minimum input delays must not exceed (doc/plan.rst, Hold).
+.PHONY: bank-input-budget
+bank-input-budget: $(FLAT_PREREQUISITES)
+	@echo "bank input budget FF: $(FLAT_REPORTS)/budget_FF.log"
+	@status=0; $(call flat_command,budget,func,FF,budget_FF) || status=$$?; \
+	  grep -E '^(BANK INPUT BUDGET|input budget|FAULT)' $(FLAT_REPORTS)/budget_FF.log; exit $$status
+
 # SKEW AT PORT REGISTERS
 port-skew: port-skew-SS port-skew-FF
 

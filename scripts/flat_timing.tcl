@@ -19,7 +19,7 @@ proc fault {text} {
 # A session that cannot link has nothing to time, so it ends here with its verdicts.
 proc stop_unlinked {} {
   foreach check $::checks {
-    puts "[dict get {timing "FLAT TIMING" skew "PORT SKEW"} $check] $::mode $::corner: FAIL"
+    puts "[dict get {timing "FLAT TIMING" skew "PORT SKEW" budget "BANK INPUT BUDGET"} $check] $::mode $::corner: FAIL"
   }
   exit 1
 }
@@ -296,11 +296,76 @@ if {"timing" in $checks} {
   puts "FLAT TIMING $mode $corner ([expr {[llength $estimated] ? "estimated [join $estimated { and }]" : "extracted"}] parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks): $verdict"
 }
 
+# INPUT BUDGETS OF THE BANKS
+# The earliest data at each bank input, from the mean clock arrival at that bank's
+# registers, is what the bank's minimum input delay may assume. The smallest of
+# them over every bank, less a margin, is the bank's budget.
+if {"budget" in $checks} {
+  set budget_verdict PASS
+  foreach bank $banks {
+    set times {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      if {![string match $bank/* [get_full_name $pin]]} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -digits 3 $pin]
+      if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {![llength $times]} {
+      fault "no clocked registers found in $bank"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [dict create]
+    foreach pin [get_pins $bank/*] {
+      set name [string range [get_full_name $pin] [string length $bank/] end]
+      if {[get_property $pin direction] ne "input" || $name in {clk rst_n scan_en}} {
+        continue
+      }
+      # A port of the flat netlist is a hierarchical pin, which has no arrival of
+      # its own, so the loads on its net inside the bank are read.
+      set early {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $bank/$name] -filter "direction == input"] {
+        if {![string match $bank/* [get_full_name $load]] || [get_full_name $load] eq "$bank/$name"} {
+          continue
+        }
+        with_output_to_variable text [list report_arrival -digits 3 $load]
+        foreach {match rise_fall value} [regexp -all -inline {\(clk [\^v]\) ([rf]) (-?[0-9.]+):} $text] {
+          lappend early $value
+        }
+      }
+      if {![llength $early]} {
+        continue
+      }
+      set group [regsub {\[[0-9]+\]$} $name {}]
+      set value [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+      if {![dict exists $earliest $group] || $value < [dict get $earliest $group]} {
+        dict set earliest $group $value
+      }
+    }
+    puts [format "input budget %s %s: register mean %.1f ps over %d registers" $bank $corner $mean [llength $times]]
+    dict for {group value} $earliest {
+      puts [format "  %-14s earliest %7.1f ps" $group $value]
+      lappend all_earliest [list $value $bank $group]
+    }
+  }
+  if {[info exists all_earliest]} {
+    lassign [lindex [lsort -real -index 0 $all_earliest] 0] value bank group
+    puts [format "BANK INPUT BUDGET %s %s: earliest input %.1f ps after the bank's mean clock, at %s %s" $mode $corner $value $bank $group]
+  } else {
+    set budget_verdict FAIL
+    puts "BANK INPUT BUDGET $mode $corner: FAIL, no bank input has an arrival"
+  }
+}
+
 # PORT SKEW
 if {"skew" in $checks} {
   source [file join [file dirname [file normalize [info script]]] port_skew.tcl]
 }
 
-if {[llength $faults] || ("timing" in $checks && $verdict ne "PASS") || ("skew" in $checks && $skew_verdict ne "PASS")} {
+if {[llength $faults] || ("timing" in $checks && $verdict ne "PASS") || ("skew" in $checks && $skew_verdict ne "PASS")
+    || ("budget" in $checks && $budget_verdict ne "PASS")} {
   exit 1
 }
