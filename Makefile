@@ -246,6 +246,13 @@ endef
 pictures: $(BANK_DEF) $(TOP_DEF)
 	$(call picture,rac_bank,$(BANK_DEF),doc/images/rac_bank_routed.png)
 	$(call picture,rac_top,$(TOP_DEF),doc/images/rac_top_routed.png)
+	@echo "floorplan picture of $(TOP_DEF): doc/images/rac_top_floorplan.png"
+	@QT_QPA_PLATFORM=offscreen DESIGN=rac_top DEF=$(TOP_DEF) IMAGE=$(BUILD)/pictures/rac_top_floorplan.png IMAGE_WIDTH=900 \
+	  PICTURE_KIND=floorplan BANK_LEF=$(BANK_LEF) openroad -exit -no_init -no_splash flow/picture.tcl \
+	  > $(BUILD)/pictures/rac_top_floorplan.log 2>&1 || { tail -20 $(BUILD)/pictures/rac_top_floorplan.log; exit 1; }
+	@convert $(BUILD)/pictures/rac_top_floorplan.png -font DejaVu-Sans-Bold -fill white -stroke black -strokewidth 1 -pointsize 18 \
+	  -gravity NorthWest $$(awk '{ printf "-annotate +%d+%d %s ", $$1 - 5 * length($$3), $$2 - 9, $$3 }' $(BUILD)/pictures/rac_top_floorplan.png.labels) \
+	  -resize 480x -colors 32 doc/images/rac_top_floorplan.png
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(BANK_PLACED_DEF)
