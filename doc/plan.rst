@@ -754,59 +754,124 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The static drop limit is 3% per rail, shared as 2.5% for the top and 0.5% for a
-partition, because the two drops add. At 0.63 V these are 15.75 mV and 3.15 mV.
+partition, because the two drops add. Sign-off analyses the drop at the typical
+corner, whose supply is 0.7 V, so these are 17.5 mV and 3.5 mV.
 
-Power basis:
+Power basis, from sign-off's workload at the typical corner:
 
-- macros at 9 mW per 256x128, 5 mW per 256x64 and 6 mW per 64x256, 233 mW in all and
-  47 mW per bank,
-- standard cells at 1 uW per cell (22 mW per bank, 103 mW in all), our planning
-  allowance until the workload run gives the activity,
-- the densest region is a bank, 69 mW on 14,947 um\ :sup:`2` = 4.62 W/mm\ :sup:`2`
-  (the whole outline averages 3.28).
+- top: 82.7 mW (82.4 mW in the first sign-off), of which 59.4 mW in the five
+  256x128 macros (11.9 mW each, the 9 mW of the targets and 2.9 mW from their
+  Liberty views) and 23.2 mW in cells,
+- bank: 71.05 mW, of which 65.4 mW in its six macros. The top's analysis counts
+  every bank at the figure of a bank run that read the same GDS. Without such a
+  run it counts the banks at 0 mW, as the first sign-off did.
+- final revision: about 8% more bank logic. We plan each bank at 8% above its
+  whole power, 76.7 mW. That is 5.7 mW more, against 0.45 mW for 8% more logic,
+  and leaves room for the tag-port cycles that the group marks take.
+
+That is 390 mW in all, 556 mA on each rail.
+
+The analysis draws a cell's current at its rail and a macro's along its M4 pins. A
+bank has no rails of its own at the top, so its current is drawn where its M5
+supply pins have their nodes: at the middle and at both ends of each strap. From
+there it runs along the strap to the nearest crossing with a top M6 strap of the
+same rail. This path lies inside the bank's outline, and the top's grid cannot
+shorten it below the M6 pitch.
+
+Signal tracks. We counted the M6 and M7 wires of a routed top with the first grid
+at the densest cut across each region (M6 across the height, M7 across the width):
+
+==================  ==========  ===========  ==========  ===========
+region              M6 tracks   M6 wires     M7 tracks   M7 wires
+==================  ==========  ===========  ==========  ===========
+``u_bank1``         2,138       701          1,706       931
+``u_bank0``         2,138       623          1,706       882
+channels            2,138       712          187         96
+south strip         421         240          7,978       2,373
+band                186         125          7,978       1,685
+top strip           354         195          4,351       947
+hub                 2,226       682          1,733       226
+west strip          2,138       418          2,111       246
+==================  ==========  ===========  ==========  ===========
+
+M7 is busiest over ``u_bank0`` and ``u_bank1``, where the fill and response buses
+drop to the bank pins, and M6 in the band and the strips, which carry those buses
+along the bottom leg.
 
 Grid:
 
 - Partition: M1 and M2 rails on every row, and M5 straps 0.12 um wide, each rail
   every 4.32 um. The M5 straps are the partition's supply pins and strap the
-  macros' M4 stripes. The first routed bank had them every 5.4 um and dropped
-  0.54% on VDD against 0.5%, fed at the top's M6 crossings, and at 4.32 um it
-  drops 0.34% (2.36 mV at 71 mW, record ``bank_route_1``).
+  macros' M4 stripes.
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
-  6.144 um. A strap blocks 11 tracks, and the two rails take 22 / 96 = 22.9% of each
-  layer. The top's own cells have the same M1, M2 and M5 structure as a partition.
-  The first top placements use narrower straps (M6 0.288 um every 5.4 um, M7
-  0.544 um every 10.8 um, ``flow/rac_top/settings.tcl``), which by the estimate
-  below drop more than the 2.5% share. The grid is settled at the first IR run of
-  a routed top, and until then this is an open item.
-- Feed: each rail's bumps lie on a 50 um grid, and each M7 strap of that rail that
-  passes under a 16 um pad is joined to it (two or three straps per pad). A partition
-  is fed at the crossings of the top's M6 straps with its M5 straps.
+  5.4 um. A strap blocks 11 tracks, so the two rails take 26% of each layer. The
+  top's own cells have M1, M2 and M5 straps as in a partition, and M6 and M7 are
+  joined at a cut pitch of 0.078 um (V6 spacing).
+- The M6 pitch is the one at which the banks' own drop was measured. The pair
+  starts 2.46 um above the core edge with a gap of 0.984 um between VSS and VDD,
+  so that neither rail covers the rows of M5 pins along a bank's north and south
+  edges. With the pair 0.096 um apart, the VDD strap lay over the pin row of
+  ``u_bank3`` and the router left 26 shorts to VDD there.
 
-Top drop. A bump feeds a 50 x 50 um cell, 4.60 W/mm\ :sup:`2` / 0.63 V x 2,500
-um\ :sup:`2` = 18.3 mA. The platform's layer resistances (M6 11.9 and M7 12.5 ohm
-per um at 32 nm width) give 0.380 and 0.401 ohm per square, and at 8.85% metal per
-rail 4.29 and 4.53, with Rs = 4.41 ohm per square for the mesh (their geometric
-mean). We treat the cell as a disk of radius 50 / sqrt(pi) = 28.2 um fed at its
-centre over an equivalent radius of 6 um (the fed strap segments under a 16 um pad):
+With this grid the busiest cuts take at most 44% of the M6 tracks that are left
+over a bank and 73% of those on M7 (``u_bank1``). The band is the tightest place:
+its 125 M6 wires meet 130 free tracks, and the router moves a few of them over the
+banks. The global route of the top has no edge short of tracks, and detailed
+routing ends without a violation apart from the notch markers
+(record ``top_ir_1``).
 
-   drop = I Rs (ln(28.2 / 6) - 0.48) / (2 pi) = 18.3 mA x 4.41 x 1.07 / 6.28 = 13.7 mV,
+Bumps:
 
-where 0.48 = (1 - 6\ :sup:`2` / 28.2\ :sup:`2`) / 2 accounts for the load spread over
-the disk. This is 2.18% of 0.63 V, which leaves 0.3% for vias and pads. Fed at a
-single point per bump (about 0.5 um), the same grid would drop 45 mV (7.2%).
+- Each rail's bumps lie on a 50 um grid, with 16 um pads. Each M7 strap of a rail
+  that passes under a pad is joined to it along the pad.
+- Both rails share the rows, VSS 25 um east of VDD. The rows run along the middle
+  of the banks (y = 96.5 um for the bottom banks, and 148.8 um higher for
+  ``u_bank3``, within 1.2 um of a row), where the largest share of a bank's
+  current enters the grid.
+- The columns are anchored 12.5 um inside the notch's west edge, at x = 221.8 um
+  for VSS and 196.8 um for VDD. Every translation macro then has a bump of one rail
+  over it and one of the other rail within 25 um.
+- A bump is kept only where its whole pad lies on the L: 42 for VDD and 45 for
+  VSS, none in the notch.
 
-Partition drop. The rails carry the logic current (22 mW on 6,586 um\ :sup:`2`,
-5.3 uA/um\ :sup:`2`) to the M5 straps: 5.3e-6 x 0.54 um x 27.9 ohm/um (M1 and M2 in
-parallel) x 5.184\ :sup:`2` / 8 = 0.27 mV. The M5 straps (0.463 ohm per square,
-3.86 ohm/um at 0.12 um) carry the macro current (47 mW on 7,876 um\ :sup:`2`,
-9.5 uA/um\ :sup:`2`) to the M6 crossings: 9.5e-6 x 5.184 x 3.86 ohm/um x
-6.144\ :sup:`2` / 8 = 0.89 mV. The sum is 1.16 mV, 0.18%.
+Top drop. A bump feeds a 50 x 50 um cell. At the final bank power the banks draw
+76.7 mW / 14,947 um\ :sup:`2` = 5.13 W/mm\ :sup:`2`, so a cell takes 12.8 mW, 18.3 mA.
+The mesh has 0.380 x 5.4 / 0.544 = 3.77 ohm per square on M6 and 3.98 on M7,
+Rs = 3.88 (their geometric mean). Treating the cell as a disk of radius 28.2 um fed
+over the 6 um of strap under a pad,
 
-Both figures were estimates before the first routed layouts were analysed. The
-partition's measured drop is 0.34%, about twice the estimate, because the macros
-draw 65 mW by their Liberty views and sign-off's workload, not 47, and the cells
-6 mW. The top's figure is in the README with the run that gave it.
+   drop = I Rs (ln(28.2 / 6) - 0.48) / (2 pi) = 18.3 mA x 3.88 x 1.07 / 6.28 = 12.1 mV,
+
+1.73% of 0.7 V. This takes the load as uniform, and leaves out the path inside a
+bank's outline described above.
+
+The analysis of the routed top gives:
+
+===================================  ==========  ==========  ============================
+case                                 VDD         VSS         worst at
+===================================  ==========  ==========  ============================
+first grid, banks at 71.05 mW        5.72%       4.54%       ``u_bank1``, ``u_tlb_way3``
+this grid, banks at 71.05 mW         2.77%       3.16%       ``u_bank3``, ``u_bank2``
+this grid, banks at 76.7 mW          2.97%       3.40%       the same (estimate)
+every M7 strap held at the supply    1.38%       1.99%       the banks (estimate)
+===================================  ==========  ==========  ============================
+
+The last row is the drop that no top grid removes: the path from the M6 crossings
+into the banks' pins. The hub's macros read at most 2.16% (VDD) and 1.36% (VSS)
+with this grid.
+
+The top therefore still misses its 2.5% share, at the banks. Of the drop there,
+1.4 points on VDD and 2.0 on VSS lie inside the banks' outlines, and the mesh and
+bumps add about 1.2 to 1.4 points. Closing it needs a change outside the top grid:
+more M5 supply pin nodes in the bank's abstract, nearer the top's crossings, or a
+split of the limit that counts the path into a bank's pins to the bank's own
+share, since the bank's own analysis counts the same straps.
+
+Partition drop. The partition's own run feeds it at the crossings of the top's M6
+straps with its M5 straps, and reads 0.34% (2.36 mV at 71 mW, record
+``bank_route_1``), 0.37% at the final power. The M6 straps of this grid moved by up
+to 0.9 um, and fed at their crossings the bank reads 0.34% again (record
+``top_ir_1``).
 
 Clock tree
 ----------

@@ -4,17 +4,26 @@
 top:  python3 scripts/power_sources.py top TOP.def OUT.toml
 bank: python3 scripts/power_sources.py bank BANK.def OUT.toml TOP.def INSTANCE
 """
+import math
 import re
 import sys
 
 NETS = ("VDD", "VSS")
 
 # BUMPS
-# Each rail's bumps lie on a 50 um grid, VSS half a pitch off VDD in both axes,
-# and each strap of the top layer that passes under a 16 um pad is joined to it
-# along the pad's whole length, which the feed takes as a point every micron.
+# Each rail's bumps lie on a 50 um grid. Both rails share the rows, VSS half a
+# pitch east of VDD, and the rows run along the middle of the banks, where the
+# analysis draws the largest share of a bank's current. The VSS column nearest the
+# notch stands a quarter pitch inside its west edge, so that each of the hub's
+# translation macros has a bump of one rail over it and one of the other beside
+# it. A bump is kept only where its whole 16 um pad lies on the die, so none falls
+# in the notch. Each strap of the top layer that passes under a pad is joined to
+# it along the pad's whole length, which the feed takes as a point every micron.
 BUMP_PITCH = 50.0
-BUMP_START = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+BUMP_OFFSET = {"VDD": 0.0, "VSS": 25.0}
+ROW_BANK = "u_bank0"
+BANK_HEIGHT = 136.89
+COLUMN_INSET = 12.5
 PAD_SIZE = 16.0
 PAD_STEP = 1.0
 TOP_LAYER = "M7"
@@ -29,14 +38,17 @@ STRIPE = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+" +
 
 
 def read_def(path):
-    """Return (units, die box, straps, components) of a DEF.
+    """Return (units, die outline, straps, components) of a DEF.
 
-    straps maps a net to a list of (layer, width, x1, y1, x2, y2) in DEF units.
+    The outline is the list of the die's corners. straps maps a net to a list of
+    (layer, width, x1, y1, x2, y2) in DEF units.
     """
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     corners = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA([^;]*);", text).group(1))]
-    die = [min(x for x, _ in corners), min(y for _, y in corners), max(x for x, _ in corners), max(y for _, y in corners)]
+    if len(corners) == 2:
+        (lx, ly), (ux, uy) = corners
+        corners = [(lx, ly), (ux, ly), (ux, uy), (lx, uy)]
     straps = {net: [] for net in NETS}
     section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     if not section:
@@ -54,7 +66,39 @@ def read_def(path):
     for match in re.finditer(r"\n\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
         name, master, x, y, orient = match.groups()
         components[name] = (master, int(x), int(y), orient)
-    return units, die, straps, components
+    return units, corners, straps, components
+
+
+def inside(outline, x, y):
+    """Whether a point lies inside or on the edge of a rectilinear outline."""
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]):
+        if x1 == x2 and min(y1, y2) <= y <= max(y1, y2) and x == x1:
+            return True
+        if y1 == y2 and min(x1, x2) <= x <= max(x1, x2) and y == y1:
+            return True
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def pad_on_die(outline, x, y):
+    """Whether the whole pad centred at (x, y) lies on the die."""
+    half = PAD_SIZE / 2
+    box = (x - half, y - half, x + half, y + half)
+    if not all(inside(outline, cx, cy) for cx in box[0::2] for cy in box[1::2]):
+        return False
+    return not any(box[0] < vx < box[2] and box[1] < vy < box[3] for vx, vy in outline)
+
+
+def inner_corner(outline):
+    """The concave corner of an L-shaped outline, or None for a rectangle."""
+    area = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(outline, outline[1:] + outline[:1]))
+    for before, corner, after in zip(outline[-1:] + outline[:-1], outline, outline[1:] + outline[:1]):
+        turn = (corner[0] - before[0]) * (after[1] - corner[1]) - (corner[1] - before[1]) * (after[0] - corner[0])
+        if turn * area < 0:
+            return corner
+    return None
 
 
 def straps_on(straps, layer):
@@ -70,33 +114,50 @@ def straps_on(straps, layer):
     return found
 
 
+def bump_sites(outline, row_y, net):
+    """Centres of one rail's bumps, in um."""
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    corner = inner_corner(outline) or (max(xs), max(ys))
+    anchor_x = corner[0] - COLUMN_INSET - BUMP_PITCH / 2 + BUMP_OFFSET[net]
+    first_x = anchor_x - math.floor((anchor_x - min(xs)) / BUMP_PITCH) * BUMP_PITCH
+    first_y = row_y - math.floor((row_y - min(ys)) / BUMP_PITCH) * BUMP_PITCH
+    sites = []
+    bump_y = first_y
+    while bump_y <= max(ys):
+        bump_x = first_x
+        while bump_x <= max(xs):
+            if pad_on_die(outline, bump_x, bump_y):
+                sites.append((round(bump_x, 3), round(bump_y, 3)))
+            bump_x += BUMP_PITCH
+        bump_y += BUMP_PITCH
+    return sites
+
+
 def top_points(path):
-    units, die, straps, _ = read_def(path)
-    lx, ly, ux, uy = (value / units for value in die)
+    units, corners, straps, components = read_def(path)
+    outline = [(x / units, y / units) for x, y in corners]
+    if ROW_BANK not in components:
+        sys.exit(f"{path}: no instance {ROW_BANK}")
+    row_y = components[ROW_BANK][2] / units + BANK_HEIGHT / 2
     points = {}
     for net in NETS:
         lines = straps_on(straps[net], TOP_LAYER)
         if not lines:
             sys.exit(f"{path}: no {TOP_LAYER} straps on {net}")
-        start_x, start_y = BUMP_START[net]
         found = []
-        bump_y = ly + start_y
-        while bump_y <= uy - PAD_SIZE / 2:
-            bump_x = lx + start_x
-            while bump_x <= ux - PAD_SIZE / 2:
-                for vertical, centre, low, high, width in lines:
-                    across = bump_x if vertical else bump_y
-                    middle = bump_y if vertical else bump_x
-                    if abs(centre / units - across) > (PAD_SIZE - width / units) / 2:
-                        continue
-                    steps = int(PAD_SIZE / PAD_STEP)
-                    for step in range(steps + 1):
-                        along = middle - PAD_SIZE / 2 + step * PAD_STEP
-                        if low / units <= along <= high / units:
-                            x, y = (centre / units, along) if vertical else (along, centre / units)
-                            found.append((TOP_LAYER, round(x, 3), round(y, 3)))
-                bump_x += BUMP_PITCH
-            bump_y += BUMP_PITCH
+        for bump_x, bump_y in bump_sites(outline, row_y, net):
+            for vertical, centre, low, high, width in lines:
+                across = bump_x if vertical else bump_y
+                middle = bump_y if vertical else bump_x
+                if abs(centre / units - across) > (PAD_SIZE - width / units) / 2:
+                    continue
+                steps = int(PAD_SIZE / PAD_STEP)
+                for step in range(steps + 1):
+                    along = middle - PAD_SIZE / 2 + step * PAD_STEP
+                    if low / units <= along <= high / units:
+                        x, y = (centre / units, along) if vertical else (along, centre / units)
+                        found.append((TOP_LAYER, round(x, 3), round(y, 3)))
         if not found:
             sys.exit(f"{path}: no {net} strap lies under a bump")
         points[net] = found
@@ -104,15 +165,15 @@ def top_points(path):
 
 
 def bank_points(bank_path, top_path, instance):
-    units, die, straps, _ = read_def(bank_path)
+    units, corners, straps, _ = read_def(bank_path)
     top_units, _, top_straps, components = read_def(top_path)
     if instance not in components:
         sys.exit(f"{top_path}: no instance {instance}")
     _, origin_x, origin_y, orient = components[instance]
     if orient != "N":
         sys.exit(f"{instance} is placed {orient}; only R0 (N) placements are read")
-    width = (die[2] - die[0]) / units
-    height = (die[3] - die[1]) / units
+    width = (max(x for x, _ in corners) - min(x for x, _ in corners)) / units
+    height = (max(y for _, y in corners) - min(y for _, y in corners)) / units
     points = {}
     for net in NETS:
         own = straps_on(straps[net], BANK_LAYER)

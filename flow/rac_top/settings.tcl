@@ -38,15 +38,15 @@ set strap_width     0.12
 set strap_spacing   0.072
 set strap_pitch     5.4
 set strap_offset    0.3
-set m6_width        0.288
-set m6_spacing      0.096
-set m6_pitch        5.4
-set m6_offset       2.7
+set m6_width        0.544           ;# the widest strap the LEF allows
+set m6_spacing      0.984           ;# with the offset, keeps both rails clear of the banks' pin rows
+set m6_pitch        5.4             ;# the banks are judged fed at these crossings with their M5 straps
+set m6_offset       2.46
 set m7_width        0.544
 set m7_spacing      0.096
-set m7_pitch        10.8
+set m7_pitch        5.4
 set m7_offset       2.0
-set m7_cut_pitch    0.078
+set m7_cut_pitch    0.078           ;# V6 spacing
 
 # TAPS
 set tap_cell        TAPCELL_ASAP7_75t_R
