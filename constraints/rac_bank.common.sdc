@@ -22,6 +22,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 450 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# The top's registers launch the lookup, fill, invalidation and ready inputs at
+# least 40 ps after the bank's mean clock at the fast corner, so these inputs keep
+# 30 ps of it. The diagnostic bus, the reset and the scan ports keep none, because
+# the top reaches them within 10 ps or from its own pins. Flat timing's hold proves
+# both figures across the levels.
+set_input_delay {*}$outside -min 30 [get_ports {lk_valid lk_id* lk_va* lk_pid* lk_key* lk_group* lk_tag* lk_region_ok
+  fl_valid fl_va* fl_pid* fl_key* fl_epoch* fl_data* iv_start iv_pid* iv_key* iv_epoch* rd_ready rpt_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {dg_valid dg_write dg_sel* dg_addr* dg_lane* dg_wdata* rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

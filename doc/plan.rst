@@ -900,6 +900,18 @@ Clock tree
   leaf buffer of its old net's tree. Hung on a leaf directly, an SRAM's clock pin
   made that leaf's registers late, and a scan chain's first register beside a data
   macro stood 95 ps after the mean, against 50.
+- The copy is fed two tree levels above the leaf (``sram_clock_lead``), so each SRAM
+  is clocked about 30 ps before the registers at the fast corner and 50 ps at the
+  slow one. An SRAM input asks about 50 ps of hold at every corner, which delay
+  cells gave before. The read paths gain the same time. The SRAM input paths had
+  133 ps of setup slack in the bank and 85 ps at the top at SS, so they keep enough.
+- At the top, each bank's clock pin gets a buffer of its own after the tree is
+  built. Its source is the tree net near the bank whose arrival puts the bank's
+  registers on the mean of the top's registers at the slow corner. The bank's mean
+  latency behind its pin is written with its timing views (273 ps at SS, 162 ps at
+  FF). The tree builder had left the four pins 48 ps apart at SS (199 to 247 ps);
+  the buffer sizes and the sources tried bring them within 6 ps of each other and
+  of the aim.
 
 Scan
 ----
@@ -923,6 +935,78 @@ Scan
 - ``scan_en`` is buffered as a tree from its south-edge pin. Hold on the shift paths
   is repaired like any other hold path. No lockup latches are needed, because no chain
   crosses a clock domain and the bank trees are balanced to the top.
+- Once the tree is built, each chain is ordered again leaf by leaf, in the order in
+  which the chain first met each leaf, with its first and last flop kept. A column of
+  the stitch crosses a leaf's cluster several times, and each hop between two leaves
+  is a short path across their skew. The bank's chains changed leaf 1,359 and 1,372
+  times before and 130 and 135 times after, and the top's hold misses on scan inputs
+  before repair fell from 1,203 to 58.
+- Stitching takes each bank's ``scan_out`` off the net that placement buffered, and
+  the buffers left without a driver or a load are removed with their nets. Two such
+  buffers, with undriven inputs, had failed the top's structure check.
+
+Hold
+----
+
+Hold repair added 5,531 delay cells to each bank and some 10,800 to the top in the
+first routed layouts, a fifth of all cells. We sorted each level's endpoints that
+miss hold at FF before repair by what launches and captures them
+(``scripts/hold_classes.tcl``, on the placed database clocked as the tree stage
+does it) and fixed each class at its cause where we could.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - class
+     - endpoints
+     - cause and fix
+   * - bank inputs to bank registers
+     - 654
+     - The minimum input delay was 0 at the bank's mean clock, while the registers'
+       clocks come up to 26 ps later. The top launches these inputs later than
+       that, so the bank now budgets it (below).
+   * - registers to SRAM inputs
+     - 584 in the bank, 240 at the top
+     - An SRAM input asks about 50 ps of hold at every corner. The SRAMs are now
+       clocked two tree levels ahead of the registers (section Clock tree).
+   * - registers to scan inputs
+     - 132 in the bank, 1,203 at the top
+     - Chain hops between leaves of the tree, fixed by ordering each chain leaf by
+       leaf once the tree is built (section Scan). 9 and 119 remain.
+   * - top inputs to top registers
+     - 1,578 at the top, 1,536 of them ``fill_data``
+     - The input delay counts from a register near the mean clock at its early
+       arrival, and the capturing register at its late one, with no common path
+       to take back. On a tree of 600 ps at SS the 5% derates alone ask about
+       60 ps, and the fill slots sit behind their clock gates 20 to 40 ps after the
+       mean. Feeding their gates higher in the tree made the branch some 500 ps
+       later through its long new wire, so this class keeps its delay cells.
+   * - top registers to top registers
+     - 286
+     - Paths inside ``u_rsp_path`` between neighbouring leaves, left to repair.
+
+The bank's minimum input budget follows from the top's fastest launch at FF, read
+by the flat timing session of both routed levels (``make flat-timing`` with
+``CHECKS=budget``): from each bank's mean register clock, the earliest data at
+the lookup, fill, invalidation and ready inputs came 40.9 ps later (``fill_data``
+at ``u_bank2``), the diagnostic bus 10.0 ps later, and the chains' entries up to
+33.8 ps earlier. The bank keeps 30 ps on the first group and none on the rest.
+Flat timing's hold at FF and SS, which times both levels as one netlist, is the
+proof across the levels, and the budget check reads the same figures again on
+each new pair of layouts.
+
+Margins. The flow times the slow and fast corners in one session, and sign-off
+times each corner alone. On the same endpoints (``scripts/slack_correlation.tcl``)
+the flow's extraction read hold within 1 ps of sign-off in the bank, optimistic by
+at most 1.0 ps, and setup 1 to 9 ps pessimistic. At the top, register-to-register
+hold agreed within 0.5 ps, but paths from input ports did not: an input delay
+counts from a reference register that sign-off picks near the mean at its one
+corner, and the flow near the mean at both corners at once. With the top's tree
+balanced to the banks that difference shrinks (record ``closure_1``). The flow
+repairs hold with a margin of 5 ps in the tree and routing stages, and the routed
+repair stage (``flow/eco.tcl``) mends what is left with 2 ps on the router's own
+extraction.
 
 Budgets
 -------

@@ -22,10 +22,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 
 # Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer of
-# its old net's tree, fed from the same net. Hung on that leaf instead, its large
-# clock pin made the leaf's registers late, and the register that starts a scan
-# chain beside a data macro missed the port skew limit by 45 ps. The walk goes
-# down through tree buffers only, so a gated clock stays gated.
+# its old net's tree, fed from the net sram_clock_lead tree levels above that
+# leaf buffer's input. An SRAM input asks about 50 ps of hold at every corner, and
+# the earlier clock gives most of it, where delay cells would give it otherwise.
+# The read paths gain the same time, and the SRAM input paths lose it. Hung on
+# the leaf itself, the large clock pin made the leaf's registers late, and the
+# register that starts a scan chain beside a data macro missed the port skew limit
+# by 45 ps. The walks go through tree buffers only, so a gated clock stays gated.
 proc tree_leaves {net} {
   set leaves {}
   set sinks 0
@@ -83,19 +86,267 @@ foreach entry $sram_pins {
     puts "$sram clocked from [$old_net getName], which has no tree buffer"
     continue
   }
+  set source [[$leaf_driver findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set driver [net_driver $source]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
   set suffix [regsub -all {\W} $sram _]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$suffix]
   set net [odb::dbNet_create $block clknet_sram_$suffix]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation {*}[$leaf_driver getLocation]
   $buffer setPlacementStatus PLACED
   puts "$sram clocked by [$buffer getName], beside [$leaf_driver getName]"
 }
+
+# BANK CLOCK PINS
+# The tree builder left the banks' clock pins up to 50 ps apart at the slow corner,
+# so the registers of two banks sat far from the top's mean. Each bank's clock pin
+# gets a buffer of its own, fed from the tree net near the bank whose arrival
+# brings the bank's registers, which lie the view's mean latency behind the pin,
+# to the mean of the top's registers at the slow corner. The buffer and its wire
+# take 30 to 40 ps, so the source is chosen a second time, from the few whose
+# arrival best fits the delay that the first choice measured, by trying each with
+# each buffer size, since the tree's levels lie some 25 ps apart. Only strong
+# buffers are tried, because a slow edge at the pin makes the bank's own tree up
+# to 46 ps later than its view's mean. Banks that share
+# a source move each other, so the choice is made again in a second round.
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc tree_sources {pin_x pin_y aim count} {
+  global bank_clock_reach
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(sram|block)_} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $bank_clock_reach} {
+      continue
+    }
+    set arrival [clock_arrival_at [get_pins [$inst getName]/Y] slow]
+    if {$arrival ne ""} {
+      lappend found [list [expr {abs($arrival - $aim)}] $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "no tree net within $bank_clock_reach um of ($pin_x, $pin_y)"
+  }
+  return [lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+
+if {[info exists bank_lib]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set bank_latency [string trim [read_text [file rootname $bank_lib].latency]]
+  set target [expr {[mean_clock_arrival clk slow] - $bank_latency}]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      lappend banks $inst
+    }
+  }
+  foreach inst $banks {
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set before [clock_arrival_at [get_pins $name/clk] slow]
+    lassign [pin_centre $pin] pin_x pin_y
+    set source [lindex [tree_sources $pin_x $pin_y [expr {$target - $bank_clock_buffer_delay}] 1] 0]
+    set old_net [$pin getNet]
+    $pin disconnect
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_block_$name]
+    set net [odb::dbNet_create $block clknet_block_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    prune_net [$old_net getName]
+    puts [format "%s clock pin at %.1f ps at the slow corner, aimed at %.1f" $name $before $target]
+  }
+  for {set round 0} {$round < $bank_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach inst $banks {
+      set name [$inst getName]
+      set buffer [$block findInst clkbuf_block_$name]
+      set input [[$buffer findITerm A] getNet]
+      set delay [expr {[clock_arrival_at [get_pins $name/clk] slow] - [clock_arrival_at [get_pins [[net_driver $input] getName]/Y] slow]}]
+      lassign [pin_centre [$inst findITerm clk]] pin_x pin_y
+      set best ""
+      foreach source [tree_sources $pin_x $pin_y [expr {$target - $delay}] $bank_clock_trials] {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+        foreach master $bank_clock_buffers {
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+          estimate_parasitics -placement
+          set error [expr {abs([clock_arrival_at [get_pins $name/clk] slow] - $target)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $source $master]
+          }
+        }
+      }
+      lassign $best error source master
+      puts [format "%s clock pin fed from %s through %s, %.1f ps off the aim" $name [$source getName] $master $error]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  # A pin still early by more than the tree's finest step gets a second buffer in
+  # series, its size again chosen by trial.
+  estimate_parasitics -placement
+  foreach inst $banks {
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    if {[clock_arrival_at [get_pins $name/clk] slow] > $target - $bank_clock_step} {
+      continue
+    }
+    set first_net [$pin getNet]
+    $pin disconnect
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_block_${name}_1]
+    set net [odb::dbNet_create $block clknet_block_${name}_1]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[pin_centre $pin]
+    $buffer setPlacementStatus PLACED
+    set best ""
+    foreach master $bank_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs([clock_arrival_at [get_pins $name/clk] slow] - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $master]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    puts [format "%s clock pin gets a second buffer, %s, %.1f ps off the aim" $name [lindex $best 1] [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  foreach inst $banks {
+    puts [format "%s clock pin now at %.1f ps (slow) and %.1f ps (fast)" [$inst getName] \
+      [clock_arrival_at [get_pins [$inst getName]/clk] slow] [clock_arrival_at [get_pins [$inst getName]/clk] fast]]
+  }
+}
 global_connect
 detailed_placement
+
+# SCAN ORDER BY LEAF
+# The chains were stitched by location before the tree existed, so a column of the
+# stitch crosses a leaf's cluster several times, and every hop between two leaves
+# is a short path across their skew, which fails hold at the fast corner. Each
+# chain is ordered again here, cluster by cluster in the order the chain first met
+# them, so it changes leaf about once a cluster. Its first and last flop stay, so
+# the chain keeps its ends.
+proc scan_successor {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [llength [signal_iterms $inst]] == 2} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_from {net} {
+  set chain {}
+  while {1} {
+    set next [scan_successor $net]
+    if {[llength $next] != 1} {
+      return $chain
+    }
+    set inst [lindex $next 0]
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+set left_nets {}
+set pruned 0
+set chain_starts {}
+foreach {domain bits} $scan_chains {
+  foreach bit $bits {
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    if {[info exists scan_blocks] && [dict exists $scan_blocks $bit]} {
+      lassign [dict get $scan_blocks $bit] block_name block_bit
+      set net [[[$block findInst $block_name] findITerm "scan_out\[$block_bit\]"] getNet]
+    }
+    lappend chain_starts $bit $net
+  }
+}
+foreach {bit net} $chain_starts {
+  set chain [chain_from $net]
+  if {[llength $chain] < 3} {
+    continue
+  }
+  set inner [lrange $chain 1 end-1]
+  set groups [dict create]
+  dict set groups [[[lindex $chain 0] findITerm CLK] getNet] {}
+  foreach inst $inner {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set last_group [[[lindex $chain end] findITerm CLK] getNet]
+  set tail [expr {[dict exists $groups $last_group] ? [dict get $groups $last_group] : {}}]
+  dict unset groups $last_group
+  set order [list [lindex $chain 0]]
+  dict for {leaf members} $groups {
+    lappend order {*}$members
+  }
+  lappend order {*}$tail [lindex $chain end]
+  set hops_before 0
+  set hops_after 0
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    incr hops_before [expr {[[[lindex $chain $i] findITerm CLK] getNet] ne [[[lindex $chain $i-1] findITerm CLK] getNet]}]
+    incr hops_after [expr {[[[lindex $order $i] findITerm CLK] getNet] ne [[[lindex $order $i-1] findITerm CLK] getNet]}]
+  }
+  for {set i 1} {$i < [llength $order] - 1} {incr i} {
+    set inst [lindex $order $i]
+    set source [[[lindex $order $i-1] findITerm QN] getNet]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $source} {
+      lappend left_nets [[$si getNet] getName]
+      $si disconnect
+      $si connect $source
+    }
+  }
+  set si [[lindex $order end] findITerm SI]
+  set source [[[lindex $order end-1] findITerm QN] getNet]
+  if {[$si getNet] ne $source} {
+    lappend left_nets [[$si getNet] getName]
+    $si disconnect
+    $si connect $source
+  }
+  puts "Scan chain $bit: [llength $chain] flops, $hops_before leaf changes before, $hops_after after"
+}
+foreach name [lsort -unique $left_nets] {
+  prune_net $name
+}
+puts "Removed $pruned buffers left without a driver or a load"
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival once the tree is built.

@@ -42,8 +42,10 @@ foreach lib $lib_files {
 # The top places the bank as a block, from the views written by the bank's own run.
 if {$design eq "rac_top"} {
   lappend lef_files [setting BANK_LEF build/rac_bank/views/rac_bank.lef]
-  lappend lib_files [setting BANK_LIB build/rac_bank/views/rac_bank_ss.lib]
-  lappend fast_lib_files [setting BANK_LIB_FF build/rac_bank/views/rac_bank_ff.lib]
+  set bank_lib [setting BANK_LIB build/rac_bank/views/rac_bank_ss.lib]
+  set bank_lib_fast [setting BANK_LIB_FF build/rac_bank/views/rac_bank_ff.lib]
+  lappend lib_files $bank_lib
+  lappend fast_lib_files $bank_lib_fast
 }
 
 # Scan flops stay barred so that repair never adds one, and the swap names its masters itself.

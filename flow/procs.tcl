@@ -275,6 +275,7 @@ proc free_scan_enable {} {
 # Placement repairs the nets from the banks' scan outputs before the chains exist.
 # Once stitching takes those outputs off their nets, the buffers that placement put
 # there drive nothing or are driven by nothing, so they are removed with their nets.
+# The same goes for tree buffers that fed a clock pin alone once it moves.
 proc is_buffer {inst} {
   return [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [llength [signal_iterms $inst]] == 2}]
 }
@@ -292,7 +293,7 @@ proc signal_iterms {inst} {
 proc prune_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     return
   }
   set driver NULL

@@ -37,7 +37,8 @@ set stages {
   10 clock_tree  {CLOCK TREE} clock_tree.tcl
   11 global_route ROUTING   global_route.tcl
   12 detail_route ROUTING   detail_route.tcl
-  13 final       FINAL      final.tcl
+  13 eco         ECO        eco.tcl
+  14 final       FINAL      final.tcl
 }
 
 proc text_hash {text} {

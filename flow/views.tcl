@@ -39,6 +39,12 @@ report_worst_slack -min
 # VIEWS
 file mkdir [file dirname $out_lef] [file dirname $out_lib]
 write_timing_model -library_name rac_bank_[string tolower $corner] $out_lib
+
+# The mean clock arrival at the bank's registers, from its clock pin, lets the top
+# place each bank's clock pin so that the bank's registers meet the top's mean.
+set channel [open [file rootname $out_lib].latency w]
+puts $channel [format %.2f [mean_clock_arrival clk]]
+close $channel
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_lef
 }

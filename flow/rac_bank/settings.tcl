@@ -56,6 +56,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
+set sram_clock_lead 2             ;# tree levels ahead of the leaves, see the plan
 set scan_enable_budget 450        ;# ps, as the other core inputs
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
@@ -69,6 +70,11 @@ foreach tag {R L SL} {
     lappend filler_cells ${kind}_ASAP7_75t_$tag
   }
 }
+
+# ECO
+set eco_hold_margin 2              ;# ps, the sign-off reading against the router's, see the plan
+set eco_setup_margin 0
+set eco_route_time_limit 900    ;# seconds
 
 # FINAL
 set unread_inputs {}

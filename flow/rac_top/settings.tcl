@@ -77,8 +77,15 @@ set place_density   0.55
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
+set clock_max_skew  25              ;# port registers of both levels must sit within 50 ps of one mean
 set clock_ndr       half
+set sram_clock_lead 2             ;# tree levels ahead of the leaves, see the plan
+set bank_clock_reach 80           ;# um from a bank's clock pin to the tree net feeding it, short so the estimate holds after routing
+set bank_clock_buffer_delay 35    ;# ps at the slow corner, the new buffer and its wire
+set bank_clock_trials 4          ;# sources tried for each bank
+set bank_clock_rounds 2
+set bank_clock_step 8            ;# ps early at which a pin gets a second buffer
+set bank_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} ;# strong, so the bank sees the sharp edge its view assumes
 set scan_enable_budget 0          ;# ps; scan_en moves in shift mode only, and its gates sit early in the tree
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
@@ -92,6 +99,11 @@ foreach tag {R L SL} {
     lappend filler_cells ${kind}_ASAP7_75t_$tag
   }
 }
+
+# ECO
+set eco_hold_margin 2              ;# ps, the sign-off reading against the router's, see the plan
+set eco_setup_margin 10            ;# ps, the router's setup read up to 4 ps above sign-off's at the top
+set eco_route_time_limit 900    ;# seconds
 
 # FINAL
 set unread_inputs {{req_va\[[0-5]\]} {apb_paddr\[[01]\]} apb_penable} ;# line offset, byte address, APB enable
