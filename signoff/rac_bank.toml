@@ -21,13 +21,21 @@ sdc = ["constraints/rac_bank.shift.sdc"]
 
 # PORT BUDGETS
 # Every bank output leaves a flop and every input enters one after little logic,
-# so the top keeps 450 ps of the period on each side of the bank's ports.
+# so the top keeps 450 ps of the period on each side of the bank's ports. The top
+# launches every input at least 40 ps after the bank's mean clock at FF, and the
+# bank counts on 30 ps of it, save on the diagnostic bus, the reset and the scan
+# ports, which the top reaches sooner (doc/plan.rst, Hold).
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = ["dg_*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 # MACROS
 [[macro]]
