@@ -117,3 +117,91 @@ bank's IR check, run on a copy of the project with the bank's feed file written
 from layout run 2 (``power_sources.py bank``), reads 0.34% on VDD and 0.33% on VSS
 (2.36 mV), as before. The bank's committed feed file still holds the old points,
 and the bank's full sign-off was not run on the new ones.
+
+M6 over the banks
+-----------------
+
+After layout run 2 the worst points were in the banks (``u_bank3`` on VDD,
+``u_bank2`` on VSS). The core's M6 pairs fall on a bank wherever the core's pitch
+puts them, so a node at the end of a bank's M5 strap could lie up to 4.8 um from
+the nearest M6 crossing of its rail (the north ends of the bottom banks on VSS).
+
+In a third grid the banks had M6 pairs of their own, set from each bank's south edge: VSS at
+1.0 um, VDD 0.64 um above it, every 5.164 um, so that 27 pairs cross the straps
+with the first and last just inside the pin rows and the 14th across the middle.
+pdngen removed the core's M6 over a bank, joined the bank's pairs to the M5 pins
+and to the core's M7 (cut pitch 0.078 um), and fed every bank at the same 675
+points per rail. The pairs block the same 536 of 2,139 M6 tracks over a bank as
+before.
+
+Layout run 3 (a trial in a scratch folder) had no halo on the bank grid. Where an
+M7 strap straddles a bank's east edge, the core's M6 stub and the bank's pair
+both reached that strap, and pdngen stacked V6 arrays on top of each other.
+Detailed routing left 714 cut spacing violations on V6 and 8 same-net spacing
+violations on M6, all on VDD and VSS at the east edges of ``u_bank0``,
+``u_bank2`` and ``u_bank3``, besides the notch markers. Layout run 4 keeps the
+core's M6 at least 1.08 um from a bank's east and west edges and routed with the
+notch markers alone. A check of the grid's own shapes found no M6 pair closer than
+0.072 um and no V6 cuts closer than 0.046 um.
+
+The halo costs the channels. pdngen trims a core M6 stub back to its last M7
+crossing, so in the channel between ``u_bank0`` and ``u_bank1`` the VDD stubs lose
+the M7 strap that straddles the bank's edge and end 3.3 um short of it. The cells
+there read 2.48% on VDD in the estimate, against 2.06% without the halo. A halo of
+0.6 um gives the same figure.
+
+=============================================  =======  =======  ====================================
+case                                           VDD      VSS      worst at
+=============================================  =======  =======  ====================================
+sign-off, layout run 2                         2.77%    3.16%    ``u_bank3``, ``u_bank2``
+estimate, layout run 2 grid                    2.75%    3.15%    ``u_bank3``, ``u_bank2``
+estimate, run 3 grid (no halo)                 2.16%    2.17%    ``u_tlb_way3``, ``u_bank2``
+estimate, run 4 grid (halo 1.08 um)            2.48%    2.22%    channel cells
+estimate, run 3 grid, banks at 76.7 mW         2.16%    2.34%    ``u_tlb_way3``, ``u_bank2``
+sign-off, layout run 4                         3.00%    2.39%    clock buffers in the channels
+=============================================  =======  =======  ====================================
+
+The estimates of the grids of runs 2 to 4 were made on the placement of run 4.
+The estimate at 76.7 mW was made on the placement of run 2. With the bank
+grid, the banks' own worst points read 1.80% on VDD and 2.17% on VSS, against
+2.75% and 3.15%.
+
+Sign-off on layout run 4 (``--only ir -j 4 --out build/signoff/ir2``, banks at
+71.05 mW)::
+
+  fail drop/VDD: 2.9989 % (at most 2.5), 21 mV at clkbuf_0__14450_ (267.732, 90.45)
+  pass drop/VSS: 2.3891 % (at most 2.5), 16.7 mV at clkbuf_3_3__f__14450_ (380.808, 105.84)
+
+The banks then read at most 1.91% on VDD and 2.26% on VSS in sign-off (2.77% and
+3.16% after layout run 2), and the hub's macros 2.16% and 1.36% as before. The
+worst points moved to the clock buffers in the channels between the bottom banks
+(``clkbuf_0__14450_`` between ``u_bank0`` and ``u_bank1``), which draw more than
+the estimate's share by area. After layout run 2 the top's cells read at most
+2.14% and 1.42%. With the core's M6 no longer running through the banks, a
+channel is fed only by its own short M6 stubs and their M7 crossings, and the halo
+shortens those stubs further.
+
+=================================  ==========================  ==========================
+figure                             layout run 3 (no halo)      layout run 4
+=================================  ==========================  ==========================
+global route, first pass           70 tracks over the          121 tracks over the
+                                   adjusted capacity, no edge  adjusted capacity, no edge
+                                   short of tracks             short of tracks
+global route after repair          372 over, none short        173 over, none short
+detailed route                     1,770 notch markers, 714    1,770 notch markers
+                                   V6 cut spacing, 8 M6
+                                   spacing
+WNS, hold (own extraction)         -13.6 ps, +6.1 ps           0, +2.83 ps
+=================================  ==========================  ==========================
+
+This grid was not kept, because it moved the VDD miss into the channels
+(3.00% against 2.77%). The committed grid is that of layout run 2.
+
+Open after this attempt:
+
+- The top misses its share with both grids. A grid that keeps the core's stubs
+  on the M7 straps at a bank's edge without stacking V6 arrays, or denser M6 in the
+  12 um channels, is the next step. Neither was tried, and run 3's grid, which
+  reads 2.16% in the estimate, was not checked in sign-off.
+- Only the IR check was run on layout run 4. Timing, routing, DRC and LVS
+  sign-off were not, and its GDS was not merged.
