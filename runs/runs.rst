@@ -493,3 +493,143 @@ command's figures.
      - 0 (routing check)
      - 18.3% (routed)
      - signoff_1.rst
+   * - closure baseline: the committed flow rebuilt on this machine
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - not read
+     - 0
+     - 80% (routed)
+     - closure_1.rst
+   * - closure baseline, sign-off slack only
+     - bank
+     - sign-off
+     - +0.048
+     - 0.000
+     - +0.006
+     - n/a
+     - not run
+     - n/a
+     - closure_1.rst
+   * - closure baseline: the committed flow rebuilt on this machine
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.004
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure baseline, sign-off slack only: hold misses on fill inputs
+     - top
+     - sign-off
+     - +0.040
+     - 0.000
+     - -0.018
+     - n/a
+     - not run
+     - n/a
+     - closure_1.rst
+   * - closure run 2: input budget, SRAM lead, scan order by leaf, routed repair stage
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - not read
+     - 0
+     - 80% (routed)
+     - closure_1.rst
+   * - closure run 2
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.009
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure run 2, sign-off slack, clocks and structure
+     - top
+     - sign-off
+     - passed
+     - 0.000
+     - passed
+     - n/a
+     - not run
+     - n/a
+     - closure_1.rst
+   * - closure run 3: input-port leaves fed one level higher (not kept)
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure run 4: bank clock pins balanced
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure run 5: top grid of record top_ir_1
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst, top_ir_1.rst
+   * - closure run 5, sign-off slack, clocks and structure
+     - top
+     - sign-off
+     - -0.003
+     - -0.003
+     - passed
+     - n/a
+     - not run
+     - n/a
+     - closure_1.rst
+   * - closure run 6: strong bank clock buffers
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure run 7: bank clock sources within 80 um
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
+   * - closure run 8: top tree at 25 ps of skew (committed)
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.009
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - closure_1.rst
