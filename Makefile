@@ -501,6 +501,8 @@ signoff:
 	tclsh scripts/cell_report.tcl $(TOP_FINAL)/rac_top.v $(SLVT_LIMIT_PCT) || failed=1; \
 	exit $$failed
 
+include eco/final.mk
+
 FORCE:
 
 print-%:

@@ -266,11 +266,72 @@ the plan's text now says how. One concerned the top's power analysis.
        run, drawn at its M5 supply pins, which is the sign-off command's rule for a
        hardened block. The top is fed at the M7 straps under its bumps.
      - The top's sign-off power and IR checks.
+   * - DR-19
+     - The workload's one-bank pass hits 128 unmarked lines of ``u_bank0`` on
+       back-to-back cycles. A lookup issues in every tag cycle, and a mark write
+       that gives way to an issue is dropped, so none of the 128 marks is written
+       while the stream lasts. A fill into one of these full sets after the stream
+       then finds A unmarked and replaces the line of the dominant group, against the
+       rule of the requirements that a hit writes its mark. The plan also kept the
+       990 goal only by not charging the tag cycles that the requirements deduct.
+     - high
+     - A mark write takes the W slot in the cycle after its compare, like a reserved
+       write, and is never dropped. The W register is the one-entry mark buffer, and
+       the existing W-to-C comparator forwards it. Throughput is stated as one line a
+       cycle less fills and tag writes. The sustained workload is measured in steady
+       state after a warm-up that hits every prefilled line with every group, and the
+       first-touch rate (about 963) has its own figure line and an open item.
+     - Bank pipeline model with mark writes, and its variant ``bank_drop_marks``.
+       Testbench runs final_marks, final_traffic and workload
+       (``first_touch_hit_lines_per_kcycle`` and ``hit_lines_per_kcycle``).
+   * - DR-20
+     - Way 0 is B when exactly one of ways 1, 2 and 3 is older. The plan wrote rank
+       1 as one product of three pair bits, which covers one of these three cases.
+       With a product for way 1 older, the order 2, 0, 3, 1 from the LRU way has no
+       way at rank 1, and a fill with P not empty skips B and replaces C. The
+       trial's level count on the way-choice budget is one level short for the same
+       reason.
+     - low
+     - Ranks 0 and 3 are one product of three pair bits, ranks 1 and 2 a sum of
+       three products. The LRU branch of the compare-cycle budget is 16 levels,
+       about 890 ps (estimate), still ahead of the hit select.
+     - Testbench run final_victim (each case of the rule in each of the 24 orders of
+       a set), and the synthesis of the patched bank.
+   * - DR-21
+     - A fault in the forwarded order or marks, for example a fill on the issue after
+       a hit of its set that reads the order before that hit, or a lookup held in C
+       by a stall that is counted twice, passes every planned run. The directed runs
+       keep traffic idle, and no run has a dominant group while fills go into full
+       sets.
+     - low
+     - A traffic run with one group above 10 of 20, misses and fills into full sets,
+       and next-cycle races on one set (hit then fill, mark write then sweep step,
+       clear or diagnostic tag write, hit then state read), checked against the
+       reference model. Directed cases at 11 of 20, with fewer than 20 lookups since
+       reset, with a counted lookup held in C, and with a sweep or core reset in the
+       middle of the history.
+     - Testbench runs final_traffic and final_history.
+   * - DR-22
+     - A hit of set 5 is in C, and a replacement-state read of set 5 issues in the
+       same cycle. The read takes its row at issue, before the hit's update is
+       pending, and the plan applied the pending update in C only to a fill. The
+       read returns the order before the hit, although the interface promises the
+       effect of every earlier operation.
+     - low
+     - The pending update is applied in C to the row of a state read as to that of a
+       fill, and a held state read reloads its updated row. Plan and interface state
+       it.
+     - The bank's assertion ``row_in_compare`` (a fill or state read in C holds the
+       current order of its set) in every testbench run, and run final_traffic,
+       which makes state reads on the issue after a hit of their set.
 
 The protocol models pass, and every variant fails as it should, as recorded in
 *Remote access cache: protocol models*. Every testbench run named here passes in
 the sign-off runs of ``runs/signoff_1.rst``, and the layout rows rest on the routed
 layouts recorded there.
 
-Later changes to the architecture, the final revision among them, are reviewed in the
-same way before their design work, and their findings are added to this table.
+Later changes to the architecture are reviewed in the same way before their design
+work, and their findings are added to this table. DR-19 to DR-22 come from the review
+of the final revision in *Remote access cache: implementation plan*, section Final
+revision, and their runs belong to the final revision's testbench, which is not
+written yet.

@@ -403,7 +403,8 @@ ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way within ways 0 and 1, bit 2 a
 the way within ways 2 and 3. A hit or an install of way ``w`` points every bit on
 its path away from ``w``. A lookup whose tag matches counts as a hit here even when
 its data then shows a double error, because the bits are updated at the tag compare,
-before the error is known. The bits are 0 after reset and after the init sweep.
+before the error is known. The bits are 0 after reset and after the init sweep. In
+the final revision the LRU order of section Final revision takes their place.
 
 Resets
 ------
@@ -446,7 +447,8 @@ ends with ``apb_pslverr`` and no effect. Reserved bits read 0.
 ==========  ===================  ====  =====================================================
 offset      name                 type  fields
 ==========  ===================  ====  =====================================================
-``0x000``   ``ID``               RO    ``0x5241_4301``: "RAC", revision 1
+``0x000``   ``ID``               RO    ``0x5241_4301``: "RAC", revision 1. The final
+                                       revision reads ``0x5241_4302``, revision 2
 ``0x004``   ``STATUS``           RO    [0] core ready (init sweep done), [1] invalidation
                                        in progress, [3:2] current epoch
 ``0x010``   ``ERR_CORRECTED``    RW    [15:0] single errors corrected, saturating. A write
@@ -473,6 +475,8 @@ group  macro  instance                     words  width
 1-4    0      tag of bank (group - 1)      64     256, address bits [7:6] ignored
 1-4    1-4    data 0 to 3 of that bank     256    128, address ``{set, way}``
 1-4    5      check bits of that bank      256    64, ``DIAG_DATA0`` and ``DIAG_DATA1``
+1-4    6      replacement state of that    64     64, read only, final revision only
+              bank                                (section Final revision)
 =====  =====  ===========================  =====  =========================================
 
 The ``DIAG_DATA`` registers have no reset value. A read of one that has not been
@@ -517,7 +521,7 @@ bits        field
 [33:0]      tag VA[47:14]
 [45:34]     PID
 [53:46]     region key
-[57:54]     group marks, zero in this revision
+[57:54]     group marks, 0 in the base revision (section Final revision)
 [58]        valid
 [63:59]     zero
 ==========  ==============================================
@@ -528,3 +532,175 @@ macro the check bytes, both at address ``{set, way}``.
 The region table is programmed by writing its entries through ``DIAG_DATA`` and
 ``DIAG_CMD``. A diagnostic write to a tag, translation or region word writes
 exactly the given bits, so a test can plant any entry.
+
+Final revision
+--------------
+
+The final revision has the ports, latency and limits of the base revision. Its banks
+choose the way that a fill replaces from the requester groups of recent lookups, and
+they keep the state for this. The rules of this section hold in the final revision
+only, and there they replace section Pseudo-LRU. ``ID`` tells the revisions apart
+(section Registers).
+
+Group history
+~~~~~~~~~~~~~
+
+Each bank counts the requester groups (``req_group``) of its last 20 counted
+lookups, in the order in which their requests were taken.
+
+- A counted lookup is a request of that bank that passes the region check, whether
+  it hits or misses. A request that hits and then shows a double error is counted.
+- Region faults, fills, invalidations, diagnostic accesses and mark writes are not
+  counted.
+- A group is dominant while at least 10 of the counted lookups are its own. Until 20
+  lookups have been counted since core reset, the counts are over those counted so
+  far. Two groups are dominant together only at 10 each.
+- Core reset empties the history. An invalidation and an APB reset leave it as it
+  is.
+
+LRU order
+~~~~~~~~~
+
+Each set keeps the order of its four ways in six bits, one for each pair of ways. A
+bit is 1 when the lower-numbered way of its pair is the less recently used of the
+two.
+
+=====  ============
+bit    pair
+=====  ============
+0      ways 0, 1
+1      ways 0, 2
+2      ways 0, 3
+3      ways 1, 2
+4      ways 1, 3
+5      ways 2, 3
+=====  ============
+
+A request that passes the region check and whose tag matches, and every installed
+fill, make their way the most recent. A request whose tag matches counts here even
+when its data then shows a double error. Nothing else changes the order. After core
+reset every bit is 1, which orders the ways 0 (least recent), 1, 2 and 3 (most
+recent).
+
+Group marks
+~~~~~~~~~~~
+
+Bits [57:54] of each way of the bank tag word are the group marks, bit 54 + g for
+group g. In a diagnostic access to the tag word, the marks of ways 0 to 3 are bits
+[25:22] of ``DIAG_DATA1``, ``DIAG_DATA3``, ``DIAG_DATA5`` and ``DIAG_DATA7``.
+
+============================================  ============================================
+event                                         marks of the way
+============================================  ============================================
+hit of group g, bit g clear                   bit g set (section Mark writes)
+installed fill, new line or same line again   all 0
+fill that spares the least recent way         the bits of P cleared (section Victim
+                                              choice)
+invalidation that clears the way              all 0
+double error that clears the way              all 0
+diagnostic tag write                          the bits as written
+core reset (init sweep)                       all 0
+============================================  ============================================
+
+A hit adds its own group's bit and leaves the others. Nothing else changes the
+marks. The marks of an invalid way have no effect.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A fill that is installed goes into the way that holds the same line, else into the
+lowest invalid way. Into a full set without the line it goes into the way that this
+rule gives, where A, B, C and D are the ways from least to most recently used:
+
+1. P is the set of dominant groups whose mark A carries. If P is empty, the fill
+   replaces A.
+2. Otherwise it replaces B, if B carries no mark of a group in P.
+3. Otherwise it replaces C, if C carries no mark of a group in P.
+4. Otherwise it replaces A.
+
+In cases 2 and 3 the same install clears the bits of P in the marks of A, so A is
+spared once. D is never replaced by this rule. A fill that is not installed changes
+no marks.
+
+The history, order and marks that the rule reads are those left by every request of
+the bank that reached the tag compare before the fill (section Where requests meet,
+final revision).
+
+Mark writes
+~~~~~~~~~~~
+
+A request that passes the region check and whose tag matches a way in which its
+group's bit is clear sets that bit with a mark write. The marks therefore follow from
+the order of the bank's requests alone: after a line is installed, the first hit of
+group g on it sets bit g, and every later request of the bank sees the bit. A hit
+whose data then shows a double error sets its bit like any other hit. A request that
+finds the bit set writes nothing.
+
+A mark write takes one tag cycle of its bank, in the cycle after the hit's tag
+compare, and is never dropped. Throughput is one hit line per cycle less two cycles
+for each fill, sweep step or other tag write and one cycle for each mark write, so a
+stream of hits that each write a mark runs at one line every two cycles in one bank.
+A hit that waits behind a mark write has contention in the sense of section Latency
+and throughput. A hit's response does not depend on its mark write.
+
+Sustained throughput. The limit of 990 hit lines per 1,000 cycles holds in steady
+state, once every line that the stream hits has been filled and hit once by every
+group that hits it, so that no mark writes remain. The workload of the testbench
+reports the rate of a one-bank stream over freshly filled lines on its own line (about
+963 lines per 1,000 cycles planned), and that rate is not held to the limit.
+
+Replacement state
+~~~~~~~~~~~~~~~~~
+
+``DIAG_ADDR`` group 1 to 4 with macro 6 selects the replacement state of that bank,
+and the word address is the set (address bits [7:6] ignored). It is read only. A
+write command to it ends with ``PSLVERR`` and no effect.
+
+==============  =======  ==========================================
+register        bits     field
+==============  =======  ==========================================
+``DIAG_DATA0``  [5:0]    LRU order of the set (section LRU order)
+``DIAG_DATA1``  [4:0]    count of group 0 in the history
+``DIAG_DATA1``  [12:8]   count of group 1
+``DIAG_DATA1``  [20:16]  count of group 2
+``DIAG_DATA1``  [28:24]  count of group 3
+==============  =======  ==========================================
+
+The other bits read 0, and the read leaves ``DIAG_DATA2`` to ``DIAG_DATA7`` alone.
+The read takes its place among the requests of its bank like a tag read, so it shows
+the effect of every operation of the bank that came before it, a hit that reached
+the tag compare in the cycle before the read included. ``DIAG_DATA0`` and
+``DIAG_DATA1`` are read by two accesses of the bank, one after the other, so traffic
+may fall between the order and the counts.
+
+Where requests meet, final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ====================================================
+case                                          outcome
+============================================  ====================================================
+fill against requests of its bank             on an otherwise idle cache, the fill's choice sees
+                                              the requests of its bank taken 32 cycles or more
+                                              before the fill transfer, and not those taken 32
+                                              cycles or more after it. Between, free
+hit that needs a mark, in a busy bank         the mark is written, and requests of the bank
+                                              that come after the hit see it
+two hits of one group on one unmarked line    exactly one mark write, by the first. The line
+                                              carries the mark after both
+hits of two groups on one unmarked line       each sets its own bit, and the line carries both
+mark write against a fill into the same set   the order of the hit and the fill is that of
+                                              section Where requests meet (request against a
+                                              fill in flight). A fill that comes after the hit
+                                              keeps the mark, unless it installs into that way,
+                                              or spares it and clears its bit as a bit of P
+mark write against a sweep or a clear         a hit before the sweep step or clear of its set
+                                              sets its bit, and the clear of the way then zeroes
+                                              the marks. Order free, as for any request
+mark write against a diagnostic tag write     order free. A mark written after the diagnostic
+                                              write sets its bit in the word as written, and a
+                                              lane written after the mark replaces it
+hit with a double error                       the mark is written as for any hit, and the clear
+                                              of the way then zeroes the marks
+replacement state read against traffic        takes one slot of the bank's tag port, ordered with
+                                              traffic in a free order
+============================================  ====================================================

@@ -3,7 +3,8 @@ Remote access cache: protocol models
 
 Two Murphi models check the ordering rules of the cache before the RTL of the paths
 they cover is written. The bank pipeline model follows one bank's tag pipeline cycle
-by cycle, with its tag word, forwarding, reserved write slot and stall. The cache and
+by cycle, with its tag word, forwarding, reserved write slot, stall and the final
+revision's mark writes. The cache and
 host model follows the messages between the cache and the host interface: requests,
 misses, translations, fills and invalidations with their epochs. Both are written for
 rumur and run with ``make model``, outside CI.
@@ -48,6 +49,8 @@ sets                   2 (set 0 sees three tags, set 1 one tag)
 ways                   2, with the invalid-way and victim choice of the 4-way bank
 tags                   3, tags 0 and 1 belong to the swept PID and key
 lookups                2, at most one of them with ``lk_region_ok`` low
+group marks            one group, one mark bit per way, set by every hit that finds
+                       it clear
 fills                  2, of either epoch (the old one only after an invalidation)
 invalidations          1, a sweep of both sets
 double errors          1, injected into the data of a valid way at any time
@@ -68,15 +71,30 @@ value, because the model compares them together.
 Left out: diagnostic accesses (a diagnostic tag write is a write-type operation of
 the same shape as a sweep step, but its raw lane can break every property on
 purpose), the init sweep (the start state is its end), single errors, the SEC-DED
-arithmetic (a double error is a flag on the stored line), group marks and the final
-revision's mark writes, and the timing of ``lk_region_ok`` (stored with its lookup).
+arithmetic (a double error is a flag on the stored line), and the timing of
+``lk_region_ok`` (stored with its lookup). Of the final revision the model keeps the
+mark write and leaves out the rest:
+
+- The second to fourth groups. A mark write that is lost or built from a stale word
+  already shows in the one bit. A run with two groups had passed 4.5 million states
+  after about three minutes, with its queue still growing, and was stopped.
+- The LRU order, the group history and the victim rule. With two ways there is no
+  way between the LRU way and the most recent one, so the rule always falls back to
+  LRU. These are state in flops read at C and written one cycle later, and the
+  testbench checks them.
+- A mark write under a stall. The stall needs a lookup in F and a full report
+  buffer behind a lookup that is still in C, which takes three lookups. A mark write
+  takes the same slot as a fill's reserved write, which the model reaches under a
+  stall.
 
 Properties
 ~~~~~~~~~~
 
 - The word that C compares against equals the sequential model's word of that set,
-  for every operation. This is the check that no lookup sees a stale word and that
-  every tag write is built from the newest word.
+  marks included, for every operation. This is the check that no lookup sees a stale
+  word and that every tag write is built from the newest word.
+- The sequential model sets the mark of every hit that finds it clear, so a mark
+  write that is lost shows as a difference between the tag macro and the model.
 - The tag macro equals the sequential model in every set, except the set that W is
   writing, whose W word equals it.
 - No line is held in two ways of a set, in the macro or in the sequential model.
@@ -91,8 +109,9 @@ Properties
 
 The ``cover`` properties show that the run reached a stall with a write in W, a
 re-read after a stall, a lookup and a fill that took their word from W, a clear
-cancelled by a fill, an eviction, an old-epoch fill at C during a sweep, and a full
-skid and report buffer at once.
+cancelled by a fill, an eviction, an old-epoch fill at C during a sweep, a full
+skid and report buffer at once, a lookup and a fill that took their word from a mark
+write in W, the eviction of a marked line, and a hit of a marked line.
 
 Results
 ~~~~~~~
@@ -100,12 +119,12 @@ Results
 ======================  =====================================================
 item                    result
 ======================  =====================================================
-states                  4,175,472
-rules fired             15,719,027
-run time                169 s, two threads, on a shared machine
-memory                  305 MB
+states                  4,638,675
+rules fired             18,277,012
+run time                203 s, two threads, on a shared machine
+memory                  333 MB
 errors                  none
-covers                  all 8 reached
+covers                  all 12 reached
 ======================  =====================================================
 
 Rules decided in the model
@@ -126,6 +145,11 @@ Bank pipeline, and replace it where noted. The bank RTL follows them.
   a re-read by the operation held in C, and the read of a newly issued operation.
   Nothing issues while C holds an operation, so the reserved write slot follows from
   this order.
+- **Mark write in the W slot.** A lookup that hits a line without its group's mark
+  leaves C with a mark write in W, built from the word it compared, and nothing
+  issues in the next cycle. A mark write that waited behind an issue or a re-read and
+  was then dropped leaves the macro without the mark that later requests expect
+  (variant ``bank_drop_marks``).
 - **Re-read after a stall.** The operation in C re-reads its set in every stall cycle
   in which the port is free. It advances only in a cycle whose macro output comes from
   a read in the cycle before, so a stall that ends right after a W write costs one
@@ -174,6 +198,15 @@ Scenarios for the testbench
 4. Expected: the lookup is reported as a miss with one ``err_double`` pulse. The
    clear is cancelled, and the next lookup of A hits with clean data and no error
    pulse.
+
+``bank_marks_under_stream``, from the variant with the dropped mark write:
+
+1. Set 0 holds line A unmarked. A lookup of A by group g hits, and a fill (in the
+   trace, of A again) or another lookup of the bank waits to issue in the next cycle.
+2. Expected: the mark write goes first and the waiting operation issues one cycle
+   later. Read through the diagnostic port, A carries bit g until a later install
+   into its way clears it. At full size, a stream of back-to-back hits on unmarked
+   lines of one bank leaves every line with its group's mark.
 
 ``bank_stream_rd_ready_drop``, from the stall rule:
 
@@ -265,8 +298,8 @@ errors                  none
 covers                  all 8 reached
 ======================  =====================================================
 
-``make model`` as a whole, with both models and the eight old-design variants, took
-5 minutes 4 seconds.
+``make model`` as a whole, with both models and the nine old-design variants, took
+5 minutes 52 seconds, of which the bank pipeline model took 203 seconds.
 
 Rules decided in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,6 +411,5 @@ Open points
   is not checked here.
 - The reset part of DR-06 (an epoch that restarts at core reset) rests on the host
   interface being reset with ``rst_n`` and is left to the reset tests.
-- Diagnostic accesses, resets and the final revision's mark writes are in neither
-  model. A mark write is a tag write of the same shape as a sweep step, built through
-  C from the newest word, and a model of it belongs with the final revision.
+- Diagnostic accesses and resets are in neither model. The final revision's LRU
+  order, group history and victim rule are left to the testbench.

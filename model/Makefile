@@ -17,6 +17,9 @@ bank_no_forwarding.expect       = compare used a stale tag word
 bank_no_clear_cancel.source     = bank_pipeline
 bank_no_clear_cancel.switch     = CLEAR_CANCEL: false;
 bank_no_clear_cancel.expect     = double-error clear removed a line installed after the failing read
+bank_drop_marks.source          = bank_pipeline
+bank_drop_marks.switch          = MARK_SLOT: false;
+bank_drop_marks.expect          = tag macro differs from the sequential model
 dr01_sweep_hit.source           = cache_host
 dr01_sweep_hit.switch           = SWEEP_HIT_MISSES: false;
 dr01_sweep_hit.expect           = hit on a line filled through a cleared translation
@@ -36,7 +39,7 @@ ack_before_held_miss.source     = cache_host
 ack_before_held_miss.switch     = HELD_BEFORE_ACK: false;
 ack_before_held_miss.expect     = miss left after inv_ack with a translation read before the invalidation
 
-VARIANTS = bank_no_forwarding bank_no_clear_cancel dr01_sweep_hit \
+VARIANTS = bank_no_forwarding bank_no_clear_cancel bank_drop_marks dr01_sweep_hit \
            dr02_stale_response dr06_late_epoch dr06_epoch_wrap dr06_held_miss \
            ack_before_held_miss
 

@@ -14,13 +14,16 @@ const
   INVALIDATIONS: 1;
   INJECTIONS: 1;
   REGION_FAULTS: 1;
+  GROUPS: 1;               -- a stale or lost mark shows in one group's bit
   FORWARDING: true;        -- false: compare uses the macro output alone
   CLEAR_CANCEL: true;      -- false: double-error clear checks the tag alone
+  MARK_SLOT: true;         -- false: a mark write gives way to an issue or a re-read and is lost
 
 type
   set_t: 0..NSETS-1;
   way_t: 0..NWAYS-1;
   tag_t: 0..NTAGS-1;
+  group_t: 0..GROUPS-1;
   line_index_t: 0..NLINES-1;
   seq_t: 0..LOOKUPS-1;
   lookup_count_t: 0..LOOKUPS;
@@ -39,6 +42,7 @@ type
   entry_t: record
     valid: boolean;
     tag: tag_t;
+    marks: array [group_t] of boolean;
   end;
   word_t: array [way_t] of entry_t;
 
@@ -50,6 +54,7 @@ type
   lookup_entry_t: record
     set: set_t;
     tag: tag_t;
+    group: group_t;
     region_ok: boolean;
     seq: seq_t;
   end;
@@ -65,6 +70,7 @@ type
     kind: kind_t;
     set: set_t;
     tag: tag_t;
+    group: group_t;
     region_ok: boolean;
     seq: seq_t;
     epoch: boolean;
@@ -117,6 +123,7 @@ var
   w_set: set_t;
   w_word: word_t;
   w_sweep: boolean;
+  w_mark: boolean;         -- the write in W is a mark write
   d_stage: late_t;
   e_stage: late_t;
   f_stage: late_t;
@@ -160,8 +167,16 @@ end;
 function same_word(a: word_t; b: word_t): boolean;
 begin
   return forall w: way_t do
-    a[w].valid = b[w].valid & (a[w].valid -> a[w].tag = b[w].tag)
+    a[w].valid = b[w].valid & (a[w].valid -> (a[w].tag = b[w].tag
+      & forall g: group_t do a[w].marks[g] = b[w].marks[g] endforall))
   endforall;
+end;
+
+-- An invalid way keeps no tag and no marks, so that equal words are one state.
+procedure invalidate(var entry: entry_t);
+begin
+  undefine entry;
+  entry.valid := false;
 end;
 
 function held_once(word: word_t): boolean;
@@ -219,6 +234,10 @@ begin
       if found then
         outcome := HIT;
         lru := (way + 1) % NWAYS;
+        if !word[way].marks[op.group] then
+          word[way].marks[op.group] := true;
+          changed := true;
+        end;
       end;
     end;
 
@@ -243,6 +262,9 @@ begin
       end;
       word[way].valid := true;
       word[way].tag := op.tag;
+      for g: group_t do
+        word[way].marks[g] := false;
+      end;
       lru := (way + 1) % NWAYS;
       outcome := HIT;
       changed := true;
@@ -251,8 +273,7 @@ begin
   case SWEEP:
     for w: way_t do
       if word[w].valid & swept(word[w].tag) then
-        word[w].valid := false;
-        undefine word[w].tag;
+        invalidate(word[w]);
         changed := true;
       end;
     end;
@@ -260,8 +281,7 @@ begin
   case ERROR_CLEAR:
     if word[op.way].valid & word[op.way].tag = op.tag
        & !(CLEAR_CANCEL & op.cancel) then
-      word[op.way].valid := false;
-      undefine word[op.way].tag;
+      invalidate(word[op.way]);
       way := op.way;
       changed := true;
     end;
@@ -283,6 +303,7 @@ begin
     c_op.kind := LOOKUP;
     c_op.set := lookup_buffer[0].set;
     c_op.tag := lookup_buffer[0].tag;
+    c_op.group := lookup_buffer[0].group;
     c_op.region_ok := lookup_buffer[0].region_ok;
     c_op.seq := lookup_buffer[0].seq;
     if lookup_count = 2 then
@@ -338,7 +359,7 @@ end;
 
 -- ONE CLOCK CYCLE
 
-procedure cycle(lookup_in: 0..NLINES*2; fill_in: 0..NLINES*2;
+procedure cycle(lookup_in: 0..NLINES*2*GROUPS; fill_in: 0..NLINES*2;
                 rd_ready: boolean; rpt_ready: boolean);
 var
   port_write: boolean;
@@ -353,10 +374,12 @@ var
   next_w_set: set_t;
   next_w_word: word_t;
   next_w_sweep: boolean;
+  next_w_mark: boolean;
+  write_waiting: boolean;
   fill_installed: boolean;
   install_set: set_t;
   install_way: way_t;
-  choice: 0..NLINES*2;
+  choice: 0..NLINES*2*GROUPS;
 begin
   -- skid and report outputs
   if rd_ready then
@@ -405,8 +428,17 @@ begin
 
   -- tag port: the W write first, then a stalled re-read, then issue
   port_write := w_valid;
-  port_reread := !port_write & c_op.valid & (stall | !c_have);
   c_advance := c_op.valid & !stall & c_have;
+  if !MARK_SLOT & w_valid & w_mark then
+    -- the first reviewed design: the mark write goes last and is otherwise lost
+    write_waiting := lookup_count > 0 | clear_request.valid | fill_count > 0
+                   | (sweep_active & sweep_next < NSETS);
+    if (c_op.valid & (stall | !c_have))
+       | (!stall & (!c_op.valid | c_advance) & write_waiting) then
+      port_write := false;
+    end;
+  end;
+  port_reread := !port_write & c_op.valid & (stall | !c_have);
 
   -- C: compare against the newest word of the set
   next_w_valid := false;
@@ -421,6 +453,15 @@ begin
 
     compare(compared, op, outcome, way, lru_way[op.set], changed);
     sequential[op.set] := compared;
+
+    next_w_mark := false;
+    if op.kind = LOOKUP & changed then
+      next_w_valid := true;
+      next_w_set := op.set;
+      next_w_word := compared;
+      next_w_sweep := false;
+      next_w_mark := true;
+    end;
 
     if op.kind = LOOKUP then
       d_stage.valid := true;
@@ -439,6 +480,7 @@ begin
       next_w_set := op.set;
       next_w_word := compared;
       next_w_sweep := op.kind = SWEEP;
+      next_w_mark := false;
     end;
 
     if op.kind = FILL & outcome = HIT then
@@ -467,18 +509,20 @@ begin
     clear_op(c_op);
   end;
 
-  -- W: the reserved write reaches the macro
-  if w_valid then
+  -- W: the reserved write or the mark write reaches the macro
+  if port_write then
     tags[w_set] := w_word;
   end;
   undefine w_set;
   undefine w_word;
   undefine w_sweep;
+  undefine w_mark;
   w_valid := next_w_valid;
   if next_w_valid then
     w_set := next_w_set;
     w_word := next_w_word;
     w_sweep := next_w_sweep;
+    w_mark := next_w_mark;
   end;
 
   -- C holds or takes a new operation
@@ -526,6 +570,8 @@ begin
       region_faults := region_faults + 1;
     end;
     choice := choice / 2;
+    lookup_buffer[lookup_count].group := choice % GROUPS;
+    choice := choice / GROUPS;
     lookup_buffer[lookup_count].tag := line_tag(choice);
     lookup_buffer[lookup_count].set := line_set(choice);
     lookup_buffer[lookup_count].seq := accepted;
@@ -557,11 +603,13 @@ end;
 
 -- RULES
 
-ruleset lookup_in: 0..NLINES*2; fill_in: 0..NLINES*2;
+-- A region fault changes nothing, so it is sent with group 0 alone.
+ruleset lookup_in: 0..NLINES*2*GROUPS; fill_in: 0..NLINES*2;
         rd_ready: boolean; rpt_ready: boolean do
   rule "clock"
     (lookup_in > 0 -> (lookup_count < 2 & accepted < LOOKUPS
-                       & ((lookup_in - 1) % 2 = 0 -> region_faults < REGION_FAULTS)))
+                       & ((lookup_in - 1) % 2 = 0 -> (region_faults < REGION_FAULTS
+                                                      & (lookup_in - 1) / 2 % GROUPS = 0))))
     & (fill_in > 0 -> (fill_count < 2 & fills_sent < FILLS
                        & ((fill_in - 1) % 2 = 1 -> invs_sent > 0)))
     & (rd_ready -> skid > 0)
@@ -605,10 +653,8 @@ procedure reset_bank();
 begin
   for s: set_t do
     for w: way_t do
-      tags[s][w].valid := false;
-      undefine tags[s][w].tag;
-      sequential[s][w].valid := false;
-      undefine sequential[s][w].tag;
+      invalidate(tags[s][w]);
+      invalidate(sequential[s][w]);
       undefine data[s][w].tag;
       data[s][w].bad := false;
       stale[s][w] := false;
@@ -619,6 +665,9 @@ begin
     if w < SWEPT_TAGS then
       tags[0][w].valid := true;
       tags[0][w].tag := w;
+      for g: group_t do
+        tags[0][w].marks[g] := false;
+      end;
       sequential[0][w] := tags[0][w];
       data[0][w].tag := w;
     end;
@@ -643,6 +692,7 @@ begin
   undefine w_set;
   undefine w_word;
   undefine w_sweep;
+  undefine w_mark;
   clear_late(d_stage);
   clear_late(e_stage);
   clear_late(f_stage);
@@ -702,3 +752,12 @@ cover "fill evicts a line" c_op.valid & c_op.kind = FILL & c_op.epoch = epoch & 
 cover "stale fill reaches compare during the sweep" c_op.valid & c_op.kind = FILL
   & c_op.epoch != epoch & sweep_active;
 cover "skid and report buffer full" skid = RSP_SKID_LINES & reports = REPORT_DEPTH;
+cover "lookup forwarded from a mark write" c_op.valid & c_op.kind = LOOKUP & c_have
+  & w_valid & w_mark & w_set = c_op.set & !same_word(c_word, w_word);
+cover "fill forwarded from a mark write" c_op.valid & c_op.kind = FILL & c_have
+  & w_valid & w_mark & w_set = c_op.set & !same_word(c_word, w_word);
+cover "marked line evicted by a fill" c_op.valid & c_op.kind = FILL & c_op.epoch = epoch & c_have
+  & exists w: way_t do c_word[w].valid & c_word[w].marks[0] endexists
+  & forall w: way_t do c_word[w].valid & c_word[w].tag != c_op.tag endforall;
+cover "hit of a marked line" c_op.valid & c_op.kind = LOOKUP & c_have
+  & exists w: way_t do c_word[w].valid & c_word[w].tag = c_op.tag & c_word[w].marks[0] endexists;
