@@ -1469,19 +1469,23 @@ Budgets
      - plan or result
    * - cells
      - about 22,000 per partition (skid of 2 lines), about 15,000 at the top
-     - 19,686 per partition (skid of 3 lines) and 43,049 at the top, first synthesis
+     - 19,686 per partition (skid of 3 lines) and 43,049 at the top, first
+       synthesis; 22,969 and 73,838 routed (record ``closure_1``)
    * - partition utilization
      - 51% base, about 55% final
-     - 51.1% placed (record ``bank_floorplan_g``), final revision not placed
+     - 51.1% placed at the freeze (record ``bank_floorplan_g``); 52.1% base and
+       55.8% final revision placed by the closing flow (``doc/comparison.rst``)
    * - channels between partitions
      - at most 12 um
      - 12 um
    * - SLVT cells
      - at most 32% of cells, at each level and overall
-     - 1.5% in the bank and 1.4% at the top, first synthesis
+     - 1.5% in the bank and 1.4% at the top, first synthesis; 0.3% and 13.1%
+       routed
    * - static IR drop per rail
      - 2.5% top, 0.5% partition
-     - 2.18% and 0.18% (estimates)
+     - top 2.77% VDD and 3.16% VSS, bank 0.34% (sign-off, record
+       ``top_ir_1``); the top misses its share
    * - top routing
      - trial global route without blocking overflow
      - 126 tracks of overflow (run 5c), bank 12 tracks and 0 detailed-route
@@ -1494,7 +1498,9 @@ Budgets
      - as the target
    * - port delays
      - west 500/500 ps, host interface 400/400 ps, APB 4 ns
-     - bank ports with 450 ps outside the partition on each side
+     - bank ports with 450 ps outside the partition on each side, and a minimum
+       input delay of 30 ps on the lookup, fill, invalidation and ready inputs
+       (section Hold)
    * - setup at SS
      - 1,000 ps
      - WNS 0 at global route in the bank and the top, ideal clocks (placement

@@ -8,7 +8,7 @@ json_paths = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FINAL_BANK_FILES = $(call json_paths,designs/rac_bank_final.json)
 FINAL_BANK_NETLIST := $(FINAL)/rac_bank/synth/rac_bank.v
 
-.PHONY: final-rtl final-bench final-synth-bank
+.PHONY: final-rtl final-bench final-synth-bank final-route-bank
 
 $(FINAL)/rtl.key: FORCE
 	$(call content_key,$(sort $(wildcard rtl/*.sv)) $(FINAL_PATCH),)
@@ -34,3 +34,19 @@ $(FINAL_BANK_NETLIST): $(FINAL)/rac_bank/synth/inputs.key
 	tclsh scripts/cell_report.tcl $@ | tee $(@D)/rac_bank.cell_report.txt
 
 final-synth-bank: $(FINAL_BANK_NETLIST)
+
+# LAYOUT: RAC_BANK
+# The final revision's bank is laid out by the base revision's flow and settings
+# in the frozen outline, in a build folder of its own.
+FINAL_BANK_RESULTS := $(FINAL)/rac_bank/place
+FINAL_BANK_DEF := $(FINAL)/rac_bank/final/rac_bank.def
+
+$(FINAL_BANK_DEF): $(FINAL_BANK_NETLIST) FORCE
+	@$(build_guard)
+	@mkdir -p $(FINAL)/rac_bank
+	@echo "layout of the final revision's rac_bank: $(FINAL)/rac_bank/final.log"
+	@DESIGN=rac_bank STOP_AFTER=final THREADS=$(LAYOUT_THREADS) NETLIST=$(FINAL_BANK_NETLIST) RESULTS=$(FINAL_BANK_RESULTS) \
+	  HANDOFF=$(FINAL)/rac_bank/final LIB_COPIES=$(FINAL)/rac_bank/libs PNR_HOOK=$(PNR_HOOK) $(PNR_CHECKED) flow/run.tcl \
+	  > $(FINAL)/rac_bank/final.log 2>&1 || { tail -30 $(FINAL)/rac_bank/final.log; exit 1; }
+
+final-route-bank: $(FINAL_BANK_DEF)

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv
-+++ b/rtl/rac_bank.sv
+--- a/rtl/rac_bank.sv	2026-12-20 12:56:08.381815566 +0000
++++ b/rtl/rac_bank.sv	2026-12-20 12:56:08.391135482 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
  
    // RESET
    // The reset arrives late in the cycle from the top, so it is registered once
-@@ -145,7 +147,7 @@
+@@ -154,7 +156,7 @@
      .open         (!init_active),
      .in_valid     (lk_valid),
      .in_ready     (lk_ready),
@@ -26,7 +26,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .in_region_ok (lk_region_ok),
      .out_valid    (lookup_valid),
      .out_take     (lookup_take),
-@@ -224,13 +226,15 @@
+@@ -233,13 +235,15 @@
    logic [31:0] diag_wdata;
    logic [4:0]  diag_macros;    // data 0 to 3, check
    logic        diag_on_tag;
@@ -43,7 +43,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
  
    always_comb begin
      diag_macros = '0;
-@@ -373,7 +377,7 @@
+@@ -382,7 +386,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -52,7 +52,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -398,6 +402,8 @@
+@@ -407,6 +411,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -61,7 +61,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -405,15 +411,28 @@
+@@ -414,15 +420,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -91,7 +91,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -439,6 +458,7 @@
+@@ -448,6 +467,7 @@
        c_way       <= i_way;
        c_id        <= lookup.id;
        c_req_tag   <= lookup.req_tag;
@@ -99,7 +99,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        c_region_ok <= lookup_region_ok;
        c_epoch     <= fill_next.epoch;
        c_last      <= sweep_set == 6'd63;
-@@ -450,33 +470,66 @@
+@@ -459,33 +479,66 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -190,7 +190,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -517,28 +570,40 @@
+@@ -526,28 +579,40 @@
    end
  
    // WRITE STAGE
@@ -240,7 +240,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -953,9 +1018,21 @@
+@@ -962,9 +1027,21 @@
      end
    end
  
@@ -263,17 +263,18 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      else if (diag_read_done)
        dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
    end
-@@ -971,5 +1048,7 @@
-   spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) encode_spare == {4{d_valid && d_fill}});
-   stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) quarter_hold == {4{hold}});
-   write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) e_rmw == {5{diag_at_e && diag_write}});
+@@ -980,6 +1057,8 @@
+   spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
+   stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
+   write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
 +  row_in_compare   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-+    c_valid && (c_op == OP_FILL || c_op == OP_TAG_READ && diag_on_state) |-> order == u_lru.current);
++    reset_seen && c_valid && (c_op == OP_FILL || c_op == OP_TAG_READ && diag_on_state) |-> order == u_lru.current);
  
- endmodule
+   // The hub takes every report at once, so the report buffer holds two only after
+   // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv
-+++ b/rtl/rac_bank_compare.sv
+--- a/rtl/rac_bank_compare.sv	2026-12-20 12:56:08.381933940 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-20 12:56:08.387931090 +0000
 @@ -12,27 +12,45 @@
    input  logic                  clear,
    input  logic                  lane_write,
@@ -393,8 +394,8 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
    end
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
---- a/rtl/rac_bank_history.sv
-+++ b/rtl/rac_bank_history.sv
+--- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-20 12:56:08.388079734 +0000
 @@ -0,0 +1,65 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -462,8 +463,8 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
---- a/rtl/rac_bank_lru.sv
-+++ b/rtl/rac_bank_lru.sv
+--- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-20 12:56:08.391238666 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -589,8 +590,8 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv
-+++ b/rtl/rac_bank_plru.sv
+--- a/rtl/rac_bank_plru.sv	2026-12-20 12:56:08.382059225 +0000
++++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
 -module rac_bank_plru
@@ -653,8 +654,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv
-+++ b/rtl/rac_pkg.sv
+--- a/rtl/rac_pkg.sv	2026-12-20 12:56:08.382550975 +0000
++++ b/rtl/rac_pkg.sv	2026-12-20 12:56:08.391322093 +0000
 @@ -37,5 +37,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -663,8 +664,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv
-+++ b/rtl/rac_regs.sv
+--- a/rtl/rac_regs.sv	2026-12-20 12:56:08.382593050 +0000
++++ b/rtl/rac_regs.sv	2026-12-20 12:56:08.389106166 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -685,8 +686,8 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv
-+++ b/rtl/rac_regs_diag.sv
+--- a/rtl/rac_regs_diag.sv	2026-12-20 12:56:08.382645881 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-20 12:56:08.389483270 +0000
 @@ -99,7 +99,7 @@
          lane_last <= 3'd0;
        else if (macro == DIAG_TAG)
