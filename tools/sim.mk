@@ -68,6 +68,7 @@ define bench_run
 	@mkdir -p $(3)
 	@status=0; \
 	$(SIM_RUN) --top rac_tb $(SIM_CELLS) $(SRAM_MODELS) $(1) $(BENCH_FILES) $(2) +period_ns=1 > $(3)/sim.log 2>&1 || status=1; \
+	grep -q '^BENCH PASS' $(3)/sim.log || status=1; \
 	echo $$status > $(3)/status
 	$(call sim_verdict,$(3),$(4))
 endef
