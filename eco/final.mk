@@ -6,24 +6,51 @@ FINAL_PATCH := eco/final.patch
 FINAL_RTL := $(FINAL)/rtl/patched
 json_paths = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 FINAL_BANK_FILES = $(call json_paths,designs/rac_bank_final.json)
+FINAL_TOP_FILES = $(call json_paths,designs/rac_top_final.json)
 FINAL_BANK_NETLIST := $(FINAL)/rac_bank/synth/rac_bank.v
 
 .PHONY: final-rtl final-bench final-synth-bank final-route-bank
 
-$(FINAL)/rtl.key: FORCE
-	$(call content_key,$(sort $(wildcard rtl/*.sv)) $(FINAL_PATCH),)
+FINAL_TB_PATCH := eco/final_tb.patch
 
+$(FINAL)/rtl.key: FORCE
+	$(call content_key,$(sort $(wildcard rtl/*.sv tb/*.sv)) model/rac_ref_pkg.sv $(FINAL_PATCH) $(FINAL_TB_PATCH),)
+
+# The testbench and reference model of the final revision are patched copies too.
 $(FINAL_RTL): $(FINAL)/rtl.key
-	rm -rf $(FINAL)/rtl
+	rm -rf $(FINAL)/rtl $(FINAL)/tb $(FINAL)/model
+	mkdir -p $(FINAL)/model
 	cp -r rtl $(FINAL)/rtl
+	cp -r tb $(FINAL)/tb
+	cp model/rac_ref_pkg.sv $(FINAL)/model/
 	patch --no-backup-if-mismatch --quiet --forward --remove-empty-files -d $(FINAL) -p1 < $(FINAL_PATCH)
+	patch --no-backup-if-mismatch --quiet --forward -d $(FINAL) -p1 < $(FINAL_TB_PATCH)
 	touch $@
 
 final-rtl: $(FINAL_RTL)
 
 # TESTBENCH
 final-bench: $(FINAL_RTL)
-	signoff run signoff/rac_top_final.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/final_bench
+	signoff run signoff/rac_top_final.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/final_bench
+
+# BAD INPUTS
+# Each new run of the final revision must fail on a copy of its RTL with one fault
+# that the run is written to find (tests/cases/final_*).
+FINAL_BENCH_FILES = $(FINAL)/model/rac_ref_pkg.sv $(FINAL)/tb/rac_tb_checker.sv $(FINAL)/tb/rac_tb.sv
+FINAL_CASES := final_stall_counted final_no_fallback final_marks_dropped final_mark_unforwarded final_mark_every_hit
+.PHONY: final-bad-inputs
+final-bad-inputs: BENCH_FILES = $(FINAL_BENCH_FILES)
+final-bad-inputs: $(FINAL_RTL) $(SIM_CELLS)
+	@for case in $(FINAL_CASES); do \
+	  name=$$case; rm -rf $(FINAL)/bad/$$name && mkdir -p $(FINAL)/bad/$$name && cp -r $(FINAL)/rtl $(FINAL)/bad/$$name/ && \
+	  rm -f $(FINAL)/bad/$$name/rtl/patched && \
+	  patch -s -p1 -d $(FINAL)/bad/$$name < tests/cases/$$name/rtl.patch || exit 1; \
+	done
+	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_stall_counted/rtl/%,$(FINAL_TOP_FILES)),+test=final_history,$(FINAL)/bad/final_stall_counted/sim,FAIL|ERROR|Error)
+	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_no_fallback/rtl/%,$(FINAL_TOP_FILES)),+test=final_victim,$(FINAL)/bad/final_no_fallback/sim,FAIL|ERROR|Error)
+	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_marks_dropped/rtl/%,$(FINAL_TOP_FILES)),+test=final_marks,$(FINAL)/bad/final_marks_dropped/sim,FAIL|ERROR|Error)
+	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_mark_unforwarded/rtl/%,$(FINAL_TOP_FILES)),+test=final_traffic,$(FINAL)/bad/final_mark_unforwarded/sim,FAIL|ERROR|Error)
+	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_mark_every_hit/rtl/%,$(FINAL_TOP_FILES)),+test=workload,$(FINAL)/bad/final_mark_every_hit/sim,FAIL|ERROR|Error)
 
 # SYNTHESIS: RAC_BANK
 $(FINAL)/rac_bank/synth/inputs.key: $(FINAL_RTL) FORCE
