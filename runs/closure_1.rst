@@ -64,7 +64,7 @@ registers to registers     0                0                 72, -12.4 ps   286
   as one netlist, passes with it (+8.5 ps at FF on run 8).
 - SRAM inputs: each SRAM is clocked two tree levels ahead of its registers. The
   SRAM input paths had 133 ps of setup in the bank and 85 ps at the top at SS
-  before, and the lead takes about 55 ps of it (an estimate from the tree's
+  before, and the earlier clock takes about 55 ps of it (an estimate from the tree's
   levels, not measured path by path).
 - Scan inputs: each chain is ordered again leaf by leaf once the tree exists. The
   bank's chains changed leaf 1,359 and 1,372 times before and 130 and 135 after;
@@ -78,17 +78,17 @@ registers to registers     0                0                 72, -12.4 ps   286
   some 500 ps later through its new wire (a trial on run 3's placement), so the
   class keeps its delay cells.
 
-=======================  =========================  =================
-delay cells (HB1 to HB4)  first pass                 run 8
-=======================  =========================  =================
-bank                      5,531                      1,817
-top                       16,649                     6,326
-all                       38,773                     13,594
-=======================  =========================  =================
+========================  ==========  ======  ===================
+delay cells (HB1 to HB4)  first pass  run 8   closing run
+========================  ==========  ======  ===================
+bank                      5,531       1,817   1,967
+top                       16,649      6,326   7,379
+all                       38,773      13,594  15,247
+========================  ==========  ======  ===================
 
 The top's count moved between 6,103 and 10,191 over runs 3 to 8, with the same
-classes, as the clock tree and the grid changed. The routed design now has
-165,714 cells (4 x 22,969 + 73,838), against 190,172 in the first pass.
+classes, as the clock tree and the grid changed. The closing run's routed design
+has 168,361 cells (4 x 23,168 + 75,689), against 190,172 in the first pass.
 
 Correlation and margins
 -----------------------

@@ -633,3 +633,33 @@ command's figures.
      - 1,770 at the notch only
      - 48% (routed)
      - closure_1.rst
+   * - closing run, sign-off of d83f18a from a clean checkout
+     - bank
+     - sign-off
+     - +0.059
+     - 0.000
+     - +0.007
+     - n/a
+     - 0 (routing check)
+     - 80% (routed)
+     - signoff_2.rst
+   * - closing run, sign-off of d83f18a from a clean checkout: IR misses
+     - top
+     - sign-off
+     - +0.023
+     - 0.000
+     - +0.009
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_2.rst
+   * - final revision's bank, flow of 0675528
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.006
+     - not read
+     - 0
+     - 55.8% (placed)
+     - ../doc/comparison.rst
