@@ -2,7 +2,7 @@ Sign-off 2: the closing run
 ===========================
 
 ``make signoff THREADS=8`` ran unattended from a clean checkout of ``d83f18a`` in a
-build folder of its own, from 12:53 to 15:00. It laid out both levels from their
+build folder of its own, from 12:53 to 14:50. It laid out both levels from their
 RTL, merged the GDS, wrote the supply feeds, ran the sign-off command on the bank
 and then the top, and ran every check of our own on the routed layouts. The
 checkout sat outside the project's usual place, so the lock check had nothing to
