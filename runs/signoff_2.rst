@@ -28,6 +28,19 @@ Verdicts
     fail drop/VDD: 2.7761 % (at most 2.5), 19.4 mV at u_bank3 (64.43, 256.028)
     fail drop/VSS: 3.1551 % (at most 2.5), 22.1 mV at u_bank2 (440.943, 108.572)
 
+Second bank run
+---------------
+
+With ``runs/signoff.csv`` written from the closing run, the sign-off command ran the
+bank again on the same build folder (15:00 to 15:13), and the top's ``levels``
+check after it::
+
+  SIGNOFF PASS rac_bank-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  levels       1 of 1 items passed, 16 s
+
+The top's ``record`` check was not run again; its figures are now the recorded
+ones.
+
 Figures
 -------
 
