@@ -4,7 +4,21 @@ SHELL := bash
 .SUFFIXES:
 
 THREADS ?= 4
-BUILD := build
+
+# REVISIONS
+# The base revision builds in build/. The final revision is the frozen RTL with
+# eco/final.patch applied, built by the same recipes in build/final
+# (make REVISION=final). Sign-off runs of both land in build/signoff.
+REVISION ?= base
+ROOT_BUILD := build
+ifeq ($(REVISION),base)
+BUILD := $(ROOT_BUILD)
+else ifeq ($(REVISION),final)
+BUILD := $(ROOT_BUILD)/final
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+SIGNOFF_OUT := $(ROOT_BUILD)/signoff
 
 # A layout or synthesis repeats exactly only with the same thread count, so theirs
 # is fixed here and takes no part in THREADS, which the checks use.
@@ -41,9 +55,24 @@ SEQUENTIAL_OTHER_VTS := $(foreach vt,$(wordlist 2,$(words $(VTS)),$(VTS)),\
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* $(SEQUENTIAL_OTHER_VTS)
 
 # DESIGN FILES
+# The final revision's files are written by patching a copy of the RTL, so they
+# are taken from its design files as they stand and made before synthesis.
 json_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(sort $(wildcard $(pattern))))
+json_paths = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+FINAL_RTL := $(ROOT_BUILD)/final/rtl/patched
+ifeq ($(REVISION),final)
+TOP_FILES := $(call json_paths,designs/rac_top_final.json)
+BANK_FILES := $(call json_paths,designs/rac_bank_final.json)
+RTL_READY := $(FINAL_RTL)
+SUFFIX := _final
+else
 TOP_FILES := $(call json_files,design.json)
 BANK_FILES := $(call json_files,designs/rac_bank.json)
+RTL_READY :=
+SUFFIX :=
+endif
+BANK_CONFIG := signoff/rac_bank$(SUFFIX).toml
+TOP_CONFIG := signoff/rac_top$(SUFFIX).toml
 
 # SIGN-OFF LOCK
 # A sign-off run holds this lock while it reads the layouts. Every recipe that
@@ -69,7 +98,7 @@ all: synth-bank synth-top
 # SYNTHESIS: RAC_BANK
 BANK_NETLIST := $(BUILD)/rac_bank/synth/rac_bank.v
 
-$(BUILD)/rac_bank/synth/inputs.key: FORCE
+$(BUILD)/rac_bank/synth/inputs.key: $(RTL_READY) FORCE
 	$(call content_key,$(BANK_FILES) constraints/rac_bank.func.sdc constraints/rac_bank.common.sdc tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(BANK_NETLIST): $(BUILD)/rac_bank/synth/inputs.key
@@ -82,7 +111,7 @@ synth-bank: $(BANK_NETLIST)
 # The bank is a black box here, timed by its slow view once its layout has written one.
 TOP_NETLIST := $(BUILD)/rac_top/synth/rac_top.v
 
-$(BUILD)/rac_top/synth/inputs.key: FORCE
+$(BUILD)/rac_top/synth/inputs.key: $(RTL_READY) FORCE
 	$(call content_key,$(TOP_FILES) constraints/rac_top.func.sdc constraints/rac_top.common.sdc tools/synth.tcl $(wildcard $(BANK_LIB_SS)),$(SYNTH_SETTINGS))
 
 $(TOP_NETLIST): $(BUILD)/rac_top/synth/inputs.key
@@ -127,7 +156,9 @@ define layout
 	@$(build_guard)
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout of $(1) up to $(2): $(BUILD)/$(1)/$(2).log"
-	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(LAYOUT_THREADS) PNR_HOOK=$(PNR_HOOK) $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(LAYOUT_THREADS) PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  RESULTS=$(BUILD)/$(1)/place HANDOFF=$(BUILD)/$(1)/final LIB_COPIES=$(BUILD)/$(1)/libs \
+	  $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@for file in $(4); do test -f $$file || { echo "the layout did not write $$file"; exit 1; }; done
 endef
@@ -449,9 +480,21 @@ test-port-skew: $(FLAT_PREREQUISITES)
 # lists are generated from the routed layouts and committed with the configurations.
 POWER_FEEDS := signoff/rac_top.power.toml signoff/rac_bank.power.toml
 
+# The final revision has the base revision's grid and outline, and its
+# configurations read the same lists: its layouts must give the same feeds.
+ifeq ($(REVISION),final)
+power-feeds: $(TOP_DEF) $(BANK_DEF)
+	@mkdir -p $(BUILD)/power_feeds
+	python3 scripts/power_sources.py top $(TOP_DEF) $(BUILD)/power_feeds/rac_top.power.toml
+	python3 scripts/power_sources.py bank $(BANK_DEF) $(BUILD)/power_feeds/rac_bank.power.toml $(TOP_DEF) u_bank0
+	@for file in $(POWER_FEEDS); do cmp $$file $(BUILD)/power_feeds/$$(basename $$file) || \
+	  { echo "the final revision's layouts give other feeds than $$file"; exit 1; }; done
+	@echo "the final revision's feeds equal $(POWER_FEEDS)"
+else
 power-feeds: $(TOP_DEF) $(BANK_DEF)
 	python3 scripts/power_sources.py top $(TOP_DEF) signoff/rac_top.power.toml
 	python3 scripts/power_sources.py bank $(BANK_DEF) signoff/rac_bank.power.toml $(TOP_DEF) u_bank0
+endif
 
 # CHECKS
 TEST_CHECKS := lock,design,bench,mutants,coverage
@@ -459,15 +502,15 @@ EARLY_BANK_LAYOUT ?= $(BANK_PLACED_DEF)
 SLVT_LIMIT_PCT := 32
 
 test:
-	signoff run signoff/rac_top.toml --only $(TEST_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rac_top.test
+	signoff run signoff/rac_top.toml --only $(TEST_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/rac_top.test
 
 early: early-bank early-top
 
 early-bank: $(EARLY_BANK_LAYOUT)
-	signoff run signoff/rac_bank.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/rac_bank.early
+	signoff run $(BANK_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/rac_bank$(SUFFIX).early
 
 early-top: $(TOP_PLACED_DEF)
-	signoff run signoff/rac_top.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/rac_top.early
+	signoff run $(TOP_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/rac_top$(SUFFIX).early
 
 cell-report: $(BANK_NETLIST) $(TOP_NETLIST)
 	tclsh scripts/cell_report.tcl $(BANK_NETLIST) $(SLVT_LIMIT_PCT)
@@ -477,29 +520,105 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-# The bank's layout comes first, in a make of its own, so that the top's synthesis
-# sees the bank's views. The bank's sign-off runs first too, since the top's level
-# check looks for its verdict under build/signoff.
-# Every level is rebuilt to GDS, then the sign-off command judges the bank and the
-# top, and the project's own checks run on the routed layouts. A failing step does
-# not stop the later ones, and the target fails if any did.
-OWN_CHECKS := check-floorplan-final check-floorplan-top-final test-check-floorplan flat-timing port-skew test-flat-timing test-port-skew \
-  route-markers test-route-markers \
-  scan-shift reset-x sim-bad-inputs
+# Each revision is laid out to GDS, bank first so that the top reads the routed
+# bank's views, and the two revisions run side by side. The final revision's
+# configurations start from the base revision's layouts, so the judging begins
+# once both are laid out. The bank's sign-off runs before the top's, whose level
+# check reads the bank's verdict. Then our own checks run on the routed layouts.
+# A failing step does not stop the later ones, and the target fails if any did.
+OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x
+ifeq ($(REVISION),final)
+OWN_CHECKS += power-feeds final-bad-inputs
+else
+OWN_CHECKS += test-check-floorplan test-flat-timing test-port-skew test-route-markers sim-bad-inputs
+endif
+RELEASE ?=
+SIGNOFF_OPTIONS := -j $(THREADS) $(if $(RELEASE),--release)
 
-signoff:
+.PHONY: layouts judge layouts-both judge-both
+layouts:
 	$(MAKE) route-bank
 	$(MAKE) route-top
-	$(MAKE) power-feeds
+	$(if $(filter base,$(REVISION)),$(MAKE) power-feeds)
+
+judge:
 	@failed=0; \
 	exec 9> $(SIGNOFF_LOCK); flock -n 9 || { echo "another sign-off run is reading $(BUILD)"; exit 1; }; \
-	signoff run signoff/rac_bank.toml -j $(THREADS) --out $(BUILD)/signoff/rac_bank || failed=1; \
-	signoff run signoff/rac_top.toml -j $(THREADS) --out $(BUILD)/signoff/rac_top || failed=1; \
+	signoff run $(BANK_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rac_bank$(SUFFIX) || failed=1; \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rac_top$(SUFFIX) || failed=1; \
 	flock -u 9; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; failed=1; }; done; \
 	tclsh scripts/cell_report.tcl $(BANK_FINAL)/rac_bank.v $(SLVT_LIMIT_PCT) || failed=1; \
 	tclsh scripts/cell_report.tcl $(TOP_FINAL)/rac_top.v $(SLVT_LIMIT_PCT) || failed=1; \
 	exit $$failed
+
+# $(call both_revisions,TARGET) runs TARGET for both revisions side by side, each
+# into a log of its own, and fails if either does.
+define both_revisions
+	@mkdir -p $(ROOT_BUILD)/logs
+	@echo "$(1), both revisions: $(ROOT_BUILD)/logs/$(1)_base.log, $(ROOT_BUILD)/logs/$(1)_final.log"
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=base $(1) > $(ROOT_BUILD)/logs/$(1)_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=final $(1) > $(ROOT_BUILD)/logs/$(1)_final.log 2>&1 & final=$$!; \
+	wait $$base || { echo "FAILED: $(1) of the base revision"; status=1; }; \
+	wait $$final || { echo "FAILED: $(1) of the final revision"; status=1; }; \
+	grep -h -E '^(SIGNOFF|FAILED|failed as expected)' $(ROOT_BUILD)/logs/$(1)_base.log $(ROOT_BUILD)/logs/$(1)_final.log || true; \
+	exit $$status
+endef
+
+layouts-both:
+	$(call both_revisions,layouts)
+
+judge-both:
+	$(call both_revisions,judge)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory layouts-both || status=1; \
+	$(MAKE) --no-print-directory judge-both || status=1; \
+	exit $$status
+
+# HAND-OFF
+# Each level of each revision gets its GDS, abstract, netlist, a timing view at
+# every corner, the SPEF and the SDC of every mode, written from the routed
+# database, in build/handoff/REVISION/LEVEL. The bank's abstract and timing views
+# are the ones that the top was laid out against. The kit has one set of
+# extraction rules, so every corner's SPEF is the same extraction.
+HANDOFF_OUT := $(ROOT_BUILD)/handoff/$(REVISION)
+
+# $(call handoff_session,DESIGN,DATABASE,SPEF,CORNER,MODE,SETTINGS)
+define handoff_session
+	@DESIGN=$(1) LAYOUT_DB=$(2) SPEF=$(3) CORNER=$(4) MODE=$(5) OUT=$(HANDOFF_OUT)/$(1) LIB_COPIES=$(BUILD)/$(1)/libs \
+	  BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB_$(4)) $(6) $(PNR) flow/handoff.tcl \
+	  > $(HANDOFF_OUT)/$(1)/logs/$(4)_$(5).log 2>&1 || { tail -20 $(HANDOFF_OUT)/$(1)/logs/$(4)_$(5).log; exit 1; }
+endef
+
+# $(call handoff_views,DESIGN,DATABASE,SPEF,GDS,NETLIST,VIEWS) writes the views
+# unless VIEWS lists them.
+define handoff_views
+	@echo "hand-off views of $(1), $(REVISION) revision: $(HANDOFF_OUT)/$(1)"
+	@rm -rf $(HANDOFF_OUT)/$(1)
+	@mkdir -p $(HANDOFF_OUT)/$(1)/logs
+	$(if $(6),,$(call handoff_session,$(1),$(2),$(3),SS,func,WRITE_LIBERTY=1 WRITE_SDC=1 WRITE_LEF=1))
+	$(if $(6),,$(call handoff_session,$(1),$(2),$(3),TT,func,WRITE_LIBERTY=1))
+	$(if $(6),,$(call handoff_session,$(1),$(2),$(3),FF,func,WRITE_LIBERTY=1))
+	$(if $(6),$(call handoff_session,$(1),$(2),$(3),SS,func,WRITE_SDC=1))
+	$(call handoff_session,$(1),$(2),$(3),SS,shift,WRITE_SDC=1)
+	@cp $(4) $(5) $(6) $(HANDOFF_OUT)/$(1)/
+	@for corner in ss tt ff; do cp $(3) $(HANDOFF_OUT)/$(1)/$(1)_$$corner.spef; done
+	@for file in $(1).gds $(1).lef $(1).v $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc; do \
+	  test -s $(HANDOFF_OUT)/$(1)/$$file || { echo "the hand-off of $(1) has no $$file"; exit 1; }; done
+	@{ echo "$(1), $(REVISION) revision, from $(2)"; cd $(HANDOFF_OUT)/$(1) && sha256sum *.gds *.lef *.v *.lib *.spef *.sdc; } \
+	  > $(HANDOFF_OUT)/$(1)/MANIFEST
+endef
+
+.PHONY: handoff handoff-revision
+handoff-revision: $(BANK_GDS) $(TOP_GDS) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF)
+	$(call handoff_views,rac_bank,$(BANK_ROUTED_DB),$(BANK_SPEF),$(BANK_GDS),$(BANK_FINAL)/rac_bank.v,$(BANK_LEF) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF))
+	$(call handoff_views,rac_top,$(TOP_ROUTED_DB),$(TOP_SPEF),$(TOP_GDS),$(TOP_FINAL)/rac_top.v)
+
+handoff:
+	$(call both_revisions,handoff-revision)
 
 include eco/final.mk
 

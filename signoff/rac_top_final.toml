@@ -72,6 +72,7 @@ name = "rac_bank"
 lef = "build/final/rac_bank/views/rac_bank.lef"
 gds = "build/final/rac_bank/final/rac_bank.gds"
 lib = { slow = "build/final/rac_bank/views/rac_bank_ss.lib", typical = "build/final/rac_bank/views/rac_bank_tt.lib", fast = "build/final/rac_bank/views/rac_bank_ff.lib" }
+report = "build/signoff/rac_bank_final/report.json"
 
 # CROSSINGS
 [[crossing]]
