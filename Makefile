@@ -474,6 +474,16 @@ test-port-skew: $(FLAT_PREREQUISITES)
 	  $(FLAT_REPORTS)/bad_latency/port_skew.rpt || { echo "port skew failed, but not at u_bank1's port registers"; exit 1; }
 	@grep -E '^(u_bank1 +fl_data|PORT SKEW)' $(FLAT_REPORTS)/bad_latency.log
 
+# WAY CHOICE
+# The worst path through the bank's tag macro read pins, at SS with sign-off's
+# parasitics, for the comparison of the revisions. It needs the bank's sign-off run.
+.PHONY: way-choice
+way-choice:
+	@LAYOUT_DB=$(BANK_ROUTED_DB) SPEF=$(SIGNOFF_OUT)/rac_bank$(SUFFIX)/parasitics/SS.spef \
+	  LABEL=$(REVISION) REPORT=$(BUILD)/way_choice.rpt LIB_COPIES=$(BUILD)/rac_bank/libs $(PNR) scripts/way_choice.tcl \
+	  > $(BUILD)/way_choice.log 2>&1 || { tail -20 $(BUILD)/way_choice.log; exit 1; }
+	@grep '^WAY CHOICE' $(BUILD)/way_choice.log
+
 # SUPPLY FEED
 # The IR-drop analysis of the top is fed at its M7 straps under the bumps, and that
 # of the bank where the top's M6 straps cross its M5 straps over u_bank0. Both
@@ -526,7 +536,7 @@ model:
 # once both are laid out. The bank's sign-off runs before the top's, whose level
 # check reads the bank's verdict. Then our own checks run on the routed layouts.
 # A failing step does not stop the later ones, and the target fails if any did.
-OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x
+OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x way-choice
 ifeq ($(REVISION),final)
 OWN_CHECKS += power-feeds final-bad-inputs
 else
