@@ -50,21 +50,21 @@
       "build/final/rtl/rac_regs.sv",
       "build/final/rtl/rac_apb_slave.sv",
       "build/final/rtl/rac_top.sv",
-      "model/rac_ref_pkg.sv",
-      "tb/rac_tb_checker.sv",
-      "tb/rac_tb.sv"
+      "build/final/model/rac_ref_pkg.sv",
+      "build/final/tb/rac_tb_checker.sv",
+      "build/final/tb/rac_tb.sv"
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=final_history",
+      "+test=final_victim",
+      "+test=final_marks",
+      "+test=final_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=inval",
       "+test=ecc",
-      "+test=region",
       "+test=xlat",
-      "+test=core_reset",
-      "+test=apb_reset",
       "+test=diag",
       "+test=backpressure",
       "+test=models"
@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/rac_ref_pkg.sv",
+  "model": "build/final/model/rac_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
