@@ -663,3 +663,23 @@ command's figures.
      - 0
      - 55.8% (placed)
      - ../doc/comparison.rst
+   * - final revision's top, committed flow, against the final bank
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - not read
+     - 1,770 at the notch only
+     - 48% (routed)
+     - port_skew_2.rst
+   * - final revision's top, banks aimed 15 ps earlier (trial, not kept)
+     - top
+     - final
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,770 at the notch only
+     - not read
+     - port_skew_2.rst
