@@ -276,7 +276,10 @@ file                                       contents
 =========================================  ================================================
 
 The kit gives one set of RC rules for the three corners, so the three
-SPEF files hold the same wire parasitics. The bank's LEF and Liberty views are the
+SPEF files hold the same wire parasitics. The SDC files are written from the
+routed layout, with every port's reference register named, and need none of the
+project's scripts. The top's timing views leave out the exceptions between
+``clk`` and ``apb_clk``, so they are tighter than the top on those paths. The bank's LEF and Liberty views are the
 ones that the top was laid out and signed off against. No check of the project reads
 back the top's own LEF and Liberty views.
 
