@@ -25,10 +25,10 @@ set test_pins       {dg_* err_* scan_*}
 
 # POWER
 set strap_layer     M5
-set strap_width     0.12
+set strap_width     0.312           ;# from the M5 width table; the top draws the bank's current along these pins
 set strap_spacing   0.072
 set strap_pitch     4.32            ;# the first routed bank dropped 0.54% at 5.4
-set strap_offset    0.3
+set strap_offset    0.108           ;# VDD keeps the centres of the 0.12 um straps
 
 # TAPS
 set tap_cell        TAPCELL_ASAP7_75t_R
