@@ -1249,9 +1249,10 @@ along the bottom leg.
 
 Grid:
 
-- Partition: M1 and M2 rails on every row, and M5 straps 0.12 um wide, each rail
-  every 4.32 um. The M5 straps are the partition's supply pins and strap the
-  macros' M4 stripes.
+- Partition: M1 and M2 rails on every row, and M5 straps 0.312 um wide, each
+  rail every 4.32 um. The M5 straps are the partition's supply pins and strap the
+  macros' M4 stripes. They were 0.12 um wide until the top's analysis showed
+  that most of its drop lay along them (below).
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
   5.4 um. A strap blocks 11 tracks, so the two rails take 26% of each layer. The
   top's own cells have M1, M2 and M5 straps as in a partition, and M6 and M7 are
@@ -1309,16 +1310,20 @@ The last row is the drop that no top grid removes: the path from the M6 crossing
 into the banks' pins. The hub's macros read at most 2.16% (VDD) and 1.36% (VSS)
 with this grid.
 
-The top therefore still misses its 2.5% share, at the banks. Of the drop there,
-1.4 points on VDD and 2.0 on VSS lie inside the banks' outlines, and the mesh and
-bumps add about 1.2 to 1.4 points. Closing it needs a change outside the top grid:
-more M5 supply pin nodes in the bank's abstract, nearer the top's crossings, or a
-split of the limit that counts the path into a bank's pins to the bank's own
-share, since the bank's own analysis counts the same straps.
+With the banks' straps at 0.12 um the top missed its 2.5% share, at the banks.
+Of the drop there, 1.4 points on VDD and 2.0 on VSS lay inside the banks'
+outlines, along the straps from the points where the analysis draws a bank's
+current to the nearest M6 crossing, and the mesh and bumps added about 1.2 to 1.4
+points. The straps are the bank's own, so we widened them to 0.312 um, an entry
+of the M5 width table, with the pitch and the 0.072 um gap between VSS and VDD
+kept. That cuts their resistance by 2.6 times. The top then read 2.18% on VDD and
+1.73% on VSS, and the bank 0.25% (record ``top_ir_2``). A strap pair now covers
+0.70 um of every 4.32 um of M5, against 0.31 um, and the bank still routes
+without a violation.
 
 Partition drop. The partition's own run feeds it at the crossings of the top's M6
-straps with its M5 straps, and reads 0.34% (2.36 mV at 71 mW, record
-``bank_route_1``), 0.37% at the final power. The M6 straps of this grid moved by up
+straps with its M5 straps, and read 0.34% (2.36 mV at 71 mW, record
+``bank_route_1``) with the narrow straps and 0.25% with the wide ones. The M6 straps of this grid moved by up
 to 0.9 um, and fed at their crossings the bank reads 0.34% again (record
 ``top_ir_1``).
 

@@ -683,3 +683,33 @@ command's figures.
      - 1,770 at the notch only
      - not read
      - port_skew_2.rst
+   * - bank M5 straps 0.312 um (IR fix)
+     - bank
+     - sign-off, timing, IR
+     - +0.057
+     - 0.000
+     - +0.010
+     - 41 edges, all with free tracks
+     - 0
+     - not read
+     - top_ir_2.rst
+   * - top against the wide-strap banks, routed repair setup margin 10 ps
+     - top
+     - sign-off, IR and slack
+     - -0.007
+     - not read
+     - +0.009
+     - 194 edges, all with free tracks
+     - 1,770 at the notch only
+     - 48% (routed)
+     - top_ir_2.rst
+   * - the same top, routed repair setup margin 25 ps (committed)
+     - top
+     - sign-off, slack
+     - +0.005
+     - 0.000
+     - +0.009
+     - as above
+     - 1,770 at the notch only
+     - 48% (routed)
+     - top_ir_2.rst

@@ -102,7 +102,7 @@ foreach tag {R L SL} {
 
 # ECO
 set eco_hold_margin 2              ;# ps, the sign-off reading against the router's, see the plan
-set eco_setup_margin 10            ;# ps, the router's setup read up to 4 ps above sign-off's at the top
+set eco_setup_margin 25            ;# ps, the router's setup read up to 18 ps above sign-off's at the top, on the fill ports
 set eco_route_time_limit 900    ;# seconds
 
 # FINAL
