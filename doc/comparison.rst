@@ -3,35 +3,43 @@ Base and final revision of the bank
 
 The final revision makes the bank's victim choice requester-aware (``doc/plan.rst``,
 Final revision). Both banks below were laid out by the same flow, settings and
-frozen outline, from the RTL of the base revision and from that RTL with
-``eco/final.patch`` applied (``make route-bank`` and ``make final-route-bank``).
+frozen outline in the release run of commit ``a344cc4`` (record ``signoff_3``), from
+the base revision's RTL and from that RTL with ``eco/final.patch`` applied. Both
+passed sign-off with its release bars.
 
-=====================================  ==============  ==============  ========
-figure                                 base            final           change
-=====================================  ==============  ==============  ========
-cells, synthesis                       19,121          20,753          +8.5%
-registers                              4,873           5,178           +305
-cells, routed                          22,969          24,632          +7.2%
-utilization after placement            52.1%           55.8%           +3.7
-worst slack through the tag macro, SS  +213.8 ps       +246.5 ps       +32.7
-SLVT share, routed                     0.3%            0.3%            0
-hold, routed, flow's extraction        +8.5 ps         +6.4 ps
-detailed route violations              0               0
-=====================================  ==============  ==============  ========
+=========================================  ==============  ==============  ========
+figure                                     base            final           change
+=========================================  ==============  ==============  ========
+cells, synthesis                           19,121          20,753          +8.5%
+cells, routed                              23,906          24,696          +3.3%
+cell area, routed                          3,651.6 um2     3,851.6 um2     +5.5%
+utilization after placement                52.1%           55.8%           +3.7
+worst slack, way-choice path, SS           +227.1 ps       +243.7 ps       +16.6
+setup slack at SS, whole bank              +56.8 ps        +70.6 ps        +13.8
+hold slack at FF, whole bank               +9.7 ps         +8.0 ps         -1.7
+SLVT share, routed                         0.7%            0.4%            -0.3
+power at TT, workload                      71.0 mW         72.1 mW         +1.6%
+=========================================  ==============  ==============  ========
 
 Utilization is the share of the 6,761 um\ :sup:`2` outside the macros that the
-placed cells take, as the floorplan check counts it. The base revision reached
-51.1% at its freeze, and the plan's figure after the drop is about 55%.
+placed cells take, as the floorplan check counts it on the placed bank. The base
+revision reached 51.1% at its freeze, and the plan's figure for the final revision
+is about 55%.
 
 The way-choice path is the compare cycle behind the tag macro: the tag read data,
-the compare, the hit and victim choice and the data address or enable. Its slack
-is the worst path through the tag macro's read pins (``scripts/way_choice.tcl``) on
-each routed bank, with the flow's own extraction at SS. The base's worst path ends
-at a data macro's enable, the final's at the data address. The final revision's
-path is longer in logic (about 35 ps by the estimate of the synthesized netlists),
-and placement gave it more room, so its slack came out larger. Both figures are
-estimates, because the macro views are typical only.
+the compare, the hit and victim choice, and the data macros' address or enable
+register. Its slack is the worst path through the tag macro's read pins at SS,
+timed with sign-off's parasitics of each bank (``make way-choice``):
 
-These figures come from the bank layouts of commit ``0675528`` with the patch of
-``eco/final.patch`` as in this commit. The final revision has not been through
-sign-off, and the top has not been laid out with it.
+- base: from ``u_tag.u_macro/rd_out[116]`` to ``d_ce[3]$_DFFE_PP_/D``, +227.1 ps,
+- final: from ``u_tag.u_macro/rd_out[182]`` to ``d_addr[0]$_DFFE_PP_/D``, +243.7 ps.
+
+The final revision's victim choice adds about 35 ps of logic to the path (by the
+estimate of the synthesized netlists), yet its slack came out larger, and its
+worst path ends at a data address register where the base's ends at an enable.
+The two layouts were placed, buffered and sized apart, and we did not trace the
+difference further. SLVT cells stayed under 1% at both, since the bank meets its
+clock with room. The routed cell count grew less than the synthesized one, because the final
+bank needed fewer repair and hold cells. Power rose by the new registers and the
+mark writes' tag cycles. All timing figures are estimates, because the SRAM views
+are typical only.
