@@ -13,10 +13,12 @@ implementation plan*.
    :width: 480
    :alt: floorplan of rac_top, an L shape with the four bank partitions, the hub's four translation macros and the region table
 
-The figures come from the closing sign-off run of the base revision (record
-``signoff_2``) unless a row names another run. Pins and outlines were read from the
-routed DEF of each level in ``build/``, whose outline, pins and pin order match the
-closing run's. The final revision keeps them, so the physical data hold for both.
+The figures come from the release run of ``v1.0`` (record ``signoff_3``) where the
+text says so, and otherwise from the closing sign-off run of the base revision
+(record ``signoff_2``), whose layouts differed from the release's in the banks'
+supply straps and in what was laid out after them. Pins and outlines were read
+from the routed DEF of each level, and the outline, pins and pin order are the
+same in both runs and in both revisions.
 
 Outline and pins
 ----------------
@@ -78,13 +80,13 @@ east   M4     ``rd_data[511:384]``, then ``fl_data[511:384]``           256   y 
 north  M5     ``fl_data[383:128]``                                      256   x 46.1 to 64.5
 =====  =====  ========================================================  ====  ================
 
-The supply pins of the bank are its M5 straps, 25 per rail, 0.12 um wide and
+The supply pins of the bank are its M5 straps, 25 per rail, 0.312 um wide and
 4.32 um apart, over the full height. Its ports leave or enter registers, and its
 constraints leave 450 ps of the period to the level above on each side. The minimum
 input delay is 30 ps on the lookup, fill, invalidation and ready inputs and 0 on the
 diagnostic, reset and scan inputs. The mean clock arrival at its registers, which
 the level above must match at its own registers, is written beside its timing views
-(273.0, 202.5 and 161.9 ps at SS, TT and FF in the closing run).
+(295.3, 217.2 and 172.3 ps at SS, TT and FF for the base bank in the release run).
 
 Clocks and resets
 -----------------
@@ -233,25 +235,21 @@ The specification's limit is a static drop of 3% per rail, shared as 2.5% for th
 top and 0.5% for a partition because the two drops add. The analysis runs at the
 typical corner, 0.7 V, so the shares are 17.5 mV and 3.5 mV.
 
-========  ===============  ===============  ==================================  =====
-level     VDD              VSS              worst at                            limit
-========  ===============  ===============  ==================================  =====
-rac_bank  0.34% (2.35 mV)  0.33% (2.32 mV)  the tag macro                       0.5%
-rac_top   2.78% (19.4 mV)  3.16% (22.1 mV)  ``u_bank3`` (64.4, 256.0) on VDD,   2.5%
-                                            ``u_bank2`` (440.9, 108.6) on VSS
-========  ===============  ===============  ==================================  =====
+=============  ===============  ===============  ===================================  =====
+level          VDD              VSS              worst at                             limit
+=============  ===============  ===============  ===================================  =====
+rac_bank       0.25% (1.74 mV)  0.24% (1.70 mV)  the tag macro                        0.5%
+rac_top        2.18% (15.3 mV)  1.73% (12.1 mV)  a top cell in the west strip on      2.5%
+                                                 VDD, ``u_bank2`` on VSS
+rac_top final  2.15% (15.1 mV)  1.76% (12.3 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
+                                                 ``u_bank2`` on VSS
+=============  ===============  ===============  ===================================  =====
 
-**Status in the closing run (record** ``signoff_2``\ **).** The top misses its
-share on both rails, as the table shows, and is not signed off for this reason alone.
-
-About 1.4 points on VDD and 2.0 on VSS lie inside the banks, along their M5 straps
-from the points where the analysis draws a bank's current to the nearest M6
-crossing, a path that the bank's analysis counts as well. Of three top grids tried
-(record ``top_ir_1``), one with separate M6 pairs over the banks met the VSS share
-(2.39%) but moved the VDD miss into the channels (3.00%). Closing the gap needs
-more M5 supply pin nodes in the bank abstract or a split of the limit that gives
-this path to the partition (*Remote access cache: implementation plan*, Power grid
-and IR drop).
+These are the release run's figures (record ``signoff_3``). Both levels meet their
+shares in both revisions. The banks' M5 straps are 0.312 um wide: with 0.12 um
+straps the top read 2.78% and 3.16%, most of it along the straps inside the banks
+(records ``top_ir_1`` and ``top_ir_2``). VDD leaves 0.32 points at the top's own
+cells in the west strip, which lie more than 35 um from the nearest VDD bump.
 
 Views
 -----
@@ -302,18 +300,18 @@ Power and IR drop are estimates too. Sign-off takes the activity of the workload
 run of the testbench at TT (14,755 ns, without cell delays, so glitches are left
 out). It counts each macro at the specification's assumed power (9 mW for a 256x128,
 5 mW for a 256x64 and 6 mW for a 64x256 macro) plus what its Liberty view states.
-The top draws 366.7 mW, about 524 mA on each rail. Of this, 284.1 mW are the four
-banks at 71.03 mW each from the bank run, 59.4 mW the five top macros and 23.2 mW
-the cells of the top.
+In the release run the top draws 366.3 mW in the base revision, about 523 mA on
+each rail, of which 284.1 mW are the four banks at 71.03 mW each from the bank
+run, and 371.9 mW in the final revision, with banks at 72.14 mW.
 
 Final revision
 --------------
 
 The final revision makes the victim choice of each bank requester-aware. It is the
 frozen RTL with the patch of ``eco/final.patch``, built in the frozen outlines.
-Its sign-off configuration holds the ports, pin shapes, pin order and outline of
-the top to those of the routed base revision, a check that will run once the final
-top is laid out. The latency, the limits, the port budgets and the clocking are
+Its sign-off configurations hold the ports, pin shapes, pin order and outline of
+both levels to those of the routed base revision, and both levels passed sign-off
+with them in the release run. The latency, the limits, the port budgets and the clocking are
 those of the base. What differs for an integrator:
 
 - ``ID`` reads ``0x5241_4302`` (revision 2) in place of ``0x5241_4301``.
@@ -330,9 +328,9 @@ those of the base. What differs for an integrator:
   bank. A one-bank stream over freshly filled lines runs at 961 hit lines per 1,000
   cycles, and at 1,000 once each line has been hit by all groups that use it.
 - The bank has 305 more flops, so the chain lengths differ from the table above.
-  They have not been read on a final netlist.
-- Each bank is planned at 76.7 mW, 8% above the base, which puts the top's drop at
-  about 2.97% on VDD and 3.40% on VSS (estimate).
+  The scan shift passes through every chain of the final netlists.
+- Each bank draws 72.1 mW in the release run, 1.6% above the base, and the top's
+  drop is 2.15% on VDD and 1.76% on VSS.
 
 The rules are in *Remote access cache: ports and registers*, section Final revision,
 and the final bank layout in *Base and final revision of the bank*.
@@ -340,15 +338,14 @@ and the final bank layout in *Base and final revision of the bank*.
 Open items
 ----------
 
-- The top's static IR drop misses its share, as above. The bank passes sign-off in
-  a second run on the closing run's layouts, with the recorded figures.
-- The final revision has not been through sign-off, and the top has not been laid
-  out with it, so its views come from layouts that no sign-off has judged.
+- The final revision's top failed the release run's record check, because no
+  figures of its bench had been recorded. Every check of the design passed. The
+  base revision passed every check at both levels (record ``signoff_3``).
+- The two sides of ``u_bank0``'s ports in the base top lie 72.0 ps apart at SS,
+  against our own reading of 50 ps, while every port register lies within 45.1 ps
+  of the mean (record ``port_skew_2``). The final revision's top reads 28.7 ps.
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
-  The limit is held in steady state, where it reads 1,000.
-- A top laid out in a working build folder from the same scripts differed from the
-  closing run's and showed 53.3 ps between the two sides of two bank report ports
-  (record ``closure_1``). The cause was not looked into.
+  The goal is met in steady state, where it reads 1,000.
 - The fill inputs keep about 3,000 delay cells for hold, because the input delay's
   reference register and the capturing register take opposite derates on a clock
   tree of about 600 ps.

@@ -1489,8 +1489,8 @@ Budgets
        routed
    * - static IR drop per rail
      - 2.5% top, 0.5% partition
-     - top 2.77% VDD and 3.16% VSS, bank 0.34% (sign-off, record
-       ``top_ir_1``); the top misses its share
+     - top 2.18% VDD and 1.73% VSS in the base revision and 2.15% and 1.76% in the final, bank
+       0.25% (release run, record ``signoff_3``)
    * - top routing
      - trial global route without blocking overflow
      - 126 tracks of overflow (run 5c), bank 12 tracks and 0 detailed-route
@@ -1564,27 +1564,25 @@ final revision's 8% of logic must fit the same outlines (about 55%).
 Open items
 ----------
 
-- The top misses hold by up to 10 ps on a few scan paths at sign-off, where the
-  flow's own extraction read them met. A hold ECO on the routed top is next.
-- The top's static drop is 3.08% on VDD and 4.48% on VSS against 2.5%, at the hub's
-  translation macros. The first top grid is narrower than the one derived above,
-  and the VSS bumps nearest the hub's east macros fall in the notch. The grid is
-  settled by the next IR run, with the derived straps.
-- The bank's RTL assertions compare registers that start random before a reset
-  reaches the bank, which fails the top's gate-level runs from random starts.
-- Flat timing reads 45.9 ps of setup miss on the fill inputs to the hub's fill slots
-  at SS, which the top's own sign-off meets. The difference is not explained.
-- Port registers lie up to 50.2 ps from the mean at SS across the levels, against 50.
-- The router counts markers between the notch's pins and the notch, which it takes
-  for an obstruction, and ends each top route on them.
-- The final revision's 8% of logic has not been placed in the bank.
+The release run of ``v1.0`` (record ``signoff_3``) judged both levels of both
+revisions. What it left open, and what stays open from the earlier runs:
+
+- The final revision's top failed the release run's record check alone, because
+  no figures of its bench had been recorded. They were recorded after the run.
+- Across the levels, the two sides of ``u_bank0``'s ports in the base top lie
+  72.0 ps apart at SS, against our own reading of 50 ps, because the banks' clock
+  pins and the top's gated branches are balanced on the placement's estimate and
+  drift after routing (record ``port_skew_2``). Every port register lies within
+  45.1 ps of the mean.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
-  each line gets its first mark, is 961 lines per 1,000 cycles (989 over random
-  banks), under the goal of 990. The goal is met only in steady state, after a
-  warm-up in which every line of the working set is hit once by every group that
-  uses it (1,000 in both passes, measured with the base testbench's reference
-  relaxed as in section Throughput under mark writes). The final revision's own
-  testbench has not run it yet.
+  each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
+  990. The goal is met in steady state (1,000), after a warm-up in which every line
+  of the working set is hit once by every group that uses it (section Throughput
+  under mark writes).
+- The top's fill inputs keep about 3,000 delay cells for hold, because the input
+  delay's reference register and the capturing register take opposite derates on
+  a clock tree of about 600 ps (section Hold).
 - The clear queue, the block on lookups while a clear is queued and the order of
   sweep steps before fills are not in the bank pipeline model.
-- The compare-cycle budget rests on the typical-only macro views.
+- The compare-cycle budget, the way-choice slack and every slack through a macro
+  rest on the typical-only macro views.

@@ -46,10 +46,31 @@ tried in the tree step. On the placement's estimate it found no register more
 than 20 ps before the mean (the fill valid flops read 10.8 ps early there, and
 22 ps after routing), so it changed nothing, and it was not kept.
 
+A third pass, tried in the tree step and not kept, fed each clock gate from the
+tree net that would bring its registers onto the mean. On the placement's
+estimate no gate's registers lay more than 10 ps from the mean, so it changed
+nothing. On a routed base top of the same flow, in the working build, the gates'
+registers lay from 21 ps before to 45 ps after the mean, and the free ones 7.5 ps
+before it, so the drift comes after the tree step.
+
+Release run
+-----------
+
+The release run laid out both tops again, with the banks' wider supply straps and
+the committed flow (record ``signoff_3``):
+
+======================  ========================  ======================  =========
+top                     sides, SS                 register to mean, SS    verdict
+======================  ========================  ======================  =========
+base revision           72.0 ps (``u_bank0``)     45.1 ps                 fail
+final revision          28.7 ps                   23.8 ps                 pass
+======================  ========================  ======================  =========
+
 Open
 ----
 
-The side-to-side reading fails on the final revision's top by 6.9 ps. Closing it
-needs the top's port registers balanced among themselves after routing, which the
-flow does not do. The register-to-mean reading passes at both levels of both
-revisions with at least 8 ps to spare.
+The side-to-side reading fails on the base revision's top by 22.0 ps, and the
+register-to-mean reading passes on both with 4.9 ps to spare or more. Closing it
+needs the banks' clock pins and the top's port registers balanced after routing,
+which the flow does not do. The sign-off command's own port skew check passed at
+both tops (44.0 and 18.2 ps).

@@ -713,3 +713,43 @@ command's figures.
      - 1,770 at the notch only
      - 48% (routed)
      - top_ir_2.rst
+   * - release run of a344cc4 from a clean checkout, base revision
+     - bank
+     - sign-off, release bars
+     - +0.057
+     - 0.000
+     - +0.010
+     - n/a
+     - 0 (routing check)
+     - 52.1% (placed)
+     - signoff_3.rst
+   * - release run of a344cc4 from a clean checkout, base revision
+     - top
+     - sign-off, release bars
+     - +0.005
+     - 0.000
+     - +0.009
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_3.rst
+   * - release run of a344cc4 from a clean checkout, final revision
+     - bank
+     - sign-off, release bars
+     - +0.071
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 55.8% (placed)
+     - signoff_3.rst
+   * - release run of a344cc4 from a clean checkout, final revision: record fails
+     - top
+     - sign-off, release bars
+     - +0.035
+     - 0.000
+     - +0.007
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_3.rst

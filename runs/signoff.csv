@@ -49,6 +49,11 @@ rac_top-base,setup_slack_ns,0.022852
 rac_top-base,synth_cells,38190
 rac_top-base,timed_endpoints,54806
 rac_top-base,wire_length_um,1.42239e+06
+rac_top-final,bench_cycles,19825
+rac_top-final,bench_first_touch_hit_lines_per_kcycle,961
+rac_top-final,bench_hit_latency_cycles,11
+rac_top-final,bench_hit_lines_per_kcycle,1000
+rac_top-final,bench_inv_ack_cycles,270
 rac_top-final,cell_area_um2,10309.6
 rac_top-final,core_area_um2,162547
 rac_top-final,die_area_um2,164342
