@@ -6,8 +6,11 @@ Sign-off 3: the release run
 out both levels of the base and the final revision side by side (17:55 to 18:05),
 ran ``signoff run --release`` on the four configurations, bank before top in each
 revision, and ran every check of our own on the routed layouts. ``make handoff``
-followed and wrote the hand-off views of both levels of both revisions. The lock
-check had its reference in this checkout and passed in all four runs.
+followed from 21:04 to 21:06 and wrote, for both levels of both revisions, the GDS,
+LEF, netlist, Liberty at SS, TT and FF, SPEF per corner and SDC per mode, with a
+manifest of their checksums (exit 0). ``make pictures`` then drew the pictures in
+``doc/images`` from this run's layouts. The lock check had its reference in this
+checkout and passed in all four runs.
 
 Verdicts
 --------
