@@ -19,9 +19,13 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 # layout is still extracted so that it reaches sign-off, whose routing check
 # fails on every short. ANT-9700 tells that the kit's LEF has no antenna rules, so
 # the routed repair's own antenna check finds nothing; sign-off judges antennas.
-# The hook names the checks that end a run.
-PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792,STA-1122,STA-1556,DRT-9890,RCX-0572,RCX-0577,ANT-9700 -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
-PNR_HOOK := tools/pnr_checks.tcl
+# STA-3192 tells that an edit of the routed layout joined a pin to a net whose
+# extracted wires lack it, so the timer estimates that net until the edit is routed
+# and extracted again, which the edit's own step does at once.
+# The hooks name the checks that end a run and hold the procedures by which the
+# stages edit a routed layout.
+PNR_CHECKED := laypnr --no-guess --allow STA-9764,STA-9760,STA-3792,STA-1122,STA-1556,DRT-9890,RCX-0572,RCX-0577,ANT-9700,STA-3192 -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+PNR_HOOK := tools/pnr_checks.tcl tools/pnr_edits.tcl
 SIM := poppy
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell gatesyn --version)
