@@ -156,10 +156,14 @@ define layout
 	@$(build_guard)
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout of $(1) up to $(2): $(BUILD)/$(1)/$(2).log"
-	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(LAYOUT_THREADS) PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	@DESIGN=$(1) STOP_AFTER=$(2) THREADS=$(LAYOUT_THREADS) PNR_HOOK='$(PNR_HOOK)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  RESULTS=$(BUILD)/$(1)/place HANDOFF=$(BUILD)/$(1)/final LIB_COPIES=$(BUILD)/$(1)/libs \
-	  $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
-	  { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	  $(3) $(PNR_CHECKED) flow/run.tcl > $(BUILD)/$(1)/$(2).run.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/$(2).run.log; exit 1; }
+	@if grep -q '^All stages up to' $(BUILD)/$(1)/$(2).run.log && test -f $(BUILD)/$(1)/$(2).log; then \
+	  mv $(BUILD)/$(1)/$(2).run.log $(BUILD)/$(1)/$(2).recheck.log; \
+	  echo "all stages were current; the stages' own log stays in $(BUILD)/$(1)/$(2).log"; \
+	else mv $(BUILD)/$(1)/$(2).run.log $(BUILD)/$(1)/$(2).log; fi
 	@for file in $(4); do test -f $$file || { echo "the layout did not write $$file"; exit 1; }; done
 endef
 

@@ -1366,6 +1366,16 @@ Clock tree
   FF). The tree builder had left the four pins 48 ps apart at SS (199 to 247 ps);
   the buffer sizes and the sources tried bring them within 6 ps of each other and
   of the aim.
+- Routing moves them again: in the release run's base top, three pins on long tree
+  wires came out 20 to 25 ps later than on the estimate and the fourth 20 ps
+  earlier, while the top's registers came out 18 ps earlier. The top's registers on
+  one bank's ports also spread over some 50 ps (lookup registers before the mean,
+  fill registers after it). So the routed repair stage first aims each bank's pin
+  again on the router's extraction, at the middle of the means of the top's register
+  groups on its ports: it tries feeding each buffer of the pin's own chain from
+  another tree net and other buffer sizes, routes and extracts each try, takes it
+  back, and keeps the best, worst bank first, as long as no other bank or tree
+  buffer moves by more than a few ps (record ``port_skew_3``).
 
 Scan
 ----

@@ -49,20 +49,6 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 foreach entry $sram_pins {
   lassign $entry pin old_net
   lassign [pin_centre $pin] pin_x pin_y
@@ -118,36 +104,6 @@ foreach entry $sram_pins {
 # buffers are tried, because a slow edge at the pin makes the bank's own tree up
 # to 46 ps later than its view's mean. Banks that share
 # a source move each other, so the choice is made again in a second round.
-proc clock_arrival_at {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc tree_sources {pin_x pin_y aim count} {
-  global bank_clock_reach
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(sram|block)_} [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $bank_clock_reach} {
-      continue
-    }
-    set arrival [clock_arrival_at [get_pins [$inst getName]/Y] slow]
-    if {$arrival ne ""} {
-      lappend found [list [expr {abs($arrival - $aim)}] $inst]
-    }
-  }
-  if {![llength $found]} {
-    error "no tree net within $bank_clock_reach um of ($pin_x, $pin_y)"
-  }
-  return [lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}]
-}
-
 if {[info exists bank_lib]} {
   set ::clock_tree_built 1
   estimate_parasitics -placement

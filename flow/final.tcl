@@ -4,7 +4,7 @@
 # sign-off with its misses listed.
 set handoff [setting HANDOFF build/$design/final]
 file mkdir $handoff
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_routed_layout [list -ext_model_file $platform/rcx_patterns.rules]
 write_spef $handoff/$design.spef
 read_spef $handoff/$design.spef
 

@@ -332,3 +332,55 @@ proc prune_net {name} {
     prune_net $other
   }
 }
+
+# CLOCK TREE
+# Used by the tree step and again by the ECO step, which aims the banks' clock pins
+# on the routed layout.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The clock buffers within reach of a point whose output arrives nearest the aim at
+# the slow corner, best first, read through whatever parasitics are loaded.
+proc tree_sources {pin_x pin_y aim count {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::bank_clock_reach
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(sram|block)_} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $reach} {
+      continue
+    }
+    set arrival [clock_arrival_at [get_pins [$inst getName]/Y] slow]
+    if {$arrival ne ""} {
+      lappend found [list [expr {abs($arrival - $aim)}] $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "no tree net within $reach um of ($pin_x, $pin_y)"
+  }
+  return [lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+

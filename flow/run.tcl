@@ -13,10 +13,12 @@ set platform    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 file mkdir $results $results/reports
 set_thread_count $threads
 
-# TOOL HOOK
-# The make include may name a hook of the layout tool's own, kept with the tools.
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
+# TOOL HOOKS
+# The make include names hooks of the layout tool's own, kept with the tools: the
+# checks that end a run, and the procedures by which the stages edit a routed layout.
+set hooks [setting PNR_HOOK ""]
+foreach hook $hooks {
+  source $hook
 }
 
 source $flow_dir/libraries.tcl
@@ -68,7 +70,7 @@ proc settings_section {path section} {
 # so a change reruns that stage and every later one. The thread count is part of
 # the first key, because placement and routing differ with it.
 set settings_file $flow_dir/$design/settings.tcl
-set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl $netlist {*}$lef_files {*}$lib_files {*}$fast_lib_files]
+set inputs [list $flow_dir/run.tcl $flow_dir/procs.tcl $flow_dir/libraries.tcl {*}$hooks $netlist {*}$lef_files {*}$lib_files {*}$fast_lib_files]
 set key [text_hash [list threads=$threads {*}[lmap path $inputs {file_hash $path}]]]
 set first_stale ""
 foreach {number stage section script} $stages {
