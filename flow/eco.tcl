@@ -19,6 +19,9 @@ free_scan_enable
 # other tree buffer by more than a few ps is refused, because a feed high up the
 # tree slows that net's own registers too (by 36 ps, in one try on that layout).
 # The routed repair below then mends what the moves cost.
+# The step is left out for now (no rounds in the top's settings): on the base top
+# its edits brought the hub's fill slot registers' clock 4.8 ps earlier, and
+# sign-off then missed setup on a fill data input by 0.13 ps (record port_skew_3).
 proc bank_clock_errors {} {
   set errors {}
   foreach inst $::banks target $::bank_clock_targets {
@@ -184,7 +187,7 @@ proc bank_clock_apply {edit} {
   follow_routed_edits $::bank_clock_extract $::bank_clock_route
 }
 
-if {[info exists bank_lib]} {
+if {[info exists bank_lib] && $bank_clock_routed_rounds > 0} {
   set block [ord::get_db_block]
   set bank_latency [string trim [read_text [file rootname $bank_lib].latency]]
   set banks {}

@@ -105,7 +105,7 @@ set eco_hold_margin 2              ;# ps, the sign-off reading against the route
 set eco_setup_margin 25            ;# ps, the router's setup read up to 18 ps above sign-off's at the top, on the fill ports
 set eco_route_time_limit 900    ;# seconds
 set bank_clock_tolerance 6      ;# ps a bank's clock pin may lie off its aim once routed
-set bank_clock_routed_rounds 3   ;# times the pins are aimed again on the routed layout
+set bank_clock_routed_rounds 0   ;# times the pins are aimed again on the routed layout; 0 leaves the step out (3 in record port_skew_3)
 set bank_clock_trial_sources 3   ;# tree nets tried as the feed of each buffer of a pin's chain
 set bank_clock_trial_reach 160   ;# um from the pin to a tried feed's driver
 set bank_clock_tree_shift 6      ;# ps a try may move any other tree buffer's output
