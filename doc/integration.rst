@@ -87,6 +87,10 @@ input delay is 30 ps on the lookup, fill, invalidation and ready inputs and 0 on
 diagnostic, reset and scan inputs. The mean clock arrival at its registers, which
 the level above must match at its own registers, is written beside its timing views
 (295.3, 217.2 and 172.3 ps at SS, TT and FF for the base bank in the release run).
+The top's own registers on one bank's ports can spread over some 50 ps, so an
+integrator who balances the two sides of each port should aim each bank's
+registers at the middle of the mean arrivals of the top's register groups on that
+bank's ports (record ``port_skew_3``).
 
 Clocks and resets
 -----------------
@@ -338,12 +342,17 @@ and the final bank layout in *Base and final revision of the bank*.
 Open items
 ----------
 
-- The final revision's top failed the release run's record check, because no
-  figures of its bench had been recorded. Every check of the design passed. The
-  base revision passed every check at both levels (record ``signoff_3``).
-- The two sides of ``u_bank0``'s ports in the base top lie 72.0 ps apart at SS,
-  against our own reading of 50 ps, while every port register lies within 45.1 ps
-  of the mean (record ``port_skew_2``). The final revision's top reads 28.7 ps.
+- The release run was repeated on ``v1.0.1`` with the same layouts (record
+  ``signoff_4``): both levels of both revisions pass sign-off under the release
+  bars. The base top still failed our own port skew reading there: the two sides
+  of ``u_bank0``'s ports lay 72.0 ps apart at SS, against 50 ps, while every port
+  register lay within 45.1 ps of the mean.
+- A step that aims the banks' clock pins again on the routed top brought the base
+  top to 46.2 ps between the sides and 33.9 ps off the mean at SS, and the final top
+  to 26.1 and 24.1 ps, in a working build. On the base top it also moved the hub's
+  fill slot registers' clock 4.8 ps earlier, and sign-off missed setup on a fill
+  data input by 0.13 ps, so the step is left out of the flow for now (record
+  ``port_skew_3``).
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
   The goal is met in steady state, where it reads 1,000.
 - The fill inputs keep about 3,000 delay cells for hold, because the input delay's

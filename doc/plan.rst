@@ -1370,12 +1370,14 @@ Clock tree
   wires came out 20 to 25 ps later than on the estimate and the fourth 20 ps
   earlier, while the top's registers came out 18 ps earlier. The top's registers on
   one bank's ports also spread over some 50 ps (lookup registers before the mean,
-  fill registers after it). So the routed repair stage first aims each bank's pin
-  again on the router's extraction, at the middle of the means of the top's register
-  groups on its ports: it tries feeding each buffer of the pin's own chain from
-  another tree net and other buffer sizes, routes and extracts each try, takes it
-  back, and keeps the best, worst bank first, as long as no other bank or tree
-  buffer moves by more than a few ps (record ``port_skew_3``).
+  fill registers after it). A step of the routed repair stage can aim each bank's
+  pin again on the router's extraction, at the middle of the means of the top's
+  register groups on its ports: it tries feeding each buffer of the pin's own chain
+  from another tree net and other buffer sizes, routes and extracts each try, takes
+  it back, and keeps the best, worst bank first, as long as no other bank or tree
+  buffer moves by more than a few ps. It is left out for now, because on the base
+  top it cost the fill data inputs 4.8 ps of setup, and sign-off then missed by
+  0.13 ps (record ``port_skew_3``).
 
 Scan
 ----
@@ -1575,15 +1577,21 @@ Open items
 ----------
 
 The release run of ``v1.0`` (record ``signoff_3``) judged both levels of both
-revisions. What it left open, and what stays open from the earlier runs:
+revisions, and its repeat on ``v1.0.1`` (record ``signoff_4``) passed sign-off at all
+four under the release bars. What they left open, and what stays open from the
+earlier runs:
 
-- The final revision's top failed the release run's record check alone, because
-  no figures of its bench had been recorded. They were recorded after the run.
-- Across the levels, the two sides of ``u_bank0``'s ports in the base top lie
-  72.0 ps apart at SS, against our own reading of 50 ps, because the banks' clock
-  pins and the top's gated branches are balanced on the placement's estimate and
-  drift after routing (record ``port_skew_2``). Every port register lies within
-  45.1 ps of the mean.
+- Across the levels, the two sides of ``u_bank0``'s ports in the base top lay
+  72.0 ps apart at SS in both release runs, against our own reading of 50 ps,
+  because the banks' clock pins were balanced on the placement's estimate and
+  drifted after routing (records ``port_skew_2`` and ``port_skew_3``). A step of
+  the routed repair stage aims the pins again on the routed layout (Clock tree,
+  above): 46.2 ps between the sides and 33.9 ps off the mean in a working build,
+  with ``u_bank1``'s pin 13 ps after its aim, since no single edit that the step
+  tries brings it nearer within its bounds. It also brought the hub's fill slot
+  registers' clock 4.8 ps earlier, and sign-off missed setup on a fill data input
+  by 0.13 ps, so the step is left out by its setting until the fill input paths
+  have more margin at sign-off.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line

@@ -753,3 +753,73 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_3.rst
+   * - release run of 077c54a from a clean checkout, base revision
+     - bank
+     - sign-off, release bars
+     - +0.057
+     - 0.000
+     - +0.010
+     - n/a
+     - 0 (routing check)
+     - 52.1% (placed)
+     - signoff_4.rst
+   * - release run of 077c54a from a clean checkout, base revision: own port skew check fails
+     - top
+     - sign-off, release bars
+     - +0.005
+     - 0.000
+     - +0.009
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_4.rst
+   * - release run of 077c54a from a clean checkout, final revision
+     - bank
+     - sign-off, release bars
+     - +0.071
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 55.8% (placed)
+     - signoff_4.rst
+   * - release run of 077c54a from a clean checkout, final revision
+     - top
+     - sign-off, release bars
+     - +0.035
+     - 0.000
+     - +0.007
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_4.rst
+   * - banks' clock pins aimed on the routed base top, trial bound 6 ps on tree buffers (working build of c071f90): sign-off setup fails
+     - top
+     - sign-off, stopped after slack
+     - -0.000
+     - -0.000
+     - +0.010
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_skew_3.rst
+   * - the same with a bound of 3 ps: our port skew check fails (52.4 ps)
+     - top
+     - routed repair
+     - 0.000
+     - 0.000
+     - +0.010
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_skew_3.rst
+   * - the same with a bound of 6 ps and the routed repair spending area once setup is met: fill path +19.3 ps on the router's reading
+     - top
+     - routed repair
+     - 0.000
+     - 0.000
+     - +0.010
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_skew_3.rst
