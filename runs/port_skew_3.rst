@@ -179,4 +179,12 @@ margin at sign-off before the hub's tree can move at all; they are the paths who
 input delay reference and capturing register take opposite derates (*Remote access
 cache: implementation plan*, Hold).
 
-FINAL_TOP_RUN
+The final top of that working build, with the step (one edit, ``u_bank2``'s pin
+buffer BUFx6f, no tree buffer moved), went through ``signoff run
+signoff/rac_top_final.toml`` (not under the release bars) from 00:41. By 02:25 it
+had passed 27 checks, slack among them (lock, size, structure, placement, design,
+grid, frozen, equiv, crossings, parasitics, electrical, slack, corners, power,
+macros, coverage, lvs, rtl, bench, ir, exceptions, clocks, constrained, sdc,
+routing, gatesim, mutants); drc, goals and record had not ended when the session
+closed, so that run has no verdict. The final top is not what the committed flow
+builds, since the step is left out.
