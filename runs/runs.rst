@@ -793,7 +793,7 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_4.rst
-   * - banks' clock pins aimed on the routed base top, trial bound 6 ps on tree buffers (working build of c071f90): sign-off setup fails
+   * - banks' clock pins aimed on the routed base top, trial bound 6 ps on tree buffers (working build of c071f90): sign-off setup fails by 0.13 ps, hold from the router's report
      - top
      - sign-off, stopped after slack
      - -0.000
@@ -819,6 +819,16 @@ command's figures.
      - 0.000
      - 0.000
      - +0.010
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_skew_3.rst
+   * - banks' clock pins aimed on the routed final top (working build of c071f90): 27 checks passed, slack among them, drc unfinished at the session's end; no report written, so no slack figure
+     - top
+     - sign-off, unfinished
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 1,770 (notch contacts)
      - 48% (routed)
