@@ -1,4 +1,12 @@
 # CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses while it is read. The session read it before any wire had
+# parasitics, which on the routed base top chose a register 12 ps (late, at SS)
+# before the one nearest the routed mean, so the fill data inputs read 12 ps better
+# than on the right reference (record port_budget_reference). So it is read again
+# on the router's extraction.
+time_routed_layout [list -ext_model_file $platform/rcx_patterns.rules]
+read_sdc $sdc_file
 free_scan_enable
 
 # BANK CLOCK PINS ON THE ROUTED LAYOUT

@@ -9,10 +9,15 @@ write_spef $handoff/$design.spef
 read_spef $handoff/$design.spef
 
 # CONSTRAINTS
-# The scan enable is freed once the wires are read, since its budget counts from
-# the registers' clock arrival. Inputs that the RTL never reads drive nothing, and
-# are left out of the check.
+# The SDC is read again on these wires, so that the port budgets count from the
+# register nearest the routed mean clock arrival, and the SPEF after it, since a
+# load set after the parasitics is timed wrongly until they are read again. The
+# scan enable is freed once the wires are read, since its budget counts from the
+# registers' clock arrival. Inputs that the RTL never reads drive nothing, and are
+# left out of the check.
+read_sdc $sdc_file
 free_scan_enable
+read_spef $handoff/$design.spef
 check_constraints $results/reports/final_setup.rpt [concat $func_untimed $async_inputs $unread_inputs]
 
 # REPORTS

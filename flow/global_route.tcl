@@ -6,6 +6,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -allow_congestion -congestion_report_file $results/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses while it is read. The session read it before any wire had
+# parasitics, so it is read again on the global routes, and the estimate again
+# after it, since a load set after the parasitics is timed wrongly until then.
+read_sdc $sdc_file
+free_scan_enable
+estimate_parasitics -global_routing
 report_wns > $results/reports/global_route_before_repair.rpt
 report_tns >> $results/reports/global_route_before_repair.rpt
 report_worst_slack -min >> $results/reports/global_route_before_repair.rpt

@@ -24,8 +24,12 @@ if {$design eq "rac_bank"} {
   set ::bank_views 1
 }
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+# The SDC's port budgets count from the register nearest the mean clock arrival,
+# chosen while it is read, so the wires are read first; and again after it, since a
+# load set after the parasitics is timed wrongly until they are read again.
 source $platform/setRC.tcl
+read_spef $spef
+read_sdc constraints/$design.$mode.sdc
 read_spef $spef
 report_wns
 report_worst_slack -min

@@ -26,13 +26,20 @@ set spef [setting SPEF ""]
 if {$spef ne ""} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/rac_bank.func.sdc
+# The SDC's port budgets count from the register nearest the mean clock arrival,
+# chosen while it is read, so the wires are read first; and again after it, since a
+# load set after the parasitics is timed wrongly until they are read again.
 source $platform/setRC.tcl
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
+proc read_bank_wires {spef} {
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_bank_wires $spef
+read_sdc constraints/rac_bank.func.sdc
+read_bank_wires $spef
 report_wns
 report_worst_slack -min
 

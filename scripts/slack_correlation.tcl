@@ -17,8 +17,13 @@ foreach lib $libraries {
 }
 read_db [setting LAYOUT_DB build/$design/place/14_final.odb]
 set ::clock_tree_built 1
+# The wires are read before the SDC, whose port budgets count from the register
+# nearest the mean clock arrival as it is read, and again after it, as sign-off
+# reads them.
+set spef [setting SPEF build/$design/final/$design.spef]
+read_spef $spef
 read_sdc constraints/$design.$mode.sdc
-read_spef [setting SPEF build/$design/final/$design.spef]
+read_spef $spef
 
 # SAME ENDPOINTS
 # The endpoints and slacks of the sign-off command's worst paths are read from its

@@ -13,6 +13,10 @@ foreach lib $lib_files {
 }
 read_db $database
 set ::clock_tree_built 1
+# The wires are read before the SDC, whose port budgets count from the register
+# nearest the mean clock arrival as it is read, and again after it, as sign-off
+# reads them.
+read_spef $spef
 read_sdc constraints/rac_bank.func.sdc
 read_spef $spef
 
