@@ -27,9 +27,12 @@ free_scan_enable
 # other tree buffer by more than a few ps is refused, because a feed high up the
 # tree slows that net's own registers too (by 36 ps, in one try on that layout).
 # The routed repair below then mends what the moves cost.
-# The step is left out for now (no rounds in the top's settings): on the base top
+# The step is left out (no rounds in the top's settings). On the layout of v1.0.1
 # its edits brought the hub's fill slot registers' clock 4.8 ps earlier, and
 # sign-off then missed setup on a fill data input by 0.13 ps (record port_skew_3).
+# Once the port budgets' reference was chosen on the wires (CONSTRAINTS above), the
+# routed pins came out within 13.2 ps of their aims, no try of the step gained, and
+# our port skew check passed without it (record port_budget_reference).
 proc bank_clock_errors {} {
   set errors {}
   foreach inst $::banks target $::bank_clock_targets {
