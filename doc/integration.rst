@@ -13,10 +13,12 @@ implementation plan*.
    :width: 480
    :alt: floorplan of rac_top, an L shape with the four bank partitions, the hub's four translation macros and the region table
 
-The figures come from the release run of ``v1.0`` (record ``signoff_3``) where the
-text says so, and otherwise from the closing sign-off run of the base revision
+The figures come from the release run of ``d8cbf99`` (record ``signoff_5``) where
+the text says so, and otherwise from the closing sign-off run of the base revision
 (record ``signoff_2``), whose layouts differed from the release's in the banks'
-supply straps and in what was laid out after them. Pins and outlines were read
+supply straps and in what was laid out after them. The base top of ``d8cbf99``
+failed sign-off's record check in that run, on wire length alone, and every other
+check passed (Open items). Pins and outlines were read
 from the routed DEF of each level, and the outline, pins and pin order are the
 same in both runs and in both revisions.
 
@@ -86,7 +88,7 @@ constraints leave 450 ps of the period to the level above on each side. The mini
 input delay is 30 ps on the lookup, fill, invalidation and ready inputs and 0 on the
 diagnostic, reset and scan inputs. The mean clock arrival at its registers, which
 the level above must match at its own registers, is written beside its timing views
-(295.3, 217.2 and 172.3 ps at SS, TT and FF for the base bank in the release run).
+(295.9, 217.7 and 172.7 ps at SS, TT and FF for the base bank in the release run).
 The top's own registers on one bank's ports can spread over some 50 ps, so an
 integrator who balances the two sides of each port should aim each bank's
 registers at the middle of the mean arrivals of the top's register groups on that
@@ -243,17 +245,19 @@ typical corner, 0.7 V, so the shares are 17.5 mV and 3.5 mV.
 level          VDD              VSS              worst at                             limit
 =============  ===============  ===============  ===================================  =====
 rac_bank       0.25% (1.74 mV)  0.24% (1.70 mV)  the tag macro                        0.5%
-rac_top        2.18% (15.3 mV)  1.73% (12.1 mV)  a top cell in the west strip on      2.5%
-                                                 VDD, ``u_bank2`` on VSS
-rac_top final  2.15% (15.1 mV)  1.76% (12.3 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
+rac_top        2.15% (15.1 mV)  1.73% (12.1 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
                                                  ``u_bank2`` on VSS
+rac_top final  2.25% (15.7 mV)  1.76% (12.3 mV)  the region table macro's clock       2.5%
+                                                 buffer on VDD, ``u_bank2`` on VSS
 =============  ===============  ===============  ===================================  =====
 
-These are the release run's figures (record ``signoff_3``). Both levels meet their
+These are the release run's figures (record ``signoff_5``). Both levels meet their
 shares in both revisions. The banks' M5 straps are 0.312 um wide: with 0.12 um
 straps the top read 2.78% and 3.16%, most of it along the straps inside the banks
-(records ``top_ir_1`` and ``top_ir_2``). VDD leaves 0.32 points at the top's own
-cells in the west strip, which lie more than 35 um from the nearest VDD bump.
+(records ``top_ir_1`` and ``top_ir_2``). VDD leaves 0.25 points in the final top,
+at the clock buffer of the region table's macro in the west strip. In the release
+run of ``v1.0`` the base top's worst VDD point was a top cell in the west strip
+(2.18%).
 
 Views
 -----
@@ -304,7 +308,7 @@ Power and IR drop are estimates too. Sign-off takes the activity of the workload
 run of the testbench at TT (14,755 ns, without cell delays, so glitches are left
 out). It counts each macro at the specification's assumed power (9 mW for a 256x128,
 5 mW for a 256x64 and 6 mW for a 64x256 macro) plus what its Liberty view states.
-In the release run the top draws 366.3 mW in the base revision, about 523 mA on
+In the release run the top draws 366.2 mW in the base revision, about 523 mA on
 each rail, of which 284.1 mW are the four banks at 71.03 mW each from the bank
 run, and 371.9 mW in the final revision, with banks at 72.14 mW.
 
@@ -315,7 +319,7 @@ The final revision makes the victim choice of each bank requester-aware. It is t
 frozen RTL with the patch of ``eco/final.patch``, built in the frozen outlines.
 Its sign-off configurations hold the ports, pin shapes, pin order and outline of
 both levels to those of the routed base revision, and both levels passed sign-off
-with them in the release run. The latency, the limits, the port budgets and the clocking are
+with them in the release runs of ``v1.0.1`` and ``d8cbf99``. The latency, the limits, the port budgets and the clocking are
 those of the base. What differs for an integrator:
 
 - ``ID`` reads ``0x5241_4302`` (revision 2) in place of ``0x5241_4301``.
@@ -334,7 +338,7 @@ those of the base. What differs for an integrator:
 - The bank has 305 more flops, so the chain lengths differ from the table above.
   The scan shift passes through every chain of the final netlists.
 - Each bank draws 72.1 mW in the release run, 1.6% above the base, and the top's
-  drop is 2.15% on VDD and 1.76% on VSS.
+  drop is 2.25% on VDD and 1.76% on VSS.
 
 The rules are in *Remote access cache: ports and registers*, section Final revision,
 and the final bank layout in *Base and final revision of the bank*.
@@ -342,21 +346,17 @@ and the final bank layout in *Base and final revision of the bank*.
 Open items
 ----------
 
-- The release run was repeated on ``v1.0.1`` with the same layouts (record
-  ``signoff_4``): both levels of both revisions pass sign-off under the release
-  bars. The base top still failed our own port skew reading there: the two sides
-  of ``u_bank0``'s ports lay 72.0 ps apart at SS, against 50 ps, while every port
-  register lay within 45.1 ps of the mean.
-- A step that aims the banks' clock pins again on the routed top brought the base
-  top to 46.2 ps between the sides and 33.9 ps off the mean at SS, and the final top
-  to 26.1 and 24.1 ps, in a working build. On the base top it also moved the hub's
-  fill slot registers' clock 4.8 ps earlier, and sign-off missed setup on a fill
-  data input by 0.13 ps, so the step is left out of the flow for now (record
-  ``port_skew_3``).
+- The release run of ``d8cbf99`` (record ``signoff_5``) passed sign-off under the
+  release bars at both banks and the final top, and every check of our own on
+  both revisions, skew across the levels included (35.1 ps between the sides of a
+  bank port at SS on the base top, 37.7 ps on the final). The base top failed the
+  record check alone: its wire length came out 2.1% below the figure recorded for
+  ``v1.0.1``'s layout. The figures are recorded since; a release run that reads
+  them is still to be made, and ``v1.0.1`` stays the release.
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
   The goal is met in steady state, where it reads 1,000.
-- The fill inputs keep about 3,000 delay cells for hold, because the input delay's
-  reference register and the capturing register take opposite derates on a clock
-  tree of about 600 ps.
+- The fill inputs keep 3,420 buffers and delay cells for hold in the base top and
+  2,448 in the final, because the input delay's reference register and the
+  capturing register take opposite derates on a clock tree of about 600 ps.
 - Three mutants survive and two branches are not covered, in states that no run
   reaches. Each is bounded by an assertion, and none is excluded.

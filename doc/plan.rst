@@ -1375,9 +1375,15 @@ Clock tree
   register groups on its ports: it tries feeding each buffer of the pin's own chain
   from another tree net and other buffer sizes, routes and extracts each try, takes
   it back, and keeps the best, worst bank first, as long as no other bank or tree
-  buffer moves by more than a few ps. It is left out for now, because on the base
-  top it cost the fill data inputs 4.8 ps of setup, and sign-off then missed by
-  0.13 ps (record ``port_skew_3``).
+  buffer moves by more than a few ps. It is left out, because on the base top of
+  ``v1.0.1`` it cost the fill data inputs 4.8 ps of setup, and sign-off then missed
+  by 0.13 ps (record ``port_skew_3``).
+- The stages after the tree chose the port budgets' reference register on no
+  wires before ``451a1a9`` (section Hold, Margins). Once they chose it on their own
+  wires, the routed pins of a working build came out within 13.2 ps
+  of their aims and the step found no edit that gained, and in the release run of
+  ``d8cbf99`` the two sides of every bank port lie within 35.1 ps at SS (record
+  ``port_budget_reference``).
 
 Scan
 ----
@@ -1447,7 +1453,11 @@ does it) and fixed each class at its cause where we could.
        to take back. On a tree of 600 ps at SS the 5% derates alone ask about
        60 ps, and the fill slots sit behind their clock gates 20 to 40 ps after the
        mean. Feeding their gates higher in the tree made the branch some 500 ps
-       later through its long new wire, so this class keeps its delay cells.
+       later through its long new wire, so this class keeps its delay cells. The
+       stages after the tree also counted these inputs from a reference 12 ps too
+       early until the fix of record ``port_budget_reference``; the fill data
+       inputs' trees then came to 3,420 buffers and delay cells in the release run
+       of ``d8cbf99``, against 3,834 before.
    * - top registers to top registers
      - 286
      - Paths inside ``u_rsp_path`` between neighbouring leaves, left to repair.
@@ -1467,9 +1477,15 @@ times each corner alone. On the same endpoints (``scripts/slack_correlation.tcl`
 the flow's extraction read hold within 1 ps of sign-off in the bank, optimistic by
 at most 1.0 ps, and setup 1 to 9 ps pessimistic. At the top, register-to-register
 hold agreed within 0.5 ps, but paths from input ports did not: an input delay
-counts from a reference register that sign-off picks near the mean at its one
-corner, and the flow near the mean at both corners at once. With the top's tree
-balanced to the banks that difference shrinks (record ``closure_1``). The flow
+counts from the register nearest the mean clock arrival, which the SDC picks as it
+is read, and the stages after the tree read it before any wire had parasitics, so
+they counted the top's inputs from a register 12 ps before the routed mean (record
+``port_budget_reference``). Each stage now reads the SDC again on its own wires
+(the global routes, the router's extraction, the final SPEF), and the views and
+our timing scripts read the wires before the SDC and again after it, as sign-off
+does. On sign-off's worst endpoints of the release run of ``d8cbf99`` the flow then
+read the top's setup from 15.8 ps below sign-off to 1.0 ps above it, and hold
+within 1 ps at FF at both levels. The flow
 repairs hold with a margin of 5 ps in the tree and routing stages, and the routed
 repair stage (``flow/eco.tcl``) mends what is left with 2 ps on the router's own
 extraction.
@@ -1578,26 +1594,24 @@ Open items
 
 The release run of ``v1.0`` (record ``signoff_3``) judged both levels of both
 revisions, and its repeat on ``v1.0.1`` (record ``signoff_4``) passed sign-off at all
-four under the release bars. What they left open, and what stays open from the
-earlier runs:
+four under the release bars, with our own port skew check failing on the base top.
+The release run of ``d8cbf99`` (record ``signoff_5``) passed every check of our own
+on both revisions and sign-off at three configurations. What is open:
 
-- Across the levels, the two sides of ``u_bank0``'s ports in the base top lay
-  72.0 ps apart at SS in both release runs, against our own reading of 50 ps,
-  because the banks' clock pins were balanced on the placement's estimate and
-  drifted after routing (records ``port_skew_2`` and ``port_skew_3``). A step of
-  the routed repair stage aims the pins again on the routed layout (Clock tree,
-  above): 46.2 ps between the sides and 33.9 ps off the mean in a working build,
-  with ``u_bank1``'s pin 13 ps after its aim, since no single edit that the step
-  tries brings it nearer within its bounds. It also brought the hub's fill slot
-  registers' clock 4.8 ps earlier, and sign-off missed setup on a fill data input
-  by 0.13 ps, so the step is left out by its setting until the fill input paths
-  have more margin at sign-off.
+- The base top of ``d8cbf99`` failed sign-off's record check alone, on wire length
+  (2.1% below the figure recorded for ``v1.0.1``'s layout, against 2%). Its figures
+  are recorded since; a release run that reads them is still to be made.
+- A stage's result depends on what ran before it in its session, though its key
+  covers all it reads, so a build that restarts at a stage holds another layout
+  than a clean run of the same commit (record ``port_budget_reference``). One
+  session a stage would make a clean run a chain of restarts; it is not made.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line
   of the working set is hit once by every group that uses it (section Throughput
   under mark writes).
-- The top's fill inputs keep about 3,000 delay cells for hold, because the input
+- The top's fill inputs keep 3,420 buffers and delay cells for hold in the base
+  revision and 2,448 in the final (release run of ``d8cbf99``), because the input
   delay's reference register and the capturing register take opposite derates on
   a clock tree of about 600 ps (section Hold).
 - The clear queue, the block on lookups while a clear is queued and the order of

@@ -833,3 +833,93 @@ command's figures.
      - 1,770 (notch contacts)
      - 48% (routed)
      - port_skew_3.rst
+   * - routed top of 077c54a read again with the SDC read on the router's extraction: the port budgets' reference 12 ps later, fill_data[163] setup +7.6 to -4.7 ps (before the routed repair)
+     - top
+     - detailed route, read only
+     - -0.013
+     - n/a
+     - +0.007
+     - n/a
+     - n/a
+     - 48% (routed)
+     - port_budget_reference.rst
+   * - working build of 451a1a9 (SDC read again on the wires), restarted at global route, base revision: our port skew check passes (38.9 / 45.1 ps at SS)
+     - top
+     - routed repair
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_budget_reference.rst
+   * - the same with the routed aim of the banks' clock pins on (three rounds): no edit gains, layout byte-identical
+     - top
+     - routed repair
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_budget_reference.rst
+   * - working build of 451a1a9, restarted at global route, final revision: our port skew check passes (30.8 / 27.7 ps at SS)
+     - top
+     - routed repair
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - port_budget_reference.rst
+   * - bank sessions opened at the clock tree or at global route on a clean run's databases: other layouts than the clean run's, with equal stage keys; a clean session of d8cbf99 repeats the release run's bank byte for byte
+     - bank
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port_budget_reference.rst
+   * - release run of d8cbf99 from a clean checkout, base revision
+     - bank
+     - sign-off, release bars
+     - +0.054
+     - 0.000
+     - +0.010
+     - n/a
+     - 0 (routing check)
+     - 52.1% (placed)
+     - signoff_5.rst
+   * - release run of d8cbf99 from a clean checkout, base revision: sign-off's record check fails on wire length (2.1% under the figure recorded for v1.0.1's layout); every own check passes, port skew 35.1 / 28.8 ps
+     - top
+     - sign-off, release bars
+     - +0.037
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_5.rst
+   * - release run of d8cbf99 from a clean checkout, final revision
+     - bank
+     - sign-off, release bars
+     - +0.069
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 55.8% (placed)
+     - signoff_5.rst
+   * - release run of d8cbf99 from a clean checkout, final revision
+     - top
+     - sign-off, release bars
+     - +0.034
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_5.rst
