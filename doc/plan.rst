@@ -1598,9 +1598,11 @@ four under the release bars, with our own port skew check failing on the base to
 The release run of ``d8cbf99`` (record ``signoff_5``) passed every check of our own
 on both revisions and sign-off at three configurations. What is open:
 
-- The base top of ``d8cbf99`` failed sign-off's record check alone, on wire length
-  (2.1% below the figure recorded for ``v1.0.1``'s layout, against 2%). Its figures
-  are recorded since; a release run that reads them is still to be made.
+- The base top of ``d8cbf99`` failed sign-off's record check alone in the release
+  run, on wire length (2.1% below the figure recorded for ``v1.0.1``'s layout,
+  against 2%). With the figures recorded, a second sign-off run of the same layouts
+  passed under the release bars; one ``make signoff`` that passes all four is still
+  to be run.
 - A stage's result depends on what ran before it in its session, though its key
   covers all it reads, so a build that restarts at a stage holds another layout
   than a clean run of the same commit (record ``port_budget_reference``). One

@@ -923,3 +923,13 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_5.rst
+   * - sign-off of the release run's base top layouts again under the release bars, from c6be836 with the recorded figures: SIGNOFF PASS, 30 checks
+     - top
+     - sign-off, release bars
+     - +0.037
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_5.rst

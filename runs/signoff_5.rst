@@ -40,6 +40,22 @@ banks; placement, routing, slack, power and size for the tops, whose endpoint an
 exception counts equal this run's). The routed layouts are this run's, byte for
 byte, and so are the recorded figures.
 
+The base top again, with its figures recorded
+---------------------------------------------
+
+``signoff run signoff/rac_top.toml --release -j 15`` then ran unattended from a
+checkout of ``c6be836`` (the same flow, constraints and configurations as
+``d8cbf99``, with the renewed ``runs/signoff.csv``) on the same copy of the release
+run's build, from 07:09 to 08:13, with the bank's release-run report beside it::
+
+  SIGNOFF PASS rac_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+
+So the four configurations of the layouts of ``d8cbf99``'s clean run are signed off
+under the release bars: three in the release run, the base top in this second run
+of it, whose figures equal the release run's (setup +36.8 ps, hold +8.0 ps, drc 0).
+One ``make signoff`` that gives all four at once is still to be run.
+
 Figures
 -------
 
