@@ -122,7 +122,8 @@ synth-top: $(TOP_NETLIST)
 
 # LAYOUT
 # flow/run.tcl runs the layout of one level and restarts at the first stage whose
-# content changed, so it is called every time. The files below are what it writes.
+# content changed, or at global placement where that stage comes later, so it is
+# called every time. The files below are what it writes.
 BANK_STAGES := $(BUILD)/rac_bank/place
 BANK_PLACE_STOP ?= detail_place
 BANK_PLACED_DB ?= $(BANK_STAGES)/9_detail_place.odb

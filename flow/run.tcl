@@ -105,6 +105,18 @@ set all_current [expr {$first_stale eq ""}]
 if {$all_current} {
   puts "All stages up to $stop_after are current in $results."
 }
+# RESTART POINT
+# Global placement leaves state in the session that later stages use and that no
+# saved database holds: a session that opened at the detailed placement, the clock
+# tree or global route gave another layout than a clean run, and one that opened at
+# global placement gave the clean run's layout through the final stage. So a
+# stale stage behind global placement reruns from global placement, and a layout
+# that restarts is the one that a clean run of the same inputs gives.
+set place_at [lsearch $stage_names global_place]
+if {!$all_current && $place_at >= 0 && [lsearch $stage_names $first_stale] > $place_at} {
+  puts "$first_stale is stale; the run restarts at global_place, whose session state the later stages use."
+  set first_stale global_place
+}
 
 # LOAD
 # Every stage sees the slow and the fast corner, so that repair mends setup and hold together.
