@@ -1603,10 +1603,6 @@ on both revisions and sign-off at three configurations. What is open:
   against 2%). With the figures recorded, a second sign-off run of the same layouts
   passed under the release bars; one ``make signoff`` that passes all four is still
   to be run.
-- A stage's result depends on what ran before it in its session, though its key
-  covers all it reads, so a build that restarts at a stage holds another layout
-  than a clean run of the same commit (record ``port_budget_reference``). One
-  session a stage would make a clean run a chain of restarts; it is not made.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line

@@ -933,3 +933,53 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_5.rst
+   * - flow of e58d540, the bank's stages each in a session of its own: floorplan to scan stitching equal the clean run, detailed placement on differs
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 80% (routed)
+     - restart_point.rst
+   * - flow of e58d540 restarted at the clock tree on the release run's databases: another layout from the clock tree on
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - 80% (routed)
+     - restart_point.rst
+   * - flow of e58d540 restarted at global route on the release run's databases: another layout from global route on
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - restart_point.rst
+   * - restart point at global placement: clean layouts of all four configurations equal the release run of e58d540, and restarts at the clock tree, global route, detailed route, ECO and final stages equal the clean bank
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - 80% (routed)
+     - restart_point.rst
+   * - restart point at global placement: restarts at global route and ECO (base) and at the clock tree (final) equal the clean top
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - restart_point.rst
