@@ -71,3 +71,5 @@ define equivalence
 	@cd $(5) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' eqcheck.log || tail -5 eqcheck.out; exit $$status
 endef
+# $(call equivalence_differs,FOLDER) passes only where the job in FOLDER found a difference.
+equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
