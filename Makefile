@@ -92,7 +92,7 @@ endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE) threads=$(LAYOUT_THREADS)
 
 .PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
-  equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan cell-report signoff FORCE
+  equiv-bank equiv-bank-routed test-equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan cell-report signoff FORCE
 all: synth-bank synth-top
 
 # SYNTHESIS: RAC_BANK
@@ -334,8 +334,24 @@ test-route-markers:
 EQUIV_BANK_NETLIST ?= $(BANK_PLACED_NETLIST)
 BUILD_FOLDER = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing: link it to a build folder under /var/cache))
 
+EQUIV_FOLDER ?= $(BUILD_FOLDER)/rac_bank/equiv
+
 equiv-bank: $(EQUIV_BANK_NETLIST) $(BANK_NETLIST)
-	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(BUILD_FOLDER)/rac_bank/equiv,'clk',scan_en: 0,scan_out)
+	$(call equivalence,rac_bank,$(BANK_FILES),$(EQUIV_BANK_NETLIST),$(BUILD)/rac_bank/synth/stages,$(EQUIV_FOLDER),'clk',scan_en: 0,scan_out)
+
+# The routed bank is proved too, because sign-off's own comparison of the bank
+# leaves the check bits (d_check) to random cycles.
+equiv-bank-routed: $(BANK_FINAL)/rac_bank.v $(BANK_NETLIST)
+	@$(MAKE) --no-print-directory equiv-bank EQUIV_BANK_NETLIST=$(BANK_FINAL)/rac_bank.v EQUIV_FOLDER=$(BUILD_FOLDER)/rac_bank/equiv_routed
+
+test-equiv-bank: $(BANK_FINAL)/rac_bank.v $(BANK_NETLIST)
+	@mkdir -p $(BUILD)/rac_bank/equiv_bad_input
+	tclsh tests/cases/equiv_xor_flip/flip.tcl $(BANK_FINAL)/rac_bank.v $(BUILD)/rac_bank/equiv_bad_input/rac_bank.v
+	@if $(MAKE) --no-print-directory equiv-bank EQUIV_BANK_NETLIST=$(BUILD)/rac_bank/equiv_bad_input/rac_bank.v \
+	  EQUIV_FOLDER=$(BUILD_FOLDER)/rac_bank/equiv_bad; then echo "equivalence passed a bank with an XOR flipped"; exit 1; fi
+	@$(call equivalence_differs,$(BUILD_FOLDER)/rac_bank/equiv_bad) || \
+	  { echo "equivalence failed, but not on a difference"; exit 1; }
+	@echo "failed as expected: the flipped bank differs from its RTL"
 
 include tools/sim.mk
 
@@ -541,11 +557,12 @@ model:
 # once both are laid out. The bank's sign-off runs before the top's, whose level
 # check reads the bank's verdict. Then our own checks run on the routed layouts.
 # A failing step does not stop the later ones, and the target fails if any did.
-OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x way-choice
+OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x way-choice \
+  equiv-bank-routed
 ifeq ($(REVISION),final)
 OWN_CHECKS += power-feeds final-bad-inputs
 else
-OWN_CHECKS += test-check-floorplan test-flat-timing test-port-skew test-route-markers sim-bad-inputs
+OWN_CHECKS += test-check-floorplan test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
 endif
 RELEASE ?=
 SIGNOFF_OPTIONS := -j $(THREADS) $(if $(RELEASE),--release)
