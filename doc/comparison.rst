@@ -5,7 +5,8 @@ The final revision makes the bank's victim choice requester-aware (``doc/plan.rs
 Final revision). Both banks below were laid out by the same flow, settings and
 frozen outline in the release run of commit ``d8cbf99`` (record ``signoff_5``), from
 the base revision's RTL and from that RTL with ``eco/final.patch`` applied. Both
-passed sign-off with its release bars.
+passed sign-off with its release bars, and the release run of ``v1.0.2`` (record
+``signoff_6``) gave the same layouts and figures again.
 
 =========================================  ==============  ==============  ========
 figure                                     base            final           change

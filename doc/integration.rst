@@ -16,9 +16,9 @@ implementation plan*.
 The figures come from the release run of ``d8cbf99`` (record ``signoff_5``) where
 the text says so, and otherwise from the closing sign-off run of the base revision
 (record ``signoff_2``), whose layouts differed from the release's in the banks'
-supply straps and in what was laid out after them. The base top of ``d8cbf99``
-failed sign-off's record check in that run, on wire length alone, and passed in a
-second run of sign-off on the same layouts (Open items). Pins and outlines were read
+supply straps and in what was laid out after them. The release run of ``v1.0.2``
+(record ``signoff_6``) gave the layouts of ``d8cbf99``'s byte for byte, with the
+same figures, and signed off all four configurations. Pins and outlines were read
 from the routed DEF of each level, and the outline, pins and pin order are the
 same in both runs and in both revisions.
 
@@ -346,14 +346,6 @@ and the final bank layout in *Base and final revision of the bank*.
 Open items
 ----------
 
-- The release run of ``d8cbf99`` (record ``signoff_5``) passed sign-off under the
-  release bars at both banks and the final top, and every check of our own on
-  both revisions, skew across the levels included (35.1 ps between the sides of a
-  bank port at SS on the base top, 37.7 ps on the final). The base top failed the
-  record check alone: its wire length came out 2.1% below the figure recorded for
-  ``v1.0.1``'s layout. With the figures recorded, a second sign-off run of the
-  same layouts passed all 30 checks under the release bars (release ``v1.0.2``).
-  One ``make signoff`` that passes all four configurations is still to be run.
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
   The goal is met in steady state, where it reads 1,000.
 - The fill inputs keep 3,420 buffers and delay cells for hold in the base top and

@@ -1596,13 +1596,11 @@ The release run of ``v1.0`` (record ``signoff_3``) judged both levels of both
 revisions, and its repeat on ``v1.0.1`` (record ``signoff_4``) passed sign-off at all
 four under the release bars, with our own port skew check failing on the base top.
 The release run of ``d8cbf99`` (record ``signoff_5``) passed every check of our own
-on both revisions and sign-off at three configurations. What is open:
+on both revisions and sign-off at three configurations, and failed the base top's
+record check on wire length alone. The release run of ``v1.0.2`` (record
+``signoff_6``) gave the same layouts byte for byte and SIGNOFF PASS at all four
+configurations, with every check of our own passing. What is open:
 
-- The base top of ``d8cbf99`` failed sign-off's record check alone in the release
-  run, on wire length (2.1% below the figure recorded for ``v1.0.1``'s layout,
-  against 2%). With the figures recorded, a second sign-off run of the same layouts
-  passed under the release bars; one ``make signoff`` that passes all four is still
-  to be run.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line

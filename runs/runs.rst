@@ -983,3 +983,43 @@ command's figures.
      - 1,770 (notch contacts)
      - 48% (routed)
      - restart_point.rst
+   * - release run of v1.0.2 (e58d540) from a clean checkout, base revision: SIGNOFF PASS, layouts equal to d8cbf99's
+     - bank
+     - sign-off, release bars
+     - +0.054
+     - 0.000
+     - +0.010
+     - n/a
+     - 0 (routing check)
+     - 52.1% (placed)
+     - signoff_6.rst
+   * - release run of v1.0.2 (e58d540) from a clean checkout, base revision: SIGNOFF PASS, 30 checks, record included; every own check passes
+     - top
+     - sign-off, release bars
+     - +0.037
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_6.rst
+   * - release run of v1.0.2 (e58d540) from a clean checkout, final revision: SIGNOFF PASS
+     - bank
+     - sign-off, release bars
+     - +0.069
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 55.8% (placed)
+     - signoff_6.rst
+   * - release run of v1.0.2 (e58d540) from a clean checkout, final revision: SIGNOFF PASS, 31 checks; every own check passes
+     - top
+     - sign-off, release bars
+     - +0.034
+     - 0.000
+     - +0.008
+     - n/a
+     - 0 (routing check)
+     - 48% (routed)
+     - signoff_6.rst
