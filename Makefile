@@ -642,12 +642,28 @@ define handoff_views
 	  test -s $(HANDOFF_OUT)/$(1)/$$file || { echo "the hand-off of $(1) has no $$file"; exit 1; }; done
 	@{ echo "$(1), $(REVISION) revision, from $(2)"; cd $(HANDOFF_OUT)/$(1) && sha256sum *.gds *.lef *.v *.lib *.spef *.sdc; } \
 	  > $(HANDOFF_OUT)/$(1)/MANIFEST
+	@python3 scripts/handoff_check.py $(1) $(HANDOFF_OUT)/$(1) > $(HANDOFF_OUT)/$(1)/logs/check.log 2>&1 || \
+	  { cat $(HANDOFF_OUT)/$(1)/logs/check.log; exit 1; }
+	@tail -1 $(HANDOFF_OUT)/$(1)/logs/check.log
 endef
 
-.PHONY: handoff handoff-revision
+.PHONY: handoff handoff-revision test-check-handoff
 handoff-revision: $(BANK_GDS) $(TOP_GDS) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF)
 	$(call handoff_views,rac_bank,$(BANK_ROUTED_DB),$(BANK_SPEF),$(BANK_GDS),$(BANK_FINAL)/rac_bank.v,$(BANK_LEF) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF))
 	$(call handoff_views,rac_top,$(TOP_ROUTED_DB),$(TOP_SPEF),$(TOP_GDS),$(TOP_FINAL)/rac_top.v)
+	$(if $(filter base,$(REVISION)),@$(MAKE) --no-print-directory test-check-handoff)
+
+# The check reads the views back against the netlist, and must fail on a LEF that
+# has lost one pin (tests/cases/handoff_pin_dropped).
+HANDOFF_BAD := $(BUILD)/handoff_bad
+test-check-handoff:
+	@python3 tests/cases/handoff_pin_dropped/drop_pin.py rac_bank $(HANDOFF_OUT)/rac_bank $(HANDOFF_BAD)/rac_bank
+	@if python3 scripts/handoff_check.py rac_bank $(HANDOFF_BAD)/rac_bank > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "the hand-off check passed a LEF without a pin"; exit 1; fi
+	@grep -q '^FAULT LEF: port .* is missing' $(HANDOFF_BAD)/check.log && grep -q 'FAILED, 1 faults' $(HANDOFF_BAD)/check.log || \
+	  { cat $(HANDOFF_BAD)/check.log; echo "the hand-off check failed, but not on the missing pin alone"; exit 1; }
+	@echo "failed as expected: $$(grep '^FAULT' $(HANDOFF_BAD)/check.log)"
+	@rm -rf $(HANDOFF_BAD)/rac_bank
 
 handoff:
 	$(call both_revisions,handoff-revision)
