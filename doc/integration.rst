@@ -286,8 +286,12 @@ SPEF files hold the same wire parasitics. The SDC files are written from the
 routed layout, with every port's reference register named, and need none of the
 project's scripts. The top's timing views leave out the exceptions between
 ``clk`` and ``apb_clk``, so they are tighter than the top on those paths. The bank's LEF and Liberty views are the
-ones that the top was laid out and signed off against. No check of the project reads
-back the top's own LEF and Liberty views.
+ones that the top was laid out and signed off against. ``make handoff`` reads every
+level's views back (``scripts/handoff_check.py``): the pins and directions of the LEF
+and of each Liberty view against the netlist's ports, the LEF's supply pins, the
+design of each SPEF, the clock of each SDC, the GDS cell and the manifest's digests.
+It compares no timing arc or value, and the top's own LEF and Liberty views are
+used by no later step of ours.
 
 Estimates
 ---------

@@ -79,7 +79,10 @@ floorplan with the flow of ``b59fb91`` and equal this run's byte for byte: both 
 equivalent, and the same job on a copy with one XOR turned into an XNOR found the
 two different (``make test-equiv-bank``).
 
-Not run
--------
+Hand-off views
+--------------
 
-The hand-off views were written, and no check read them back.
+The run's ``make handoff`` wrote the views and no check read them back. The check
+that ``make handoff`` now ends with (``scripts/handoff_check.py``, added after the
+run) was then run on this run's views: all four levels passed, with 1,296 bank and
+1,593 top ports equal in the netlist, the LEF and the three Liberty views.
