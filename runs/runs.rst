@@ -9,6 +9,10 @@ after repair, WNS, TNS and hold come from the flow's own extraction, and DRC is 
 router's count at the end of detailed routing; the sign-off rows give the sign-off
 command's figures.
 
+Records ``synthesis_first``, ``final_trial`` and ``verification_closure`` hold runs
+that laid out nothing, and have no line here. Record ``releases`` gives the
+history of the releases and their runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 7 12 8 9 7 8 6 10 12
@@ -713,7 +717,7 @@ command's figures.
      - 1,770 at the notch only
      - 48% (routed)
      - top_ir_2.rst
-   * - release run of a344cc4 from a clean checkout, base revision
+   * - release run of v1.0 (a344cc4) from a clean checkout, base revision
      - bank
      - sign-off, release bars
      - +0.057
@@ -723,7 +727,7 @@ command's figures.
      - 0 (routing check)
      - 52.1% (placed)
      - signoff_3.rst
-   * - release run of a344cc4 from a clean checkout, base revision
+   * - release run of v1.0 (a344cc4) from a clean checkout, base revision
      - top
      - sign-off, release bars
      - +0.005
@@ -733,7 +737,7 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_3.rst
-   * - release run of a344cc4 from a clean checkout, final revision
+   * - release run of v1.0 (a344cc4) from a clean checkout, final revision
      - bank
      - sign-off, release bars
      - +0.071
@@ -743,7 +747,7 @@ command's figures.
      - 0 (routing check)
      - 55.8% (placed)
      - signoff_3.rst
-   * - release run of a344cc4 from a clean checkout, final revision: record fails
+   * - release run of v1.0 (a344cc4) from a clean checkout, final revision: record fails
      - top
      - sign-off, release bars
      - +0.035
@@ -753,7 +757,7 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_3.rst
-   * - release run of 077c54a from a clean checkout, base revision
+   * - release run of v1.0.1 (077c54a) from a clean checkout, base revision
      - bank
      - sign-off, release bars
      - +0.057
@@ -763,7 +767,7 @@ command's figures.
      - 0 (routing check)
      - 52.1% (placed)
      - signoff_4.rst
-   * - release run of 077c54a from a clean checkout, base revision: own port skew check fails
+   * - release run of v1.0.1 (077c54a) from a clean checkout, base revision: own port skew check fails
      - top
      - sign-off, release bars
      - +0.005
@@ -773,7 +777,7 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_4.rst
-   * - release run of 077c54a from a clean checkout, final revision
+   * - release run of v1.0.1 (077c54a) from a clean checkout, final revision
      - bank
      - sign-off, release bars
      - +0.071
@@ -783,7 +787,7 @@ command's figures.
      - 0 (routing check)
      - 55.8% (placed)
      - signoff_4.rst
-   * - release run of 077c54a from a clean checkout, final revision
+   * - release run of v1.0.1 (077c54a) from a clean checkout, final revision
      - top
      - sign-off, release bars
      - +0.035
