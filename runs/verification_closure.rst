@@ -73,9 +73,54 @@ Survivors and uncovered branches
 The mutation check left three survivors and the coverage check two uncovered
 branches. We worked each through the RTL. None of them can be reached, or shown at
 the ports, by inputs that follow the specification, so no better test can catch
-them. The README gives the reason for each. For the four in the bank we added a
-check that fires if a run ever reaches the state, and ran the testbench on a
-copy of the RTL with a fault that forces the state (``tests/cases``):
+them, and none of them is excluded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - logic
+     - why no run reaches it or shows it
+   * - mutant 10: a second report's write left out of the almost-full of
+       ``u_bank2.u_reports`` (``rac_bank_skid.sv:97``)
+     - The hub takes every report in the cycle it arrives, so ``rpt_ready``
+       stays high and the report buffer holds one report at most. It holds two
+       only after a core reset has reached the hub and before it reaches the
+       bank, three edges later, and the bank's reset then clears whatever the
+       missing stall let through.
+   * - mutant 19: bit 2 of place 3 of ``u_bank2.u_clears`` inverted while the
+       entry waits (``rac_bank_clear_queue.sv:71``), and the uncovered else arm
+       of the last place (``rac_bank_clear_queue.sv:76``)
+     - Lookups issue only while no clear waits, so once a clear is queued only
+       the lookups already in C, D and E, and the one issuing in that cycle, can
+       add clears, one a cycle. Clears issue ahead of every other operation, and
+       only a tag write or a repeated tag read in C, each in the place of one of
+       those lookups, holds a clear back. At most three clears wait, in places 0
+       to 2.
+   * - mutant 107: the epoch of ``u_bank1`` loaded at every edge, not only at
+       ``iv_start`` (``rac_bank.sv:208``)
+     - The hub advances its epoch and raises ``iv_start`` at the same edge, and
+       both reach every bank in the same cycle, so the bank's epoch is the same
+       either way. The two differ only after a core reset has cleared the hub's
+       epoch and before the reset reaches the bank. In those cycles the mutated
+       bank may drop a fill that the design installs, and the bank's reset and
+       init sweep then clear the tag either way. The data word is never read by
+       a lookup, and the specification leaves open what an operation in flight
+       at a core reset did. No fill timing outside a reset tells the mutant
+       apart from the design.
+   * - the else arm of the install's write state in ``rac_hub_tlb.sv:337``:
+       a current install that does not write
+     - The install read takes the port in the cycle before the choice, so the
+       sweep takes the choice cycle whenever it wants the port, and then the
+       write goes first. The sweep can still win the write cycle only if a new
+       sweep starts in the choice cycle, which happens one edge after the epoch
+       advances, so the install is no longer current and leaves by the other
+       condition.
+
+For each of the four we added a check that fires if a run ever reaches the state,
+and ran the testbench on a copy of the RTL with a fault that forces the state
+(``tests/cases``). The checks are assertions of the bank and the translation cache,
+so they run in every testbench run:
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +191,6 @@ RTL simulation, all runs    30.5 s                      34.6 s
 
 The new lines and branches are those of the flags. The checks do not change the
 mutation figures, because the mutants are simulated without assertions, and the
-three survivors stay survivors with the reason given in the README. The
+three survivors stay survivors for the reasons above. The
 simulation time rose by 4.1 s, which holds the new checks and the machine's other
 load, and it stays under the 40 s that the testbench is given.
