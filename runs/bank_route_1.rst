@@ -1,5 +1,5 @@
 Bank route 1: clock tree, hold repair and routing of the bank
-============================================================
+=============================================================
 
 The bank of record G was taken through the new stages of ``flow/run.tcl`` (clock
 tree, global route, detailed route, extraction) at eight threads, with the slow and
