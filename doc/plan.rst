@@ -518,8 +518,8 @@ than exactly 3 - k of the other three ways. For ranks 0 and 3 this is one produc
 the way's three pair bits. For ranks 1 and 2 it is a sum of three such products, one
 for each choice of the single other way that is older (rank 1) or younger (rank 2),
 so these two ranks take one level more than the other two. The RTL writes the ranks
-as these sums of products. When it counted the older ways instead, the trial
-synthesis below built adders for the count, four levels deeper.
+as these sums of products, because a count of the older ways synthesizes to adders
+four levels deeper (record ``final_trial``).
 
 The rows take 64 x 6 = 384 flops in the logic block, where the 192 pseudo-LRU flops
 were, and ``rac_bank_lru`` replaces ``rac_bank_plru``. After reset every bit is 1,
@@ -669,33 +669,14 @@ cycles for the far banks (section Throughput under mark writes).
 Compare cycle
 ~~~~~~~~~~~~~
 
-We read the way-choice path of the base on the routed bank of record
-``bank_route_1``, by static timing at SS with its extracted parasitics, propagated
-clocks and the bank's functional constraints and derates. The path from ``u_tag`` to
-``d_addr[0]`` meets with +148 ps. The base takes the victim into the last
-multiplexer of this path, and the final revision keeps it there, so the new logic
-must deliver the victim before the hit select does. Times are from the launching
-edge.
-
-==========================================  ======  ===========  ===========
-step                                        levels  base (ps)    final (ps)
-==========================================  ======  ===========  ===========
-tag macro clock, from its own leaf buffer   0       298          298
-clock-to-output, with the 10% derate        0       538          538
-forward multiplexer                         1       598          598
-equality of tag, PID, key and valid         7       892          892
-hit and way select                          3       954          about 974
-way multiplexer into ``d_addr``             3       1,070        about 1,090
-required at ``d_addr``                              1,218        1,218
-slack                                               +148         about +128
-==========================================  ======  ===========  ===========
-
-The required time is the capture clock (248 ps) and the period, less 30 ps of
-uncertainty and 18 ps of setup, plus 18 ps of clock reconvergence. The base column is
-measured and the final column estimated. The final revision adds one buffer level
-(about 20 ps) on the hit and way nets, which now also drive the mark test, the spare
-selects and the one-hot way of the pending LRU update. The new branches end at the
-way multiplexer or at flops of W:
+The base takes the victim into the last multiplexer of the way-choice path, from
+``u_tag`` to ``d_addr``, and the final revision keeps it there, so the new logic
+must deliver the victim before the hit select does. The hit and way nets gain one
+buffer level (about 20 ps), because they now also drive the mark test, the spare
+selects and the one-hot way of the pending LRU update. From the launching edge, the
+hit select then comes at about 974 ps and the end of the path at about 1,090 ps,
+against 1,218 ps required. The new branches end at the way multiplexer or at flops
+of W:
 
 ==========================================  =====================  ===========  ==============
 branch                                      levels                 ready (ps)   source
@@ -710,64 +691,33 @@ selects
 spare enable into the W selects             2 after the hit        about 1,035  estimate
 ==========================================  =====================  ===========  ==============
 
-The trial wrote ranks 1 and 2 as one product each, which misses two of the three
-ways to be B or C, and its 15 levels and 619 ps are one level short. Written as sums
-of three products, the rank logic takes one level more, about 25 ps. The victim is
-then ready about 85 ps before the hit select (about 974 ps) that passes it, and the
-two branches that end in flops keep at least 170 ps. The mark bit of a mark write is
-set in the written word from W flops and adds nothing to the compare cycle. The
-way-choice path therefore stays the base path, at about +128 ps. All these figures
-rest on the typical-only macro views.
+The victim is then ready about 85 ps before the hit select that passes it, and the
+two branches that end in flops keep at least 170 ps. The mark bit of a mark write
+is set in the written word from W flops and adds nothing to the compare cycle.
+
+The budget was set on the routed base bank of record ``bank_route_1``, whose path
+met with +148 ps, and gave about +128 ps for the final revision. Static timing of
+the two synthesized netlists put the victim after the hit select and left about
++100 ps (estimate). Record ``final_trial`` gives the path step by step and the
+trials. The release run's routed banks meet the path with +217.6 ps in the base and
++243.3 ps in the final revision (record ``signoff_5``). All these figures rest on
+the typical-only macro views.
 
 Added logic
 ~~~~~~~~~~~
 
-The two new blocks were synthesized alone as a trial at SS, with the three
-threshold-voltage flavours, the project's barred cells and a 1,000 ps clock. Their
-flops are counted before the scan swap, which adds 0.073 um\ :sup:`2` to each. The
-path figures above come from the same logic with a 650 ps clock and the macro output
-taken as an input at 290 ps.
+The final revision adds the LRU order with the victim rule and the group history
+with its counts and flags, and also the group in the lookup buffer and in C, the
+selects of W, the mark test and the read of the replacement state. A trial synthesis
+of the new blocks put them at about 323 flops and 1,170 cells, about
+203 um\ :sup:`2` with the scan swap (record ``final_trial``).
 
-==================================================  =========  ===========  =========================
-block                                               flops      cells        area (um\ :sup:`2`)
-==================================================  =========  ===========  =========================
-base pseudo-LRU, ``rac_bank_plru``                  202        952          123.5
-LRU order with the victim rule                      420        1,741        240.6
-group history, counts and flags                     84         234          42.1
-other additions (estimate)                          about 21   about 150    about 20
-scan swap of the added flops                                                about 24
-added to the bank                                   about 323  about 1,170  about 203
-==================================================  =========  ===========  =========================
-
-The other additions are the group in the lookup buffer and in C, the selects of W,
-the mark test, and the read of the replacement state.
-
-The patched bank was then synthesized whole, with the settings of the base
-revision's synthesis:
-
-==================================  ============  ============
-figure                              base          final
-==================================  ============  ============
-standard cells                      19,121        20,753
-registers                           4,873         5,178
-clock gates                         31            32
-standard-cell area (um\ :sup:`2`)   2,916         3,134
-SLVT share of cells                 1.7%          1.5%
-==================================  ============  ============
-
-The logic grows by 8.5% in cells and 7.5% in area, about the 8% of the
-requirements and more than the trial above. With the scan swap of the 305 added
-flops, the placed bank would come to about 3,692 um\ :sup:`2` in 6,761
-um\ :sup:`2`, 54.6%, against about 55% (the placed base bank holds 3,452
-um\ :sup:`2`, 51.1%). It has not been placed.
-
-Static timing of the two synthesized netlists, at SS with ideal wires and clocks and
-the bank's functional constraints, puts the end of the path from ``u_tag`` to
-``d_addr`` at 652 ps in the base and 687 ps in the final revision, 46 ps less slack.
-The final path has 13 levels after the macro output, through the forward
-multiplexer and the marks into the victim rule, so the victim now arrives after the
-hit select and not before it. Taken off the routed base's +148 ps, this leaves about
-+100 ps for the way-choice path (estimate), less than the +128 ps of the table above.
+Synthesized whole with the base revision's settings, the patched bank has 20,753
+cells, 5,178 registers and 32 clock gates, against 19,121, 4,873 and 31 in the base.
+The logic grows by 8.5% in cells and 7.5% in area, about the 8% of the requirements.
+With the scan swap of the 305 added flops the estimate was 54.6% of the
+6,761 um\ :sup:`2` outside the macros, and the bank places at 55.8% (record
+``signoff_5``).
 
 Throughput under mark writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,27 +744,12 @@ random banks, first touch                about 1,380, about 0.15 a cycle  below 
 one bank or random banks, steady state   none                             1,000     1,000
 =======================================  ===============================  ========  ========
 
-The figures are hit lines per 1,000 cycles. The measured ones come from the base
-testbench's workload on the patched RTL, whose passes run on first touch, and from a
-second run of it with the warm-up below added before the passes. For these runs the
-reference model took the LRU order in place of the pseudo-LRU bits and left the marks
-out of its tag compares, and a copy of the patched RTL held its dominance flags at 0,
-so that the victim was always the LRU way. Both runs gave a hit latency of 11 cycles
-and an idle acknowledge of 270 cycles.
-
-- One bank, first touch. The workload's one-bank pass sends 2,300 lookups to the 128
-  lines that it prefilled in ``u_bank0``, line 37n mod 128 with group n mod 4. Since
-  37 is odd and 128 a multiple of 4, each line always comes with the same group, and
-  each of the first 128 lookups writes a mark. These run at one line every two
-  cycles, for about 256 cycles. The window opens about 100 cycles after the first
-  hit, so about 150 of its 2,000 cycles run at half rate and lose about 75 lines,
-  which gives about 963 lines per 1,000 cycles.
-- Random banks, first touch. The pass draws 2,300 pairs of line and group from
-  512 x 4, about 1,380 of them different. A mark write delays only a lookup of the
-  same bank that is ready in its cycle, and the bank's two-entry lookup buffer takes
-  up most of these delays. The measured loss is 11 lines per 1,000 cycles.
-- Steady state. With every pair of line and group already marked, neither pass
-  writes a mark, and both carry 1,000 lines per 1,000 cycles, as in the base.
+The figures are hit lines per 1,000 cycles. In the one-bank pass every one of the
+first 128 lookups writes a mark and runs at half rate, which costs the window about
+75 lines. A mark write delays only a lookup of the same bank that is ready in its
+cycle, and the bank's two-entry lookup buffer takes up most of these delays. The
+measured figures come from the workload on the patched RTL (record
+``final_trial``).
 
 The sustained workload of the final revision is measured in steady state. After the
 prefill of the base workload, the one-bank pass runs once on the unmarked lines, and
@@ -851,13 +786,12 @@ The patch changes these files of the copy:
 ``signoff/rac_top_final.toml``, and ``make final-synth-bank`` synthesizes the
 patched bank. The base revision's RTL and scripts are not touched.
 
-Before the RTL of the patch is written, the bank pipeline model gets the mark write
-as a read and write pair of the tag word, with its place in the port order and its
-forward. Its sequential reference sets the mark at every hit that finds it clear, so
-a dropped or stale mark fails. A variant of the model with the mark write of the
-first reviewed design, which gave way to an issue and was then dropped, must fail.
-This section also went through the design review that the plan went through
-(*Remote access cache: design review*, DR-19 to DR-22).
+The bank pipeline model holds the mark write as a read and write pair of the tag
+word, with its place in the port order and its forward. Its sequential reference
+sets the mark at every hit that finds it clear, so a dropped or stale mark fails,
+and a variant with the mark write of the first reviewed design must fail. This
+section was reviewed with the plan (*Remote access cache: design review*, DR-19 to
+DR-22).
 
 Directed runs on an otherwise idle cache, each checked by diagnostic reads of the tag
 word and of the replacement state:
