@@ -832,7 +832,7 @@ Size
 ----
 
 The first synthesis ran at SS, with the slow-corner Liberty and the synthesis tool's
-layout estimate.
+layout estimate (record ``synthesis_first``).
 
 ==========================  ======  =========  ===========  =====  ========
 level                       cells   registers  clock gates  SLVT   estimate
@@ -841,11 +841,10 @@ bank, skid of 3 lines       19,686  4,957      8            1.5%   22,000
 top, banks as black boxes   43,049  10,936     10           1.4%   15,000
 ==========================  ======  =========  ===========  =====  ========
 
-With a skid of 2 lines the bank has 18,971 cells. ``RSP_SKID_LINES`` is therefore 3,
-the depth nearest the partition estimate. The third line also leaves a one-bank
-stream a line of slack against the top's response stages. The bank stays about 10%
-under its estimate, because its logic is what the function needs and nothing was
-added to reach the figure.
+``RSP_SKID_LINES`` is 3, the depth nearest the partition estimate (18,971 cells with
+2 lines), and the third line leaves a one-bank stream a line of slack against the
+top's response stages. The bank stays about 10% under its estimate, because its
+logic is what the function needs and nothing was added to reach the figure.
 
 The top is about 2.9 times its estimate of 15,000 cells. The estimate did not count
 the 512-bit buffers that full-rate valid/ready transfers need. The hub alone is about
@@ -892,8 +891,8 @@ netlist of 19,121 cells and 4,873 flops. Its outline is **109.188 x 136.89 um**
 tag macro (84 + 6 + 46.8 um, rounded up to rows). The width is the four data macros
 and the three alleys (4 x 16.72 + 11.43 + 18.68 + 10.0 um, rounded up to sites).
 
-With 8% more logic in the final revision the estimate gives about 55%. That logic
-has not been placed, and alley A has the least room for it.
+With 8% more logic in the final revision the estimate gives about 55%, and the
+final bank places at 55.8% (record ``signoff_5``).
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -957,7 +956,7 @@ The skid writes on every hit, and only its occupancy waits for the double error.
 parity of each word is registered directly, and the check bits from the check macro
 join the data trees at their ends. Without these copies, timing-driven placement
 pulled quarter 0 out of alley A and the route overflowed by 4,619 tracks at this
-outline.
+outline (record ``bank_floorplan_g``).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -983,27 +982,18 @@ south        M5      from the tag macro's face eastward: lookup, report, fill
 Partition results
 ~~~~~~~~~~~~~~~~~
 
-The figures of record ``bank_floorplan_g`` are at SS with ideal clocks, before the
-clock tree and before any timing or hold repair:
+At the freeze the placed bank of record ``bank_floorplan_g`` held 51.1%, and with
+ideal clocks and no repair it met 1,000 ps at placement and at global route
+(WNS and TNS 0), with a worst hold of -9 ps, 12 tracks of trial global route
+overflow and no violation in a trial detailed route.
 
-================================  ====================
-figure                            value
-================================  ====================
-utilization                       51.1%
-WNS / TNS at placement            0 / 0 ps
-WNS / TNS at global route         0 / 0 ps
-worst hold at placement           -9 ps
-trial global route overflow       12 tracks
-trial detailed route              0 violations
-================================  ====================
-
-Routed with its clock tree, hold repair and the port buffers (record
-``bank_route_1``, run 5 with the 4.32 um strap pitch), the bank routes with no
-violation in under a minute. Sign-off's figures for that layout are in the README
-and ``runs/runs.rst``. Hold repair dominates the added cells: the SRAM inputs ask
-about 50 ps at FF, and the bank's inputs, whose budget lets them arrive at the
-mean clock edge, up to 40 ps more than their flops' later clocks give. The kit's
-delay cells, freed for hold repair alone, halved the count to about 6,400.
+Routed with its clock tree, hold repair and port buffers, the bank routes with no
+violation in under a minute (record ``bank_route_1``). Hold repair dominates the
+added cells, because the SRAM inputs ask about 50 ps at FF, and the bank's inputs,
+whose budget lets them arrive at the mean clock edge, up to 40 ps more than their
+flops' later clocks give. The kit's delay cells are freed for hold repair alone,
+which halved the count to about 6,400. The released bank's sign-off figures are
+those of record ``signoff_5``.
 
 Top outline
 ~~~~~~~~~~~
@@ -1023,11 +1013,10 @@ The outline below is the one of the first routed top (record ``top_route_1``, ru
   and a 12 um channel east of ``u_bank2`` leave the west strip the rest, 147.1 um.
 - The top strip under the notch is 24 um high and holds the fill stage. The notch
   starts at x = 234.306 and y = 188.73 um.
-- The south strip was first 12 um. Its trial route overflowed by 3,003 tracks
-  (run 4e), and it was widened to 16.2 um (589) and then 21.6 um (126). Routed with
-  the tree, port buffers and hold cells, 21.6 um left the detailed route stuck near
-  270 violations over the south faces of the banks, and the strip became 27 um
-  (record ``top_route_1``).
+- The south strip is 27 um. Strips of 12, 16.2 and 21.6 um overflowed in the trial
+  route or, routed with the tree, port buffers and hold cells, left the detailed
+  route stuck over the south faces of the banks (records ``top_place_5`` and
+  ``top_route_1``).
 
 All coordinates in um, origin at the south-west corner, rounded to 0.1 um:
 
@@ -1089,11 +1078,12 @@ connect to, which is set by the RTL:
 
 - Every response stage is cut into four slices, one per line quarter. Each slice
   keeps its own copy of the stage's valid, ready and round-robin state, so a ready
-  steers only its own quarter. In run 5c quarters 1 and 2 of both merges sit in the
+  steers only its own quarter. Quarters 1 and 2 of both merges sit in the
   south strip, quarter 3 of the merge beside ``u_bank1`` in the channel east of it,
   quarter 0 of the merge beside ``u_bank0`` west of that bank, and the west output
   stage at the response pins. The stage from ``u_bank3`` landed beside the west
-  output stage, so its long wire is the one from the bank.
+  output stage, so its long wire is the one from the bank (record
+  ``top_place_5``).
 - The fill path is three fill slots that stay put from arrival to departure. Only
   the slot pointers move, and the header, each line quarter and each bank's header
   multiplexer have their own pointer copy. The slots sit in the top strip under the
@@ -1106,32 +1096,19 @@ connect to, which is set by the RTL:
 Top results
 ~~~~~~~~~~~
 
-Run 5c, repeated from the Makefile with the same figures, at SS with placement
-parasitics and ideal clocks. The SRAMs have typical-only timing views. The bank view
-carries placement parasitics and ideal clocks, so every timing figure here is a
-placement estimate.
+The committed floorplan (run 5c, record ``top_place_5``) placed the 38,749
+synthesized cells at 16.6%, and at SS with placement parasitics and ideal clocks it
+met 1,000 ps at placement (+80 ps worst setup) and at global route (WNS and TNS 0).
+Its trial global route overflowed by 126 tracks, 109 of them in the south strip,
+which the routed top widened (section Top outline). The worst hold, -7 ps, lay on
+the fill slot flops fed straight from the fill pins, and with the fast-corner cell
+views the SRAM inputs kept at least 12 ps of hold slack, 161 of 690 of them under
+50 ps, mostly the write data of the translation macros. These are placement
+estimates on typical-only SRAM views. The routed top's sign-off figures are those
+of record ``signoff_5``.
 
-================================  ====================
-figure                            value
-================================  ====================
-synthesized cells                 38,749
-standard-cell utilization         16.6%
-WNS / TNS at placement            0 / 0 ps
-worst setup slack at placement    +80 ps
-WNS / TNS at global route         0 / 0 ps
-worst hold at placement           -7 ps
-trial global route overflow       126 tracks
-================================  ====================
-
-Of the 126 overflowed tracks, 109 lie in the south strip, 9 in the band, 6 near the
-notch corner and 1 in the hub. The hold misses are the fill slot flops fed straight
-from the fill pins, left to hold repair after the clock tree. With the fast-corner
-cell views the SRAM inputs keep at least 12 ps of hold slack, 161 of 690 of them
-under 50 ps, mostly the write data of the translation macros.
-
-The first check of the layout flow stops on ``rst_n`` and ``apb_rst_n``, which the
-constraints bound by ``set_max_delay`` alone, and run 5c was made with that one
-message let pass.
+The constraints bound ``rst_n`` and ``apb_rst_n`` by ``set_max_delay`` alone, with no
+input delay, and the layout flow's check lets that one message pass.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1146,8 +1123,8 @@ Power basis, from sign-off's workload at the typical corner:
   256x128 macros (11.9 mW each, the 9 mW of the targets and 2.9 mW from their
   Liberty views) and 23.2 mW in cells,
 - bank: 71.05 mW, of which 65.4 mW in its six macros. The top's analysis counts
-  every bank at the figure of a bank run that read the same GDS. Without such a
-  run it counts the banks at 0 mW, as the first sign-off did.
+  every bank at the figure of a bank run that read the same GDS, and at 0 mW
+  without such a run.
 - final revision: about 8% more bank logic. We plan each bank at 8% above its
   whole power, 76.7 mW. That is 5.7 mW more, against 0.45 mW for 8% more logic,
   and leaves room for the tag-port cycles that the group marks take.
@@ -1161,32 +1138,12 @@ there it runs along the strap to the nearest crossing with a top M6 strap of the
 same rail. This path lies inside the bank's outline, and the top's grid cannot
 shorten it below the M6 pitch.
 
-Signal tracks. We counted the M6 and M7 wires of a routed top with the first grid
-at the densest cut across each region (M6 across the height, M7 across the width):
-
-==================  ==========  ===========  ==========  ===========
-region              M6 tracks   M6 wires     M7 tracks   M7 wires
-==================  ==========  ===========  ==========  ===========
-``u_bank1``         2,138       701          1,706       931
-``u_bank0``         2,138       623          1,706       882
-channels            2,138       712          187         96
-south strip         421         240          7,978       2,373
-band                186         125          7,978       1,685
-top strip           354         195          4,351       947
-hub                 2,226       682          1,733       226
-west strip          2,138       418          2,111       246
-==================  ==========  ===========  ==========  ===========
-
-M7 is busiest over ``u_bank0`` and ``u_bank1``, where the fill and response buses
-drop to the bank pins, and M6 in the band and the strips, which carry those buses
-along the bottom leg.
-
 Grid:
 
 - Partition: M1 and M2 rails on every row, and M5 straps 0.312 um wide, each
-  rail every 4.32 um. The M5 straps are the partition's supply pins and strap the
-  macros' M4 stripes. They were 0.12 um wide until the top's analysis showed
-  that most of its drop lay along them (below).
+  rail every 4.32 um, with 0.072 um between VSS and VDD. The M5 straps are the
+  partition's supply pins and strap the macros' M4 stripes. They are wide because
+  most of the top's drop lay along them at 0.12 um (below).
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
   5.4 um. A strap blocks 11 tracks, so the two rails take 26% of each layer. The
   top's own cells have M1, M2 and M5 straps as in a partition, and M6 and M7 are
@@ -1195,14 +1152,13 @@ Grid:
   starts 2.46 um above the core edge with a gap of 0.984 um between VSS and VDD,
   so that neither rail covers the rows of M5 pins along a bank's north and south
   edges. With the pair 0.096 um apart, the VDD strap lay over the pin row of
-  ``u_bank3`` and the router left 26 shorts to VDD there.
+  ``u_bank3`` and the router left 26 shorts to VDD there (record ``top_ir_1``).
 
-With this grid the busiest cuts take at most 44% of the M6 tracks that are left
-over a bank and 73% of those on M7 (``u_bank1``). The band is the tightest place:
-its 125 M6 wires meet 130 free tracks, and the router moves a few of them over the
-banks. The global route of the top has no edge short of tracks, and detailed
-routing ends without a violation apart from the notch markers
-(record ``top_ir_1``).
+On a routed top the busiest cuts take at most 44% of the M6 tracks that are left
+over a bank and 73% of those on M7 (``u_bank1``). The band is the tightest place,
+where 125 M6 wires meet 130 free tracks, and the router moves a few of them over
+the banks. The top routes without a violation apart from the notch markers (record
+``top_ir_1``, which gives the track count by region).
 
 Bumps:
 
@@ -1229,37 +1185,23 @@ over the 6 um of strap under a pad,
 1.73% of 0.7 V. This takes the load as uniform, and leaves out the path inside a
 bank's outline described above.
 
-The analysis of the routed top gives:
+That path is the part of the drop that no top grid removes. With every M7 strap
+held at the supply, the banks still read 1.38% on VDD and 1.99% on VSS (estimate,
+record ``top_ir_1``). With 0.12 um straps it held 1.4 points of the top's drop on
+VDD and 2.0 on VSS, the mesh and bumps added about 1.2 to 1.4 points, and the top
+missed its share at the banks. The straps are the
+bank's own, so they are 0.312 um wide, an entry of the M5 width table, which cuts
+their resistance by 2.6 times. A strap pair then covers 0.70 um of every 4.32 um of
+M5, against 0.31 um, and the bank still routes without a violation (record
+``top_ir_2``). The hub's macros read at most 2.16% (VDD) and 1.36% (VSS). In the
+release run the top reads 2.15% on VDD and 1.73% on VSS in the base revision and
+2.25% and 1.76% in the final (record ``signoff_5``).
 
-===================================  ==========  ==========  ============================
-case                                 VDD         VSS         worst at
-===================================  ==========  ==========  ============================
-first grid, banks at 71.05 mW        5.72%       4.54%       ``u_bank1``, ``u_tlb_way3``
-this grid, banks at 71.05 mW         2.77%       3.16%       ``u_bank3``, ``u_bank2``
-this grid, banks at 76.7 mW          2.97%       3.40%       the same (estimate)
-every M7 strap held at the supply    1.38%       1.99%       the banks (estimate)
-===================================  ==========  ==========  ============================
-
-The last row is the drop that no top grid removes: the path from the M6 crossings
-into the banks' pins. The hub's macros read at most 2.16% (VDD) and 1.36% (VSS)
-with this grid.
-
-With the banks' straps at 0.12 um the top missed its 2.5% share, at the banks.
-Of the drop there, 1.4 points on VDD and 2.0 on VSS lay inside the banks'
-outlines, along the straps from the points where the analysis draws a bank's
-current to the nearest M6 crossing, and the mesh and bumps added about 1.2 to 1.4
-points. The straps are the bank's own, so we widened them to 0.312 um, an entry
-of the M5 width table, with the pitch and the 0.072 um gap between VSS and VDD
-kept. That cuts their resistance by 2.6 times. The top then read 2.18% on VDD and
-1.73% on VSS, and the bank 0.25% (record ``top_ir_2``). A strap pair now covers
-0.70 um of every 4.32 um of M5, against 0.31 um, and the bank still routes
-without a violation.
-
-Partition drop. The partition's own run feeds it at the crossings of the top's M6
-straps with its M5 straps, and read 0.34% (2.36 mV at 71 mW, record
-``bank_route_1``) with the narrow straps and 0.25% with the wide ones. The M6 straps of this grid moved by up
-to 0.9 um, and fed at their crossings the bank reads 0.34% again (record
-``top_ir_1``).
+Partition drop. The partition's own analysis feeds it at the crossings of the top's
+M6 straps with its M5 straps. It read 0.34% (2.36 mV at 71 mW) with the narrow
+straps, also with the straps of this grid, which moved the crossings by up to
+0.9 um, and reads 0.25% with the wide straps (records ``bank_route_1``,
+``top_ir_1`` and ``top_ir_2``).
 
 Clock tree
 ----------
@@ -1287,7 +1229,7 @@ Clock tree
   does not give them a tree of their own, and each then gets a copy of the nearest
   leaf buffer of its old net's tree. Hung on a leaf directly, an SRAM's clock pin
   made that leaf's registers late, and a scan chain's first register beside a data
-  macro stood 95 ps after the mean, against 50.
+  macro stood 95 ps after the mean, against 50 (record ``bank_route_1``).
 - The copy is fed two tree levels above the leaf (``sram_clock_lead``), so each SRAM
   is clocked about 30 ps before the registers at the fast corner and 50 ps at the
   slow one. An SRAM input asks about 50 ps of hold at every corner, which delay
@@ -1297,27 +1239,18 @@ Clock tree
   built. Its source is the tree net near the bank whose arrival puts the bank's
   registers on the mean of the top's registers at the slow corner. The bank's mean
   latency behind its pin is written with its timing views (273 ps at SS, 162 ps at
-  FF). The tree builder had left the four pins 48 ps apart at SS (199 to 247 ps);
-  the buffer sizes and the sources tried bring them within 6 ps of each other and
-  of the aim.
-- Routing moves them again: in the release run's base top, three pins on long tree
-  wires came out 20 to 25 ps later than on the estimate and the fourth 20 ps
-  earlier, while the top's registers came out 18 ps earlier. The top's registers on
-  one bank's ports also spread over some 50 ps (lookup registers before the mean,
-  fill registers after it). A step of the routed repair stage can aim each bank's
-  pin again on the router's extraction, at the middle of the means of the top's
-  register groups on its ports: it tries feeding each buffer of the pin's own chain
-  from another tree net and other buffer sizes, routes and extracts each try, takes
-  it back, and keeps the best, worst bank first, as long as no other bank or tree
-  buffer moves by more than a few ps. It is left out, because on the base top of
-  ``v1.0.1`` it cost the fill data inputs 4.8 ps of setup, and sign-off then missed
-  by 0.13 ps (record ``port_skew_3``).
-- The stages after the tree chose the port budgets' reference register on no
-  wires before ``451a1a9`` (section Hold, Margins). Once they chose it on their own
-  wires, the routed pins of a working build came out within 13.2 ps
-  of their aims and the step found no edit that gained, and in the release run of
-  ``d8cbf99`` the two sides of every bank port lie within 35.1 ps at SS (record
-  ``port_budget_reference``).
+  FF). The buffer sizes and sources are tried until the four pins lie within 6 ps
+  of each other and of the aim, where the tree builder alone left them 48 ps apart
+  at SS (199 to 247 ps, record ``closure_1``).
+- The routed repair stage holds a step that aims each bank's pin again on the
+  router's extraction, at the middle of the means of the top's register groups on
+  its ports. It is left out (``bank_clock_routed_rounds`` 0), because on the base
+  top of ``v1.0.1`` it cost the fill data inputs 4.8 ps of setup and sign-off then
+  missed by 0.13 ps (record ``port_skew_3``). Since the stages after the tree choose
+  the port budgets' reference register on their own wires (section Hold), the
+  routed pins of a working build came within 13.2 ps of their aims and the step
+  found no edit that gained (record ``port_budget_reference``). In the release run
+  the two sides of every bank port lie within 35.1 ps at SS (record ``signoff_5``).
 
 Scan
 ----
@@ -1346,19 +1279,20 @@ Scan
   the stitch crosses a leaf's cluster several times, and each hop between two leaves
   is a short path across their skew. The bank's chains changed leaf 1,359 and 1,372
   times before and 130 and 135 times after, and the top's hold misses on scan inputs
-  before repair fell from 1,203 to 58.
+  before repair fell from 1,203 to 58 (record ``closure_1``).
 - Stitching takes each bank's ``scan_out`` off the net that placement buffered, and
-  the buffers left without a driver or a load are removed with their nets. Two such
-  buffers, with undriven inputs, had failed the top's structure check.
+  the buffers left without a driver or a load are removed with their nets, because
+  undriven buffers fail the top's structure check (record ``closure_1``).
 
 Hold
 ----
 
 Hold repair added 5,531 delay cells to each bank and some 10,800 to the top in the
-first routed layouts, a fifth of all cells. We sorted each level's endpoints that
-miss hold at FF before repair by what launches and captures them
+first routed layouts, a fifth of all cells. The endpoints that miss hold at FF
+before repair are sorted by what launches and captures them
 (``scripts/hold_classes.tcl``, on the placed database clocked as the tree stage
-does it) and fixed each class at its cause where we could.
+does it), and each class is fixed at its cause where it can be (record
+``closure_1``).
 
 .. list-table::
    :header-rows: 1
@@ -1387,11 +1321,8 @@ does it) and fixed each class at its cause where we could.
        to take back. On a tree of 600 ps at SS the 5% derates alone ask about
        60 ps, and the fill slots sit behind their clock gates 20 to 40 ps after the
        mean. Feeding their gates higher in the tree made the branch some 500 ps
-       later through its long new wire, so this class keeps its delay cells. The
-       stages after the tree also counted these inputs from a reference 12 ps too
-       early until the fix of record ``port_budget_reference``; the fill data
-       inputs' trees then came to 3,420 buffers and delay cells in the release run
-       of ``d8cbf99``, against 3,834 before.
+       later through its long new wire, so this class keeps its delay cells
+       (record ``port_budget_reference``).
    * - top registers to top registers
      - 286
      - Paths inside ``u_rsp_path`` between neighbouring leaves, left to repair.
@@ -1407,22 +1338,16 @@ proof across the levels, and the budget check reads the same figures again on
 each new pair of layouts.
 
 Margins. The flow times the slow and fast corners in one session, and sign-off
-times each corner alone. On the same endpoints (``scripts/slack_correlation.tcl``)
-the flow's extraction read hold within 1 ps of sign-off in the bank, optimistic by
-at most 1.0 ps, and setup 1 to 9 ps pessimistic. At the top, register-to-register
-hold agreed within 0.5 ps, but paths from input ports did not: an input delay
-counts from the register nearest the mean clock arrival, which the SDC picks as it
-is read, and the stages after the tree read it before any wire had parasitics, so
-they counted the top's inputs from a register 12 ps before the routed mean (record
-``port_budget_reference``). Each stage now reads the SDC again on its own wires
-(the global routes, the router's extraction, the final SPEF), and the views and
-our timing scripts read the wires before the SDC and again after it, as sign-off
-does. On sign-off's worst endpoints of the release run of ``d8cbf99`` the flow then
-read the top's setup from 15.8 ps below sign-off to 1.0 ps above it, and hold
-within 1 ps at FF at both levels. The flow
-repairs hold with a margin of 5 ps in the tree and routing stages, and the routed
-repair stage (``flow/eco.tcl``) mends what is left with 2 ps on the router's own
-extraction.
+times each corner alone. An input delay counts from the register nearest the mean
+clock arrival, which the SDC picks as it is read. Each stage therefore reads the SDC
+again on its own wires (the global routes, the router's extraction, the final
+SPEF), and the views and our timing scripts read the wires before the SDC and again
+after it, as sign-off does (record ``port_budget_reference``). On sign-off's worst
+endpoints of the release run of ``d8cbf99`` the flow read the top's setup from
+15.8 ps below sign-off to 1.0 ps above it, and hold within 1 ps at FF at both
+levels. The flow repairs hold with a margin of 5 ps in the tree and routing stages,
+and the routed repair stage (``flow/eco.tcl``) mends what is left with 2 ps on the
+router's own extraction.
 
 Budgets
 -------
@@ -1441,7 +1366,8 @@ Budgets
    * - partition utilization
      - 51% base, about 55% final
      - 51.1% placed at the freeze (record ``bank_floorplan_g``); 52.1% base and
-       55.8% final revision placed by the closing flow (``doc/comparison.rst``)
+       55.8% final revision placed by the closing flow (*Base and final revision
+       of the bank*)
    * - channels between partitions
      - at most 12 um
      - 12 um
@@ -1498,11 +1424,10 @@ named in the commit.
 
 The last changes before the freeze came from the plan's second review (the hub
 takes every bank report at once, and ``inv_ack`` waits for older translations,
-*Remote access cache: design review*, DR-13 and DR-14). The first full pass called
-for no change in the one-cycle way-choice path, since the bank closes setup with
-+69 ps at SS in sign-off, nor for hold into the SRAMs, which the layout's hold
-repair mends with delay cells. The congestion at the banks' pin faces in the top
-was met in the floorplan, by the wider south strip, and not in the RTL.
+*Remote access cache: design review*, DR-13 and DR-14). The way-choice path stays
+one cycle, because the bank closes setup with +69 ps at SS in sign-off. Hold into
+the SRAMs is mended by the layout's hold repair, and the congestion at the banks'
+pin faces in the top by the wider south strip.
 
 Frozen outline:
 
@@ -1514,26 +1439,17 @@ rac_top     L, 512.784 x 320.490 um, notch      the outline inset 1.08 um
             from x 234.306 and y 188.730 um
 ==========  ==================================  ==================================
 
-The bank's outline is derived from 51% utilization on the base netlist: its
-19,121 cells, with the scan flops swapped in and the taps placed, take 3,452
-um\ :sup:`2` of the 6,761 um\ :sup:`2` of core outside the six macros, which is
-51.1% (record ``bank_floorplan_g``). The height is the data macros, a 6 um gap and
-the tag macro, and the width the four data macros and their three alleys, both
-rounded up to rows and sites. The top's outline follows from four such banks, the
-strips and channels under *Top outline*, and a width of 1.6 times the height. The
-final revision's 8% of logic must fit the same outlines (about 55%).
+The bank's outline is derived from 51% utilization on the base netlist (section
+Partition outline), and the top's from four such banks, the strips and channels of
+section Top outline, and a width of 1.6 times the height. The final revision's 8%
+of logic must fit the same outlines (about 55%).
 
 Open items
 ----------
 
-The release run of ``v1.0`` (record ``signoff_3``) judged both levels of both
-revisions, and its repeat on ``v1.0.1`` (record ``signoff_4``) passed sign-off at all
-four under the release bars, with our own port skew check failing on the base top.
-The release run of ``d8cbf99`` (record ``signoff_5``) passed every check of our own
-on both revisions and sign-off at three configurations, and failed the base top's
-record check on wire length alone. The release run of ``v1.0.2`` (record
-``signoff_6``) gave the same layouts byte for byte and SIGNOFF PASS at all four
-configurations, with every check of our own passing. What is open:
+Both revisions pass sign-off under the release bars and every check of our own
+(record ``signoff_6``). Record ``releases`` gives the history of the release runs.
+What is open:
 
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of

@@ -31,6 +31,31 @@ the 0.12 um strap to the nearest crossing with a top M6 strap. With every M7 str
 held at the supply, the banks still read 1.38% on VDD and 1.99% on VSS (estimate),
 which is the floor that no top grid removes.
 
+Signal tracks
+-------------
+
+The M6 and M7 wires of a routed top with the first grid, counted at the densest cut
+across each region (M6 across the height, M7 across the width):
+
+==================  ==========  ===========  ==========  ===========
+region              M6 tracks   M6 wires     M7 tracks   M7 wires
+==================  ==========  ===========  ==========  ===========
+``u_bank1``         2,138       701          1,706       931
+``u_bank0``         2,138       623          1,706       882
+channels            2,138       712          187         96
+south strip         421         240          7,978       2,373
+band                186         125          7,978       1,685
+top strip           354         195          4,351       947
+hub                 2,226       682          1,733       226
+west strip          2,138       418          2,111       246
+==================  ==========  ===========  ==========  ===========
+
+M7 is busiest over ``u_bank0`` and ``u_bank1``, where the fill and response buses
+drop to the bank pins, and M6 in the band and the strips, which carry those buses
+along the bottom leg. With the grid below the busiest cuts take at most 44% of the
+M6 tracks that are left over a bank and 73% of those on M7 (``u_bank1``). The band
+is the tightest place, where 125 M6 wires meet 130 free tracks.
+
 Fix
 ---
 
