@@ -547,6 +547,12 @@ cell-report: $(BANK_NETLIST) $(TOP_NETLIST)
 	tclsh scripts/cell_report.tcl $(BANK_NETLIST) $(SLVT_LIMIT_PCT)
 	tclsh scripts/cell_report.tcl $(TOP_NETLIST) $(SLVT_LIMIT_PCT)
 
+# The routed netlists, with the area of their cells and macros from the LEF sizes.
+.PHONY: cell-report-routed
+cell-report-routed:
+	tclsh scripts/cell_report.tcl $(BANK_FINAL)/rac_bank.v $(SLVT_LIMIT_PCT) -lef $(CELL_LEFS) $(MACRO_LEFS)
+	tclsh scripts/cell_report.tcl $(TOP_FINAL)/rac_top.v $(SLVT_LIMIT_PCT) -lef $(CELL_LEFS) $(MACRO_LEFS) $(BANK_LEF)
+
 model:
 	$(MAKE) -C model
 

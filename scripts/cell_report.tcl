@@ -1,11 +1,31 @@
 #!/usr/bin/env tclsh
-if {[llength $argv] < 1 || [llength $argv] > 2} {
-    puts stderr "usage: cell_report.tcl NETLIST \[SLVT_LIMIT_PCT\]"
+set lef_at [lsearch -exact $argv -lef]
+set lefs [expr {$lef_at < 0 ? {} : [lrange $argv [expr {$lef_at + 1}] end]}]
+set argv [expr {$lef_at < 0 ? $argv : [lrange $argv 0 [expr {$lef_at - 1}]]}]
+if {[llength $argv] < 1 || [llength $argv] > 2 || ($lef_at >= 0 && ![llength $lefs])} {
+    puts stderr "usage: cell_report.tcl NETLIST \[SLVT_LIMIT_PCT\] \[-lef LEF ...\]"
     exit 2
 }
 lassign $argv netlist limit
 set text [read [set channel [open $netlist]]]
 close $channel
+
+# SIZES
+set size [dict create]
+foreach lef $lefs {
+    set lef_text [read [set channel [open $lef]]]
+    close $channel
+    set macro ""
+    foreach line [split $lef_text "\n"] {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            continue
+        }
+        if {$macro ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+            dict set size $macro [expr {$width * $height}]
+            set macro ""
+        }
+    }
+}
 
 # COUNT
 array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0}
@@ -13,9 +33,20 @@ set macros {}
 set keywords {module input output inout wire reg assign endmodule supply0 supply1}
 # An instance line is a master, an instance name and an open parenthesis, which a
 # synthesized netlist ends the line with and a routed one follows with the pins.
+set area [dict create standard 0.0]
+set unsized {}
 foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\(} $text] {
     if {$master in $keywords} {
         continue
+    }
+    if {[llength $lefs]} {
+        if {![dict exists $size $master]} {
+            dict set unsized $master 1
+        } elseif {[regexp {_ASAP7_75t_} $master]} {
+            dict set area standard [expr {[dict get $area standard] + [dict get $size $master]}]
+        } else {
+            dict set area $master [dict get $size $master]
+        }
     }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
         incr count(standard)
@@ -52,6 +83,16 @@ foreach {flavour name} {L LVT R RVT SL SLVT} {
 }
 dict for {master number} $macros {
     puts [format "%-24s %8d" $master $number]
+}
+if {[dict size $unsized]} {
+    puts stderr "no size in the LEF files for [join [dict keys $unsized] {, }]"
+    exit 1
+}
+if {[llength $lefs]} {
+    puts [format "%-24s %12.2f um2" "standard cell area" [dict get $area standard]]
+    dict for {master number} $macros {
+        puts [format "%-24s %12.2f um2" "$master area" [expr {$number * [dict get $area $master]}]]
+    }
 }
 
 # SLVT TARGET
