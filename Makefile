@@ -505,6 +505,50 @@ way-choice:
 	  > $(BUILD)/way_choice.log 2>&1 || { tail -20 $(BUILD)/way_choice.log; exit 1; }
 	@grep '^WAY CHOICE' $(BUILD)/way_choice.log
 
+# CLOCK TREE AND HOLD CELLS
+# Each routed level read with its SPEF, one corner a session. The top's clock
+# report adds each bank's own latency, from the bank's report at the same corner,
+# to the arrival at the bank's clock pin. Hold cells are sorted at FF, where they
+# are needed.
+ROUTED_REPORTS := $(BUILD)/routed_reports
+
+# $(call routed_report,SCRIPT,DESIGN,CORNER,NAME,SETTINGS) runs the script and keeps its log.
+define routed_report
+@mkdir -p $(ROUTED_REPORTS)
+@DESIGN=$(2) CORNER=$(3) LAYOUT_DB=$(if $(filter rac_top,$(2)),$(TOP_ROUTED_DB),$(BANK_ROUTED_DB)) \
+  SPEF=$(if $(filter rac_top,$(2)),$(TOP_SPEF),$(BANK_SPEF)) LIB_COPIES=$(BUILD)/$(2)/libs BANK_LIB=$(BANK_LIB_$(3)) \
+  REPORT=$(ROUTED_REPORTS)/$(4).rpt $(5) $(PNR) $(1) > $(ROUTED_REPORTS)/$(4).log 2>&1 || \
+  { grep -E '^(FAULT|CLOCK REPORT|HOLD CELLS)' $(ROUTED_REPORTS)/$(4).log || tail -20 $(ROUTED_REPORTS)/$(4).log; exit 1; }
+endef
+
+.PHONY: clock-report hold-cells test-clock-report
+clock-report:
+	@echo "clock reports, $(REVISION) revision: $(ROUTED_REPORTS)/clock_*.rpt"
+	$(call routed_report,scripts/clock_report.tcl,rac_bank,SS,clock_rac_bank_ss)
+	$(call routed_report,scripts/clock_report.tcl,rac_bank,FF,clock_rac_bank_ff)
+	$(call routed_report,scripts/clock_report.tcl,rac_top,SS,clock_rac_top_ss,BANK_CLOCK_REPORT=$(ROUTED_REPORTS)/clock_rac_bank_ss.rpt)
+	$(call routed_report,scripts/clock_report.tcl,rac_top,FF,clock_rac_top_ff,BANK_CLOCK_REPORT=$(ROUTED_REPORTS)/clock_rac_bank_ff.rpt)
+	@grep -h -E '^(CLOCK REPORT|BANK REGISTERS|clk|apb_clk|u_bank|tree|gates)' $(ROUTED_REPORTS)/clock_rac_*_??.rpt
+
+hold-cells:
+	@echo "hold cells, $(REVISION) revision: $(ROUTED_REPORTS)/hold_*.rpt"
+	$(call routed_report,scripts/hold_cells.tcl,rac_bank,FF,hold_rac_bank_ff)
+	$(call routed_report,scripts/hold_cells.tcl,rac_top,FF,hold_rac_top_ff,FILL_PORTS='fill_data*')
+	@sed -n '/^HOLD CLASSES/,/^INPUT GROUPS/p' $(ROUTED_REPORTS)/hold_rac_bank_ff.rpt $(ROUTED_REPORTS)/hold_rac_top_ff.rpt | grep -v '^INPUT GROUPS'
+	@grep -h -E '^(HOLD CELLS|FILL TREES)' $(ROUTED_REPORTS)/hold_rac_*_ff.rpt
+
+# The clock report must fail on a SPEF that holds one net of the bank
+# (tests/cases/clock_report_short_spef), and for that reason.
+test-clock-report:
+	@mkdir -p $(ROUTED_REPORTS)
+	@if DESIGN=rac_bank CORNER=SS LAYOUT_DB=$(BANK_ROUTED_DB) SPEF=tests/cases/clock_report_short_spef/rac_bank.spef \
+	  LIB_COPIES=$(BUILD)/rac_bank/libs REPORT=$(ROUTED_REPORTS)/short_spef.rpt $(PNR) scripts/clock_report.tcl \
+	  > $(ROUTED_REPORTS)/short_spef.log 2>&1; then echo "the clock report passed a SPEF of one net"; exit 1; fi
+	@grep -q '^FAULT: .* loaded nets have no parasitics in tests/cases/clock_report_short_spef/rac_bank.spef' $(ROUTED_REPORTS)/short_spef.log && \
+	  grep -q '^CLOCK REPORT rac_bank SS: FAIL' $(ROUTED_REPORTS)/short_spef.log || \
+	  { tail -5 $(ROUTED_REPORTS)/short_spef.log; echo "the clock report failed, but not on the nets that the SPEF lacks"; exit 1; }
+	@echo "failed as expected: $$(grep '^FAULT' $(ROUTED_REPORTS)/short_spef.log | cut -c1-100)"
+
 # SUPPLY FEED
 # The IR-drop analysis of the top is fed at its M7 straps under the bumps, and that
 # of the bank where the top's M6 straps cross its M5 straps over u_bank0. Both
