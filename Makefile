@@ -535,7 +535,7 @@ hold-cells:
 	$(call routed_report,scripts/hold_cells.tcl,rac_bank,FF,hold_rac_bank_ff)
 	$(call routed_report,scripts/hold_cells.tcl,rac_top,FF,hold_rac_top_ff,FILL_PORTS='fill_data*')
 	@sed -n '/^HOLD CLASSES/,/^INPUT GROUPS/p' $(ROUTED_REPORTS)/hold_rac_bank_ff.rpt $(ROUTED_REPORTS)/hold_rac_top_ff.rpt | grep -v '^INPUT GROUPS'
-	@grep -h -E '^(HOLD CELLS|FILL TREES)' $(ROUTED_REPORTS)/hold_rac_*_ff.rpt
+	@grep -h -E '^(HOLD CELLS|FILL TREES|delay cells by name)' $(ROUTED_REPORTS)/hold_rac_*_ff.rpt
 
 # The clock report must fail on a SPEF that holds one net of the bank
 # (tests/cases/clock_report_short_spef), and for that reason.

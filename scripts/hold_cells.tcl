@@ -205,6 +205,11 @@ foreach class $classes {
     [tcl::mathop::+ {*}[lmap origin $origins {count [list $class buffer $origin]}]] {*}$by_origin]
 }
 
+set by_origin [lmap origin $origins {
+  tcl::mathop::+ 0 {*}[lmap class $classes {count [list $class delay $origin]}]
+}]
+line [format "delay cells by name: %d hold repair, %d port buffers, %d other repair" {*}$by_origin]
+
 line "HOLD CLASSES $design"
 line [format "%-46s %7s %7s %9s" class delay buffers "area um2"]
 set plan [dict create]
