@@ -1023,3 +1023,43 @@ command's figures.
      - 0 (routing check)
      - 48% (routed)
      - signoff_6.rst
+   * - baseline of release 1.1: v1.0.2 layouts rebuilt clean from 0d13348, base revision: power by group, clock latency and trees, 2,707 delay cells by hold class
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - 80% (routed)
+     - baseline_1_1.rst
+   * - baseline of release 1.1: v1.0.2 layouts rebuilt clean from 0d13348, base revision: power by group, clock latency and trees, 8,943 delay cells by hold class, 3,420 behind fill_data
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.008
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - baseline_1_1.rst
+   * - baseline of release 1.1: v1.0.2 layouts rebuilt clean from 0d13348, final revision: power by group, clock latency and trees, 1,901 delay cells by hold class
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - 82% (routed)
+     - baseline_1_1.rst
+   * - baseline of release 1.1: v1.0.2 layouts rebuilt clean from 0d13348, final revision: power by group, clock latency and trees, 6,866 delay cells by hold class, 2,448 behind fill_data
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - n/a
+     - 1,770 (notch contacts)
+     - 48% (routed)
+     - baseline_1_1.rst
