@@ -15,11 +15,258 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# The gates stand one stage deep in every gated branch, and the RTL's drive 1 gate
+# in its slowest flavour made the gated branches, most of the bank's registers, the
+# latest; the stronger SLVT gate took some 20 ps off the bank's tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  }
+}
+
 # CLOCK TREE
+# The tree builder branches in two at each level and balances the whole tree to
+# its farthest sink, which gave the top's registers a tree of 16 levels and some
+# 590 ps. Where clock_trunk_taps is set, the trunk is planned here instead: the
+# clock's sinks are cut by count, across the longer side each time, into regions,
+# each region gets a tap buffer at its centre, and the root at the clock pin
+# reaches every tap, and every bank's clock pin, by a repeated line on the upper
+# layers. The tree builder then builds the gated branches under their gates and
+# each region's tree under its tap, and lines that arrive early are padded.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc tree_item {iterm} {
+  lassign [pin_centre $iterm] x y
+  return [list $iterm $x $y]
+}
+
+# Cuts ITEMS into PARTS groups of near-equal count, each cut across the longer side.
+proc cut_items {items parts} {
+  set count [llength $items]
+  if {$parts <= 1 || $count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set left [expr {$parts / 2}]
+  set at [expr {min(max(int(round(double($count) * $left / $parts)), 1), $count - 1)}]
+  return [concat [cut_items [lrange $sorted 0 [expr {$at - 1}]] $left] \
+    [cut_items [lrange $sorted $at end] [expr {$parts - $left}]]]
+}
+
+proc cut_lines {lines groups} {
+  set result {}
+  set count [llength $lines]
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend result [lrange $lines [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+  }
+  return $result
+}
+
+proc centre_of {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Block and macro outlines, widened by a margin, where no trunk cell may stand.
+set tree_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    set margin [expr {int(2.0 * $units)}]
+    lappend tree_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc clear_point {x y} {
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach box $::tree_keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set best ""
+        foreach {distance point} [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+                                    [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]] {
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $point]
+          }
+        }
+        lassign [lindex $best 1] x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set units [$::block getDbUnitsPerMicron]
+  set x [expr {min(max($x, int($core_x0 * $units)), int(($core_x1 - 2) * $units))}]
+  set y [expr {min(max($y, int($core_y0 * $units)), int(($core_y1 - 2) * $units))}]
+  return [list $x $y]
+}
+
+proc new_clock_cell {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[clear_point $x $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Trunk nets run on the upper layers at twice the width and spacing, which halves
+# their resistance.
+if {$clock_trunk_taps > 0} {
+  create_ndr -name clock_trunk -width $clock_trunk_rule -spacing $clock_trunk_rule
+}
+proc trunk_net {net} {
+  set_net_routing -layers [string map {: -} $::clock_trunk_layers] [get_nets [$net getName]]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Joins ITERM to NET, with repeaters spread evenly along the way from (X, Y) where
+# it is longer than a repeater step.
+proc reach {net x y iterm name} {
+  lassign [pin_centre $iterm] to_x to_y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set run_x [expr {abs($to_x - $x)}]
+  set length [expr {$run_x + abs($to_y - $y)}]
+  set repeaters [expr {int($length / ($::clock_trunk_step * $units))}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set along [expr {$index * $length / ($repeaters + 1)}]
+    if {$along <= $run_x} {
+      set point [list [expr {$x + ($to_x > $x ? $along : -$along)}] $y]
+    } else {
+      set point [list $to_x [expr {$y + ($to_y > $y ? $along - $run_x : $run_x - $along)}]]
+    }
+    set repeater [new_clock_cell $::clock_trunk_buffer ${name}_$index {*}[lmap value $point {expr {int($value)}}] $net]
+    set net [[$repeater findITerm Y] getNet]
+    trunk_net $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set trunk_roots {}
+set tree_nets {}
+foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set sinks {}
+  set block_pins {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend block_pins $iterm
+      continue
+    }
+    lappend sinks [tree_item $iterm]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  lassign [pin_centre [lindex [[$block findBTerm $clock_port] getBPins] 0]] port_x port_y
+  set root [new_clock_cell $clock_plan_root ${clock_port}_root $port_x $port_y $port_net]
+  lappend trunk_roots $root
+  set root_net [[$root findITerm Y] getNet]
+  trunk_net $root_net
+  lassign [$root getLocation] root_x root_y
+  set targets {}
+  set regions [expr {max(1, min($clock_trunk_taps, [llength $sinks] / $clock_region_least))}]
+  set index 0
+  foreach region [cut_items $sinks $regions] {
+    set tap [new_clock_cell $clock_trunk_buffer ${clock_port}_tap_[incr index] {*}[centre_of $region] ""]
+    set tap_net [[$tap findITerm Y] getNet]
+    foreach item $region {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $tap_net
+    }
+    lappend tree_nets $tap_net
+    lappend targets [list [$tap findITerm A] ${clock_port}_trunk_$index]
+    lassign [$tap getLocation] tap_x tap_y
+    puts [format "%s tap %d at (%.1f, %.1f) for %d sinks" $clock_port $index [microns $tap_x] [microns $tap_y] [llength $region]]
+  }
+
+  # Each bank's clock pin gets a line of its own and a strong buffer at the pin,
+  # so that the bank sees the sharp edge that its view assumes.
+  foreach pin $block_pins {
+    set name [[$pin getInst] getName]
+    set buffer [new_clock_cell $clock_trunk_buffer block_$name {*}[pin_centre $pin] ""]
+    $pin disconnect
+    $pin connect [[$buffer findITerm Y] getNet]
+    lappend targets [list [$buffer findITerm A] ${clock_port}_bank_$name]
+  }
+
+  # The root drives a few splitters beside it, each starting the lines that leave
+  # in one direction, so that no buffer drives the first stretch of every line.
+  # The farthest lines set the tree's latency, so each gets a splitter of its own.
+  set by_length [lsort -integer -decreasing -index 0 [lmap target $targets {
+    lassign [pin_centre [lindex $target 0]] x y
+    list [expr {abs($x - $root_x) + abs($y - $root_y)}] {*}$target
+  }]]
+  set groups [lmap line [lrange $by_length 0 [expr {$clock_root_direct - 1}]] {list $line}]
+  set by_angle [lsort -real -index 0 [lmap line [lrange $by_length $clock_root_direct end] {
+    lassign $line length iterm name
+    lassign [pin_centre $iterm] x y
+    list [expr {atan2($y - $root_y, $x - $root_x)}] $iterm $name
+  }]]
+  set splitters [expr {min($clock_root_splitters, [llength $by_angle])}]
+  if {$splitters > 0} {
+    lappend groups {*}[cut_lines $by_angle $splitters]
+  }
+  set index 0
+  foreach group $groups {
+    set splitter [new_clock_cell $clock_plan_root ${clock_port}_split_[incr index] $root_x $root_y $root_net]
+    set splitter_net [[$splitter findITerm Y] getNet]
+    trunk_net $splitter_net
+    foreach line $group {
+      lassign $line angle iterm name
+      reach $splitter_net $root_x $root_y $iterm $name
+    }
+  }
+}
+
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+if {$clock_trunk_taps > 0} {
+  # The gates' own trees come first, so that the taps' trees allow for them.
+  set gated_nets [lmap net $tree_nets {expr {[string match clknet_* [$net getName]] ? [continue] : [$net getName]}}]
+  set tap_nets [lmap net $tree_nets {expr {[string match clknet_* [$net getName]] ? [$net getName] : [continue]}}]
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+}
 set_propagated_clock [all_clocks]
+
+# TRUNK BALANCE
+# The lines reach their regions and banks at different times, so each line that
+# arrives early gets pad buffers at its start, in rounds, until every region's
+# registers, and every bank's registers, which lie the view's mean latency behind
+# its pin, meet the latest line. The estimate here reads the trunk's wires slower
+# than they route, so the global route stage balances the lines again.
+foreach root $trunk_roots {
+  balance_trunk $root placement $clock_balance_rounds
+}
 
 # Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer of
 # its old net's tree, fed from the net sram_clock_lead tree levels above that
@@ -75,7 +322,8 @@ foreach entry $sram_pins {
   set source [[$leaf_driver findITerm A] getNet]
   for {set level 0} {$level < $sram_clock_lead} {incr level} {
     set driver [net_driver $source]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [regexp {^clkbuf_.*_(root|split_[0-9]+|tap_[0-9]+)$|^clkbuf_pad_} [$driver getName]]} {
       break
     }
     set source [[$driver findITerm A] getNet]
@@ -104,7 +352,7 @@ foreach entry $sram_pins {
 # buffers are tried, because a slow edge at the pin makes the bank's own tree up
 # to 46 ps later than its view's mean. Banks that share
 # a source move each other, so the choice is made again in a second round.
-if {[info exists bank_lib]} {
+if {[info exists bank_lib] && $clock_trunk_taps == 0} {
   set ::clock_tree_built 1
   estimate_parasitics -placement
   set bank_latency [string trim [read_text [file rootname $bank_lib].latency]]

@@ -263,6 +263,37 @@ if {[info exists bank_lib] && $bank_clock_routed_rounds > 0} {
   end_routed_edits $bank_clock_route
 }
 
+# TRUNK BALANCE ON THE ROUTED LAYOUT
+# The global routes read the trunk's lines within some 30 ps of the router, and
+# not alike for every line, so the lines of a planned trunk are padded again on
+# the router's extraction.
+set trunk_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_*_root [$inst getName]]} {
+    lappend trunk_roots $inst
+  }
+}
+if {[llength $trunk_roots] && $trunk_routed_rounds > 0} {
+  set trunk_extract [list -ext_model_file $platform/rcx_patterns.rules]
+  set trunk_route [list -droute_end_iter $route_iterations -droute_time_limit $eco_route_time_limit]
+  time_routed_layout $trunk_extract
+  begin_routed_edits
+  for {set round 0} {$round < $trunk_routed_rounds} {incr round} {
+    set changed 0
+    foreach root $trunk_roots {
+      incr changed [pad_lines $root "routed, round $round"]
+    }
+    if {!$changed} {
+      break
+    }
+    follow_routed_edits $trunk_extract $trunk_route
+  }
+  end_routed_edits $trunk_route
+  time_routed_layout $trunk_extract
+  read_sdc $sdc_file
+  free_scan_enable
+}
+
 # ROUTED REPAIR
 # The last hold misses are mended on the routed layout, read through the router's
 # own extraction, which is within the margin of the sign-off reading (see the

@@ -17,6 +17,29 @@ report_wns > $results/reports/global_route_before_repair.rpt
 report_tns >> $results/reports/global_route_before_repair.rpt
 report_worst_slack -min >> $results/reports/global_route_before_repair.rpt
 
+# TRUNK BALANCE
+# The placement estimate reads the trunk's wide upper-layer lines slower than they
+# route, so the lines of a planned trunk are balanced again on the global routes.
+set trunk_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_*_root [$inst getName]]} {
+    lappend trunk_roots $inst
+  }
+}
+for {set round 0} {$round < $trunk_route_rounds} {incr round} {
+  foreach root $trunk_roots {
+    if {[balance_trunk $root global_routing 1]} {
+      detailed_placement
+      global_route -allow_congestion -congestion_report_file $results/reports/global_route_congestion.rpt
+    }
+  }
+}
+if {[llength $trunk_roots]} {
+  estimate_parasitics -global_routing
+  report_wns >> $results/reports/global_route_before_repair.rpt
+  report_worst_slack -min >> $results/reports/global_route_before_repair.rpt
+}
+
 # REPAIR
 global_route -start_incremental
 repair_design

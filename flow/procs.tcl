@@ -384,3 +384,170 @@ proc tree_sources {pin_x pin_y aim count {reach ""}} {
   return [lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}]
 }
 
+
+# TRUNK LINES
+# A planned clock trunk starts at clkbuf_*_root. Its splitters drive the lines,
+# each of which may start with pad buffers (clkbuf_pad_*) that set its arrival.
+proc tree_cell {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]}]
+}
+
+proc cell_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+# Sum and count of the clock arrivals (midway between early and late, at the slow
+# corner, as the port budgets count them) of the registers under a tree cell, a
+# bank counting as its pin's arrival and its view's mean latency.
+proc line_sum {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[cell_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[tree_cell $load]} {
+      lassign [line_sum $load] part_sum part_count
+      set sum [expr {$sum + $part_sum}]
+      incr count $part_count
+      continue
+    }
+    set arrival [mid_arrival [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[[$load getMaster] getType] eq "BLOCK"} {
+      set arrival [expr {$arrival + $::bank_latency}]
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [list $sum $count]
+}
+
+# Removes the pads at the start of the line that ITERM begins, and returns the
+# input of the line's first cell after them, now on the splitter's net.
+proc strip_pads {iterm} {
+  set net [$iterm getNet]
+  while {[string match clkbuf_pad_* [[$iterm getInst] getName]]} {
+    set pad [$iterm getInst]
+    set pad_net [[$pad findITerm Y] getNet]
+    set loads [lmap load [$pad_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    foreach load $loads {
+      $load connect $net
+    }
+    set iterm [lindex $loads 0]
+  }
+  return $iterm
+}
+
+proc add_pads {iterm count} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name pad_[incr ::clock_pads]
+    while {[$block findInst clkbuf_$name] ne "NULL"} {
+      set name pad_[incr ::clock_pads]
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] clkbuf_$name]
+    set pad_net [odb::dbNet_create $block clknet_$name]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net $pad_net
+  }
+  $iterm connect $net
+}
+
+# The clock arrival at PIN, midway between early and late at the slow corner, of
+# whichever clock reaches it.
+proc mid_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The lines of the trunk from ROOT, each as its first input, its mean arrival and
+# the pads it starts with.
+proc trunk_lines {root} {
+  if {![info exists ::bank_latency]} {
+    set ::bank_latency 0
+    if {[info exists ::bank_lib]} {
+      set ::bank_latency [string trim [read_text [file rootname $::bank_lib].latency]]
+    }
+  }
+  set lines {}
+  foreach splitter_iterm [[[$root findITerm Y] getNet] getITerms] {
+    set splitter [$splitter_iterm getInst]
+    if {![$splitter_iterm isInputSignal] || ![string match clkbuf_*_split_* [$splitter getName]]} {
+      continue
+    }
+    foreach iterm [[[$splitter findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![tree_cell [$iterm getInst]]} {
+        continue
+      }
+      set pads 0
+      set cell [$iterm getInst]
+      while {[string match clkbuf_pad_* [$cell getName]]} {
+        incr pads
+        foreach load [[[$cell findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set cell [$load getInst]
+          }
+        }
+      }
+      lassign [line_sum [$iterm getInst]] sum count
+      if {$count > 0} {
+        lappend lines [list $iterm [expr {$sum / $count}] $pads]
+      }
+    }
+  }
+  return $lines
+}
+
+# Sets each line's pads so that it meets the latest line, and returns how many
+# lines changed.
+proc pad_lines {root label} {
+  set lines [trunk_lines $root]
+  if {[llength $lines] < 2} {
+    return 0
+  }
+  set bare [lmap line $lines {expr {[lindex $line 1] - [lindex $line 2] * $::clock_pad_delay}}]
+  set latest [tcl::mathfunc::max {*}$bare]
+  set changed 0
+  foreach line $lines natural $bare {
+    lassign $line iterm mean pads
+    set wanted [expr {max(0, int(round(($latest - $natural) / $::clock_pad_delay)))}]
+    if {$wanted != $pads && abs($latest - $mean) > $::clock_balance_tolerance} {
+      add_pads [strip_pads $iterm] $wanted
+      incr changed
+    }
+  }
+  puts [format "Trunk of %s, %s: lines at %s ps, %d changed" [$root getName] $label \
+    [join [lmap line $lines {format %.0f [lindex $line 1]}] /] $changed]
+  return $changed
+}
+
+# Balances the trunk from ROOT on the parasitics of WIRES (placement or
+# global_routing), in up to ROUNDS rounds.
+proc balance_trunk {root wires rounds} {
+  set changed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -$wires
+    set round_changed [pad_lines $root "$wires wires, round $round"]
+    incr changed $round_changed
+    if {!$round_changed} {
+      break
+    }
+  }
+  return $changed
+}

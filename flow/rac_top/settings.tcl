@@ -74,9 +74,24 @@ set layer_adjustment 0.25
 set place_density   0.55
 
 # CLOCK TREE
-set clock_wire_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_ports     {clk apb_clk}
+set clock_trunk_taps 12               ;# regions, each under a tap buffer of the trunk
+set clock_region_least 400          ;# sinks a region holds at least
+set clock_plan_root BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_root_splitters 4         ;# buffers beside the root that start the lines
+set clock_root_direct 1            ;# farthest lines with a splitter of their own
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
+set clock_pad_delay 21             ;# ps at the slow corner, one pad buffer and its short wire, as routed
+set clock_balance_tolerance 8       ;# ps a branch may lie early against its latest sibling
+set clock_balance_rounds 3
+set clock_trunk_step 180           ;# um between repeaters of a trunk line, on the trunk's rule
+set clock_trunk_layers M6:M7
+set clock_trunk_rule {M1:M5 *1 M6:M7 *2 M8:M9 *1 Pad *1} ;# widths and spacings of the trunk's rule, by layer
+set clock_wire_layer M7               ;# the estimate of the trunk's lines, which are most of the tree's wire
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  25              ;# port registers of both levels must sit within 50 ps of one mean
 set clock_ndr       half
 set sram_clock_lead 2             ;# tree levels ahead of the leaves, see the plan
@@ -91,6 +106,7 @@ set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse
 
 # ROUTING
+set trunk_route_rounds 2           ;# balances of the trunk's lines on the global routes
 set route_iterations 64
 set route_time_limit 1800       ;# seconds
 set filler_cells {}
@@ -101,6 +117,7 @@ foreach tag {R L SL} {
 }
 
 # ECO
+set trunk_routed_rounds 2          ;# balances of the trunk's lines on the routed layout
 set eco_hold_margin 2              ;# ps, the sign-off reading against the router's, see the plan
 set eco_setup_margin 25            ;# ps, the router's setup read up to 18 ps above sign-off's at the top, on the fill ports
 set eco_route_time_limit 900    ;# seconds
