@@ -1,5 +1,6 @@
 # CONSTRAINTS
-check_constraints $results/reports/detail_place_setup.rpt [concat $func_untimed $async_inputs]
+# The spare flops' clock pins are tied low until a change in metal puts them on a tree.
+check_constraints $results/reports/detail_place_setup.rpt [concat $func_untimed $async_inputs spare_*/CLK]
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, so that its load and slew

@@ -14,11 +14,11 @@ read_spef $handoff/$design.spef
 # load set after the parasitics is timed wrongly until they are read again. The
 # scan enable is freed once the wires are read, since its budget counts from the
 # registers' clock arrival. Inputs that the RTL never reads drive nothing, and are
-# left out of the check.
+# left out of the check, as are the spare flops' tied clock pins.
 read_sdc $sdc_file
 free_scan_enable
 read_spef $handoff/$design.spef
-check_constraints $results/reports/final_setup.rpt [concat $func_untimed $async_inputs $unread_inputs]
+check_constraints $results/reports/final_setup.rpt [concat $func_untimed $async_inputs $unread_inputs spare_*/CLK]
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $results/reports/final_timing.rpt

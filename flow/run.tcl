@@ -35,6 +35,7 @@ set stages {
   6 scan_swap    SCAN       scan_swap.tcl
   7 global_place PLACEMENT  global_place.tcl
   8 scan_stitch  SCAN       scan_stitch.tcl
+  8_1 spares     SPARES     spares.tcl
   9 detail_place PLACEMENT  detail_place.tcl
   10 clock_tree  {CLOCK TREE} clock_tree.tcl
   11 global_route ROUTING   global_route.tcl

@@ -65,6 +65,22 @@ set scan_column     4.32
 set sync_first_stage {*stage1*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# SPARES
+# A group a pitch square, for a change in metal only. Flops come from the
+# first flavour, as the swapped scan flops do.
+set spare_cells {
+  flop SDFHx1_ASAP7_75t_L  2
+  nand NAND2x1_ASAP7_75t_R 2
+  nor  NOR2x1_ASAP7_75t_R  1
+  xor  XOR2x2_ASAP7_75t_R  1
+  aoi  AOI22x1_ASAP7_75t_R 1
+  inv  INVx2_ASAP7_75t_R   2
+  buf  BUFx4_ASAP7_75t_R   1
+}
+set spare_tie       TIELOx1_ASAP7_75t_R
+set spare_pitch     31.32           ;# 116 rows
+set spare_min_rows  0.05            ;# share of a pitch square in rows that earns it a group
+
 # PLACEMENT
 set func_untimed    {scan_out*}     ;# timed in shift mode, cut in the functional SDC
 set async_inputs    {rst_n apb_rst_n} ;# asynchronous, bounded by set_max_delay alone
