@@ -15,7 +15,9 @@ source $flow_dir/$design/settings.tcl
 # 12 um for the bank's faces, and half of a shared alley in the hub. A face
 # that looks onto the outline needs less, because its line pins sit level with
 # its own pins on that edge; its strip ends at the core edge and must still be
-# edge_room wide. Pin sides take a bit range after a bus name.
+# edge_room wide. Pin sides take a bit range after a bus name. Every logic cell
+# must have a spare group within spare_reach (um, along x and y), and the spares
+# must be spare_share of the cells.
 set targets(rac_bank) {
   utilization  {0.46 0.60}
   orientations {R0 MY}
@@ -28,6 +30,8 @@ set targets(rac_bank) {
                 north {fl_data[128:383]} south *}
   chains       {clk 2}
   channel      {}
+  spare_reach  18.0
+  spare_share  {0.01 0.02}
 }
 set targets(rac_top) {
   utilization  {0.0 0.60}
@@ -40,6 +44,8 @@ set targets(rac_top) {
   pin_sides    {west {clk rst_n req_* rsp_*} notch {fill_* miss_* xlat_* inv_*} south {apb_* scan_*}}
   chains       {clk 8 apb_clk 1}
   channel      12.0
+  spare_reach  34.0
+  spare_share  {0.01 0.02}
 }
 array set target $targets($design)
 
@@ -437,9 +443,12 @@ foreach {domain count} $target(chains) {
 
 set off_chain {}
 set kept 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[is_scan_flop $inst]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [expr {[is_scan_flop $inst] || [string match *DFF* $master]}]
+  } elseif {[is_scan_flop $inst]} {
     if {![dict exists $on_chain [$inst getName]]} {
       lappend off_chain [$inst getName]
     }
@@ -452,7 +461,103 @@ foreach inst $cells {
   }
 }
 verdict "flops on chains" [expr {[llength $off_chain] == 0}] \
-  "[dict size $on_chain] on chains, $kept asynchronous kept off, [llength $off_chain] others off[expr {[llength $off_chain] ? ", first [lindex $off_chain 0]" : ""}]"
+  "[dict size $on_chain] on chains, $kept asynchronous and $spare_flops spare kept off, [llength $off_chain] others off[expr {[llength $off_chain] ? ", first [lindex $off_chain 0]" : ""}]"
+
+# SPARES
+# Each group holds the cells that the settings list, every input held by the
+# group's tie cell and no output wired, so that the flops are on no chain or tree.
+set groups [dict create]
+set spare_count 0
+set logic {}
+set loose {}
+set moved {}
+foreach inst $cells {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![regexp {^(spare_\d+)_(\D+)\d*$} $name -> group kind]} {
+    if {[$master getType] eq "CORE"} {
+      lappend logic [box_of $inst]
+    }
+    continue
+  }
+  incr spare_count
+  dict lappend groups $group $inst
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+    lappend moved $name
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || [$driver getName] ne "${group}_tie"} {
+        lappend loose "$name/[[$iterm getMTerm] getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+              && [$master getType] ne "CORE_TIELOW"} {
+      lappend loose "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+set wanted {tie 1}
+foreach {kind master count} $spare_cells {
+  dict set wanted $kind $count
+}
+set partial {}
+set centres {}
+dict for {group insts} $groups {
+  set found [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    regexp {^spare_\d+_(\D+)\d*$} [$inst getName] -> kind
+    dict incr found $kind
+    lassign [box_of $inst] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+  }
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $wanted]} {
+    lappend partial $group
+  }
+  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+verdict "spare groups" [expr {[dict size $groups] > 0 && [llength $partial] == 0 && [llength $moved] == 0}] \
+  "[dict size $groups] groups, $spare_count cells, [llength $partial] incomplete, [llength $moved] not fixed[expr {[llength $partial] ? ", first [lindex $partial 0]" : ""}]"
+verdict "spare ties" [expr {[llength $loose] == 0}] \
+  "[llength $loose] spare pins wired to logic or open[expr {[llength $loose] ? ", first [lindex $loose 0]" : ""}]"
+
+set reach 0.0
+set farthest ""
+if {[llength $centres]} {
+  foreach box $logic {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre group_x group_y
+      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [format "(%.1f, %.1f)" $x $y]
+    }
+  }
+}
+if {[llength $centres]} {
+  set detail [format "%.1f um from the logic at %s to its nearest group, limit %.1f um" $reach $farthest $target(spare_reach)]
+} else {
+  set detail "no spare group"
+}
+verdict "spare reach" [expr {[llength $centres] > 0 && $reach <= $target(spare_reach)}] $detail
+
+set share [expr {double($spare_count) / max(1, [llength $logic] + $spare_count)}]
+lassign $target(spare_share) low high
+verdict "spare share" [expr {$share >= $low && $share <= $high}] \
+  [format "%.2f%% of %d cells, band %.0f-%.0f%%" [expr {100 * $share}] [expr {[llength $logic] + $spare_count}] [expr {100 * $low}] [expr {100 * $high}]]
 
 foreach key $pending {
   if {$key ni $failed_keys} {

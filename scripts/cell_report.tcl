@@ -8,13 +8,19 @@ set text [read [set channel [open $netlist]]]
 close $channel
 
 # COUNT
-array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0}
+array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0 spares 0 spare_registers 0}
 set macros {}
 set keywords {module input output inout wire reg assign endmodule supply0 supply1}
 # An instance line is a master, an instance name and an open parenthesis, which a
 # synthesized netlist ends the line with and a routed one follows with the pins.
-foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\(} $text] {
+# Spare cells are counted apart, so the shares are those of the logic.
+foreach {line master name} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(\S+)\s*\(} $text] {
     if {$master in $keywords} {
+        continue
+    }
+    if {[string match spare_* $name]} {
+        incr count(spares)
+        incr count(spare_registers) [regexp {^(DFF|SDF)} $master]
         continue
     }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
@@ -47,6 +53,8 @@ puts [format "%-24s %s" netlist $netlist]
 puts [format "%-24s %8d" "standard cells" $count(standard)]
 puts [format "%-24s %8d" "flip-flops and latches" $count(registers)]
 puts [format "%-24s %8d" "clock gates" $count(gates)]
+puts [format "%-24s %8d %6s%%" "spare cells" $count(spares) [share $count(spares) [expr {$count(standard) + $count(spares)}]]]
+puts [format "%-24s %8d" "spare flip-flops" $count(spare_registers)]
 foreach {flavour name} {L LVT R RVT SL SLVT} {
     puts [format "%-24s %8d %6s%%" $name $count($flavour) [share $count($flavour) $count(standard)]]
 }

@@ -320,7 +320,8 @@ for {set bit 0} {$bit < $chain_count} {incr bit} {
     "+scan_clock_$bit=[lsearch -exact $option(-clocks) $clock]"
 }
 
-# Every scan flop of every level reached must be on a chain.
+# Every scan flop of every level reached must be on a chain, save the spare
+# flops, whose inputs are tied until a change in metal uses them.
 set levels {}
 foreach key [array names traced] {
   set level [lindex [split $key |] 0]
@@ -330,11 +331,14 @@ foreach key [array names traced] {
 }
 foreach module $levels {
   set total 0
+  set spares 0
   set missed {}
   set plain {}
   foreach instance $modules($module) {
     set master $cell($module|$instance)
-    if {[is_scan_flop $master]} {
+    if {[string match spare_* $instance]} {
+      incr spares [expr {[is_scan_flop $master] || [string match DFF* $master]}]
+    } elseif {[is_scan_flop $master]} {
       incr total
       if {![info exists visited($module|$instance)]} {
         lappend missed $instance
@@ -343,7 +347,7 @@ foreach module $levels {
       lappend plain $instance
     }
   }
-  puts "$module: [expr {$total - [llength $missed]}] of $total scan flops on chains, [llength $plain] plain flops"
+  puts "$module: [expr {$total - [llength $missed]}] of $total scan flops on chains, [llength $plain] plain flops, $spares spare flops"
   if {[llength $missed]} {
     puts "  FAIL: [llength $missed] scan flops on no chain, first [lindex $missed 0]"
     incr failures

@@ -5,8 +5,9 @@ set text [read $channel]
 close $channel
 
 # The XOR gate halfway down the netlist becomes an XNOR of the same drive and Vt,
-# so that one output of the logic is inverted.
-set gates [regexp -all -indices -inline {\n\s*XOR2x\d+_ASAP7_75t_[A-Z]+\s} $text]
+# so that one output of the logic is inverted. Spare gates drive nothing and are
+# passed over.
+set gates [regexp -all -indices -inline {\n\s*XOR2x\d+_ASAP7_75t_[A-Z]+\s(?!spare_)} $text]
 if {[llength $gates] == 0} {
   error "no XOR gate in $input"
 }

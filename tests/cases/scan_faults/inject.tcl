@@ -6,7 +6,8 @@ close $channel
 
 # The scan flop halfway down the file, or for a clock fault the first one on a
 # net of the clk tree (not the apb_clk tree), so that its new clock differs from its old one.
-set flops [regexp -all -indices -inline {\n\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s[^;]*;} $text]
+# Spare flops are on no chain and are passed over.
+set flops [regexp -all -indices -inline {\n\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s(?!spare_)[^;]*;} $text]
 if {[llength $flops] == 0} {
   error "no scan flop in $input"
 }
