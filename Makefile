@@ -92,7 +92,8 @@ endef
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(LIB_SS) $(MACROS) $(DONT_USE) threads=$(LAYOUT_THREADS)
 
 .PHONY: all synth-bank synth-top place-bank bank-views place-top route-bank route-top pictures power-feeds model test early early-bank early-top \
-  equiv-bank equiv-bank-routed test-equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan cell-report signoff FORCE
+  equiv-bank equiv-bank-routed test-equiv-bank check-floorplan check-floorplan-top check-floorplan-final check-floorplan-top-final test-check-floorplan \
+  test-check-spares cell-report signoff FORCE
 all: synth-bank synth-top
 
 # SYNTHESIS: RAC_BANK
@@ -305,6 +306,19 @@ test-check-floorplan:
 	@grep -q 'FAILED: floorplan and scan check of rac_bank, 15 failures' $(BUILD)/floorplan_bad.log || \
 	  { tail -5 $(BUILD)/floorplan_bad.log; echo "the floorplan check failed, but not with the 15 failures of the case"; exit 1; }
 	@echo "failed as expected: 15 failures"
+
+# The spare check must fail on the placed bank with one group taken out, and on
+# the distance from the logic to the nearest group alone.
+SPARES_BAD := $(BUILD)/spares_bad
+test-check-spares: $(BANK_PLACED_DEF)
+	@mkdir -p $(SPARES_BAD)
+	@tclsh tests/cases/spares_group_removed/drop_group.tcl spare_02 $(BANK_PLACED_DEF) $(SPARES_BAD)/rac_bank.def
+	@echo "floorplan check of the bank without spare_02: $(SPARES_BAD)/check.log"
+	@if DESIGN=rac_bank DEF=$(SPARES_BAD)/rac_bank.def PENDING=/dev/null $(PNR) flow/check_floorplan.tcl \
+	  > $(SPARES_BAD)/check.log 2>&1; then echo "the floorplan check passed a bank without spare_02"; exit 1; fi
+	@grep -q '^FAIL  spare reach' $(SPARES_BAD)/check.log && grep -q 'rac_bank, 1 failures' $(SPARES_BAD)/check.log || \
+	  { grep -E '^FAIL|FAILED' $(SPARES_BAD)/check.log; echo "the floorplan check failed, but not on the spare reach alone"; exit 1; }
+	@echo "failed as expected: $$(grep '^FAIL  spare reach' $(SPARES_BAD)/check.log)"
 
 # The same checks on the routed layouts, where utilization counts the tree and
 # repair cells too.
@@ -562,7 +576,7 @@ OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-s
 ifeq ($(REVISION),final)
 OWN_CHECKS += power-feeds final-bad-inputs
 else
-OWN_CHECKS += test-check-floorplan test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
+OWN_CHECKS += test-check-floorplan test-check-spares test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
 endif
 RELEASE ?=
 SIGNOFF_OPTIONS := -j $(THREADS) $(if $(RELEASE),--release)
