@@ -464,12 +464,14 @@ verdict "flops on chains" [expr {[llength $off_chain] == 0}] \
   "[dict size $on_chain] on chains, $kept asynchronous and $spare_flops spare kept off, [llength $off_chain] others off[expr {[llength $off_chain] ? ", first [lindex $off_chain 0]" : ""}]"
 
 # SPARES
-# Each group holds the cells that the settings list, every input held by the
-# group's tie cell and no output wired, so that the flops are on no chain or tree.
+# Each group holds the cells that the settings list, fixed, with every input
+# held by the group's tie cell until a change in metal wires the cell into the
+# logic. Such a cell keeps its name and counts as in use. An open input fails.
 set groups [dict create]
 set spare_count 0
 set logic {}
-set loose {}
+set open {}
+set used [dict create]
 set moved {}
 foreach inst $cells {
   set name [$inst getName]
@@ -489,12 +491,15 @@ foreach inst $cells {
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
       set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
-      if {$driver eq "NULL" || [$driver getName] ne "${group}_tie"} {
-        lappend loose "$name/[[$iterm getMTerm] getName]"
+      set ports [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
+      if {$driver eq "NULL" && !$ports} {
+        lappend open "$name/[[$iterm getMTerm] getName]"
+      } elseif {$driver eq "NULL" || [$driver getName] ne "${group}_tie"} {
+        dict set used $name 1
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-              && [$master getType] ne "CORE_TIELOW"} {
-      lappend loose "$name/[[$iterm getMTerm] getName]"
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [$master getType] ne "CORE_TIELOW"
+              && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set used $name 1
     }
   }
 }
@@ -523,8 +528,8 @@ dict for {group insts} $groups {
 }
 verdict "spare groups" [expr {[dict size $groups] > 0 && [llength $partial] == 0 && [llength $moved] == 0}] \
   "[dict size $groups] groups, $spare_count cells, [llength $partial] incomplete, [llength $moved] not fixed[expr {[llength $partial] ? ", first [lindex $partial 0]" : ""}]"
-verdict "spare ties" [expr {[llength $loose] == 0}] \
-  "[llength $loose] spare pins wired to logic or open[expr {[llength $loose] ? ", first [lindex $loose 0]" : ""}]"
+verdict "spare ties" [expr {[llength $open] == 0}] \
+  "[llength $open] spare inputs open[expr {[llength $open] ? ", first [lindex $open 0]" : ""}], [dict size $used] spare cells in use"
 
 set reach 0.0
 set farthest ""
