@@ -16,8 +16,9 @@ source $flow_dir/$design/settings.tcl
 # that looks onto the outline needs less, because its line pins sit level with
 # its own pins on that edge; its strip ends at the core edge and must still be
 # edge_room wide. Pin sides take a bit range after a bus name. Every logic cell
-# must have a spare group within spare_reach (um, along x and y), and the spares
-# must be spare_share of the cells.
+# must have a spare group within spare_reach (um, along x and y). The spares are
+# 1 to 2% of a routed level's cells, and the band reaches 2.5% because a placed
+# level has no tree or hold buffers yet (the placed top has some 21,000 fewer cells).
 set targets(rac_bank) {
   utilization  {0.46 0.60}
   orientations {R0 MY}
@@ -31,7 +32,7 @@ set targets(rac_bank) {
   chains       {clk 2}
   channel      {}
   spare_reach  18.0
-  spare_share  {0.01 0.02}
+  spare_share  {0.01 0.025}
 }
 set targets(rac_top) {
   utilization  {0.0 0.60}
@@ -45,7 +46,7 @@ set targets(rac_top) {
   chains       {clk 8 apb_clk 1}
   channel      12.0
   spare_reach  34.0
-  spare_share  {0.01 0.02}
+  spare_share  {0.01 0.025}
 }
 array set target $targets($design)
 
@@ -562,7 +563,7 @@ verdict "spare reach" [expr {[llength $centres] > 0 && $reach <= $target(spare_r
 set share [expr {double($spare_count) / max(1, [llength $logic] + $spare_count)}]
 lassign $target(spare_share) low high
 verdict "spare share" [expr {$share >= $low && $share <= $high}] \
-  [format "%.2f%% of %d cells, band %.0f-%.0f%%" [expr {100 * $share}] [expr {[llength $logic] + $spare_count}] [expr {100 * $low}] [expr {100 * $high}]]
+  [format "%.2f%% of %d cells, band %g-%g%%" [expr {100 * $share}] [expr {[llength $logic] + $spare_count}] [expr {100 * $low}] [expr {100 * $high}]]
 
 foreach key $pending {
   if {$key ni $failed_keys} {
