@@ -56,6 +56,11 @@ what = "unread_input"
 names = ["lk_group"]
 reason = "the requester group of each lookup is a pin of the bank for the group-aware replacement of the final revision, and the base revision does not read it"
 
+# SPARES
+# The spare groups (spare_*) have no entry under [[allow]]. Their outputs drive no
+# net and their inputs are tied low by each group's own tie cell, and the
+# structure check finds nothing on them, so an entry would match no finding and fail.
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -58,6 +58,12 @@ model = ["model/sram/fakeram_256x64.sv", "model/sram/rac_sram_model.sv"]
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv", "model/sram/rac_sram_model.sv"]
 
+# SPARES
+# The spare groups (spare_*) have no entry under [[allow]]. Their outputs drive no
+# net and their inputs are tied low by each group's own tie cell, and the
+# structure check finds nothing on them, so an entry would match no finding and fail. The frozen
+# comparison above holds no cell, so it needs no except for them either.
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

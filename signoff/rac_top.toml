@@ -97,6 +97,11 @@ what = "unread_input"
 names = ["req_va[0]", "req_va[1]", "req_va[2]", "req_va[3]", "req_va[4]", "req_va[5]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "a request names a whole 64-byte line, so the offset bits of req_va are not read; registers are 32-bit words, so apb_paddr[1:0] are not read; the APB slave starts its access in the setup phase, the first cycle of psel, and so needs no penable"
 
+# SPARES
+# The spare groups (spare_*) have no entry under [[allow]]. Their outputs drive no
+# net and their inputs are tied low by each group's own tie cell, and the
+# structure check finds nothing on them, so an entry would match no finding and fail.
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
