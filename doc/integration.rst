@@ -200,9 +200,57 @@ chain  clock        bank chain              flops  scan_out against scan_in
 =====  ===========  ======================  =====  ========================
 
 Each bank chain holds 2,437 or 2,436 flops and each top segment 1,428 or 1,427.
-Only the ten asynchronous flops of the two reset synchronizers are off the chains
-(*Remote access cache: implementation plan*, Scan). The SRAM macros are on no chain
+Only the ten asynchronous flops of the two reset synchronizers and the spare flops
+(section Spare cells) are off the chains (*Remote access cache: implementation
+plan*, Scan). The SRAM macros are on no chain
 and can be reached through the diagnostic registers.
+
+Spare cells
+-----------
+
+Both levels of both revisions carry groups of spare cells for a change in metal
+only. A group holds two ``SDFHx1_ASAP7_75t_L`` scan flops, two ``NAND2x1``, one
+``NOR2x1``, one ``XOR2x2``, one ``AOI22x1``, two ``INVx2`` and one ``BUFx4`` (all
+``_ASAP7_75t_R``), and a ``TIELOx1_ASAP7_75t_R`` that holds every input of the
+group low. The groups stand on a square grid over the rows outside the macros, one
+near the middle of the rows of each square, fixed in place.
+
+==========  ======  =====  =====  ====================  ========  ===================
+level       groups  cells  flops  area                  pitch     reach
+==========  ======  =====  =====  ====================  ========  ===================
+rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18 um (17.0 worst)
+rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.5 worst)
+==========  ======  =====  =====  ====================  ========  ===================
+
+The figures are from a build of the base revision with the spares, not from the
+release run. The spares are 1.5% of the routed bank's cells and 1.4% of the top's,
+and are counted apart in our cell report. The reach is measured along x and y from any logic
+cell to the centre of its nearest group, and the floorplan and scan check holds it.
+Each bank copy carries its own 32 groups. Cells are named ``spare_G_KINDn`` (for
+example ``spare_07_nand1``), the tie cell ``spare_G_tie`` and its net
+``spare_G_low``. The layout's spares report lists each group's centre. The spare
+flops' clock, data and scan pins are tied low, so they are on no scan chain and are
+no sinks of the clock tree, and the chain lengths above leave them out.
+
+A change in metal only uses them as follows:
+
+- Take cells from the groups nearest the logic to be changed. A used cell keeps its
+  name, so that one pattern, ``spare_*``, names every spare in the frozen comparison
+  of the changed layout, which holds the placement and base layers of the released
+  one and lists ``spare_*`` as its exception for the netlist.
+- On the routed database, take each input to be used off the group's ``spare_G_low``
+  net and connect it to its new net, and connect the outputs to their loads. Inputs
+  that the change does not need stay tied.
+- A spare flop's clock pin goes to a leaf net of its clock's tree near the group
+  (``clk``, or ``apb_clk`` at the top). Its SE stays on the tie net for a plain
+  register. For a register with enable, SE is the enable, the new data goes to SI,
+  and QN returns to D through a spare inverter. The flop's output is QN.
+- Route only the changed nets: incremental global routing, the wires of each
+  changed net removed, and detailed routing. No cell moves, so only metal and via
+  layers change. The layout is then extracted and timed again, since a new sink on
+  the tree and the new wires move the skew and slack near the group.
+- The floorplan and scan check counts the spare cells that are wired into the
+  logic as in use, and fails on a spare input left open.
 
 Supply and IR drop
 ------------------
