@@ -303,9 +303,9 @@ test-check-floorplan:
 	@echo "floorplan check on tests/cases/floorplan_bad: $(BUILD)/floorplan_bad.log"
 	@if DESIGN=rac_bank DEF=tests/cases/floorplan_bad/rac_bank.def PENDING=/dev/null $(PNR) flow/check_floorplan.tcl \
 	  > $(BUILD)/floorplan_bad.log 2>&1; then echo "the floorplan check passed a bad bank"; exit 1; fi
-	@grep -q 'FAILED: floorplan and scan check of rac_bank, 15 failures' $(BUILD)/floorplan_bad.log || \
-	  { tail -5 $(BUILD)/floorplan_bad.log; echo "the floorplan check failed, but not with the 15 failures of the case"; exit 1; }
-	@echo "failed as expected: 15 failures"
+	@grep -q 'FAILED: floorplan and scan check of rac_bank, 16 failures' $(BUILD)/floorplan_bad.log || \
+	  { tail -5 $(BUILD)/floorplan_bad.log; echo "the floorplan check failed, but not with the 16 failures of the case"; exit 1; }
+	@echo "failed as expected: 16 failures"
 
 # The spare check must fail on the placed bank with one group taken out, and on
 # the distance from the logic to the nearest group alone.

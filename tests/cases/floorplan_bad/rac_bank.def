@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 133056 156870 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2424 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 155520 N DO 2424 BY 1 STEP 54 0 ;
-COMPONENTS 10 ;
+COMPONENTS 11 ;
     - u_data0.u_macro fakeram_256x128 + FIXED ( 17080 61008 ) N ;
     - u_data1.u_macro fakeram_256x128 + FIXED ( 49800 61008 ) N ;
     - u_data2.u_macro fakeram_256x128 + FIXED ( 82520 61008 ) E ;
@@ -17,6 +17,7 @@ COMPONENTS 10 ;
     - second_flop SDFHx1_ASAP7_75t_L + PLACED ( 16000 80000 ) N ;
     - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 10000 20000 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
+    - spare_0_inv0 INVx2_ASAP7_75t_R + FIXED ( 120000 150000 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
