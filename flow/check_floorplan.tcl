@@ -533,8 +533,9 @@ verdict "spare ties" [expr {[llength $open] == 0}] \
   "[llength $open] spare inputs open[expr {[llength $open] ? ", first [lindex $open 0]" : ""}], [dict size $used] spare cells in use"
 
 set reach 0.0
-set farthest ""
+set detail "no spare group"
 if {[llength $centres]} {
+  set farthest ""
   foreach box $logic {
     lassign $box x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
@@ -552,11 +553,7 @@ if {[llength $centres]} {
       set farthest [format "(%.1f, %.1f)" $x $y]
     }
   }
-}
-if {[llength $centres]} {
   set detail [format "%.1f um from the logic at %s to its nearest group, limit %.1f um" $reach $farthest $target(spare_reach)]
-} else {
-  set detail "no spare group"
 }
 verdict "spare reach" [expr {[llength $centres] > 0 && $reach <= $target(spare_reach)}] $detail
 
