@@ -224,7 +224,8 @@ rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.5 wo
 
 The figures are from a build of the base revision with the spares, not from the
 release run. The spares are 1.5% of the routed bank's cells and 1.4% of the top's,
-and are counted apart in our cell report. The reach is measured along x and y from any logic
+and are counted apart in our cell report. The final revision has the same groups,
+at 1.4% and 1.3% of its cells, with the farthest logic 17.3 and 32.5 um from a group. The reach is measured along x and y from any logic
 cell to the centre of its nearest group, and the floorplan and scan check holds it.
 Each bank copy carries its own 32 groups. Cells are named ``spare_G_KINDn`` (for
 example ``spare_07_nand1``), the tie cell ``spare_G_tie`` and its net
