@@ -239,9 +239,11 @@ A change in metal only uses them as follows:
   name, so that one pattern, ``spare_*``, names every spare in the frozen comparison
   of the changed layout, which holds the placement and base layers of the released
   one and lists ``spare_*`` as its exception for the netlist.
-- On the routed database, take each input to be used off the group's ``spare_G_low``
-  net and connect it to its new net, and connect the outputs to their loads. Inputs
-  that the change does not need stay tied.
+- On the routed database, clear dont_touch on each cell to be used and on its
+  group's ``spare_G_low`` net, since a pin of a dont_touch cell cannot be
+  disconnected. Then take each input to be used off that net, connect it to its new
+  net, and connect the outputs to their loads. Inputs that the change does not need
+  stay tied.
 - A spare flop's clock pin goes to a leaf net of its clock's tree near the group
   (``clk``, or ``apb_clk`` at the top). Its SE stays on the tie net for a plain
   register. For a register with enable, SE is the enable, the new data goes to SI,
@@ -252,6 +254,13 @@ A change in metal only uses them as follows:
   the tree and the new wires move the skew and slack near the group.
 - The floorplan and scan check counts the spare cells that are wired into the
   logic as in use, and fails on a spare input left open.
+
+A trial on the routed base bank wired ``spare_02_buf0`` onto a logic net this way.
+The incremental route left no violation, and sign-off's routing check passed. A
+frozen comparison with the released bank that kept the placement, the base layers
+and the netlist, with ``spare_*`` as its exception, passed with one change allowed,
+no cell added, moved or resized, and two nets rerouted. The floorplan and scan
+check counted one spare cell in use.
 
 Supply and IR drop
 ------------------
