@@ -257,10 +257,10 @@ A change in metal only uses them as follows:
 
 A trial on the routed base bank wired ``spare_02_buf0`` onto a logic net this way.
 The incremental route left no violation, and sign-off's routing check passed. A
-frozen comparison with the released bank that kept the placement, the base layers
-and the netlist, with ``spare_*`` as its exception, passed with one change allowed,
-no cell added, moved or resized, and two nets rerouted. The floorplan and scan
-check counted one spare cell in use.
+frozen comparison with the bank before the change, keeping the placement, the base
+layers and the netlist with ``spare_*`` as its exception, passed with one change
+allowed, no cell added, moved or resized, and two nets rerouted. The floorplan and
+scan check counted one spare cell in use.
 
 Supply and IR drop
 ------------------
