@@ -35,7 +35,8 @@ this kit (0.594 against 0.648 um).
 Every input of a group is on the net of the group's tie cell, the flops' clock and
 scan pins included. The flops are therefore no sinks of the clock tree and no links
 of a scan chain. The outputs are left open. The cells and the tie net are marked
-dont_touch, so repair neither sizes nor removes them.
+dont_touch, so repair neither sizes nor removes them, and a change in metal clears
+that mark on the cells it uses before it rewires them.
 
 Grid and pitch
 ~~~~~~~~~~~~~~
@@ -54,7 +55,7 @@ in groups of eleven, N groups over the core area A outside the macros give a pit
 of sqrt(A / N) for whole squares. The bank's rows lie in alleys 10 to 18.7 um wide
 and the top's in 12 um channels and strips, so many squares are only partly rows
 and still earn a group. The pitch was therefore raised to the row multiple at which
-the grid gives N groups. In trials, 14.58 um gave the bank 45 groups and 27.0 um
+the grid gives N groups. In trials, 14.58 um gave the bank 47 groups and 27.0 um
 gave the top 113.
 
 ====================================  ======================  ======================
