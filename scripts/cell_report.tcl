@@ -28,15 +28,26 @@ foreach lef $lefs {
 }
 
 # COUNT
-array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0}
+array set count {standard 0 registers 0 gates 0 L 0 R 0 SL 0 spares 0 spare_registers 0}
 set macros {}
 set keywords {module input output inout wire reg assign endmodule supply0 supply1}
 # An instance line is a master, an instance name and an open parenthesis, which a
 # synthesized netlist ends the line with and a routed one follows with the pins.
-set area [dict create standard 0.0]
+# Spare cells are counted apart, so the shares are those of the logic.
+set area [dict create standard 0.0 spares 0.0]
 set unsized {}
-foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\S+\s*\(} $text] {
+foreach {line master name} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(\S+)\s*\(} $text] {
     if {$master in $keywords} {
+        continue
+    }
+    if {[string match spare_* $name]} {
+        incr count(spares)
+        incr count(spare_registers) [regexp {^(DFF|SDF)} $master]
+        if {[dict exists $size $master]} {
+            dict set area spares [expr {[dict get $area spares] + [dict get $size $master]}]
+        } elseif {[llength $lefs]} {
+            dict set unsized $master 1
+        }
         continue
     }
     if {[llength $lefs]} {
@@ -81,6 +92,8 @@ puts [format "%-24s %8d" "clock gates" $count(gates)]
 foreach {flavour name} {L LVT R RVT SL SLVT} {
     puts [format "%-24s %8d %6s%%" $name $count($flavour) [share $count($flavour) $count(standard)]]
 }
+puts [format "%-24s %8d %6s%%" "spare cells" $count(spares) [share $count(spares) [expr {$count(standard) + $count(spares)}]]]
+puts [format "%-24s %8d" "spare flip-flops" $count(spare_registers)]
 dict for {master number} $macros {
     puts [format "%-24s %8d" $master $number]
 }
@@ -90,6 +103,7 @@ if {[dict size $unsized]} {
 }
 if {[llength $lefs]} {
     puts [format "%-24s %12.2f um2" "standard cell area" [dict get $area standard]]
+    puts [format "%-24s %12.2f um2" "spare cell area" [dict get $area spares]]
     dict for {master number} $macros {
         puts [format "%-24s %12.2f um2" "$master area" [expr {$number * [dict get $area $master]}]]
     }
