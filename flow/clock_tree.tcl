@@ -141,22 +141,52 @@ proc trunk_net {net} {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Points spread evenly along the way from (X, Y) to (TO_X, TO_Y), along FIRST (x or y) first.
+proc line_points {x y to_x to_y count first} {
+  set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1)}]
+    set run [expr {$first eq "x" ? abs($to_x - $x) : abs($to_y - $y)}]
+    if {$first eq "x"} {
+      if {$along <= $run} {
+        set point [list [expr {$x + ($to_x > $x ? $along : -$along)}] $y]
+      } else {
+        set point [list $to_x [expr {$y + ($to_y > $y ? $along - $run : $run - $along)}]]
+      }
+    } else {
+      if {$along <= $run} {
+        set point [list $x [expr {$y + ($to_y > $y ? $along : -$along)}]]
+      } else {
+        set point [list [expr {$x + ($to_x > $x ? $along - $run : $run - $along)}] $to_y]
+      }
+    }
+    lappend points [lmap value $point {expr {int($value)}}]
+  }
+  return $points
+}
+
 # Joins ITERM to NET, with repeaters spread evenly along the way from (X, Y) where
 # it is longer than a repeater step.
 proc reach {net x y iterm name} {
   lassign [pin_centre $iterm] to_x to_y
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set run_x [expr {abs($to_x - $x)}]
-  set length [expr {$run_x + abs($to_y - $y)}]
+  set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
   set repeaters [expr {int($length / ($::clock_trunk_step * $units))}]
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set along [expr {$index * $length / ($repeaters + 1)}]
-    if {$along <= $run_x} {
-      set point [list [expr {$x + ($to_x > $x ? $along : -$along)}] $y]
-    } else {
-      set point [list $to_x [expr {$y + ($to_y > $y ? $along - $run_x : $run_x - $along)}]]
+  # Of the two ways round the corner, the one with fewer repeaters over a block
+  # or macro, since those would be moved off the line.
+  set best ""
+  foreach first {x y} {
+    set points [line_points $x $y $to_x $to_y $repeaters $first]
+    set blocked [llength [lmap point $points {expr {[clear_point {*}$point] eq $point ? [continue] : 1}}]]
+    if {$best eq "" || $blocked < [lindex $best 0]} {
+      set best [list $blocked $points]
     }
-    set repeater [new_clock_cell $::clock_trunk_buffer ${name}_$index {*}[lmap value $point {expr {int($value)}}] $net]
+  }
+  set index 0
+  foreach point [lindex $best 1] {
+    incr index
+    set repeater [new_clock_cell $::clock_trunk_buffer ${name}_$index {*}$point $net]
     set net [[$repeater findITerm Y] getNet]
     trunk_net $net
   }
@@ -170,6 +200,7 @@ foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
   set port_net [[$block findBTerm $clock_port] getNet]
   set sinks {}
   set block_pins {}
+  set early_sinks [dict create]
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal]} {
@@ -179,9 +210,19 @@ foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
       lappend block_pins $iterm
       continue
     }
-    lappend sinks [tree_item $iterm]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+    set early ""
+    foreach {pattern lead} $clock_early_sinks {
+      if {[string match $pattern [$inst getName]]} {
+        set early $pattern
+      }
+    }
+    if {$early ne ""} {
+      dict lappend early_sinks $early [tree_item $iterm]
+    } else {
+      lappend sinks [tree_item $iterm]
     }
   }
   lassign [pin_centre [lindex [[$block findBTerm $clock_port] getBPins] 0]] port_x port_y
@@ -204,6 +245,31 @@ foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
     lappend targets [list [$tap findITerm A] ${clock_port}_trunk_$index]
     lassign [$tap getLocation] tap_x tap_y
     puts [format "%s tap %d at (%.1f, %.1f) for %d sinks" $clock_port $index [microns $tap_x] [microns $tap_y] [llength $region]]
+  }
+
+  # Sinks that the settings clock ahead of the rest get regions of their own.
+  dict for {pattern items} $early_sinks {
+    set tap [new_clock_cell $clock_trunk_buffer ${clock_port}_early_[incr index] {*}[centre_of $items] ""]
+    set tap_net [[$tap findITerm Y] getNet]
+    foreach item $items {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $tap_net
+    }
+    lappend tree_nets $tap_net
+    lappend targets [list [$tap findITerm A] ${clock_port}_trunk_$index]
+    puts [format "%s early tap %d for %d sinks of %s" $clock_port $index [llength $items] $pattern]
+  }
+
+  # Each SRAM's clock pin gets a line of its own and a buffer at the pin, and the
+  # balance aims it ahead of the registers for the hold that its inputs ask.
+  if {$clock_port eq [lindex $clock_ports 0]} {
+    foreach entry $sram_pins {
+      lassign $entry pin old_net
+      set name [regsub -all {\W} [[$pin getInst] getName] _]
+      set buffer [new_clock_cell $clock_sram_buffer sram_$name {*}[pin_centre $pin] ""]
+      $pin connect [[$buffer findITerm Y] getNet]
+      lappend targets [list [$buffer findITerm A] ${clock_port}_sram_$name]
+    }
   }
 
   # Each bank's clock pin gets a line of its own and a strong buffer at the pin,
@@ -296,7 +362,7 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-foreach entry $sram_pins {
+foreach entry [expr {$clock_trunk_taps > 0 ? {} : $sram_pins}] {
   lassign $entry pin old_net
   lassign [pin_centre $pin] pin_x pin_y
   set leaf_driver NULL
@@ -563,8 +629,14 @@ report_wns > $results/reports/clock_tree_before_repair.rpt
 report_worst_slack -min >> $results/reports/clock_tree_before_repair.rpt
 
 # REPAIR
+# The delay cells serve hold alone. Let into every repair, they also stood as the
+# buffers that slew, wire-length and setup repair chose: 2,205 of the top's 8,943
+# in v1.0.2 (record baseline_1_1).
+set_dont_use $hold_cells
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 50
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 50
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 

@@ -9,7 +9,9 @@ buffer_ports -inputs -outputs
 
 # REPAIR
 estimate_parasitics -placement
+set_dont_use $hold_cells
 repair_design
+unset_dont_use $hold_cells
 
 # LEGAL PLACEMENT
 detailed_placement

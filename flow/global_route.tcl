@@ -42,8 +42,11 @@ if {[llength $trunk_roots]} {
 
 # REPAIR
 global_route -start_incremental
+set_dont_use $hold_cells
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 50
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 50
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/global_route_congestion_final.rpt
 check_placement -verbose

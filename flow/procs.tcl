@@ -398,7 +398,9 @@ proc cell_output {inst} {
 
 # Sum and count of the clock arrivals (midway between early and late, at the slow
 # corner, as the port budgets count them) of the registers under a tree cell, a
-# bank counting as its pin's arrival and its view's mean latency.
+# bank counting as its pin's arrival and its view's mean latency. An SRAM and a
+# register that the settings clock early count later by their lead, so that the
+# balance aims them that much ahead.
 proc line_sum {inst} {
   set sum 0.0
   set count 0
@@ -417,8 +419,17 @@ proc line_sum {inst} {
     if {$arrival eq ""} {
       continue
     }
-    if {[[$load getMaster] getType] eq "BLOCK"} {
+    set master [[$load getMaster] getName]
+    if {$master in $::sram_masters} {
+      set arrival [expr {$arrival + $::clock_sram_lead_ps}]
+    } elseif {[[$load getMaster] getType] eq "BLOCK"} {
       set arrival [expr {$arrival + $::bank_latency}]
+    } else {
+      foreach {pattern lead} $::clock_early_sinks {
+        if {[string match $pattern [$load getName]]} {
+          set arrival [expr {$arrival + $lead}]
+        }
+      }
     }
     set sum [expr {$sum + $arrival}]
     incr count

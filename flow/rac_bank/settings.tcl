@@ -68,6 +68,9 @@ set place_density   0.62
 
 # CLOCK TREE
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_sram_lead_ps 40
+set clock_early_sinks {}
 set clock_ports     {clk}
 set clock_trunk_taps 0                ;# regions, each under a tap buffer of the trunk
 set clock_region_least 400          ;# sinks a region holds at least

@@ -91,6 +91,9 @@ set place_density   0.55
 
 # CLOCK TREE
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_sram_lead_ps 40          ;# SRAMs clocked ahead of the registers, for the hold of their inputs
+set clock_early_sinks {u_hub.u_fill.g_slot* 20} ;# fill slots ahead of the rest, for the hold of the fill inputs
 set clock_ports     {clk apb_clk}
 set clock_trunk_taps 12               ;# regions, each under a tap buffer of the trunk
 set clock_region_least 400          ;# sinks a region holds at least
