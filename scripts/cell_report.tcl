@@ -36,6 +36,42 @@ if {$count(standard) == 0} {
     exit 1
 }
 
+# GATED REGISTERS
+# A register is behind a gate when its clock net comes from a gate's output,
+# directly or through the buffers and inverters of a clock tree.
+set gated {}
+set drives {}
+foreach {whole master pins} [regexp -all -inline {\n\s*([A-Za-z_]\w*)\s+\S+\s*\(([^;]*)\);} $text] {
+    if {[string match ICG* $master] && [regexp {\.GCLK\(\s*([^\s)]+)} $pins -> net]} {
+        dict set gated $net 1
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [regexp {\.A\(\s*([^\s)]+)} $pins -> input]
+              && [regexp {\.Y\(\s*([^\s)]+)} $pins -> output]} {
+        dict lappend drives $input $output
+    } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master] && [regexp {\.CLK\(\s*([^\s)]+)} $pins -> net]} {
+        dict incr clocked $net
+    }
+}
+set pending [dict keys $gated]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $drives $net]} {
+        foreach output [dict get $drives $net] {
+            if {![dict exists $gated $output]} {
+                dict set gated $output 1
+                lappend pending $output
+            }
+        }
+    }
+}
+set count(behind) 0
+if {[info exists clocked]} {
+    dict for {net number} $clocked {
+        if {[dict exists $gated $net]} {
+            incr count(behind) $number
+        }
+    }
+}
+
 # REPORT
 proc share {part whole} {
     if {$whole == 0} {
@@ -47,6 +83,7 @@ puts [format "%-24s %s" netlist $netlist]
 puts [format "%-24s %8d" "standard cells" $count(standard)]
 puts [format "%-24s %8d" "flip-flops and latches" $count(registers)]
 puts [format "%-24s %8d" "clock gates" $count(gates)]
+puts [format "%-24s %8d %6s%%" "registers behind gates" $count(behind) [share $count(behind) $count(registers)]]
 foreach {flavour name} {L LVT R RVT SL SLVT} {
     puts [format "%-24s %8d %6s%%" $name $count($flavour) [share $count($flavour) $count(standard)]]
 }
