@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-20 12:56:08.381815566 +0000
-+++ b/rtl/rac_bank.sv	2026-12-20 12:56:08.391135482 +0000
+--- a/rtl/rac_bank.sv	2026-12-21 15:56:25.772096785 +0000
++++ b/rtl/rac_bank.sv	2026-12-21 15:56:25.782253300 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -273,8 +273,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // The hub takes every report at once, so the report buffer holds two only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-20 12:56:08.381933940 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-20 12:56:08.387931090 +0000
+--- a/rtl/rac_bank_compare.sv	2026-12-21 15:56:25.772214987 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-21 15:56:25.780907487 +0000
 @@ -12,27 +12,45 @@
    input  logic                  clear,
    input  logic                  lane_write,
@@ -395,7 +395,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-20 12:56:08.388079734 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-21 15:56:25.781001853 +0000
 @@ -0,0 +1,65 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -464,7 +464,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-20 12:56:08.391238666 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-21 15:56:25.782322109 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -590,7 +590,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-20 12:56:08.382059225 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-21 15:56:25.772352064 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -654,9 +654,9 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-20 12:56:08.382550975 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-20 12:56:08.391322093 +0000
-@@ -37,5 +37,6 @@
+--- a/rtl/rac_pkg.sv	2026-12-21 15:56:25.773697447 +0000
++++ b/rtl/rac_pkg.sv	2026-12-21 15:56:25.782374177 +0000
+@@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
    localparam logic [2:0] DIAG_CHECK = 3'd5;
@@ -664,8 +664,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-20 12:56:08.382593050 +0000
-+++ b/rtl/rac_regs.sv	2026-12-20 12:56:08.389106166 +0000
+--- a/rtl/rac_regs.sv	2026-12-21 15:56:25.773747611 +0000
++++ b/rtl/rac_regs.sv	2026-12-21 15:56:25.781649969 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -686,14 +686,14 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-20 12:56:08.382645881 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-20 12:56:08.389483270 +0000
-@@ -99,7 +99,7 @@
-         lane_last <= 3'd0;
-       else if (macro == DIAG_TAG)
-         lane_last <= 3'd7;
--      else if (macro == DIAG_CHECK)
-+      else if (macro == DIAG_CHECK || macro == DIAG_STATE)
-         lane_last <= 3'd1;
-       else
-         lane_last <= 3'd3;
+--- a/rtl/rac_regs_diag.sv	2026-12-21 15:56:25.773805249 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-21 15:56:25.782441072 +0000
+@@ -115,7 +115,7 @@
+       lane_last <= 3'd0;
+     else if (macro == DIAG_TAG)
+       lane_last <= 3'd7;
+-    else if (macro == DIAG_CHECK)
++    else if (macro == DIAG_CHECK || macro == DIAG_STATE)
+       lane_last <= 3'd1;
+     else
+       lane_last <= 3'd3;

@@ -2,6 +2,7 @@
 module rac_apb_slave (
   input  logic        clk,              // apb_clk
   input  logic        rst_n,            // from the APB reset synchronizer
+  input  logic        scan_en,
 
   // APB
   input  logic        psel,
@@ -92,17 +93,30 @@ module rac_apb_slave (
   end
 
   // HELD ACCESS
-  always_ff @(posedge clk) begin
-    if (start) begin
-      bus_write <= pwrite;
-      bus_addr  <= paddr;
-      bus_wdata <= pwdata;
-    end
+  logic access_clk;
+  logic read_clk;
+
+  rac_clock_gate u_access_gate (
+    .clk    (clk),
+    .enable (start),
+    .scan_en(scan_en),
+    .gclk   (access_clk)
+  );
+
+  rac_clock_gate u_read_gate (
+    .clk    (clk),
+    .enable (state == WAIT_ACK && ack_seen),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    bus_write <= pwrite;
+    bus_addr  <= paddr;
+    bus_wdata <= pwdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT_ACK && ack_seen)
-      prdata <= bus_rdata;
-  end
+  always_ff @(posedge read_clk)
+    prdata <= bus_rdata;
 
 endmodule

@@ -1,9 +1,12 @@
 // Two-entry valid/ready stage with registered ready, valid and data.
-module rac_hop #(
+module rac_hop
+  import rac_pkg::*;
+#(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -18,6 +21,9 @@ module rac_hop #(
   logic             pop;
   logic             head_free;
   logic             full_next;
+  logic             head_load;
+  logic             spare_load;
+  logic [WIDTH-1:0] head_next;
 
   assign push      = in_valid && in_ready;
   assign pop       = out_valid && out_ready;
@@ -46,16 +52,45 @@ module rac_hop #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid)
-      out_data <= spare_data;
-    else if (head_free && push)
-      out_data <= in_data;
-  end
+  // A stage narrower than GATE_MIN_BITS keeps the free clock and holds its data
+  // by the enables.
+  assign head_load  = head_free && (spare_valid || push);
+  assign spare_load = push && (spare_valid || !head_free);
+  assign head_next  = spare_valid ? spare_data : in_data;
 
-  always_ff @(posedge clk) begin
-    if (push && (spare_valid || !head_free))
+  if (WIDTH >= GATE_MIN_BITS) begin : g_gated
+    logic head_clk;
+    logic spare_clk;
+
+    rac_clock_gate u_head_gate (
+      .clk    (clk),
+      .enable (head_load),
+      .scan_en(scan_en),
+      .gclk   (head_clk)
+    );
+
+    rac_clock_gate u_spare_gate (
+      .clk    (clk),
+      .enable (spare_load),
+      .scan_en(scan_en),
+      .gclk   (spare_clk)
+    );
+
+    always_ff @(posedge head_clk)
+      out_data <= head_next;
+
+    always_ff @(posedge spare_clk)
       spare_data <= in_data;
+  end else begin : g_held
+    always_ff @(posedge clk) begin
+      if (head_load)
+        out_data <= head_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_load)
+        spare_data <= in_data;
+    end
   end
 
   // CHECKS

@@ -123,6 +123,7 @@ module rac_hub
     rac_hop #(.WIDTH(ID_BITS + 1)) u_buffer (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .in_valid (rpt_valid[b]),
       .in_ready (rpt_ready[b]),
       .in_data  ({rpt_id[b], rpt_miss[b]}),
@@ -157,6 +158,7 @@ module rac_hub
   rac_hub_slots u_slots (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hq_valid     (hq_valid),
     .hq_id        (hq_id),
     .hq_request   ({hq_va, hq_pid, hq_key, hq_group, hq_tag}),
@@ -211,6 +213,7 @@ module rac_hub
   rac_hub_tlb u_tlb (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .init_done    (init_done),
     .epoch        (epoch),
     .inv_busy     (inv_busy),
@@ -294,6 +297,7 @@ module rac_hub
   rac_hop #(.WIDTH(XRSP_BITS)) u_response (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (xlat_rsp_valid && core_ready),
     .in_ready (response_ready),
     .in_data  ({xlat_rsp_vpn, xlat_rsp_pid, xlat_rsp_key, xlat_rsp_epoch, xlat_rsp_ppn, xlat_rsp_fault}),
@@ -322,6 +326,7 @@ module rac_hub
   rac_hub_wait u_wait (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .epoch         (epoch),
     .alloc_valid   (wait_take),
     .alloc_ready   (wait_room),
@@ -385,14 +390,23 @@ module rac_hub
       stage_valid <= wait_miss_take || slot_miss_take || (stage_valid && !stage_sent);
   end
 
-  always_ff @(posedge clk) begin
-    if (wait_miss_take || slot_miss_take)
-      stage <= {miss_ppn, miss_request[REQTAG_BITS+GROUP_BITS+KEY_BITS+PID_BITS +: 6], miss_request, miss_stamp};
-  end
+  // The stage's enable is the miss decision itself, which ends late in the cycle.
+  logic stage_clk;
+
+  rac_clock_gate u_stage_gate (
+    .clk    (clk),
+    .enable (wait_miss_take || slot_miss_take),
+    .scan_en(scan_en),
+    .gclk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    stage <= {miss_ppn, miss_request[REQTAG_BITS+GROUP_BITS+KEY_BITS+PID_BITS +: 6], miss_request, miss_stamp};
 
   rac_hop #(.WIDTH(MISS_BITS)) u_miss (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (stage_valid && epoch_room[stage_epoch]),
     .in_ready (miss_in_ready),
     .in_data  (stage),
@@ -409,6 +423,7 @@ module rac_hub
   rac_hop #(.WIDTH(XREQ_BITS)) u_request (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (send_take),
     .in_ready (send_ready),
     .in_data  ({send_vpn, send_pid, send_key, epoch}),
@@ -425,6 +440,7 @@ module rac_hub
   rac_hop #(.WIDTH(REQTAG_BITS)) u_fault (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (fault_take),
     .in_ready (fault_ready),
     .in_data  (fault_tag),
@@ -468,6 +484,7 @@ module rac_hub
   rac_hub_epochs u_epochs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .core_ready    (core_ready),
     .inv_valid     (inv_valid),
     .inv_ready     (inv_ready),

@@ -6,6 +6,7 @@ module rac_hub_epochs
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  core_ready,
 
   // SHOOTDOWN PORT
@@ -170,11 +171,18 @@ module rac_hub_epochs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (inv_take) begin
-      iv_pid <= inv_pid;
-      iv_key <= inv_key;
-    end
+  logic owner_clk;
+
+  rac_clock_gate u_owner_gate (
+    .clk    (clk),
+    .enable (inv_take),
+    .scan_en(scan_en),
+    .gclk   (owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
+    iv_pid <= inv_pid;
+    iv_key <= inv_key;
   end
 
   // INTERFACE CHECKS

@@ -170,12 +170,23 @@ module rac_hub_fill
   logic [BANKS-1:0][SLOTS-1:0] header_slot;
   logic [3:0][SLOTS-1:0]       quarter_slot;
 
-  always_ff @(posedge clk) begin
+  // The pointers share one gate, which also opens under reset. Its enable waits
+  // for the banks' readies, which come a long way.
+  logic forward_clk;
+
+  rac_clock_gate u_forward_gate (
+    .clk    (clk),
+    .enable (forward_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
     if (!rst_n) begin
       forward_slot <= '0;
       header_slot  <= '0;
       quarter_slot <= '0;
-    end else if (forward_load) begin
+    end else begin
       forward_slot <= head_slot;
       header_slot  <= {BANKS{head_slot}};
       quarter_slot <= {4{head_slot}};

@@ -8,6 +8,7 @@ module rac_hub_slots
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // REQUESTS
   input  logic                          hq_valid,
@@ -156,6 +157,7 @@ module rac_hub_slots
   rac_hub_round_robin #(.WIDTH(SLOTS)) u_miss_choice (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en(scan_en),
     .request(translated),
     .advance(miss_take),
     .grant  (miss_slot)
@@ -164,6 +166,7 @@ module rac_hub_slots
   rac_hub_round_robin #(.WIDTH(SLOTS)) u_wait_choice (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en(scan_en),
     .request(untranslated),
     .advance(wait_take),
     .grant  (wait_slot)
@@ -255,14 +258,34 @@ module rac_hub_slots
   end
 
   // SLOT DATA
-  always_ff @(posedge clk) begin
-    if (result_current) begin
-      found[result_id] <= result_hit;
-      stamp[result_id] <= result_epoch;
-      ppn[result_id]   <= result_ppn;
-    end
-    if (new_valid)
-      request[new_id] <= new_request;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic                         result_clk;
+    logic                         request_clk;
+    logic [PPN_BITS+EPOCH_BITS:0] held_result;
+    logic [REQUEST_BITS-1:0]      held_request;
+
+    rac_clock_gate u_result_gate (
+      .clk    (clk),
+      .enable (result_current && result_id == ID_BITS'(i)),
+      .scan_en(scan_en),
+      .gclk   (result_clk)
+    );
+
+    rac_clock_gate u_request_gate (
+      .clk    (clk),
+      .enable (new_valid && new_id == ID_BITS'(i)),
+      .scan_en(scan_en),
+      .gclk   (request_clk)
+    );
+
+    always_ff @(posedge result_clk)
+      held_result <= {result_hit, result_epoch, result_ppn};
+
+    always_ff @(posedge request_clk)
+      held_request <= new_request;
+
+    assign {found[i], stamp[i], ppn[i]} = held_result;
+    assign request[i]                   = held_request;
   end
 
   // ARRIVAL ORDER

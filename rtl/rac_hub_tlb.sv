@@ -4,6 +4,7 @@ module rac_hub_tlb
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   output logic                  init_done,
   input  logic [EPOCH_BITS-1:0] epoch,
   input  logic                  inv_busy,
@@ -222,25 +223,68 @@ module rac_hub_tlb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go_lookup) begin
-      compare_slot  <= lookup_slot;
-      compare_epoch <= epoch;
-      compare_guard <= inv_busy;
-      compare_page  <= lookup_vpn[47:20];
-      compare_pid   <= lookup_pid;
-      compare_key   <= lookup_key;
-    end
-    if (go_install_read) begin
-      compare_page <= install_page[47:20];
-      compare_pid  <= install_owner;
-      compare_key  <= install_region;
-    end
+  // The fields load in four groups with a gate each: the lookup's own fields, the
+  // page, the owner and the swept set. The enables are the port choice, which
+  // settles late behind the search for the oldest pending slot.
+  logic lookup_clk;
+  logic page_clk;
+  logic owner_clk;
+  logic set_clk;
+
+  rac_clock_gate u_lookup_gate (
+    .clk    (clk),
+    .enable (go_lookup),
+    .scan_en(scan_en),
+    .gclk   (lookup_clk)
+  );
+
+  rac_clock_gate u_page_gate (
+    .clk    (clk),
+    .enable (go_lookup || go_install_read),
+    .scan_en(scan_en),
+    .gclk   (page_clk)
+  );
+
+  rac_clock_gate u_owner_gate (
+    .clk    (clk),
+    .enable (go_lookup || go_install_read || go_sweep_read),
+    .scan_en(scan_en),
+    .gclk   (owner_clk)
+  );
+
+  rac_clock_gate u_set_gate (
+    .clk    (clk),
+    .enable (go_sweep_read),
+    .scan_en(scan_en),
+    .gclk   (set_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    compare_slot  <= lookup_slot;
+    compare_epoch <= epoch;
+    compare_guard <= inv_busy;
+  end
+
+  always_ff @(posedge page_clk)
+    compare_page <= go_install_read ? install_page[47:20] : lookup_vpn[47:20];
+
+  always_ff @(posedge owner_clk) begin
     if (go_sweep_read) begin
-      compare_set <= sweep_set;
       compare_pid <= inv_pid;
       compare_key <= inv_key;
+    end else if (go_install_read) begin
+      compare_pid <= install_owner;
+      compare_key <= install_region;
+    end else begin
+      compare_pid <= lookup_pid;
+      compare_key <= lookup_key;
     end
+  end
+
+  always_ff @(posedge set_clk)
+    compare_set <= sweep_set;
+
+  always_ff @(posedge clk) begin
     if (go_diag)
       compare_way <= diag_way;
   end
@@ -291,21 +335,38 @@ module rac_hub_tlb
       result_valid <= compare_kind == STAGE_LOOKUP;
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_kind == STAGE_LOOKUP) begin
-      result_slot  <= compare_slot;
-      result_hit   <= |match && !(compare_guard && compare_pid == inv_pid && compare_key == inv_key);
-      result_ppn   <= match_ppn;
-      result_epoch <= compare_epoch;
-    end
+  logic result_clk;
+
+  rac_clock_gate u_result_gate (
+    .clk    (clk),
+    .enable (compare_kind == STAGE_LOOKUP),
+    .scan_en(scan_en),
+    .gclk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_slot  <= compare_slot;
+    result_hit   <= |match && !(compare_guard && compare_pid == inv_pid && compare_key == inv_key);
+    result_ppn   <= match_ppn;
+    result_epoch <= compare_epoch;
   end
 
   // INIT SWEEP
-  always_ff @(posedge clk) begin
+  // The gate also opens under reset, which loads the start values.
+  logic init_clk;
+
+  rac_clock_gate u_init_gate (
+    .clk    (clk),
+    .enable (go_init || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_set  <= '0;
       init_done <= 1'b0;
-    end else if (go_init) begin
+    end else begin
       init_set  <= init_set + 8'd1;
       init_done <= init_set == 8'hff;
     end
@@ -340,14 +401,24 @@ module rac_hub_tlb
     end
   end
 
+  logic install_clk;
+
+  rac_clock_gate u_install_gate (
+    .clk    (clk),
+    .enable (install_ready && install_valid),
+    .scan_en(scan_en),
+    .gclk   (install_clk)
+  );
+
+  always_ff @(posedge install_clk) begin
+    install_page   <= install_vpn;
+    install_owner  <= install_pid;
+    install_region <= install_key;
+    install_frame  <= install_ppn;
+    install_stamp  <= install_epoch;
+  end
+
   always_ff @(posedge clk) begin
-    if (install_ready && install_valid) begin
-      install_page   <= install_vpn;
-      install_owner  <= install_pid;
-      install_region <= install_key;
-      install_frame  <= install_ppn;
-      install_stamp  <= install_epoch;
-    end
     if (install_state == INSTALL_CHOOSE)
       install_way <= chosen_way;
   end
@@ -361,28 +432,18 @@ module rac_hub_tlb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_active  <= 1'b0;
-      sweep_reading <= 1'b0;
-      sweep_set     <= '0;
-      sweep_last    <= 1'b0;
-      sweep_done    <= 1'b0;
-      clear_valid   <= '0;
+      sweep_active <= 1'b0;
+      sweep_last   <= 1'b0;
+      sweep_done   <= 1'b0;
+      clear_valid  <= '0;
     end else begin
       sweep_last <= go_sweep_read || go_sweep_write;
       sweep_done <= sweep_active && !sweep_reading && compare_kind != STAGE_SWEEP &&
                     clear_valid == '0;
-      if (sweep_start) begin
-        sweep_active  <= 1'b1;
-        sweep_reading <= 1'b1;
-        sweep_set     <= '0;
-      end else begin
-        if (go_sweep_read) begin
-          sweep_set     <= sweep_set + 8'd1;
-          sweep_reading <= sweep_set != 8'hff;
-        end
-        if (sweep_active && !sweep_reading && compare_kind != STAGE_SWEEP && clear_valid == '0)
-          sweep_active <= 1'b0;
-      end
+      if (sweep_start)
+        sweep_active <= 1'b1;
+      else if (sweep_active && !sweep_reading && compare_kind != STAGE_SWEEP && clear_valid == '0)
+        sweep_active <= 1'b0;
       if (clear_push)
         clear_valid <= clear_after_pop[0] ? 2'b11 : 2'b01;
       else
@@ -390,18 +451,68 @@ module rac_hub_tlb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go_sweep_write) begin
-      clear_set[0]  <= clear_set[1];
-      clear_ways[0] <= clear_ways[1];
+  // The read counter's gate also opens under reset.
+  logic sweep_clk;
+
+  rac_clock_gate u_sweep_gate (
+    .clk    (clk),
+    .enable (sweep_start || go_sweep_read || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    if (!rst_n) begin
+      sweep_reading <= 1'b0;
+      sweep_set     <= '0;
+    end else if (sweep_start) begin
+      sweep_reading <= 1'b1;
+      sweep_set     <= '0;
+    end else begin
+      sweep_set     <= sweep_set + 8'd1;
+      sweep_reading <= sweep_set != 8'hff;
     end
-    if (clear_push && clear_after_pop[0]) begin
-      clear_set[1]  <= compare_set;
-      clear_ways[1] <= match;
-    end else if (clear_push) begin
-      clear_set[0]  <= compare_set;
-      clear_ways[0] <= match;
+  end
+
+  // SETS READ AHEAD
+  // A set enters when its read finds a matching way, so these two gates wait for
+  // the compare of the macro outputs.
+  logic [1:0] clear_load;
+
+  assign clear_load[0] = go_sweep_write || clear_push && !clear_after_pop[0];
+  assign clear_load[1] = clear_push && clear_after_pop[0];
+
+  for (genvar k = 0; k < 2; k++) begin : g_clear
+    logic            entry_clk;
+    logic [7:0]      held_set;
+    logic [WAYS-1:0] held_ways;
+
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (clear_load[k]),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    if (k == 0) begin : g_oldest
+      always_ff @(posedge entry_clk) begin
+        if (clear_push && !clear_after_pop[0]) begin
+          held_set  <= compare_set;
+          held_ways <= match;
+        end else begin
+          held_set  <= clear_set[1];
+          held_ways <= clear_ways[1];
+        end
+      end
+    end else begin : g_newest
+      always_ff @(posedge entry_clk) begin
+        held_set  <= compare_set;
+        held_ways <= match;
+      end
     end
+
+    assign clear_set[k]  = held_set;
+    assign clear_ways[k] = held_ways;
   end
 
   // DIAGNOSTIC ACCESS
@@ -418,16 +529,32 @@ module rac_hub_tlb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hd_valid) begin
-      diag_write <= hd_write;
-      diag_way   <= hd_way;
-      diag_addr  <= hd_addr;
-      diag_wdata <= hd_wdata;
-    end
-    if (compare_kind == STAGE_DIAG && !diag_write)
-      hd_rdata <= way_rdata[compare_way];
+  logic request_clk;
+  logic answer_clk;
+
+  rac_clock_gate u_request_gate (
+    .clk    (clk),
+    .enable (hd_valid),
+    .scan_en(scan_en),
+    .gclk   (request_clk)
+  );
+
+  rac_clock_gate u_answer_gate (
+    .clk    (clk),
+    .enable (compare_kind == STAGE_DIAG && !diag_write),
+    .scan_en(scan_en),
+    .gclk   (answer_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    diag_write <= hd_write;
+    diag_way   <= hd_way;
+    diag_addr  <= hd_addr;
+    diag_wdata <= hd_wdata;
   end
+
+  always_ff @(posedge answer_clk)
+    hd_rdata <= way_rdata[compare_way];
 
   // INTERFACE CHECKS
   a_diag_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_valid |-> !diag_pending);

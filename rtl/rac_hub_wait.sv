@@ -7,6 +7,7 @@ module rac_hub_wait
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [EPOCH_BITS-1:0]   epoch,
 
   // NEW ENTRIES
@@ -163,15 +164,35 @@ module rac_hub_wait
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_valid && free_pick[i])
-        request[i] <= alloc_request;
-      if (response_pop && answered[i]) begin
-        ppn[i]   <= response_ppn;
-        stamp[i] <= response_epoch;
-      end
-    end
+  // ENTRY DATA
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                           request_clk;
+    logic                           answer_clk;
+    logic [REQUEST_BITS-1:0]        held_request;
+    logic [PPN_BITS+EPOCH_BITS-1:0] held_answer;
+
+    rac_clock_gate u_request_gate (
+      .clk    (clk),
+      .enable (alloc_valid && free_pick[i]),
+      .scan_en(scan_en),
+      .gclk   (request_clk)
+    );
+
+    rac_clock_gate u_answer_gate (
+      .clk    (clk),
+      .enable (response_pop && answered[i]),
+      .scan_en(scan_en),
+      .gclk   (answer_clk)
+    );
+
+    always_ff @(posedge request_clk)
+      held_request <= alloc_request;
+
+    always_ff @(posedge answer_clk)
+      held_answer <= {response_ppn, response_epoch};
+
+    assign request[i]         = held_request;
+    assign {ppn[i], stamp[i]} = held_answer;
   end
 
   // INTERFACE CHECKS

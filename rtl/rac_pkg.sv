@@ -26,6 +26,9 @@ package rac_pkg;
   localparam logic [1:0] STATUS_REGION_FAULT = 2'd1;
   localparam logic [1:0] STATUS_XLAT_FAULT   = 2'd2;
 
+  // CLOCK GATING
+  localparam int GATE_MIN_BITS = 8;         // narrowest register group behind a clock gate of its own
+
   // SCAN
   localparam int TOP_SCAN_CHAINS  = 9;      // eight core chains through the banks, one for apb_clk
   localparam int BANK_SCAN_CHAINS = 2;

@@ -169,18 +169,35 @@ module rac_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      bus_rdata <= read_value;
-      bus_error <= refused;
-    end
+  logic answer_clk;
+
+  rac_clock_gate u_answer_gate (
+    .clk    (clk),
+    .enable (start),
+    .scan_en(scan_en),
+    .gclk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    bus_rdata <= read_value;
+    bus_error <= refused;
   end
 
   // DIAG_ADDR
-  always_ff @(posedge clk) begin
+  // The gate also opens under reset.
+  logic address_clk;
+
+  rac_clock_gate u_address_gate (
+    .clk    (clk),
+    .enable (writing && offset == OFFSET_DIAG_ADDR || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (!rst_n)
       diag_addr <= '0;
-    else if (writing && offset == OFFSET_DIAG_ADDR)
+    else
       diag_addr <= bus_wdata[13:0];
   end
 

@@ -87,30 +87,43 @@ module rac_regs_diag
   end
 
   // COMMAND FIELDS
-  always_ff @(posedge clk) begin
-    if (start) begin
-      write_held <= write;
-      to_region  <= group == 3'd0 && macro == 3'd0;
-      to_way     <= group == 3'd0 && macro != 3'd0;
-      to_bank    <= bank_select;
-      bank_lane  <= {8{|bank_select}};
-      hd_way     <= 2'(macro - 3'd1);
-      if (group == 3'd0)
-        lane_last <= 3'd0;
-      else if (macro == DIAG_TAG)
-        lane_last <= 3'd7;
-      else if (macro == DIAG_CHECK)
-        lane_last <= 3'd1;
-      else
-        lane_last <= 3'd3;
-    end
+  logic command_clk;
+  logic lane_clk;
+
+  rac_clock_gate u_command_gate (
+    .clk    (clk),
+    .enable (start),
+    .scan_en(scan_en),
+    .gclk   (command_clk)
+  );
+
+  rac_clock_gate u_lane_gate (
+    .clk    (clk),
+    .enable (start || answer),
+    .scan_en(scan_en),
+    .gclk   (lane_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    write_held <= write;
+    to_region  <= group == 3'd0 && macro == 3'd0;
+    to_way     <= group == 3'd0 && macro != 3'd0;
+    to_bank    <= bank_select;
+    bank_lane  <= {8{|bank_select}};
+    hd_way     <= 2'(macro - 3'd1);
+    if (group == 3'd0)
+      lane_last <= 3'd0;
+    else if (macro == DIAG_TAG)
+      lane_last <= 3'd7;
+    else if (macro == DIAG_CHECK)
+      lane_last <= 3'd1;
+    else
+      lane_last <= 3'd3;
   end
 
-  always_ff @(posedge clk) begin
-    if (start || answer) begin
-      lane      <= lane_next;
-      lane_data <= data[lane_next];
-    end
+  always_ff @(posedge lane_clk) begin
+    lane      <= lane_next;
+    lane_data <= data[lane_next];
   end
 
   // BANK COPIES

@@ -123,6 +123,7 @@ module rac_req_pipe
   ) u_input (
     .clk      (clk),
     .rst_n    (input_rst_n),
+    .scan_en  (scan_en),
     .in_valid (req_valid),
     .in_ready (req_ready),
     .in_data  ({req_va, req_pid, req_key, req_group, req_tag}),
@@ -319,6 +320,7 @@ module rac_req_pipe
   ) u_fault (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (fault_push),
     .in_ready (fault_ready),
     .in_data  (sent_tag),
@@ -328,11 +330,21 @@ module rac_req_pipe
   );
 
   // INIT SWEEP
-  always_ff @(posedge clk) begin
+  // The sweep counter's gate also opens under reset, which loads its start values.
+  logic init_clk;
+
+  rac_clock_gate u_init_gate (
+    .clk    (clk),
+    .enable (init_busy || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_busy    <= 1'b1;
       init_address <= '0;
-    end else if (init_busy) begin
+    end else begin
       init_address <= init_address + 8'd1;
       if (&init_address)
         init_busy <= 1'b0;

@@ -107,6 +107,7 @@ module rac_rsp_path
     ) u_north (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .in_valid (rd_valid[3]),
       .in_ready (north_bank_ready[q]),
       .in_data  (bank_data[3]),

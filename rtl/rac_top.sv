@@ -598,6 +598,7 @@ module rac_top
   rac_apb_slave u_apb_slave (
     .clk       (apb_clk),
     .rst_n     (apb_reset_n),
+    .scan_en   (scan_en),
     .psel      (apb_psel),
     .pwrite    (apb_pwrite),
     .paddr     (apb_paddr[11:2]),
