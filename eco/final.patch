@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-21 15:56:25.772096785 +0000
-+++ b/rtl/rac_bank.sv	2026-12-21 15:56:25.782253300 +0000
+--- a/rtl/rac_bank.sv	2026-12-21 15:56:28.236562895 +0000
++++ b/rtl/rac_bank.sv	2026-12-21 15:56:28.241341867 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
  
    // RESET
    // The reset arrives late in the cycle from the top, so it is registered once
-@@ -154,7 +156,7 @@
+@@ -155,7 +157,7 @@
      .open         (!init_active),
      .in_valid     (lk_valid),
      .in_ready     (lk_ready),
@@ -26,7 +26,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .in_region_ok (lk_region_ok),
      .out_valid    (lookup_valid),
      .out_take     (lookup_take),
-@@ -233,13 +235,15 @@
+@@ -241,13 +243,15 @@
    logic [31:0] diag_wdata;
    logic [4:0]  diag_macros;    // data 0 to 3, check
    logic        diag_on_tag;
@@ -43,7 +43,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
  
    always_comb begin
      diag_macros = '0;
-@@ -382,7 +386,7 @@
+@@ -405,7 +409,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -52,7 +52,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -407,6 +411,8 @@
+@@ -430,6 +434,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -61,7 +61,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -414,15 +420,28 @@
+@@ -437,15 +443,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -91,15 +91,15 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -448,6 +467,7 @@
-       c_way       <= i_way;
-       c_id        <= lookup.id;
-       c_req_tag   <= lookup.req_tag;
-+      c_group     <= lookup.group;
-       c_region_ok <= lookup_region_ok;
-       c_epoch     <= fill_next.epoch;
-       c_last      <= sweep_set == 6'd63;
-@@ -459,33 +479,66 @@
+@@ -479,6 +498,7 @@
+     c_way       <= i_way;
+     c_id        <= lookup.id;
+     c_req_tag   <= lookup.req_tag;
++    c_group     <= lookup.group;
+     c_region_ok <= lookup_region_ok;
+     c_epoch     <= fill_next.epoch;
+     c_last      <= sweep_set == 6'd63;
+@@ -489,33 +509,66 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -190,14 +190,14 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -526,28 +579,40 @@
+@@ -556,33 +609,45 @@
    end
  
    // WRITE STAGE
 +  // A hit whose way lacks its group's mark writes the mark in the cycle after
 +  // its compare, in the slot that a write-type operation would have reserved,
 +  // so nothing issues then. The word register loads at every operation that
-+  // leaves C, which keeps the late hit and mark decisions off its enable.
++  // leaves C, which keeps the late hit and mark decisions off its gate.
    always_ff @(posedge clk) begin
      if (!reset_n)
        w_valid <= 1'b0;
@@ -206,24 +206,29 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +      w_valid <= c_go && (c_writes || |mark);
    end
  
-   always_ff @(posedge clk) begin
--    if (c_go && c_writes) begin
--      w_set   <= c_set;
--      w_word  <= edited;
--      w_place <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
--      w_owner <= c_owner;
--      w_last  <= c_op == OP_SWEEP && c_last;
-+    if (c_go) begin
-+      w_set           <= c_set;
-+      w_word          <= edited;
-+      w_place         <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
-+      w_mark          <= mark;
-+      w_group         <= c_group_hot;
-+      w_spare         <= {WAYS{c_op == OP_FILL}} & spare;
-+      w_spared_groups <= spared_groups;
-+      w_owner         <= c_owner;
-+      w_last          <= c_op == OP_SWEEP && c_last;
-     end
+   rac_clock_gate u_write_gate (
+     .clk    (clk),
+-    .enable (c_go && c_writes),
++    .enable (c_go),
+     .scan_en(scan_en),
+     .gclk   (write_clk)
+   );
+ 
+   always_ff @(posedge write_clk) begin
+-    w_set   <= c_set;
+-    w_word  <= edited;
+-    w_place <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
+-    w_owner <= c_owner;
+-    w_last  <= c_op == OP_SWEEP && c_last;
++    w_set           <= c_set;
++    w_word          <= edited;
++    w_place         <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
++    w_mark          <= mark;
++    w_group         <= c_group_hot;
++    w_spare         <= {WAYS{c_op == OP_FILL}} & spare;
++    w_spared_groups <= spared_groups;
++    w_owner         <= c_owner;
++    w_last          <= c_op == OP_SWEEP && c_last;
    end
  
 -  // A fill's entry goes into its way here rather than in C, which keeps the
@@ -240,11 +245,13 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -962,9 +1027,21 @@
+@@ -1025,7 +1090,18 @@
      end
    end
  
+-  logic rdata_clk;
 +  logic [31:0] state_lane;
++  logic        rdata_clk;
 +
 +  always_comb begin
 +    state_lane = '0;
@@ -255,15 +262,19 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +        state_lane[8*g +: 5] = group_count[g];
 +    end
 +  end
-+
-   always_ff @(posedge clk) begin
+ 
+   rac_clock_gate u_rdata_gate (
+     .clk    (clk),
+@@ -1036,7 +1112,7 @@
+ 
+   always_ff @(posedge rdata_clk) begin
      if (diag_tag_done)
 -      dg_rdata <= lane_word;
 +      dg_rdata <= diag_on_state ? state_lane : lane_word;
-     else if (diag_read_done)
+     else
        dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
    end
-@@ -980,6 +1057,8 @@
+@@ -1052,6 +1128,8 @@
    spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
    stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
    write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
@@ -273,8 +284,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // The hub takes every report at once, so the report buffer holds two only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-21 15:56:25.772214987 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-21 15:56:25.780907487 +0000
+--- a/rtl/rac_bank_compare.sv	2026-12-21 15:56:28.236665007 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-21 15:56:28.240072717 +0000
 @@ -12,27 +12,45 @@
    input  logic                  clear,
    input  logic                  lane_write,
@@ -395,7 +406,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-21 15:56:25.781001853 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-21 15:56:28.240156894 +0000
 @@ -0,0 +1,65 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -464,7 +475,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-21 15:56:25.782322109 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-21 15:56:28.241422878 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -590,7 +601,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-21 15:56:25.772352064 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-21 15:56:28.236748553 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -654,8 +665,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-21 15:56:25.773697447 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-21 15:56:25.782374177 +0000
+--- a/rtl/rac_pkg.sv	2026-12-21 15:56:28.237222522 +0000
++++ b/rtl/rac_pkg.sv	2026-12-21 15:56:28.241468614 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -664,8 +675,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-21 15:56:25.773747611 +0000
-+++ b/rtl/rac_regs.sv	2026-12-21 15:56:25.781649969 +0000
+--- a/rtl/rac_regs.sv	2026-12-21 15:56:28.237264370 +0000
++++ b/rtl/rac_regs.sv	2026-12-21 15:56:28.240713538 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -686,8 +697,8 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-21 15:56:25.773805249 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-21 15:56:25.782441072 +0000
+--- a/rtl/rac_regs_diag.sv	2026-12-21 15:56:28.237312611 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-21 15:56:28.240770014 +0000
 @@ -115,7 +115,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)

@@ -151,6 +151,7 @@ module rac_bank
   ) u_lookups (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .open         (!init_active),
     .in_valid     (lk_valid),
     .in_ready     (lk_ready),
@@ -216,11 +217,18 @@ module rac_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (iv_start) begin
-      sweep_pid <= iv_pid;
-      sweep_key <= iv_key;
-    end
+  logic sweep_clk;
+
+  rac_clock_gate u_sweep_gate (
+    .clk    (clk),
+    .enable (iv_start),
+    .scan_en(scan_en),
+    .gclk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    sweep_pid <= iv_pid;
+    sweep_key <= iv_key;
   end
 
   // DIAGNOSTIC REQUEST
@@ -261,14 +269,21 @@ module rac_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dg_valid) begin
-      diag_write <= dg_write;
-      diag_sel   <= dg_sel;
-      diag_addr  <= dg_addr;
-      diag_lane  <= dg_lane;
-      diag_wdata <= dg_wdata;
-    end
+  logic diag_clk;
+
+  rac_clock_gate u_diag_gate (
+    .clk    (clk),
+    .enable (dg_valid),
+    .scan_en(scan_en),
+    .gclk   (diag_clk)
+  );
+
+  always_ff @(posedge diag_clk) begin
+    diag_write <= dg_write;
+    diag_sel   <= dg_sel;
+    diag_addr  <= dg_addr;
+    diag_lane  <= dg_lane;
+    diag_wdata <= dg_wdata;
   end
 
   // DOUBLE-ERROR CLEARS
@@ -296,10 +311,17 @@ module rac_bank
       installed <= install;
   end
 
-  always_ff @(posedge clk) begin
-    if (install)
-      installed_addr <= install_addr;
-  end
+  logic installed_clk;
+
+  rac_clock_gate u_installed_gate (
+    .clk    (clk),
+    .enable (install),
+    .scan_en(scan_en),
+    .gclk   (installed_clk)
+  );
+
+  always_ff @(posedge installed_clk)
+    installed_addr <= install_addr;
 
   rac_bank_clear_queue #(
     .DEPTH(CLEAR_DEPTH),
@@ -307,6 +329,7 @@ module rac_bank
   ) u_clears (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .in_valid      (clear_push),
     .in_addr       (f_addr),
     .in_owner      (f_owner),
@@ -426,6 +449,8 @@ module rac_bank
   owner_t                 w_owner;
   logic                   w_last;
   logic [255:0]           written;
+  logic                   compare_clk;
+  logic                   write_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -440,18 +465,23 @@ module rac_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      c_op        <= i_op;
-      c_set       <= i_set;
-      c_owner     <= i_owner;
-      c_way       <= i_way;
-      c_id        <= lookup.id;
-      c_req_tag   <= lookup.req_tag;
-      c_region_ok <= lookup_region_ok;
-      c_epoch     <= fill_next.epoch;
-      c_last      <= sweep_set == 6'd63;
-    end
+  rac_clock_gate u_compare_gate (
+    .clk    (clk),
+    .enable (issue),
+    .scan_en(scan_en),
+    .gclk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    c_op        <= i_op;
+    c_set       <= i_set;
+    c_owner     <= i_owner;
+    c_way       <= i_way;
+    c_id        <= lookup.id;
+    c_req_tag   <= lookup.req_tag;
+    c_region_ok <= lookup_region_ok;
+    c_epoch     <= fill_next.epoch;
+    c_last      <= sweep_set == 6'd63;
   end
 
   assign c_cancel_now = c_cancel || installed && installed_addr == {c_set, c_way};
@@ -533,14 +563,19 @@ module rac_bank
       w_valid <= c_go && c_writes;
   end
 
-  always_ff @(posedge clk) begin
-    if (c_go && c_writes) begin
-      w_set   <= c_set;
-      w_word  <= edited;
-      w_place <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
-      w_owner <= c_owner;
-      w_last  <= c_op == OP_SWEEP && c_last;
-    end
+  rac_clock_gate u_write_gate (
+    .clk    (clk),
+    .enable (c_go && c_writes),
+    .scan_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    w_set   <= c_set;
+    w_word  <= edited;
+    w_place <= {WAYS{c_op == OP_FILL}} & WAYS'(1 << way);
+    w_owner <= c_owner;
+    w_last  <= c_op == OP_SWEEP && c_last;
   end
 
   // A fill's entry goes into its way here rather than in C, which keeps the
@@ -599,6 +634,7 @@ module rac_bank
   logic [7:0]             d_addr;
   logic [4:0]             d_ce;
   logic [63:0]            d_check;
+  logic                   data_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -607,22 +643,27 @@ module rac_bank
       d_valid <= c_go && c_to_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (c_go && c_to_data) begin
-      d_lookup     <= c_op == OP_LOOKUP;
-      d_fill       <= c_op == OP_FILL;
-      d_hit        <= c_lookup_hit;
-      d_miss       <= c_op == OP_LOOKUP && c_region_ok && !hit;
-      d_id         <= c_id;
-      d_req_tag    <= c_req_tag;
-      d_owner      <= c_owner;
-      if (c_op == OP_LOOKUP || c_op == OP_FILL) begin
-        d_addr <= {c_set, way};
-        d_ce   <= {5{c_lookup_hit || c_op == OP_FILL && !c_stale}};
-      end else begin
-        d_addr <= diag_addr;
-        d_ce   <= diag_macros;
-      end
+  rac_clock_gate u_data_gate (
+    .clk    (clk),
+    .enable (c_go && c_to_data),
+    .scan_en(scan_en),
+    .gclk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    d_lookup  <= c_op == OP_LOOKUP;
+    d_fill    <= c_op == OP_FILL;
+    d_hit     <= c_lookup_hit;
+    d_miss    <= c_op == OP_LOOKUP && c_region_ok && !hit;
+    d_id      <= c_id;
+    d_req_tag <= c_req_tag;
+    d_owner   <= c_owner;
+    if (c_op == OP_LOOKUP || c_op == OP_FILL) begin
+      d_addr <= {c_set, way};
+      d_ce   <= {5{c_lookup_hit || c_op == OP_FILL && !c_stale}};
+    end else begin
+      d_addr <= diag_addr;
+      d_ce   <= diag_macros;
     end
   end
 
@@ -632,10 +673,20 @@ module rac_bank
   // moves the pipeline, which keeps the late compare-stage enable off them.
   // The bits of each quarter follow that quarter's copy of the stall.
   for (genvar k = 0; k < 4; k++) begin : gen_check_bits
-    always_ff @(posedge clk) begin
-      if (!quarter_hold[k])
-        d_check[16*k +: 16] <= fill_check[16*k +: 16];
-    end
+    logic        check_clk;
+    logic [15:0] bits;
+
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (!quarter_hold[k]),
+      .scan_en(scan_en),
+      .gclk   (check_clk)
+    );
+
+    always_ff @(posedge check_clk)
+      bits <= fill_check[16*k +: 16];
+
+    assign d_check[16*k +: 16] = bits;
   end
 
   // SYNDROME STAGE
@@ -650,6 +701,7 @@ module rac_bank
   owner_t                 e_owner;
   logic [7:0]             e_addr;
   logic [4:0]             e_ce;
+  logic                   syndrome_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -658,17 +710,22 @@ module rac_bank
       e_valid <= d_valid && !d_fill;
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && d_valid && !d_fill) begin
-      e_lookup  <= d_lookup;
-      e_hit     <= d_hit;
-      e_miss    <= d_miss;
-      e_id      <= d_id;
-      e_req_tag <= d_req_tag;
-      e_owner   <= d_owner;
-      e_addr    <= d_addr;
-      e_ce      <= d_ce;
-    end
+  rac_clock_gate u_syndrome_gate (
+    .clk    (clk),
+    .enable (!hold && d_valid && !d_fill),
+    .scan_en(scan_en),
+    .gclk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk) begin
+    e_lookup  <= d_lookup;
+    e_hit     <= d_hit;
+    e_miss    <= d_miss;
+    e_id      <= d_id;
+    e_req_tag <= d_req_tag;
+    e_owner   <= d_owner;
+    e_addr    <= d_addr;
+    e_ce      <= d_ce;
   end
 
   assign e_cancel_now = e_cancel || installed && installed_addr == e_addr;
@@ -826,6 +883,7 @@ module rac_bank
   logic [ID_BITS-1:0]     f_id;
   logic [REQTAG_BITS-1:0] f_req_tag;
   logic [3:0]             f_clk;        // one gate per quarter
+  logic                   correct_clk;
   logic [LINE_BITS-1:0]   corrected;
   logic [7:0]             single;
   logic [7:0]             double;
@@ -839,15 +897,20 @@ module rac_bank
       f_valid <= e_valid && e_lookup;
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && e_valid && e_lookup) begin
-      f_hit     <= e_hit;
-      f_miss    <= e_miss;
-      f_id      <= e_id;
-      f_req_tag <= e_req_tag;
-      f_owner   <= e_owner;
-      f_addr    <= e_addr;
-    end
+  rac_clock_gate u_correct_gate (
+    .clk    (clk),
+    .enable (!hold && e_valid && e_lookup),
+    .scan_en(scan_en),
+    .gclk   (correct_clk)
+  );
+
+  always_ff @(posedge correct_clk) begin
+    f_hit     <= e_hit;
+    f_miss    <= e_miss;
+    f_id      <= e_id;
+    f_req_tag <= e_req_tag;
+    f_owner   <= e_owner;
+    f_addr    <= e_addr;
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_line_gate
@@ -962,10 +1025,19 @@ module rac_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  rac_clock_gate u_rdata_gate (
+    .clk    (clk),
+    .enable (diag_tag_done || diag_read_done),
+    .scan_en(scan_en),
+    .gclk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (diag_tag_done)
       dg_rdata <= lane_word;
-    else if (diag_read_done)
+    else
       dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
   end
 

@@ -5,6 +5,7 @@ module rac_bank_clear_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,       // the issue block on lookups bounds the queue
   input  logic [7:0]       in_addr,        // {set, way}
   input  logic [WIDTH-1:0] in_owner,       // tag, PID and key of the failing line
@@ -62,21 +63,38 @@ module rac_bank_clear_queue #(
 
   // ENTRIES
   // Every place that is free after the move takes the input, valid or not, so
-  // that the late push decision drives only the occupancy bits.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      if (!shifted[i]) begin
-        addr[i]  <= in_addr;
-        owner[i] <= in_owner;
-      end else if (out_take) begin
-        addr[i]  <= addr[i + 1];
-        owner[i] <= owner[i + 1];
+  // that the late push decision drives only the occupancy bits. A free place's
+  // gate is therefore open.
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] entry_clk;
+
+  assign load = ~shifted | {1'b0, {DEPTH-1{out_take}}};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [7:0]       held_addr;
+    logic [WIDTH-1:0] held_owner;
+
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (load[i]),
+      .scan_en(scan_en),
+      .gclk   (entry_clk[i])
+    );
+
+    if (i == DEPTH - 1) begin : g_last
+      always_ff @(posedge entry_clk[i]) begin
+        held_addr  <= in_addr;
+        held_owner <= in_owner;
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_clk[i]) begin
+        held_addr  <= shifted[i] ? addr[i + 1] : in_addr;
+        held_owner <= shifted[i] ? owner[i + 1] : in_owner;
       end
     end
-    if (!shifted[DEPTH-1]) begin
-      addr[DEPTH-1]  <= in_addr;
-      owner[DEPTH-1] <= in_owner;
-    end
+
+    assign addr[i]  = held_addr;
+    assign owner[i] = held_owner;
   end
 
   // CHECKS

@@ -4,6 +4,7 @@ module rac_bank_lookup_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             open,           // the init sweep has ended
   input  logic             in_valid,
   output logic             in_ready,
@@ -57,22 +58,39 @@ module rac_bank_lookup_buffer #(
   // ENTRIES
   // An entry that need not be kept takes the input whether or not it is valid,
   // so that lk_valid, which arrives late, drives no data enable.
+  logic head_clk;
+  logic spare_clk;
+
+  rac_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (head_free),
+    .scan_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  rac_clock_gate u_spare_gate (
+    .clk    (clk),
+    .enable (!spare_valid || head_free),
+    .scan_en(scan_en),
+    .gclk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    out_data <= spare_valid ? spare_data : in_data;
+
+  always_ff @(posedge spare_clk)
+    spare_data <= in_data;
+
   always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
-      out_data    <= spare_data;
+    if (head_free && spare_valid)
       head_region <= spare_region_now;
-    end else if (head_free) begin
-      out_data <= in_data;
-    end else begin
+    else if (!head_free)
       head_region <= out_region_ok;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (spare_valid && !head_free)
       spare_region <= spare_region_now;
-    else
-      spare_data <= in_data;
   end
 
 endmodule
