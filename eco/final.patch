@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-21 15:56:28.236562895 +0000
-+++ b/rtl/rac_bank.sv	2026-12-21 15:56:28.241341867 +0000
+--- a/rtl/rac_bank.sv	2026-12-21 15:51:15.180026464 +0000
++++ b/rtl/rac_bank.sv	2026-12-21 15:51:03.678153551 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -284,8 +284,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // The hub takes every report at once, so the report buffer holds two only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-21 15:56:28.236665007 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-21 15:56:28.240072717 +0000
+--- a/rtl/rac_bank_compare.sv	2026-12-21 15:51:15.180173249 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-21 15:50:46.163860726 +0000
 @@ -12,27 +12,45 @@
    input  logic                  clear,
    input  logic                  lane_write,
@@ -406,8 +406,8 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-21 15:56:28.240156894 +0000
-@@ -0,0 +1,65 @@
++++ b/rtl/rac_bank_history.sv	2026-12-21 15:50:58.481367540 +0000
+@@ -0,0 +1,66 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
 +  import rac_pkg::*;
@@ -430,7 +430,8 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +  logic [3:0][4:0]                  count_next;
 +
 +  // ENTRIES
-+  // The 60 entry flops load together behind one gate, which reset opens too.
++  // The entries, counts and flags load together behind one gate, which reset
++  // opens too.
 +  rac_clock_gate u_gate (
 +    .clk    (clk),
 +    .enable (count || !rst_n),
@@ -461,11 +462,11 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge history_clk) begin
 +    if (!rst_n) begin
 +      group_count <= '0;
 +      dominant    <= '0;
-+    end else if (count) begin
++    end else begin
 +      group_count <= count_next;
 +      for (int g = 0; g < 4; g++)
 +        dominant[g] <= count_next[g] >= 5'(THRESHOLD);
@@ -475,7 +476,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-21 15:56:28.241422878 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-21 15:50:46.164406209 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -601,7 +602,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-21 15:56:28.236748553 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-21 15:51:15.180292432 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -665,8 +666,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-21 15:56:28.237222522 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-21 15:56:28.241468614 +0000
+--- a/rtl/rac_pkg.sv	2026-12-21 15:51:15.181016901 +0000
++++ b/rtl/rac_pkg.sv	2026-12-21 15:50:46.164784318 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -675,8 +676,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-21 15:56:28.237264370 +0000
-+++ b/rtl/rac_regs.sv	2026-12-21 15:56:28.240713538 +0000
+--- a/rtl/rac_regs.sv	2026-12-21 15:51:15.181072756 +0000
++++ b/rtl/rac_regs.sv	2026-12-21 15:50:46.165096894 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -697,8 +698,8 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-21 15:56:28.237312611 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-21 15:56:28.240770014 +0000
+--- a/rtl/rac_regs_diag.sv	2026-12-21 15:51:15.181150662 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-21 15:50:52.622870724 +0000
 @@ -115,7 +115,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)
