@@ -324,6 +324,66 @@ the plan's text now says how. One concerned the top's power analysis.
      - The bank's assertion ``row_in_compare`` (a fill or state read in C holds the
        current order of its set) in every testbench run, and run final_traffic,
        which makes state reads on the issue after a hit of their set.
+   * - DR-23
+     - The trunk's lines are padded in whole pads of about 21 ps. Three lines
+       that arrive at 0, -7 and -14 ps against the latest can only be brought to
+       spans of 14 ps or more, so the 8 ps tolerance of the balance cannot always
+       be met, and the lines are balanced at SS alone while the far lines are
+       partly wire, which does not speed up at FF as the pad cells do.
+     - medium
+     - A trim pad of about 12 ps takes the remainder over half its delay, so a
+       line lies within about 6 ps of its aim. Port skew across the levels is
+       checked at SS and at FF on every pair of routed layouts, and the bank's
+       views carry their latency at each corner.
+     - ``make port-skew`` (SS and FF) on the routed levels of both revisions, and
+       sign-off's clocks check at every corner.
+   * - DR-24
+     - A change in metal turns a spare flop into a control bit with enable by
+       putting the enable on SE and the new data on SI, as the plan's cell list
+       said. The flop then cannot shift and stands off every chain, against full
+       scan, and its clock pin must move from the tie net to a clock leaf that the
+       plan does not name, where most leaves are gated by unrelated enables.
+     - medium
+     - The recipe keeps SE on ``scan_en`` and SI on a chain, by cutting one chain
+       hop in metal, and builds the enable from the group's AOI22 and inverters.
+       The clock is taken from a free leaf, or from the leaf of the gate whose
+       enable covers the new function, found by query, and hold is checked again
+       at FF, the new shift hop included. The spare check counts a spare wired
+       into the logic as in use.
+     - The integration notes' procedure and its trial on the routed bank, and the
+       floorplan check with its spare case (``tests/cases/spares_group_removed``).
+   * - DR-25
+     - The plan gave the bank's tree 8 levels of about 22 ps, "about 190 ps",
+       which is 176 ps, and of the changes named only the gate swap had a figure.
+       From the old 33.9 ps a level the quantified changes give about 251 ps, and
+       the top would then reach 471 ps against its aim of 420.
+     - medium
+     - The delay a level and the latencies are taken from the routed layouts of
+       the flow (section Clock tree, Latency), with the margin to the aim at SS and
+       the latency at FF.
+     - ``make clock-report`` on the routed levels, and sign-off's
+       clock_latency figure.
+   * - DR-26
+     - The spare groups' reach was stated as one pitch, but a square whose rows
+       fall under the 5% threshold gets no group, and its corner can lie 18.09 um
+       from the nearest group in the bank, over the bound and the check's limit.
+     - low
+     - The reach limit is derived from the pitch, half a pitch of offset and the
+       strips under the threshold, and the check's limits (18.5 um in the bank, 34
+       um at the top) stand over the measured worst cases of both revisions.
+     - The floorplan check's reach lines on every placed and routed level, and its
+       bad input with one group removed.
+   * - DR-27
+     - The gate width was sized with the RTL's drive-1 RVT gate, while the layout
+       places the drive-4 SLVT gate; the top's gated share before was 47.9%, not
+       48.3%; and a gate with the reset term opens at the second edge of a run from
+       unknown values, not the first.
+     - low
+     - The sizing gives both gates (8 bits pay under 72% enable activity with the
+       layout's gate), the share is corrected, and the reset sentence states the
+       second edge and that the reset lasts more than two bank edges.
+     - ``scripts/gate_width.py`` for both gates, and ``make reset-x`` and ``make
+       scan-shift`` on the routed netlists of both revisions.
 
 The protocol models pass, and every variant fails as it should, as recorded in
 *Remote access cache: protocol models*. Every testbench run named here passes in
@@ -335,3 +395,9 @@ work, and their findings are added to this table. DR-19 to DR-22 come from the r
 of the final revision in *Remote access cache: implementation plan*, section Final
 revision, and their runs belong to the final revision's testbench, which is not
 written yet.
+
+DR-23 to DR-27 come from the review of the sections Clock gating, Clock tree and
+Spare cells of *Remote access cache: implementation plan* for release 1.1. The
+reviewer had no part in them and was given the requirements and those sections
+alone, and worked a late gate enable, a spare flop's clock, the tree's latency at FF
+against the port budgets, and scan shift through gated groups through them.

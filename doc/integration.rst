@@ -200,8 +200,8 @@ chain  clock        bank chain              flops  scan_out against scan_in
 =====  ===========  ======================  =====  ========================
 
 Each bank chain holds 2,437 or 2,436 flops and each top segment 1,428 or 1,427.
-Only the ten asynchronous flops of the two reset synchronizers and the spare flops
-(section Spare cells) are off the chains (*Remote access cache: implementation
+Only the ten asynchronous flops of the two reset synchronizers and the unused
+spare flops (section Spare cells) are off the chains (*Remote access cache: implementation
 plan*, Scan). The SRAM macros are on no chain
 and can be reached through the diagnostic registers.
 
@@ -218,7 +218,7 @@ near the middle of the rows of each square, fixed in place.
 ==========  ======  =====  =====  ====================  ========  ===================
 level       groups  cells  flops  area                  pitch     reach
 ==========  ======  =====  =====  ====================  ========  ===================
-rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18 um (17.0 worst)
+rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18.5 um (17.0 worst)
 rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.5 worst)
 ==========  ======  =====  =====  ====================  ========  ===================
 
@@ -244,10 +244,14 @@ A change in metal only uses them as follows:
   disconnected. Then take each input to be used off that net, connect it to its new
   net, and connect the outputs to their loads. Inputs that the change does not need
   stay tied.
-- A spare flop's clock pin goes to a leaf net of its clock's tree near the group
-  (``clk``, or ``apb_clk`` at the top). Its SE stays on the tie net for a plain
-  register. For a register with enable, SE is the enable, the new data goes to SI,
-  and QN returns to D through a spare inverter. The flop's output is QN.
+- A spare flop's clock pin goes to a leaf net near the group: a leaf of the free
+  clock, or the leaf of the gate whose enable covers the new function (``clk``, or
+  ``apb_clk`` at the top). Its SE goes to ``scan_en`` and its SI onto a chain, by
+  cutting one chain hop near the group in metal, so the design stays full scan.
+  For a register with enable, D comes from the group's AOI22, with the enable and
+  the inverted new data on one side and the inverted enable and QN on the other,
+  through a spare inverter. The flop's output is QN. Hold is timed again at FF
+  after the change, the new chain hop included.
 - Route only the changed nets: incremental global routing, the wires of each
   changed net removed, and detailed routing. No cell moves, so only metal and via
   layers change. The layout is then extracted and timed again, since a new sink on

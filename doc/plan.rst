@@ -1203,54 +1203,170 @@ straps, also with the straps of this grid, which moved the crossings by up to
 0.9 um, and reads 0.25% with the wide straps (records ``bank_route_1``,
 ``top_ir_1`` and ``top_ir_2``).
 
+Clock gating
+------------
+
+Every register group that loads together under one enable, and holds otherwise,
+is clocked through ``rac_clock_gate`` where it is 8 bits wide or wider, at both
+levels and in both revisions. The gate's enable is the group's load enable as it
+was, so every register holds the same value in every cycle and nothing changes at
+the ports. A narrower group keeps the free clock and its hold multiplexer. The
+width is ``GATE_MIN_BITS`` in ``rac_pkg``. The groups, their widths, enables and
+depths are listed in record ``clock_gating``.
+
+We sized the gate against the flop and the multiplexer (``AO22x1``, since the kit
+has no 2:1 multiplexer cell) that a load enable costs at each bit, from the TT
+Liberty at 0.7 V with a 20 ps clock slew (``scripts/gate_width.py``). The RTL's
+wrapper holds the drive-1 RVT gate, and the layout puts the drive-4 SLVT gate in
+its place (section Clock tree), so both are given:
+
+==============================================  ==================  ==================
+figure                                          ``ICGx1_75t_R``     ``ICGx4_75t_SL``
+==============================================  ==================  ==================
+gate area                                       0.262 um\ :sup:`2`  0.306 um\ :sup:`2`
+gate clock pin                                  2.191 fF            2.350 fF
+gate with its enable low                        1.411 fJ a cycle    1.765 fJ a cycle
+gate with its enable high, 8 flops behind it    2.449 fJ a cycle    3.816 fJ a cycle
+==============================================  ==================  ==================
+
+A flop and its multiplexer take 0.292 + 0.131 um\ :sup:`2`, the flop's clock pin
+0.490 fF, and a held flop with its clock pin charged 1.455 fJ a cycle.
+
+- Area pays from 2 bits, since a gate costs about two multiplexers.
+- With the enable high in a share d of the cycles, a gate pays in energy from
+  n = (E_on d + E_off (1 - d)) / (1.455 (1 - d)) bits. For the layout's gate that
+  is 1.5 bits at d = 10%, 3.8 at 50%, 11.7 at 80% and 24.8 at 90%.
+- The gate's clock pin loads the tree like about 5 flop clock pins, and every gate
+  is a sink that the tree must balance and an enable path that must meet the
+  gate's earlier edge.
+
+So 8 bits is the minimum. The gate's pin then hides more than it adds, and 8 bits
+pay in energy while the enable is high in fewer than 72% of the cycles with the
+layout's gate (81% with the RTL's). Leakage is not counted here. Sign-off's power
+figure holds it.
+
+Groups with a synchronous reset are gated too, with ``enable || !rst_n``, so the
+reset values load at exactly the edges at which they loaded before. The reset comes
+from a flop at both levels (a reset synchronizer at the top, the bank's own
+``reset_n`` register), so it adds one early term to the enable and no stage at its
+end. In a run from unknown values that flop is unknown until its first edge, so a
+gate with the reset term opens at the second edge under reset. The reset tree holds
+the bank in reset for more than two bank edges, and the four-state run after reset
+(``make reset-x``) shows no control output unknown.
+
+In shift mode ``scan_en`` holds every gate open through its test enable, so every
+chain shifts through gated groups as through free ones. The scan shift run and the
+four-state run after reset go through every gate (``make scan-shift``, ``make
+reset-x``).
+
+==================  ======  =========  ===============  ===============
+level               gates   registers  behind a gate,   behind a gate,
+                                       before           after
+==================  ======  =========  ===============  ===============
+bank, base          51      4,873      3,294 (67.6%)    4,562 (93.6%)
+bank, final         52      5,178      3,354 (64.8%)    4,668 (90.2%)
+top, both           123     11,514     5,519 (47.9%)    10,489 (91.1%)
+==================  ======  =========  ===============  ===============
+
+The figures are the synthesized netlists'. The layout swaps every gate for the
+drive-4 SLVT gate (``ICGx4_ASAP7_75t_SL``, section Clock tree), which keeps the
+function and the test enable.
+
+A gate's enable must arrive before the gate's clock edge, which leads the
+registers' edge by the gate and its branch. Enables deeper than about ten cells
+are the hub's slot translation results (12 cells) and the stage-1 entries of the
+request pipeline (10). Their slack at SS on the routed layouts is given in record
+``clock_gating``.
+
 Clock tree
 ----------
 
-- The ``clk`` pin is on the west edge at the middle of the strip, next to the request
-  pins. The top tree starts at a root buffer there, runs north through the strip to
-  the band and along the band and top strip to the east channel, and branches into
-  the strip, the channels, the hub and the five top macros.
-- All four bank clock pins lie on their port edges, which face the band or top strip
-  (about 46 um from the bank's west edge, beside the tag macro), and the trunk passes
-  each of them.
-- Each bank balances its own tree to its 4,957 registers and six macros. Its timing
-  view carries the tree's insertion delay, and the top balances its own sinks to that
-  latency. The flop-to-flop crossings at the bank ports then see the same skew as
-  other paths.
-- Register groups that load together sit behind ``rac_clock_gate``. In the bank
-  these are the skid lines, the report queue entries, the two fill entries and the
-  line register of F, 8 gates in all, and the top has 10 after the first synthesis.
-  The hub's slots, wait entries and buffers use load enables. The gate's test enable
-  is ``scan_en``.
-- ``apb_clk`` enters on the south edge and drives a small tree in the south of the
-  strip for the APB slave and its half of the crossing.
+- The ``clk`` pin is on the west edge at the middle of the strip, next to the
+  request pins, and ``apb_clk`` on the south edge. All four bank clock pins lie on
+  their port edges, about 46 um from the bank's west edge, beside the tag macro.
+- Each bank balances its own tree to its registers and six macros, and its timing
+  view carries the tree's mean latency behind the pin. The top balances its own
+  registers and the banks' to one mean, so the flop-to-flop crossings at the bank
+  ports see the same skew as other paths.
 - In shift mode both clocks run at 100 MHz through the same trees.
-- The SRAMs come off the clock while the tree is built, so that the tree builder
-  does not give them a tree of their own, and each then gets a copy of the nearest
-  leaf buffer of its old net's tree. Hung on a leaf directly, an SRAM's clock pin
-  made that leaf's registers late, and a scan chain's first register beside a data
-  macro stood 95 ps after the mean, against 50 (record ``bank_route_1``).
-- The copy is fed two tree levels above the leaf (``sram_clock_lead``), so each SRAM
-  is clocked about 30 ps before the registers at the fast corner and 50 ps at the
-  slow one. An SRAM input asks about 50 ps of hold at every corner, which delay
-  cells gave before. The read paths gain the same time. The SRAM input paths had
+
+Latency
+~~~~~~~
+
+The latency of a tree is set by the sinks farthest from its root, through the
+layers that the level may route on and the buffers that carry the edge there. The
+tree builder alone branches in two at each level and balances the whole tree to
+its farthest sink, which gave the bank's registers 9 levels and 305 ps at SS and
+the top's 16 levels and 574 ps (record ``baseline_1_1``).
+
+- Bank. The farthest register lies about 200 um from the pin along x and y. The
+  bank routes on M1 to M5, so its tree runs on M5 (19 ohm/um) and stays with the
+  tree builder, built of SLVT buffers. A gate is one stage of every gated branch,
+  which is most of the bank's registers, and the drive-4 SLVT gate in place of the
+  RTL's drive-1 RVT gate took some 20 ps off the branches. That gives 8 levels of
+  about 22 ps each, about 190 ps.
+- Top. The top may route on M6 and M7 over the partitions. A repeated line there
+  under a rule of twice the width and spacing, with a drive-24 SLVT buffer every
+  180 um, carries the edge at about 0.32 ps/um at SS, as routed. The farthest
+  sink is the clock pin of ``u_bank2``, some 480 um from the root along x and y,
+  which the line reaches in about 150 ps, and the root, its splitter and the
+  buffer at the pin add about 70 ps. With the bank's 190 ps behind its pin, the
+  banks' registers and therefore every register of the top come out at about 410
+  ps at SS, against an aim of at most 420 ps.
+
+The top's latency is the far bank's line plus the bank's own tree, so every
+picosecond taken off the bank's tree comes off the top too.
+
+Top trunk
+~~~~~~~~~
+
+- The top's ``clk`` sinks (registers and gates, without the banks and SRAMs) are
+  cut by count into 12 regions, each cut across the longer side of its region's
+  box. Each region gets a tap buffer at its centre.
+- The root buffer stands at the clock pin and drives four splitters beside it,
+  which start the lines in four directions. The line to the farthest target has a
+  splitter of its own. Every tap and every bank's clock pin is reached by a line of
+  its own on M6 and M7 under the trunk's rule, with a repeater every 180 um. Each
+  bank's pin gets a drive-24 buffer at the pin, so that the bank sees the sharp
+  edge that its view assumes.
+- The tree builder then builds the gated branches under their gates and then each
+  region's tree under its tap, with SLVT buffers, so each region's tree allows for
+  the gates inside it.
+- The lines reach their regions and banks at different times. Each line that
+  arrives early is padded at its start with drive-4 SLVT buffers of about 21 ps
+  each, until the mean arrival of each region's registers, and of each bank's
+  registers counted as the pin's arrival plus the view's mean latency, meets the
+  latest line within 8 ps. Arrivals are taken midway between early and late at SS,
+  as the port budgets count them.
+- The placement estimate reads the trunk's wide upper-layer lines slower than
+  they route, and not alike for every line. So the lines are padded on the
+  placement estimate, again on the global routes, and last on the router's
+  extraction in the routed repair stage, where each edit is placed, routed and
+  extracted before the next round.
+- ``apb_clk`` has 88 registers in the south of the strip, one region under one tap.
+
+SRAMs
+~~~~~
+
+- The SRAMs come off the clock while the tree is built, and each then gets a copy
+  of the nearest leaf buffer of its old net's tree, fed two tree levels above that
+  leaf (``sram_clock_lead``). Hung on a leaf directly, an SRAM's clock pin made that
+  leaf's registers late (record ``bank_route_1``).
+- An SRAM input asks about 50 ps of hold at every corner, and the earlier clock
+  gives most of it. The read paths gain the same time. The SRAM input paths had
   133 ps of setup slack in the bank and 85 ps at the top at SS, so they keep enough.
-- At the top, each bank's clock pin gets a buffer of its own after the tree is
-  built. Its source is the tree net near the bank whose arrival puts the bank's
-  registers on the mean of the top's registers at the slow corner. The bank's mean
-  latency behind its pin is written with its timing views (273 ps at SS, 162 ps at
-  FF). The buffer sizes and sources are tried until the four pins lie within 6 ps
-  of each other and of the aim, where the tree builder alone left them 48 ps apart
-  at SS (199 to 247 ps, record ``closure_1``).
-- The routed repair stage holds a step that aims each bank's pin again on the
-  router's extraction, at the middle of the means of the top's register groups on
-  its ports. It is left out (``bank_clock_routed_rounds`` 0), because on the base
-  top of ``v1.0.1`` it cost the fill data inputs 4.8 ps of setup and sign-off then
-  missed by 0.13 ps (record ``port_skew_3``). Since the stages after the tree choose
-  the port budgets' reference register on their own wires (section Hold), the
-  routed pins of a working build came within 13.2 ps of their aims and the step
-  found no edit that gained (record ``port_budget_reference``). In the release run
-  the two sides of every bank port lie within 35.1 ps at SS (record ``signoff_5``).
+- At the top the walk up from the leaf stops at a tap, a splitter or a pad, so an
+  SRAM is never fed from the trunk's own cells.
+
+Port registers across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's limit is 50 ps off the mean at each level, and our own check holds the
+two sides of every bank port to the same figure (``make port-skew``). The trunk's
+lines put each bank's registers on the regions' mean, and the regions lie within
+8 ps of each other by the balance, so the spread at a port comes mostly from the
+region trees themselves (the tree builder's 25 ps at the top and 40 ps in the
+bank).
 
 Scan
 ----
@@ -1283,6 +1399,121 @@ Scan
 - Stitching takes each bank's ``scan_out`` off the net that placement buffered, and
   the buffers left without a driver or a load are removed with their nets, because
   undriven buffers fail the top's structure check (record ``closure_1``).
+
+Spare cells
+-----------
+
+Both levels of both revisions carry groups of spare cells, so that a later fix can
+be made in metal only. The layout's spares stage places them after the scan stitch
+and before detailed placement. At that point global placement has spread the logic,
+so each group takes sites that the logic left free, and the groups are fixed before
+legalization, so that detailed placement, the clock tree and repair leave them in
+place.
+
+We chose the cells for the fixes that this design is likely to need: a state or
+pipeline bit in the bank's control or the hub, a decode or qualifying term, a
+parity, check-bit or compare bit, a two-way select, and a polarity, fanout or hold
+fix. A group holds eleven cells, 5.778 um of row or 1.56 um\ :sup:`2`:
+
+=======================  =====  ======================================================
+cell                     count  use
+=======================  =====  ======================================================
+``SDFHx1_ASAP7_75t_L``   2      a register, or a register with enable, whose D
+                                comes from the AOI22 and an inverter (below)
+``NAND2x1_ASAP7_75t_R``  2      decode and qualifying terms
+``NOR2x1_ASAP7_75t_R``   1      decode and qualifying terms
+``XOR2x2_ASAP7_75t_R``   1      parity, check-bit and compare fixes
+``AOI22x1_ASAP7_75t_R``  1      a two-way select with inverted output, or an AND-OR
+``INVx2_ASAP7_75t_R``    2      polarity, and the feedback of the enable register
+``BUFx4_ASAP7_75t_R``    1      a long or heavily loaded net, or a hold delay
+``TIELOx1_ASAP7_75t_R``  1      holds every input of the group low
+=======================  =====  ======================================================
+
+The flops are LVT, like the scan flops that the swap puts in, because flops of the
+other flavours are barred. XOR2x2 is used because it is narrower than XOR2x1 in
+this kit (0.594 against 0.648 um).
+
+A spare flop used in a change keeps SE on ``scan_en`` and SI on a chain: the change
+cuts one chain hop in metal and passes it through the flop, so the design stays
+full scan. A register with enable takes D from the AOI22, with the enable and the
+inverted new data on one side and the inverted enable and QN on the other, and an
+inverter after it. Its clock comes from a leaf of the free clock, or from the leaf
+of the gate whose enable covers the new function, found by query. Hold is checked
+again at FF after the change, the new shift hop included.
+
+Every input of a group is on the net of the group's tie cell, the flops' clock and
+scan pins included. The flops are therefore no sinks of the clock tree and no links
+of a scan chain. The outputs are left open. The cells and the tie net are marked
+dont_touch, so repair neither sizes nor removes them, and a change in metal clears
+that mark on the cells it uses before it rewires them.
+
+Grid and pitch
+~~~~~~~~~~~~~~
+
+The core is cut into squares of one pitch from its lower left corner. Every square
+whose rows cover at least 5% of it gets a group, aimed at the middle of those rows.
+Aims closer than half a pitch are merged, because a narrow alley split by a square's
+edge would otherwise get two groups side by side. Each cell then takes the free
+stretch of row nearest the aim, within half a pitch. The stage finds free sites by
+querying the rows and the placed instances, and it treats macros, halos and
+placement blockages as taken. A square over the bank's tag or check gap therefore
+puts its group beside the gap.
+
+We derived the pitch from the number of groups. For about 1.5% of a level's cells
+in groups of eleven, N groups over the core area A outside the macros give a pitch
+of sqrt(A / N) for whole squares. The bank's rows lie in alleys 10 to 18.7 um wide
+and the top's in 12 um channels and strips, so many squares are only partly rows
+and still earn a group. The pitch was therefore raised to the row multiple at which
+the grid gives N groups. In trials, 14.58 um gave the bank 47 groups and 27.0 um
+gave the top 113.
+
+====================================  ======================  ======================
+figure                                ``rac_bank``            ``rac_top``
+====================================  ======================  ======================
+core outside the macros               6,761 um\ :sup:`2`      59,047 um\ :sup:`2`
+cells of the routed level, no spares  23,298                  75,311
+groups aimed at                       32                      96
+pitch for whole squares               14.5 um                 24.8 um
+pitch                                 17.28 um (64 rows)      31.32 um (116 rows)
+groups                                32                      96
+spare cells, of them flops            352, 64                 1,056, 192
+spare area                            49.9 um\ :sup:`2`       149.8 um\ :sup:`2`
+share of the routed level's cells     1.5% base, 1.4% final   1.4% base, 1.3% final
+====================================  ======================  ======================
+
+Distance to a group
+~~~~~~~~~~~~~~~~~~~
+
+With a group in the middle of a full square, the farthest point of that square is
+a corner, half a pitch away along x and along y, so a full square is reached
+within one pitch. A square whose rows fall under the 5% threshold gets no group,
+and its rows are reached from the next square's group, up to about one pitch and
+the width of those rows (18.1 um in the bank in the worst case of the rules).
+The check's limits, 18.5 um in the bank and 34 um at the top, stand over that
+and over the measured worst cases. Over
+every row site of the placed layouts, the farthest point lies 17.0 um from a group
+in the bank and 32.8 um at the top. We measure distance along x and y to the
+centre of the group's cells.
+
+=================================  ============  ============
+reach                              ``rac_bank``  ``rac_top``
+=================================  ============  ============
+bound, one pitch                   17.28 um      31.32 um
+worst row site, placed             17.0 um       32.8 um
+worst logic cell, routed base      17.0 um       32.5 um
+worst logic cell, routed final     17.3 um       32.5 um
+limit of the floorplan check       18.5 um       34 um
+=================================  ============  ============
+
+The floorplan and scan check holds every logic cell within the limit, every group
+whole and fixed, no spare input open, and the spares at 1 to 2.5% of the layout's
+cells. The band reaches 2.5% because a placed level has no tree or hold buffers yet,
+and the placed top reads 1.93%. With group ``spare_02`` taken out of the placed
+bank, the check reads 25.6 um and fails.
+
+The figures are from layouts of both revisions built by this flow, not from a
+release run. The final revision has the same floorplan, so its groups are aimed at
+the same points, and both revisions' layouts pass the check at both levels.
 
 Hold
 ----

@@ -16,7 +16,9 @@ source $flow_dir/$design/settings.tcl
 # that looks onto the outline needs less, because its line pins sit level with
 # its own pins on that edge; its strip ends at the core edge and must still be
 # edge_room wide. Pin sides take a bit range after a bus name. Every logic cell
-# must have a spare group within spare_reach (um, along x and y). The spares are
+# must have a spare group within spare_reach (um, along x and y): one pitch and the
+# width of a square's rows under the threshold that earns a group (17.28 + 0.86 um
+# in the bank, 31.32 + 1.57 at the top), with some room. The spares are
 # 1 to 2% of a routed level's cells, and the band reaches 2.5% because a placed
 # level has no tree or hold buffers yet (the placed top has some 21,000 fewer cells).
 set targets(rac_bank) {
@@ -31,7 +33,7 @@ set targets(rac_bank) {
                 north {fl_data[128:383]} south *}
   chains       {clk 2}
   channel      {}
-  spare_reach  18.0
+  spare_reach  18.5
   spare_share  {0.01 0.025}
 }
 set targets(rac_top) {

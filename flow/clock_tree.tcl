@@ -31,8 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # 590 ps. Where clock_trunk_taps is set, the trunk is planned here instead: the
 # clock's sinks are cut by count, across the longer side each time, into regions,
 # each region gets a tap buffer at its centre, and the root at the clock pin
-# reaches every tap, and every bank's clock pin, by a repeated line on the upper
-# layers. The tree builder then builds the gated branches under their gates and
+# reaches every tap, every bank's clock pin and every SRAM's, by a repeated line on
+# the upper layers. The tree builder then builds the gated branches under their gates and
 # each region's tree under its tap, and lines that arrive early are padded.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -284,23 +284,23 @@ foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
 
   # The root drives a few splitters beside it, each starting the lines that leave
   # in one direction, so that no buffer drives the first stretch of every line.
-  # The farthest lines set the tree's latency, so each gets a splitter of its own.
+  # The farthest lines set the tree's latency, so the root drives them itself.
   set by_length [lsort -integer -decreasing -index 0 [lmap target $targets {
     lassign [pin_centre [lindex $target 0]] x y
     list [expr {abs($x - $root_x) + abs($y - $root_y)}] {*}$target
   }]]
-  set groups [lmap line [lrange $by_length 0 [expr {$clock_root_direct - 1}]] {list $line}]
+  foreach line [lrange $by_length 0 [expr {$clock_root_direct - 1}]] {
+    lassign $line length iterm name
+    reach $root_net $root_x $root_y $iterm $name
+  }
   set by_angle [lsort -real -index 0 [lmap line [lrange $by_length $clock_root_direct end] {
     lassign $line length iterm name
     lassign [pin_centre $iterm] x y
     list [expr {atan2($y - $root_y, $x - $root_x)}] $iterm $name
   }]]
   set splitters [expr {min($clock_root_splitters, [llength $by_angle])}]
-  if {$splitters > 0} {
-    lappend groups {*}[cut_lines $by_angle $splitters]
-  }
   set index 0
-  foreach group $groups {
+  foreach group [expr {$splitters > 0 ? [cut_lines $by_angle $splitters] : {}}] {
     set splitter [new_clock_cell $clock_plan_root ${clock_port}_split_[incr index] $root_x $root_y $root_net]
     set splitter_net [[$splitter findITerm Y] getNet]
     trunk_net $splitter_net
@@ -334,76 +334,66 @@ foreach root $trunk_roots {
   balance_trunk $root placement $clock_balance_rounds
 }
 
-# Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer of
-# its old net's tree, fed from the net sram_clock_lead tree levels above that
-# leaf buffer's input. An SRAM input asks about 50 ps of hold at every corner, and
-# the earlier clock gives most of it, where delay cells would give it otherwise.
-# The read paths gain the same time, and the SRAM input paths lose it. Hung on
-# the leaf itself, the large clock pin made the leaf's registers late, and the
-# register that starts a scan chain beside a data macro missed the port skew limit
-# by 45 ps. The walks go through tree buffers only, so a gated clock stays gated.
-proc tree_leaves {net} {
-  set leaves {}
-  set sinks 0
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the net of the
+# ungated tree near it whose arrival puts the SRAM clock_sram_lead_ps ahead of the
+# registers' mean at the slow corner. An SRAM input asks about 50 ps of hold at
+# every corner, and the earlier clock gives most of it, where delay cells would
+# give it otherwise. The read paths gain the same time, and the SRAM input paths
+# lose it. Hung on a leaf itself, the large clock pin made the leaf's registers
+# late (record bank_route_1). Fed a fixed two levels above its leaf, an SRAM came
+# only some 20 ps ahead once most registers stood behind gates (record
+# clock_tree_1). The search goes through tree buffers only, so no SRAM is fed from
+# a gated net.
+proc free_tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]]
-    } elseif {[[$inst getMaster] getType] eq "CORE"} {
-      incr sinks
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets {*}[free_tree_nets [[$inst findITerm Y] getNet]]
     }
   }
-  if {$sinks > 0} {
-    lappend leaves $net
-  }
-  return $leaves
+  return $nets
 }
 
-foreach entry [expr {$clock_trunk_taps > 0 ? {} : $sram_pins}] {
-  lassign $entry pin old_net
-  lassign [pin_centre $pin] pin_x pin_y
-  set leaf_driver NULL
-  set best_distance 1e18
-  foreach net [tree_leaves $old_net] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
+if {$clock_trunk_taps == 0 && [llength $sram_pins]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set sram_aim [expr {[mean_clock_arrival clk slow] - $clock_sram_lead_ps - $clock_sram_buffer_delay}]
+  set units [$block getDbUnitsPerMicron]
+  foreach entry $sram_pins {
+    lassign $entry pin old_net
+    lassign [pin_centre $pin] pin_x pin_y
+    set best ""
+    foreach net [free_tree_nets $old_net] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $clock_sram_reach * $units} {
+        continue
+      }
+      set arrival [clock_arrival_at [get_pins [$driver getName]/Y] slow]
+      if {$arrival ne "" && ($best eq "" || abs($arrival - $sram_aim) < [lindex $best 0])} {
+        set best [list [expr {abs($arrival - $sram_aim)}] $net $arrival]
+      }
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set leaf_driver $driver
-      set best_distance $distance
+    set sram [[$pin getInst] getName]
+    if {$best eq ""} {
+      error "no tree net within $clock_sram_reach um of $sram's clock pin"
     }
+    lassign $best error source arrival
+    set suffix [regsub -all {\W} $sram _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clkbuf_sram_$suffix]
+    set net [odb::dbNet_create $block clknet_sram_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked from %s at %.1f ps, aimed at %.1f" $sram [$source getName] $arrival $sram_aim]
   }
-  set sram [[$pin getInst] getName]
-  if {$leaf_driver eq "NULL"} {
-    $pin connect $old_net
-    puts "$sram clocked from [$old_net getName], which has no tree buffer"
-    continue
-  }
-  set source [[$leaf_driver findITerm A] getNet]
-  for {set level 0} {$level < $sram_clock_lead} {incr level} {
-    set driver [net_driver $source]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
-        [regexp {^clkbuf_.*_(root|split_[0-9]+|tap_[0-9]+)$|^clkbuf_pad_} [$driver getName]]} {
-      break
-    }
-    set source [[$driver findITerm A] getNet]
-  }
-  set suffix [regsub -all {\W} $sram _]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$suffix]
-  set net [odb::dbNet_create $block clknet_sram_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation {*}[$leaf_driver getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "$sram clocked by [$buffer getName], beside [$leaf_driver getName]"
 }
 
 # BANK CLOCK PINS

@@ -386,8 +386,9 @@ proc tree_sources {pin_x pin_y aim count {reach ""}} {
 
 
 # TRUNK LINES
-# A planned clock trunk starts at clkbuf_*_root. Its splitters drive the lines,
-# each of which may start with pad buffers (clkbuf_pad_*) that set its arrival.
+# A planned clock trunk starts at clkbuf_*_root. The root and its splitters drive
+# the lines, each of which may start with pad buffers (clkbuf_pad_*) that set its
+# arrival.
 proc tree_cell {inst} {
   return [expr {[string match clkbuf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]}]
 }
@@ -455,17 +456,18 @@ proc strip_pads {iterm} {
   return $iterm
 }
 
-proc add_pads {iterm count} {
+# Puts pad cells of MASTERS, in that order, ahead of ITERM.
+proc add_pads {iterm masters} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
+  foreach master $masters {
     set name pad_[incr ::clock_pads]
     while {[$block findInst clkbuf_$name] ne "NULL"} {
       set name pad_[incr ::clock_pads]
     }
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] clkbuf_$name]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
     set pad_net [odb::dbNet_create $block clknet_$name]
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $net
@@ -475,6 +477,26 @@ proc add_pads {iterm count} {
     set net $pad_net
   }
   $iterm connect $net
+}
+
+# The nominal delay of a pad cell.
+proc pad_delay {master} {
+  return [expr {$master eq $::clock_trim_buffer ? $::clock_trim_delay : $::clock_pad_delay}]
+}
+
+# Pad cells for DELAY ps: whole pads, and a trim pad for a remainder over half its delay.
+proc pad_masters {delay} {
+  set whole [expr {max(0, int(floor($delay / $::clock_pad_delay)))}]
+  set rest [expr {$delay - $whole * $::clock_pad_delay}]
+  if {$rest > $::clock_pad_delay - $::clock_trim_delay / 2.0} {
+    incr whole
+    set rest 0
+  }
+  set masters [lrepeat $whole $::clock_pad_buffer]
+  if {$rest > $::clock_trim_delay / 2.0} {
+    lappend masters $::clock_trim_buffer
+  }
+  return $masters
 }
 
 # The clock arrival at PIN, midway between early and late at the slow corner, of
@@ -488,7 +510,7 @@ proc mid_arrival {pin} {
 }
 
 # The lines of the trunk from ROOT, each as its first input, its mean arrival and
-# the pads it starts with.
+# the nominal delay of the pads it starts with.
 proc trunk_lines {root} {
   if {![info exists ::bank_latency]} {
     set ::bank_latency 0
@@ -497,29 +519,35 @@ proc trunk_lines {root} {
     }
   }
   set lines {}
-  foreach splitter_iterm [[[$root findITerm Y] getNet] getITerms] {
-    set splitter [$splitter_iterm getInst]
-    if {![$splitter_iterm isInputSignal] || ![string match clkbuf_*_split_* [$splitter getName]]} {
+  set heads {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isInputSignal]} {
       continue
     }
-    foreach iterm [[[$splitter findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal] || ![tree_cell [$iterm getInst]]} {
-        continue
-      }
-      set pads 0
-      set cell [$iterm getInst]
-      while {[string match clkbuf_pad_* [$cell getName]]} {
-        incr pads
-        foreach load [[[$cell findITerm Y] getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            set cell [$load getInst]
-          }
+    if {[string match clkbuf_*_split_* [$cell getName]]} {
+      lappend heads {*}[lmap load [[[$cell findITerm Y] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    } else {
+      lappend heads $iterm
+    }
+  }
+  foreach iterm $heads {
+    if {![tree_cell [$iterm getInst]]} {
+      continue
+    }
+    set pads 0.0
+    set cell [$iterm getInst]
+    while {[string match clkbuf_pad_* [$cell getName]]} {
+      set pads [expr {$pads + [pad_delay [[$cell getMaster] getName]]}]
+      foreach load [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set cell [$load getInst]
         }
       }
-      lassign [line_sum [$iterm getInst]] sum count
-      if {$count > 0} {
-        lappend lines [list $iterm [expr {$sum / $count}] $pads]
-      }
+    }
+    lassign [line_sum [$iterm getInst]] sum count
+    if {$count > 0} {
+      lappend lines [list $iterm [expr {$sum / $count}] $pads]
     }
   }
   return $lines
@@ -532,13 +560,14 @@ proc pad_lines {root label} {
   if {[llength $lines] < 2} {
     return 0
   }
-  set bare [lmap line $lines {expr {[lindex $line 1] - [lindex $line 2] * $::clock_pad_delay}}]
+  set bare [lmap line $lines {expr {[lindex $line 1] - [lindex $line 2]}}]
   set latest [tcl::mathfunc::max {*}$bare]
   set changed 0
   foreach line $lines natural $bare {
     lassign $line iterm mean pads
-    set wanted [expr {max(0, int(round(($latest - $natural) / $::clock_pad_delay)))}]
-    if {$wanted != $pads && abs($latest - $mean) > $::clock_balance_tolerance} {
+    set wanted [pad_masters [expr {$latest - $natural}]]
+    set wanted_delay [tcl::mathop::+ 0.0 {*}[lmap master $wanted {pad_delay $master}]]
+    if {abs($wanted_delay - $pads) > 0.1 && abs($latest - $mean) > $::clock_balance_tolerance} {
       add_pads [strip_pads $iterm] $wanted
       incr changed
     }

@@ -69,7 +69,9 @@ set place_density   0.62
 # CLOCK TREE
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_sram_buffer BUFx16f_ASAP7_75t_SL
-set clock_sram_lead_ps 40
+set clock_sram_lead_ps 40          ;# SRAMs clocked ahead of the registers, for the hold of their inputs
+set clock_sram_buffer_delay 25     ;# ps at the slow corner, the SRAM's own buffer and its wire
+set clock_sram_reach 40            ;# um from an SRAM's clock pin to the tree net that feeds it
 set clock_early_sinks {}
 set clock_ports     {clk}
 set clock_trunk_taps 0                ;# regions, each under a tap buffer of the trunk
@@ -77,9 +79,11 @@ set clock_region_least 400          ;# sinks a region holds at least
 set clock_plan_root BUFx24_ASAP7_75t_SL
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_root_splitters 4         ;# buffers beside the root that start the lines
-set clock_root_direct 1            ;# farthest lines with a splitter of their own
+set clock_root_direct 1            ;# farthest lines that the root drives itself
 set clock_pad_buffer BUFx4_ASAP7_75t_SL
 set clock_pad_delay 21             ;# ps at the slow corner, one pad buffer and its short wire, as routed
+set clock_trim_buffer BUFx2_ASAP7_75t_SL
+set clock_trim_delay 12            ;# ps, the finer step of a line's padding
 set clock_balance_tolerance 8       ;# ps a branch may lie early against its latest sibling
 set clock_balance_rounds 3
 set clock_trunk_step 60            ;# um between repeaters of a trunk line
@@ -89,7 +93,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
-set sram_clock_lead 2             ;# tree levels ahead of the leaves, see the plan
 set scan_enable_budget 450        ;# ps, as the other core inputs
 set setup_margin    10
 set hold_margin     5               ;# flat timing reads hold inside a bank a few ps worse

@@ -100,12 +100,14 @@ set clock_region_least 400          ;# sinks a region holds at least
 set clock_plan_root BUFx24_ASAP7_75t_SL
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_root_splitters 4         ;# buffers beside the root that start the lines
-set clock_root_direct 1            ;# farthest lines with a splitter of their own
+set clock_root_direct 1            ;# farthest lines that the root drives itself
 set clock_pad_buffer BUFx4_ASAP7_75t_SL
 set clock_pad_delay 21             ;# ps at the slow corner, one pad buffer and its short wire, as routed
+set clock_trim_buffer BUFx2_ASAP7_75t_SL
+set clock_trim_delay 12            ;# ps, the finer step of a line's padding
 set clock_balance_tolerance 8       ;# ps a branch may lie early against its latest sibling
 set clock_balance_rounds 3
-set clock_trunk_step 180           ;# um between repeaters of a trunk line, on the trunk's rule
+set clock_trunk_step 120           ;# um between repeaters of a trunk line, near the least delay a micron on the trunk's rule
 set clock_trunk_layers M6:M7
 set clock_trunk_rule {M1:M5 *1 M6:M7 *2 M8:M9 *1 Pad *1} ;# widths and spacings of the trunk's rule, by layer
 set clock_wire_layer M7               ;# the estimate of the trunk's lines, which are most of the tree's wire
@@ -113,7 +115,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  25              ;# port registers of both levels must sit within 50 ps of one mean
 set clock_ndr       half
-set sram_clock_lead 2             ;# tree levels ahead of the leaves, see the plan
 set bank_clock_reach 80           ;# um from a bank's clock pin to the tree net feeding it, short so the estimate holds after routing
 set bank_clock_buffer_delay 35    ;# ps at the slow corner, the new buffer and its wire
 set bank_clock_trials 4          ;# sources tried for each bank
