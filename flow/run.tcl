@@ -78,7 +78,9 @@ foreach {number stage section script} $stages {
   set script [string map [list DESIGN $design] $script]
   set parts [list $key [file_hash $flow_dir/$script] [settings_section $settings_file $section]]
   if {$stage in {global_place clock_tree}} {
-    lappend parts [file_hash $sdc_file]
+    foreach constraints [lsort [glob [file dirname $sdc_file]/$design.*.sdc]] {
+      lappend parts [file_hash $constraints]
+    }
   }
   set key [text_hash $parts]
   set stage_key($stage) $key
