@@ -1301,18 +1301,20 @@ the top's 16 levels and 574 ps (record ``baseline_1_1``).
 
 - Bank. The farthest register lies about 200 um from the pin along x and y. The
   bank routes on M1 to M5, so its tree runs on M5 (19 ohm/um) and stays with the
-  tree builder, built of SLVT buffers. A gate is one stage of every gated branch,
-  which is most of the bank's registers, and the drive-4 SLVT gate in place of the
-  RTL's drive-1 RVT gate took some 20 ps off the branches. That gives 8 levels of
-  about 22 ps each, about 190 ps.
+  tree builder, built of SLVT buffers. Almost every register of the bank stands
+  behind one of its 51 gates, so every branch carries a gate stage, and the
+  drive-4 SLVT gate in place of the RTL's drive-1 RVT gate took some 20 ps off it.
+  The routed bank has 9 to 11 levels, 22 ps a level on average, and 217 ps of
+  latency at SS, against the aim of about 200 ps (record ``clock_tree_1``).
 - Top. The top may route on M6 and M7 over the partitions. A repeated line there
   under a rule of twice the width and spacing, with a drive-24 SLVT buffer every
-  180 um, carries the edge at about 0.32 ps/um at SS, as routed. The farthest
-  sink is the clock pin of ``u_bank2``, some 480 um from the root along x and y,
-  which the line reaches in about 150 ps, and the root, its splitter and the
-  buffer at the pin add about 70 ps. With the bank's 190 ps behind its pin, the
-  banks' registers and therefore every register of the top come out at about 410
-  ps at SS, against an aim of at most 420 ps.
+  120 um, carries the edge at about 0.32 ps/um at SS, as routed, since the wire's
+  delay grows with the square of the step (0.4 ps/um at 160 to 220 um). The
+  farthest sink is the clock pin of ``u_bank2``, some 480 um from the root along
+  x and y, which the line from the root itself reaches at about 200 ps. With the
+  bank's 217 ps behind its pin the banks' registers come out at about 415 ps, and
+  every register of the top is balanced to them, against an aim of at most 420 ps.
+  The routed top's registers came out at 403 ps at SS and 276 ps at FF.
 
 The top's latency is the far bank's line plus the bank's own tree, so every
 picosecond taken off the bank's tree comes off the top too.
@@ -1322,22 +1324,27 @@ Top trunk
 
 - The top's ``clk`` sinks (registers and gates, without the banks and SRAMs) are
   cut by count into 12 regions, each cut across the longer side of its region's
-  box. Each region gets a tap buffer at its centre.
-- The root buffer stands at the clock pin and drives four splitters beside it,
-  which start the lines in four directions. The line to the farthest target has a
-  splitter of its own. Every tap and every bank's clock pin is reached by a line of
-  its own on M6 and M7 under the trunk's rule, with a repeater every 180 um. Each
-  bank's pin gets a drive-24 buffer at the pin, so that the bank sees the sharp
-  edge that its view assumes.
+  box. Each region gets a tap buffer at its centre. The fill slots' gates form a
+  region of their own, aimed 20 ps ahead of the rest for the hold of the fill
+  inputs (section Hold).
+- Every tap, every bank's clock pin and every SRAM's clock pin is reached by a
+  line of its own on M6 and M7 under the trunk's rule, with a repeater every
+  120 um, laid round the corner that keeps its repeaters off the blocks. The root
+  buffer stands at the clock pin, drives the farthest line itself, and drives
+  four splitters beside it, which start the other lines in four directions. Each
+  bank's and SRAM's pin gets a strong buffer at the pin, so that the bank sees the
+  sharp edge that its view assumes.
 - The tree builder then builds the gated branches under their gates and then each
   region's tree under its tap, with SLVT buffers, so each region's tree allows for
   the gates inside it.
 - The lines reach their regions and banks at different times. Each line that
   arrives early is padded at its start with drive-4 SLVT buffers of about 21 ps
-  each, until the mean arrival of each region's registers, and of each bank's
-  registers counted as the pin's arrival plus the view's mean latency, meets the
-  latest line within 8 ps. Arrivals are taken midway between early and late at SS,
-  as the port budgets count them.
+  and at most one drive-2 trim buffer of about 12 ps, until the mean arrival of
+  each region's registers, and of each bank's registers counted as the pin's
+  arrival plus the view's mean latency, meets the latest line within about 6 ps.
+  An SRAM counts 40 ps later than its pin, so that it is aimed that far ahead.
+  Arrivals are taken midway between early and late at SS, as the port budgets
+  count them, and the port skew is checked at SS and FF (``make port-skew``).
 - The placement estimate reads the trunk's wide upper-layer lines slower than
   they route, and not alike for every line. So the lines are padded on the
   placement estimate, again on the global routes, and last on the router's
@@ -1348,15 +1355,16 @@ Top trunk
 SRAMs
 ~~~~~
 
-- The SRAMs come off the clock while the tree is built, and each then gets a copy
-  of the nearest leaf buffer of its old net's tree, fed two tree levels above that
-  leaf (``sram_clock_lead``). Hung on a leaf directly, an SRAM's clock pin made that
-  leaf's registers late (record ``bank_route_1``).
+- The SRAMs come off the clock while the tree is built. In the bank each then
+  gets a buffer of its own beside its pin, fed from the net of the ungated tree
+  within 40 um whose arrival puts the SRAM 40 ps ahead of the registers' mean at
+  SS. At the top each has a trunk line of its own, aimed the same 40 ps ahead.
+  Hung on a leaf directly, an SRAM's clock pin made that leaf's registers late
+  (record ``bank_route_1``), and fed a fixed two levels above its leaf it came only
+  some 20 ps ahead once most registers stood behind gates.
 - An SRAM input asks about 50 ps of hold at every corner, and the earlier clock
   gives most of it. The read paths gain the same time. The SRAM input paths had
   133 ps of setup slack in the bank and 85 ps at the top at SS, so they keep enough.
-- At the top the walk up from the leaf stops at a tap, a splitter or a pad, so an
-  SRAM is never fed from the trunk's own cells.
 
 Port registers across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1568,6 +1576,15 @@ Flat timing's hold at FF and SS, which times both levels as one netlist, is the
 proof across the levels, and the budget check reads the same figures again on
 each new pair of layouts.
 
+Release 1.1. Each class was taken again at its cause (record ``hold_1``). The delay
+cells serve hold repair alone, since slew, wire-length and setup repair also took
+them as buffers. Each SRAM is clocked 40 ps ahead of the registers' mean, the
+bank's from a tree net chosen for that arrival and the top's from a trunk line of
+its own, and the top's fill slots 20 ps ahead. The top's tree of about 400 ps at
+SS, against 600, shrinks the derates' share. The bank's inputs keep their 30 ps
+budget: at 35 ps the delay cells moved to the top and the port skew widened. The
+inputs of both levels remain the largest class.
+
 Margins. The flow times the slow and fast corners in one session, and sign-off
 times each corner alone. An input delay counts from the register nearest the mean
 clock arrival, which the SDC picks as it is read. Each stage therefore reads the SDC
@@ -1678,19 +1695,27 @@ of logic must fit the same outlines (about 55%).
 Open items
 ----------
 
-Both revisions pass sign-off under the release bars and every check of our own
-(record ``signoff_6``). Record ``releases`` gives the history of the release runs.
+``v1.0.2`` passes sign-off under the release bars and every check of our own
+(record ``signoff_6``). Release 1.1 brings clock gating throughout, the planned
+trunk, the recovery of hold cells and the spare cells, and its release run is
+record ``signoff_7``. Record ``releases`` gives the history of the release runs.
 What is open:
 
+- The bank's clock latency is 217 ps at SS against the aim of about 200 ps, after
+  three trials (section Clock tree, record ``clock_tree_1``). The top's 403 ps is
+  set by the far bank's line and the bank's tree.
+- No level reaches half of ``v1.0.2``'s delay cells (record ``hold_1``): 1,699
+  against 1,353 in the base bank, 4,482 against 4,471 at the base top, 1,779
+  against 950 and 4,894 against 3,433 in the final revision. The inputs of both
+  levels remain the largest class.
+- The bank's cells take 8.2% less power than in ``v1.0.2`` (base) and 5.4% less
+  (final), against the aim of 10%, because the gates and the SLVT tree added to
+  the clock group what the registers saved.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line
   of the working set is hit once by every group that uses it (section Throughput
   under mark writes).
-- The top's fill inputs keep 3,420 buffers and delay cells for hold in the base
-  revision and 2,448 in the final (release run of ``d8cbf99``), because the input
-  delay's reference register and the capturing register take opposite derates on
-  a clock tree of about 600 ps (section Hold).
 - The clear queue, the block on lookups while a clear is queued and the order of
   sweep steps before fills are not in the bank pipeline model.
 - The compare-cycle budget, the way-choice slack and every slack through a macro
