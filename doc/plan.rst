@@ -458,8 +458,8 @@ Group history
 
 A counted lookup is a lookup that leaves C with its region result high, whether it
 hits or misses. It is counted once, at the edge at which it leaves C, however long a
-stall held it there. A lookup whose data then shows a double error has been counted
-already, like its LRU update. Region faults dropped at C, fills, sweep
+stall held it there, so a lookup whose data then shows a double error has been
+counted already, like its LRU update. Region faults dropped at C, fills, sweep
 steps, double-error clears, diagnostic accesses and mark writes are not counted. For
 this the lookup buffer entry and the C register carry the 2-bit group, which the base
 does not keep.
@@ -480,13 +480,9 @@ C reads four flops, and no count logic lies in the compare cycle. Only one opera
 is in C at a time, so a fill sees exactly the lookups that left C before it. Until 20
 lookups have been counted, the counts cover those counted so far, and a group with 10
 of them is already dominant. Two groups can be dominant together only with 10 each.
-
-- A stall holds the lookup in C, and nothing is counted until it leaves.
-- A miss counts like a hit. A region fault does not count.
-- An invalidation sweep leaves the history as it is, because the history describes
-  requesters and not processes.
-- Core reset empties the history and zeroes the counts and flags. The init sweep
-  counts nothing.
+An invalidation sweep leaves the history as it is, because the history describes
+requesters and not processes. Core reset empties the history and zeroes the counts
+and flags, and the init sweep counts nothing.
 
 The 60 history flops load together and sit behind one ``rac_clock_gate``, enabled by
 a counted lookup, which is the bank's ninth gate. The history, the counts and the
@@ -510,16 +506,12 @@ bit    pair
 5      ways 2 and 3
 =====  ==============
 
-The 24 orders would fit in 5 bits, but the pair form needs no decoding. Making way
-w the most recent writes constants into its three pairs (1 where w is the higher way
-of the pair, 0 where it is the lower) and leaves the other three, so an update needs
-no read of the row. A way is the k-th oldest (k = 0 for the LRU way) when it is older
-than exactly 3 - k of the other three ways. For ranks 0 and 3 this is one product of
-the way's three pair bits. For ranks 1 and 2 it is a sum of three such products, one
-for each choice of the single other way that is older (rank 1) or younger (rank 2),
-so these two ranks take one level more than the other two. The RTL writes the ranks
-as these sums of products, because a count of the older ways synthesizes to adders
-four levels deeper (record ``final_trial``).
+The pair form needs no decoding. Making way w the most recent writes constants into
+its three pairs (1 where w is the higher way of the pair, 0 where it is the lower)
+and leaves the other three, so an update needs no read of the row. A way is the k-th
+oldest (k = 0 for the LRU way) when it is older than exactly 3 - k of the other
+three ways. The RTL writes each rank as a sum of products of the way's pair bits,
+not as a count of the older ways (record ``final_trial``).
 
 The rows take 64 x 6 = 384 flops in the logic block, where the 192 pseudo-LRU flops
 were, and ``rac_bank_lru`` replaces ``rac_bank_plru``. After reset every bit is 1,
@@ -533,21 +525,19 @@ which orders the ways 0 (LRU), 1, 2 and 3 (most recent).
   fill takes the lowest invalid way before it looks at the order.
 
 A hit or an install registers only its set and its way (one-hot), and the bits are
-written one cycle later, as in the base. The late way decision thus drives only the
+written one cycle later, as in the base, so the late way decision drives only the
 four way flops of the pending update.
 
 Only a fill and the diagnostic read of the replacement state use a row. The row is
 read at issue, in cycle I, beside the tag read, and registered with the operation
 for C, so the 64-to-1 row multiplexer stays out of the compare cycle. Its address is
-the set of the waiting fill, or of a waiting state read, which come from flops. The
-set that the arbiter picks would come too late. In the base it reaches the tag macro
-address at about 970 ps, and six levels of row multiplexer after it would leave
-about 40 ps. The pending update is applied to the
-row read at issue when the sets match. A fill or a state read that issued while the
-operation that made the update was in C read its row before the update existed, so
-the pending update is applied to its row again in C when the sets match. While a
-fill or a state read is held in C, its row register reloads its own updated row at
-every edge, so that an update written during the hold is kept.
+the set of the waiting fill or state read, from flops, because the set that the
+arbiter picks comes too late (record ``final_trial``). The pending update is applied
+to the row read at issue when the sets match. A fill or a state read that issued
+while the operation that made the update was in C read its row before the update
+existed, so the pending update is applied to its row again in C when the sets match.
+While a fill or a state read is held in C, its row register reloads its own updated
+row at every edge, so that an update written during the hold is kept.
 
 A lookup in C thus never waits for the order, and a fill or a state read sees the
 order that every operation before it left. A state read right behind a hit of the
@@ -636,14 +626,13 @@ is decided in C, so ``w_valid`` now takes the hit and the mark test as late inpu
 The issue in the W cycle is still decided from ``w_valid``, a flop.
 
 Mark buffer. The W register is the mark buffer. It is one entry deep, and a mark
-stays in it for exactly one cycle. A mark never waits longer, because the cycle after
-a compare belongs to the operation that left C at that edge, and only one operation
-leaves C at an edge. The init sweep ends before the first lookup is taken, and an
-operation held in C re-reads after the write, as it does after any W write. A second
-mark therefore cannot arrive while one waits. Two lookups that both need a mark and
+stays in it for exactly one cycle, because the cycle after a compare belongs to the
+one operation that left C at that edge. The init sweep ends before the first lookup
+is taken, and an operation held in C re-reads after the write, so no second mark
+arrives while one waits, and none is dropped. Two lookups that both need a mark and
 leave C on consecutive edges write in consecutive cycles, and the second compares
-against the first one's word. No mark write is dropped, and the marks follow from
-the order in which operations leave C alone.
+against the first one's word, so the marks follow from the order in which
+operations leave C alone.
 
 Forwarding. A mark write is a W write built from the newest word, so the base rule
 covers it with the existing comparator of the W set against the C set and the
@@ -664,19 +653,18 @@ neither.
 
 Each mark write takes one tag cycle from the lookups of its bank. A lookup that
 waits behind it has contention, so the hit latency without contention stays 11
-cycles for the far banks (section Throughput under mark writes).
+cycles for the far banks.
 
 Compare cycle
 ~~~~~~~~~~~~~
 
 The base takes the victim into the last multiplexer of the way-choice path, from
 ``u_tag`` to ``d_addr``, and the final revision keeps it there, so the new logic
-must deliver the victim before the hit select does. The hit and way nets gain one
-buffer level (about 20 ps), because they now also drive the mark test, the spare
-selects and the one-hot way of the pending LRU update. From the launching edge, the
-hit select then comes at about 974 ps and the end of the path at about 1,090 ps,
-against 1,218 ps required. The new branches end at the way multiplexer or at flops
-of W:
+must deliver the victim before the hit select does. With one more buffer level on
+the hit and way nets (about 20 ps), the hit select comes at about 974 ps from the
+launching edge and the end of the path at about 1,090 ps, against 1,218 ps required
+(record ``final_trial``). The new branches end at the way multiplexer or at flops of
+W:
 
 ==========================================  =====================  ===========  ==============
 branch                                      levels                 ready (ps)   source
@@ -692,38 +680,25 @@ spare enable into the W selects             2 after the hit        about 1,035  
 ==========================================  =====================  ===========  ==============
 
 The victim is then ready about 85 ps before the hit select that passes it, and the
-two branches that end in flops keep at least 170 ps. The mark bit of a mark write
-is set in the written word from W flops and adds nothing to the compare cycle.
-
-The budget was set on the routed base bank of record ``bank_route_1``, whose path
-met with +148 ps, and gave about +128 ps for the final revision. Static timing of
-the two synthesized netlists put the victim after the hit select and left about
-+100 ps (estimate). Record ``final_trial`` gives the path step by step and the
-trials. The release run's routed banks meet the path with +217.6 ps in the base and
-+243.3 ps in the final revision (record ``signoff_5``). All these figures rest on
-the typical-only macro views.
+two branches that end in flops keep at least 170 ps. This budget of about +128 ps
+was set on the routed base bank, whose path met with +148 ps. The release run's routed banks meet the path with +217.6 ps in the
+base and +243.3 ps in the final revision (record ``signoff_5``). All these figures
+rest on the typical-only macro views.
 
 Added logic
 ~~~~~~~~~~~
 
-The final revision adds the LRU order with the victim rule and the group history
-with its counts and flags, and also the group in the lookup buffer and in C, the
-selects of W, the mark test and the read of the replacement state. A trial synthesis
-of the new blocks put them at about 323 flops and 1,170 cells, about
-203 um\ :sup:`2` with the scan swap (record ``final_trial``).
-
-Synthesized whole with the base revision's settings, the patched bank has 20,753
-cells, 5,178 registers and 32 clock gates, against 19,121, 4,873 and 31 in the base.
-The logic grows by 8.5% in cells and 7.5% in area, about the 8% of the requirements.
-With the scan swap of the 305 added flops the estimate was 54.6% of the
-6,761 um\ :sup:`2` outside the macros, and the bank places at 55.8% (record
-``signoff_5``).
+Synthesized whole with the base revision's settings, before the clock gating, the
+patched bank has 20,753 cells, 5,178 registers and 32 clock gates, against 19,121,
+4,873 and 31 in the base. The logic grows by 8.5% in cells and 7.5% in area, about
+the 8% of the requirements, and the bank places at 55.8% of the 6,761 um\ :sup:`2`
+outside the macros (records ``final_trial`` and ``signoff_5``).
 
 Throughput under mark writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements put the hit rate at one line per cycle while the response port is
-ready, less the cycles taken by fills and tag writes. In the final revision a bank
+ready, less the cycles taken by fills and tag writes. A bank of the final revision
 loses two tag cycles for each fill, sweep step, double-error clear and diagnostic tag
 write, as in the base, and one for each mark write. The hit latency without
 contention (11 cycles for the far banks) and the invalidation acknowledge on an idle
@@ -744,23 +719,19 @@ random banks, first touch                about 1,380, about 0.15 a cycle  below 
 one bank or random banks, steady state   none                             1,000     1,000
 =======================================  ===============================  ========  ========
 
-The figures are hit lines per 1,000 cycles. In the one-bank pass every one of the
-first 128 lookups writes a mark and runs at half rate, which costs the window about
-75 lines. A mark write delays only a lookup of the same bank that is ready in its
-cycle, and the bank's two-entry lookup buffer takes up most of these delays. The
-measured figures come from the workload on the patched RTL (record
-``final_trial``).
+The figures are hit lines per 1,000 cycles, measured by the workload on the patched
+RTL (record ``final_trial``). A mark write delays only a lookup of the same bank that
+is ready in its cycle, and the bank's two-entry lookup buffer takes up most of these
+delays.
 
 The sustained workload of the final revision is measured in steady state. After the
 prefill of the base workload, the one-bank pass runs once on the unmarked lines, and
 its rate is reported on its own figure line, ``first_touch_hit_lines_per_kcycle``. A
 warm-up then hits every one of the 512 prefilled lines once with each of the four
-groups (2,048 lookups), so that every line of the working set has been filled and
-hit once by every group that the passes use. The one-bank and random-bank passes then
-run as in the base, and the smaller of their two rates is the figure line
-``hit_lines_per_kcycle``, held to at least 990. The first-touch figure is 961 as
-measured, under 990, and it is not held to that goal, because the cycles it loses
-are the tag writes that the requirements deduct. It stands under Open items. The
+groups (2,048 lookups). The one-bank and random-bank passes then run as in the base,
+and the smaller of their two rates is the figure line ``hit_lines_per_kcycle``, held
+to at least 990. The first-touch rate, 961 as measured, is not held to that goal,
+because the cycles it loses are the tag writes that the requirements deduct. The
 testbench's one-bank stream of the scenario ``bank_stream_rd_ready_drop`` is a first
 touch too (1,044 lines in 1,081 cycles on the patched RTL) and needs the same
 warm-up.
@@ -768,18 +739,14 @@ warm-up.
 Patch and verification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The patch changes these files of the copy:
-
-- ``rtl/rac_bank.sv``: the group in the lookup entry and in C, counted lookups, the
-  row read for a fill, the W edits, the mark write in the tag port order and its
-  forward,
-- ``rtl/rac_bank_compare.sv``: the marks cleared with the valid bit, the mark test
-  and the victim rule,
-- ``rtl/rac_bank_lru.sv`` and ``rtl/rac_bank_history.sv``, new, with
-  ``rtl/rac_bank_plru.sv`` taken out,
-- ``rtl/rac_pkg.sv``, ``rtl/rac_regs.sv`` and ``rtl/rac_regs_diag.sv``: ``ID`` and
-  the read of the replacement state,
-- the testbench: its cache model keeps the history, order and marks of each bank.
+The patch changes ``rtl/rac_bank.sv`` (the group in the lookup entry and in C,
+counted lookups, the row read for a fill, the W edits, the mark write in the tag port
+order and its forward), ``rtl/rac_bank_compare.sv`` (the marks cleared with the valid
+bit, the mark test and the victim rule), ``rtl/rac_pkg.sv``, ``rtl/rac_regs.sv`` and
+``rtl/rac_regs_diag.sv`` (``ID`` and the read of the replacement state), adds
+``rtl/rac_bank_lru.sv`` and ``rtl/rac_bank_history.sv`` and takes out
+``rtl/rac_bank_plru.sv``. The testbench's cache model keeps the history, order and
+marks of each bank.
 
 ``make final-rtl`` applies ``eco/final.patch`` to a copy of ``rtl/`` in
 ``build/final/rtl``, ``make final-bench`` runs the testbench on that copy under

@@ -32,6 +32,16 @@ slack                                               +148         about +128
 The required time is the capture clock (248 ps) and the period, less 30 ps of
 uncertainty and 18 ps of setup, plus 18 ps of clock reconvergence.
 
+The final column adds one buffer level (about 20 ps) to the hit and way nets,
+because in the final revision they also drive the mark test, the spare selects and
+the one-hot way of the pending LRU update.
+
+The LRU row of a fill or a state read cannot be addressed from the set that the
+arbiter picks. In the base that set reaches the tag macro address at about 970 ps,
+and six levels of row multiplexer after it would leave about 40 ps. The row is
+therefore addressed from the set of the waiting fill or state read, which comes from
+flops.
+
 Trial synthesis of the new blocks
 ---------------------------------
 
@@ -51,6 +61,13 @@ other additions (estimate)                          about 21   about 150    abou
 scan swap of the added flops                                                about 24
 added to the bank                                   about 323  about 1,170  about 203
 ==================================================  =========  ===========  =========================
+
+The 24 orders of a set would fit in 5 bits, but the six pair bits need no decoding.
+A way is the k-th oldest when it is older than exactly 3 - k of the other three.
+For ranks 0 and 3 that is one product of the way's three pair bits. For ranks 1 and
+2 it is a sum of three such products, one for each choice of the single other way
+that is older (rank 1) or younger (rank 2), so these two ranks take one level more
+than the other two.
 
 The trial wrote ranks 1 and 2 as one product each, which misses two of the three
 ways to be B or C, and its 15 levels and 619 ps are one level short. Written as sums
