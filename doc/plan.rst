@@ -810,26 +810,13 @@ top, banks as black boxes   43,049  10,936     10           1.4%   15,000
 
 ``RSP_SKID_LINES`` is 3, the depth nearest the partition estimate (18,971 cells with
 2 lines), and the third line leaves a one-bank stream a line of slack against the
-top's response stages. The bank stays about 10% under its estimate, because its
-logic is what the function needs and nothing was added to reach the figure.
-
-The top is about 2.9 times its estimate of 15,000 cells. The estimate did not count
-the 512-bit buffers that full-rate valid/ready transfers need. The hub alone is about
-22,000 cells, and most of its registers hold requests and lines:
-
-==================================================  =====
-hub block                                           flops
-==================================================  =====
-slot table, 16 slots of 119 bits                    2,125
-fill input buffer and forwarding register           1,735
-translation cache control                           538
-translation-wait entries                            468
-==================================================  =====
-
-The two-line stages of the response path are 522 bits wide and carry about 4,000
-flops. Nothing was padded or cut to move either count. The size check of the sign-off
-allows the synthesized top 1.5 times the locked figure of 30,000 cells, that is
-45,000, and the top is about 1,950 cells below it.
+top's response stages. The bank stays about 10% under its estimate. The top is about
+2.9 times its estimate, because the estimate did not count the 512-bit buffers that
+full-rate valid/ready transfers need. The hub alone is about 22,000 cells, and the
+522-bit two-line stages of the response path carry about 4,000 flops (record
+``synthesis_first``). Nothing was padded or cut to move either count. The size check
+of the sign-off allows the synthesized top 1.5 times the locked figure of 30,000
+cells, that is 45,000, and the top is about 1,950 cells below it.
 
 Floorplan
 ---------
@@ -857,7 +844,6 @@ netlist of 19,121 cells and 4,873 flops. Its outline is **109.188 x 136.89 um**
 (core inset 1.08 um on each side). The height is the data macros, a 6 um gap and the
 tag macro (84 + 6 + 46.8 um, rounded up to rows). The width is the four data macros
 and the three alleys (4 x 16.72 + 11.43 + 18.68 + 10.0 um, rounded up to sites).
-
 With 8% more logic in the final revision the estimate gives about 55%, and the
 final bank places at 55.8% (record ``signoff_5``).
 
@@ -912,7 +898,8 @@ a face on the outline, alley B the 18.68 um that holds 256 fill pins at 1.5 trac
 pin, and alley A takes the rest.
 
 The line datapath is sliced by quarter, and each quarter keeps its own register
-copies of the signals that would otherwise steer all four from one flop:
+copies of the signals that would otherwise steer all four from one flop, so that
+timing-driven placement keeps quarter 0 in alley A (record ``bank_floorplan_g``):
 
 - the skid occupancy,
 - the spare-entry valid of the fill buffer,
@@ -921,9 +908,7 @@ copies of the signals that would otherwise steer all four from one flop:
 
 The skid writes on every hit, and only its occupancy waits for the double error. The
 parity of each word is registered directly, and the check bits from the check macro
-join the data trees at their ends. Without these copies, timing-driven placement
-pulled quarter 0 out of alley A and the route overflowed by 4,619 tracks at this
-outline (record ``bank_floorplan_g``).
+join the data trees at their ends.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -949,18 +934,13 @@ south        M5      from the tag macro's face eastward: lookup, report, fill
 Partition results
 ~~~~~~~~~~~~~~~~~
 
-At the freeze the placed bank of record ``bank_floorplan_g`` held 51.1%, and with
-ideal clocks and no repair it met 1,000 ps at placement and at global route
-(WNS and TNS 0), with a worst hold of -9 ps, 12 tracks of trial global route
-overflow and no violation in a trial detailed route.
-
-Routed with its clock tree, hold repair and port buffers, the bank routes with no
-violation in under a minute (record ``bank_route_1``). Hold repair dominates the
-added cells, because the SRAM inputs ask about 50 ps at FF, and the bank's inputs,
-whose budget lets them arrive at the mean clock edge, up to 40 ps more than their
-flops' later clocks give. The kit's delay cells are freed for hold repair alone,
-which halved the count to about 6,400. The released bank's sign-off figures are
-those of record ``signoff_5``.
+At the freeze the placed bank (51.1%) met 1,000 ps with ideal clocks at placement
+and at global route (WNS and TNS 0), with a worst hold of -9 ps, 12 tracks of trial
+global route overflow and no violation in a trial detailed route (record
+``bank_floorplan_g``). Routed with its clock tree, hold repair and port buffers, the
+bank has no route violation, and the kit's delay cells, freed for hold repair
+alone, halved the hold cells to about 6,400 (record ``bank_route_1``). The released
+bank's sign-off figures are those of record ``signoff_5``.
 
 Top outline
 ~~~~~~~~~~~
@@ -968,10 +948,8 @@ Top outline
 The top is an L. The bottom leg holds the west strip and ``u_bank0`` to
 ``u_bank2`` over a south strip. The north-west leg holds ``u_bank3`` and the hub.
 The north-east corner is the notch, left to the host-interface block. All banks
-stand in R0, so that every control edge faces south.
-
-The outline below is the one of the first routed top (record ``top_route_1``, run
-1b and later), with the bank of record ``bank_floorplan_g``:
+stand in R0, so that every control edge faces south. The outline is sized on the
+bank of record ``bank_floorplan_g``:
 
 - Height: margin 1.08, south strip 27.0, bank 136.89, band 12, bank 136.89, north
   strip 5.4 and margin 1.08 um, rounded to the M4 pitch and to rows, 320.490 um.
@@ -980,10 +958,9 @@ The outline below is the one of the first routed top (record ``top_route_1``, ru
   and a 12 um channel east of ``u_bank2`` leave the west strip the rest, 147.1 um.
 - The top strip under the notch is 24 um high and holds the fill stage. The notch
   starts at x = 234.306 and y = 188.73 um.
-- The south strip is 27 um. Strips of 12, 16.2 and 21.6 um overflowed in the trial
-  route or, routed with the tree, port buffers and hold cells, left the detailed
-  route stuck over the south faces of the banks (records ``top_place_5`` and
-  ``top_route_1``).
+- The south strip is 27 um, because narrower strips overflowed in the trial route or
+  left the detailed route stuck over the banks' south faces (records
+  ``top_place_5`` and ``top_route_1``).
 
 All coordinates in um, origin at the south-west corner, rounded to 0.1 um:
 
@@ -1039,18 +1016,16 @@ ports                       edge                     place
 Stage placement
 ~~~~~~~~~~~~~~~
 
-Placement regions were tried and dropped (record ``top_place_3``), because the
-placer fenced every other cell out of them. The stages are placed by what they
-connect to, which is set by the RTL:
+The stages are placed by what they connect to, which the RTL sets, and not by
+placement regions, which fence every other cell out (record ``top_place_3``):
 
 - Every response stage is cut into four slices, one per line quarter. Each slice
   keeps its own copy of the stage's valid, ready and round-robin state, so a ready
   steers only its own quarter. Quarters 1 and 2 of both merges sit in the
   south strip, quarter 3 of the merge beside ``u_bank1`` in the channel east of it,
   quarter 0 of the merge beside ``u_bank0`` west of that bank, and the west output
-  stage at the response pins. The stage from ``u_bank3`` landed beside the west
-  output stage, so its long wire is the one from the bank (record
-  ``top_place_5``).
+  stage at the response pins. The stage from ``u_bank3`` sits beside the west
+  output stage, so its long wire is the one from the bank.
 - The fill path is three fill slots that stay put from arrival to departure. Only
   the slot pointers move, and the header, each line quarter and each bank's header
   multiplexer have their own pointer copy. The slots sit in the top strip under the
@@ -1063,16 +1038,11 @@ connect to, which is set by the RTL:
 Top results
 ~~~~~~~~~~~
 
-The committed floorplan (run 5c, record ``top_place_5``) placed the 38,749
-synthesized cells at 16.6%, and at SS with placement parasitics and ideal clocks it
-met 1,000 ps at placement (+80 ps worst setup) and at global route (WNS and TNS 0).
-Its trial global route overflowed by 126 tracks, 109 of them in the south strip,
-which the routed top widened (section Top outline). The worst hold, -7 ps, lay on
-the fill slot flops fed straight from the fill pins, and with the fast-corner cell
-views the SRAM inputs kept at least 12 ps of hold slack, 161 of 690 of them under
-50 ps, mostly the write data of the translation macros. These are placement
-estimates on typical-only SRAM views. The routed top's sign-off figures are those
-of record ``signoff_5``.
+The committed floorplan (record ``top_place_5``, run 5c) placed the 38,749
+synthesized cells at 16.6% and met 1,000 ps at SS with ideal clocks, at placement
+(+80 ps) and at global route, with 126 tracks of trial global route overflow and a
+worst hold of -7 ps. The routed top's sign-off figures are those of record
+``signoff_5``.
 
 The constraints bound ``rst_n`` and ``apb_rst_n`` by ``set_max_delay`` alone, with no
 input delay, and the layout flow's check lets that one message pass.

@@ -28,6 +28,17 @@ register 1,735, and the response path's four two-line stages of 520 bits about
 transfers need. Nothing was padded or cut. The size check of sign-off allows the
 synthesized top 1.5 times the locked 30,000 cells.
 
+Most of the hub's registers hold requests and lines:
+
+==================================================  =====
+hub block                                           flops
+==================================================  =====
+slot table, 16 slots of 119 bits                    2,125
+fill input buffer and forwarding register           1,735
+translation cache control                           538
+translation-wait entries                            468
+==================================================  =====
+
 The top's latest path ran from the core reset synchronizer, which drives about
 10,000 synchronous resets, to the ``req_ready`` port through its ready gate. The
 ready gates now have reset synchronizers of their own beside their pins.
