@@ -1056,31 +1056,29 @@ corner, whose supply is 0.7 V, so these are 17.5 mV and 3.5 mV.
 
 Power basis, from sign-off's workload at the typical corner:
 
-- top: 82.7 mW (82.4 mW in the first sign-off), of which 59.4 mW in the five
-  256x128 macros (11.9 mW each, the 9 mW of the targets and 2.9 mW from their
-  Liberty views) and 23.2 mW in cells,
+- top: 82.7 mW, of which 59.4 mW in the five 256x128 macros (11.9 mW each, the
+  9 mW of the targets and 2.9 mW from their Liberty views) and 23.2 mW in cells,
 - bank: 71.05 mW, of which 65.4 mW in its six macros. The top's analysis counts
   every bank at the figure of a bank run that read the same GDS, and at 0 mW
   without such a run.
-- final revision: about 8% more bank logic. We plan each bank at 8% above its
-  whole power, 76.7 mW. That is 5.7 mW more, against 0.45 mW for 8% more logic,
-  and leaves room for the tag-port cycles that the group marks take.
+- final revision: each bank is planned at 8% above its whole power, 76.7 mW. That
+  is 5.7 mW more, against 0.45 mW for 8% more logic, and leaves room for the
+  tag-port cycles that the group marks take.
 
 That is 390 mW in all, 556 mA on each rail.
 
 The analysis draws a cell's current at its rail and a macro's along its M4 pins. A
 bank has no rails of its own at the top, so its current is drawn where its M5
-supply pins have their nodes: at the middle and at both ends of each strap. From
-there it runs along the strap to the nearest crossing with a top M6 strap of the
-same rail. This path lies inside the bank's outline, and the top's grid cannot
-shorten it below the M6 pitch.
+supply pins have their nodes, at the middle and at both ends of each strap, and
+runs along the strap to the nearest crossing with a top M6 strap of the same rail.
+This path lies inside the bank's outline, and the top's grid cannot shorten it
+below the M6 pitch.
 
 Grid:
 
 - Partition: M1 and M2 rails on every row, and M5 straps 0.312 um wide, each
   rail every 4.32 um, with 0.072 um between VSS and VDD. The M5 straps are the
-  partition's supply pins and strap the macros' M4 stripes. They are wide because
-  most of the top's drop lay along them at 0.12 um (below).
+  partition's supply pins and strap the macros' M4 stripes.
 - Top: M6 and M7 straps 0.544 um wide (the widest the LEF allows), each rail every
   5.4 um. A strap blocks 11 tracks, so the two rails take 26% of each layer. The
   top's own cells have M1, M2 and M5 straps as in a partition, and M6 and M7 are
@@ -1088,14 +1086,12 @@ Grid:
 - The M6 pitch is the one at which the banks' own drop was measured. The pair
   starts 2.46 um above the core edge with a gap of 0.984 um between VSS and VDD,
   so that neither rail covers the rows of M5 pins along a bank's north and south
-  edges. With the pair 0.096 um apart, the VDD strap lay over the pin row of
-  ``u_bank3`` and the router left 26 shorts to VDD there (record ``top_ir_1``).
+  edges (record ``top_ir_1``).
 
-On a routed top the busiest cuts take at most 44% of the M6 tracks that are left
-over a bank and 73% of those on M7 (``u_bank1``). The band is the tightest place,
-where 125 M6 wires meet 130 free tracks, and the router moves a few of them over
-the banks. The top routes without a violation apart from the notch markers (record
-``top_ir_1``, which gives the track count by region).
+The straps leave the signals enough tracks. On a routed top the busiest cuts take
+at most 44% of the M6 tracks that are left over a bank and 73% of those on M7
+(``u_bank1``), and in the band, the tightest place, 125 M6 wires meet 130 free
+tracks (record ``top_ir_1``).
 
 Bumps:
 
@@ -1122,23 +1118,20 @@ over the 6 um of strap under a pad,
 1.73% of 0.7 V. This takes the load as uniform, and leaves out the path inside a
 bank's outline described above.
 
-That path is the part of the drop that no top grid removes. With every M7 strap
-held at the supply, the banks still read 1.38% on VDD and 1.99% on VSS (estimate,
-record ``top_ir_1``). With 0.12 um straps it held 1.4 points of the top's drop on
-VDD and 2.0 on VSS, the mesh and bumps added about 1.2 to 1.4 points, and the top
-missed its share at the banks. The straps are the
-bank's own, so they are 0.312 um wide, an entry of the M5 width table, which cuts
-their resistance by 2.6 times. A strap pair then covers 0.70 um of every 4.32 um of
-M5, against 0.31 um, and the bank still routes without a violation (record
-``top_ir_2``). The hub's macros read at most 2.16% (VDD) and 1.36% (VSS). In the
-release run the top reads 2.15% on VDD and 1.73% on VSS in the base revision and
-2.25% and 1.76% in the final (record ``signoff_5``).
+No top grid removes that path. With every M7 strap held at the supply, the banks
+still read 1.38% on VDD and 1.99% on VSS (estimate, record ``top_ir_1``). The
+bank's straps are therefore 0.312 um wide, an entry of the M5 width table, which
+cuts their resistance by 2.6 times against the 0.12 um straps that left the top
+over its share. A strap pair then covers 0.70 um of every 4.32 um of M5, against
+0.31 um, and the bank still routes without a violation (record ``top_ir_2``). The
+hub's macros read at most 2.16% (VDD) and 1.36% (VSS). In the release run the top
+reads 2.15% on VDD and 1.73% on VSS in the base revision and 2.25% and 1.76% in the
+final (record ``signoff_5``).
 
 Partition drop. The partition's own analysis feeds it at the crossings of the top's
-M6 straps with its M5 straps. It read 0.34% (2.36 mV at 71 mW) with the narrow
-straps, also with the straps of this grid, which moved the crossings by up to
-0.9 um, and reads 0.25% with the wide straps (records ``bank_route_1``,
-``top_ir_1`` and ``top_ir_2``).
+M6 straps with its M5 straps. It reads 0.25% with the wide straps, against 0.34%
+(2.36 mV at 71 mW) with the narrow ones (records ``bank_route_1``, ``top_ir_1`` and
+``top_ir_2``).
 
 Clock gating
 ------------

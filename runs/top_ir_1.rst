@@ -54,7 +54,8 @@ M7 is busiest over ``u_bank0`` and ``u_bank1``, where the fill and response buse
 drop to the bank pins, and M6 in the band and the strips, which carry those buses
 along the bottom leg. With the grid below the busiest cuts take at most 44% of the
 M6 tracks that are left over a bank and 73% of those on M7 (``u_bank1``). The band
-is the tightest place, where 125 M6 wires meet 130 free tracks.
+is the tightest place, where 125 M6 wires meet 130 free tracks, and the router moves
+a few of them over the banks.
 
 Fix
 ---
@@ -140,7 +141,8 @@ Only the IR check was run on the new layout: timing, routing, DRC and LVS were n
 and its GDS was not merged. The bank's feed points move with the M6 straps. The
 bank's IR check, run on a copy of the project with the bank's feed file written
 from layout run 2 (``power_sources.py bank``), reads 0.34% on VDD and 0.33% on VSS
-(2.36 mV), as before. The bank's committed feed file still holds the old points,
+(2.36 mV), as before, although the new M6 straps moved the crossings by up to
+0.9 um. The bank's committed feed file still holds the old points,
 and the bank's full sign-off was not run on the new ones.
 
 M6 over the banks

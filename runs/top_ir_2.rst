@@ -7,7 +7,9 @@ every point above 2.5% lay at the middle nodes of the banks' M5 supply pins, whe
 the analysis draws a bank's current. The top's own cells read at most 2.23% and
 1.42%, and the hub's macros 2.15% and 1.36%, so the top's mesh was not the cause.
 The excess lay along the banks' 0.12 um M5 straps, at 0.463 ohm per square in
-sign-off (3.86 ohm/um).
+sign-off (3.86 ohm/um). The path along them, inside a bank's outline, held about
+1.4 points of the top's drop on VDD and 2.0 on VSS, and the top's mesh and bumps
+added about 1.2 to 1.4 points.
 
 Fix
 ---
