@@ -1137,11 +1137,11 @@ Clock gating
 ------------
 
 Every register group that loads together under one enable, and holds otherwise,
-is clocked through ``rac_clock_gate`` where it is 8 bits wide or wider, at both
-levels and in both revisions. The gate's enable is the group's load enable as it
-was, so every register holds the same value in every cycle and nothing changes at
-the ports. A narrower group keeps the free clock and its hold multiplexer. The
-width is ``GATE_MIN_BITS`` in ``rac_pkg``. The groups, their widths, enables and
+is clocked through ``rac_clock_gate`` where it is 8 bits wide or wider
+(``GATE_MIN_BITS`` in ``rac_pkg``), at both levels and in both revisions. The
+gate's enable is the group's load enable as it was, so every register holds the
+same value in every cycle and nothing changes at the ports. A narrower group keeps
+the free clock and its hold multiplexer. The groups, their widths, enables and
 depths are listed in record ``clock_gating``.
 
 We sized the gate against the flop and the multiplexer (``AO22x1``, since the kit
@@ -1172,8 +1172,8 @@ A flop and its multiplexer take 0.292 + 0.131 um\ :sup:`2`, the flop's clock pin
 
 So 8 bits is the minimum. The gate's pin then hides more than it adds, and 8 bits
 pay in energy while the enable is high in fewer than 72% of the cycles with the
-layout's gate (81% with the RTL's). Leakage is not counted here. Sign-off's power
-figure holds it.
+layout's gate (81% with the RTL's). Leakage is not counted here, and sign-off's
+power figure holds it.
 
 Groups with a synchronous reset are gated too, with ``enable || !rst_n``, so the
 reset values load at exactly the edges at which they loaded before. The reset comes
@@ -1181,13 +1181,12 @@ from a flop at both levels (a reset synchronizer at the top, the bank's own
 ``reset_n`` register), so it adds one early term to the enable and no stage at its
 end. In a run from unknown values that flop is unknown until its first edge, so a
 gate with the reset term opens at the second edge under reset. The reset tree holds
-the bank in reset for more than two bank edges, and the four-state run after reset
-(``make reset-x``) shows no control output unknown.
+the bank in reset for more than two bank edges.
 
 In shift mode ``scan_en`` holds every gate open through its test enable, so every
 chain shifts through gated groups as through free ones. The scan shift run and the
 four-state run after reset go through every gate (``make scan-shift``, ``make
-reset-x``).
+reset-x``), and the latter shows no control output unknown.
 
 ==================  ======  =========  ===============  ===============
 level               gates   registers  behind a gate,   behind a gate,
@@ -1198,9 +1197,8 @@ bank, final         52      5,178      3,354 (64.8%)    4,668 (90.2%)
 top, both           123     11,514     5,519 (47.9%)    10,489 (91.1%)
 ==================  ======  =========  ===============  ===============
 
-The figures are the synthesized netlists'. The layout swaps every gate for the
-drive-4 SLVT gate (``ICGx4_ASAP7_75t_SL``, section Clock tree), which keeps the
-function and the test enable.
+The figures are the synthesized netlists'. The layout's gate
+(``ICGx4_ASAP7_75t_SL``) keeps the function and the test enable.
 
 A gate's enable must arrive before the gate's clock edge, which leads the
 registers' edge by the gate and its branch. Enables deeper than about ten cells
@@ -1223,28 +1221,28 @@ Clock tree
 Latency
 ~~~~~~~
 
-The latency of a tree is set by the sinks farthest from its root, through the
-layers that the level may route on and the buffers that carry the edge there. The
-tree builder alone branches in two at each level and balances the whole tree to
-its farthest sink, which gave the bank's registers 9 levels and 305 ps at SS and
-the top's 16 levels and 574 ps (record ``baseline_1_1``).
+The latency of a tree is set by its farthest sinks, the layers that the level may
+route on and the buffers that carry the edge there. The tree builder alone branches
+in two at each level and balances the whole tree to its farthest sink, which gave
+the bank's registers 9 levels and 305 ps at SS and the top's 16 levels and 574 ps
+(record ``baseline_1_1``).
 
 - Bank. The farthest register lies about 200 um from the pin along x and y. The
   bank routes on M1 to M5, so its tree runs on M5 (19 ohm/um) and stays with the
-  tree builder, built of SLVT buffers. Almost every register of the bank stands
-  behind one of its 51 gates, so every branch carries a gate stage, and the
-  drive-4 SLVT gate in place of the RTL's drive-1 RVT gate took some 20 ps off it.
-  The routed bank has 9 to 11 levels, 22 ps a level on average, and 217 ps of
-  latency at SS, against the aim of about 200 ps (record ``clock_tree_1``).
+  tree builder, built of SLVT buffers. Almost every register stands behind one of
+  the 51 gates, so every branch carries a gate stage, and the drive-4 SLVT gate in
+  place of the RTL's drive-1 RVT gate took some 20 ps off it. The routed bank has 9
+  to 11 levels, 22 ps a level on average, and 217 ps of latency at SS, against the
+  aim of about 200 ps (record ``clock_tree_1``).
 - Top. The top may route on M6 and M7 over the partitions. A repeated line there
   under a rule of twice the width and spacing, with a drive-24 SLVT buffer every
-  120 um, carries the edge at about 0.32 ps/um at SS, as routed, since the wire's
-  delay grows with the square of the step (0.4 ps/um at 160 to 220 um). The
-  farthest sink is the clock pin of ``u_bank2``, some 480 um from the root along
-  x and y, which the line from the root itself reaches at about 200 ps. With the
-  bank's 217 ps behind its pin the banks' registers come out at about 415 ps, and
-  every register of the top is balanced to them, against an aim of at most 420 ps.
-  The routed top's registers came out at 403 ps at SS and 276 ps at FF.
+  120 um, carries the edge at about 0.32 ps/um at SS as routed (0.4 ps/um at 160 to
+  220 um, since the wire's delay grows with the square of the step). The farthest
+  sink is the clock pin of ``u_bank2``, some 480 um from the root along x and y,
+  which the line from the root itself reaches at about 200 ps. With the bank's
+  217 ps behind its pin the banks' registers come out at about 415 ps, and every
+  register of the top is balanced to them, against an aim of at most 420 ps. The
+  routed top's registers came out at 403 ps at SS and 276 ps at FF.
 
 The top's latency is the far bank's line plus the bank's own tree, so every
 picosecond taken off the bank's tree comes off the top too.
@@ -1254,9 +1252,9 @@ Top trunk
 
 - The top's ``clk`` sinks (registers and gates, without the banks and SRAMs) are
   cut by count into 12 regions, each cut across the longer side of its region's
-  box. Each region gets a tap buffer at its centre. The fill slots' gates form a
-  region of their own, aimed 20 ps ahead of the rest for the hold of the fill
-  inputs (section Hold).
+  box, with a tap buffer at its centre. The fill slots' gates form a region of
+  their own, aimed 20 ps ahead of the rest for the hold of the fill inputs
+  (section Hold).
 - Every tap, every bank's clock pin and every SRAM's clock pin is reached by a
   line of its own on M6 and M7 under the trunk's rule, with a repeater every
   120 um, laid round the corner that keeps its repeaters off the blocks. The root
@@ -1267,19 +1265,19 @@ Top trunk
 - The tree builder then builds the gated branches under their gates and then each
   region's tree under its tap, with SLVT buffers, so each region's tree allows for
   the gates inside it.
-- The lines reach their regions and banks at different times. Each line that
-  arrives early is padded at its start with drive-4 SLVT buffers of about 21 ps
-  and at most one drive-2 trim buffer of about 12 ps, until the mean arrival of
-  each region's registers, and of each bank's registers counted as the pin's
-  arrival plus the view's mean latency, meets the latest line within about 6 ps.
-  An SRAM counts 40 ps later than its pin, so that it is aimed that far ahead.
-  Arrivals are taken midway between early and late at SS, as the port budgets
-  count them, and the port skew is checked at SS and FF (``make port-skew``).
-- The placement estimate reads the trunk's wide upper-layer lines slower than
-  they route, and not alike for every line. So the lines are padded on the
-  placement estimate, again on the global routes, and last on the router's
-  extraction in the routed repair stage, where each edit is placed, routed and
-  extracted before the next round.
+- Each line that arrives early is padded at its start with drive-4 SLVT buffers of
+  about 21 ps and at most one drive-2 trim buffer of about 12 ps, until the mean
+  arrival of each region's registers, and of each bank's registers counted as the
+  pin's arrival plus the view's mean latency, meets the latest line within about
+  6 ps. An SRAM counts 40 ps later than its pin, so that it is aimed that far
+  ahead. Arrivals are taken midway between early and late at SS, as the port
+  budgets count them, and the port skew is checked at SS and FF (``make
+  port-skew``).
+- The placement estimate reads the trunk's wide upper-layer lines slower than they
+  route, and not alike for every line, so the lines are padded on the placement
+  estimate, again on the global routes, and last on the router's extraction in the
+  routed repair stage, where each edit is placed, routed and extracted before the
+  next round.
 - ``apb_clk`` has 88 registers in the south of the strip, one region under one tap.
 
 SRAMs
@@ -1289,9 +1287,9 @@ SRAMs
   gets a buffer of its own beside its pin, fed from the net of the ungated tree
   within 40 um whose arrival puts the SRAM 40 ps ahead of the registers' mean at
   SS. At the top each has a trunk line of its own, aimed the same 40 ps ahead.
-  Hung on a leaf directly, an SRAM's clock pin made that leaf's registers late
-  (record ``bank_route_1``), and fed a fixed two levels above its leaf it came only
-  some 20 ps ahead once most registers stood behind gates.
+  An SRAM hung on a leaf made that leaf's registers late (record ``bank_route_1``),
+  and one fed a fixed two levels above its leaf came only some 20 ps ahead once
+  most registers stood behind gates.
 - An SRAM input asks about 50 ps of hold at every corner, and the earlier clock
   gives most of it. The read paths gain the same time. The SRAM input paths had
   133 ps of setup slack in the bank and 85 ps at the top at SS, so they keep enough.
@@ -1329,22 +1327,20 @@ Scan
   is repaired like any other hold path. No lockup latches are needed, because no chain
   crosses a clock domain and the bank trees are balanced to the top.
 - Once the tree is built, each chain is ordered again leaf by leaf, in the order in
-  which the chain first met each leaf, with its first and last flop kept. A column of
-  the stitch crosses a leaf's cluster several times, and each hop between two leaves
-  is a short path across their skew. The bank's chains changed leaf 1,359 and 1,372
-  times before and 130 and 135 times after, and the top's hold misses on scan inputs
-  before repair fell from 1,203 to 58 (record ``closure_1``).
+  which it first met each leaf, with its first and last flop kept, because each hop
+  between two leaves is a short path across their skew. The top's hold misses on
+  scan inputs before repair fell from 1,203 to 58 (record ``closure_1``).
 - Stitching takes each bank's ``scan_out`` off the net that placement buffered, and
-  the buffers left without a driver or a load are removed with their nets, because
-  undriven buffers fail the top's structure check (record ``closure_1``).
+  removes the buffers it leaves without a driver or a load, with their nets, since
+  they would fail the top's structure check.
 
 Spare cells
 -----------
 
 Both levels of both revisions carry groups of spare cells, so that a later fix can
 be made in metal only. The layout's spares stage places them after the scan stitch
-and before detailed placement. At that point global placement has spread the logic,
-so each group takes sites that the logic left free, and the groups are fixed before
+and before detailed placement, when global placement has spread the logic, so each
+group takes sites that the logic left free. The groups are fixed before
 legalization, so that detailed placement, the clock tree and repair leave them in
 place.
 
@@ -1380,8 +1376,8 @@ of the gate whose enable covers the new function, found by query. Hold is checke
 again at FF after the change, the new shift hop included.
 
 Every input of a group is on the net of the group's tie cell, the flops' clock and
-scan pins included. The flops are therefore no sinks of the clock tree and no links
-of a scan chain. The outputs are left open. The cells and the tie net are marked
+scan pins included, so the flops are no sinks of the clock tree and no links of a
+scan chain. The outputs are left open. The cells and the tie net are marked
 dont_touch, so repair neither sizes nor removes them, and a change in metal clears
 that mark on the cells it uses before it rewires them.
 
@@ -1394,8 +1390,8 @@ Aims closer than half a pitch are merged, because a narrow alley split by a squa
 edge would otherwise get two groups side by side. Each cell then takes the free
 stretch of row nearest the aim, within half a pitch. The stage finds free sites by
 querying the rows and the placed instances, and it treats macros, halos and
-placement blockages as taken. A square over the bank's tag or check gap therefore
-puts its group beside the gap.
+placement blockages as taken, so a square over the bank's tag or check gap puts its
+group beside the gap.
 
 We derived the pitch from the number of groups. For about 1.5% of a level's cells
 in groups of eleven, N groups over the core area A outside the macros give a pitch
@@ -1422,16 +1418,15 @@ share of the routed level's cells     1.5% base, 1.4% final   1.4% base, 1.3% fi
 Distance to a group
 ~~~~~~~~~~~~~~~~~~~
 
-With a group in the middle of a full square, the farthest point of that square is
-a corner, half a pitch away along x and along y, so a full square is reached
-within one pitch. A square whose rows fall under the 5% threshold gets no group,
-and its rows are reached from the next square's group, up to about one pitch and
-the width of those rows (18.1 um in the bank in the worst case of the rules).
-The check's limits, 18.5 um in the bank and 34 um at the top, stand over that
-and over the measured worst cases. Over
-every row site of the placed layouts, the farthest point lies 17.0 um from a group
-in the bank and 32.8 um at the top. We measure distance along x and y to the
-centre of the group's cells.
+We measure distance along x and y to the centre of the group's cells. With a group
+in the middle of a full square, the farthest point of that square is a corner, half
+a pitch away along x and along y, so a full square is reached within one pitch. A
+square whose rows fall under the 5% threshold gets no group, and its rows are
+reached from the next square's group, up to about one pitch and the width of those
+rows (18.1 um in the bank in the worst case of the rules). The check's limits,
+18.5 um in the bank and 34 um at the top, stand over that and over the measured
+worst cases. Over every row site of the placed layouts, the farthest point lies
+17.0 um from a group in the bank and 32.8 um at the top.
 
 =================================  ============  ============
 reach                              ``rac_bank``  ``rac_top``
