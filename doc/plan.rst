@@ -1451,44 +1451,37 @@ the same points, and both revisions' layouts pass the check at both levels.
 Hold
 ----
 
-Hold repair added 5,531 delay cells to each bank and some 10,800 to the top in the
-first routed layouts, a fifth of all cells. The endpoints that miss hold at FF
-before repair are sorted by what launches and captures them
-(``scripts/hold_classes.tcl``, on the placed database clocked as the tree stage
-does it), and each class is fixed at its cause where it can be (record
-``closure_1``).
+The endpoints that miss hold at FF before repair are sorted by what launches and
+captures them (``scripts/hold_classes.tcl``, on the placed database clocked as the
+tree stage does it), and each class is fixed at its cause where it can be. The delay
+cells serve hold repair alone, since slew, wire-length and setup repair would also
+take them as buffers. Record ``closure_1`` counts the classes of the first routed
+layouts and record ``hold_1`` the delay cells of release 1.1 by class.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 30 70
 
    * - class
-     - endpoints
      - cause and fix
    * - bank inputs to bank registers
-     - 654
-     - The minimum input delay was 0 at the bank's mean clock, while the registers'
-       clocks come up to 26 ps later. The top launches these inputs later than
-       that, so the bank now budgets it (below).
+     - The top launches these inputs later than the bank's mean clock, and the
+       registers' clocks come up to 26 ps after it. The bank budgets a minimum
+       input delay (below).
    * - registers to SRAM inputs
-     - 584 in the bank, 240 at the top
-     - An SRAM input asks about 50 ps of hold at every corner. The SRAMs are now
-       clocked two tree levels ahead of the registers (section Clock tree).
+     - An SRAM input asks about 50 ps of hold at every corner. Each SRAM is clocked
+       40 ps ahead of the registers' mean (section Clock tree).
    * - registers to scan inputs
-     - 132 in the bank, 1,203 at the top
      - Chain hops between leaves of the tree, fixed by ordering each chain leaf by
        leaf once the tree is built (section Scan). 9 and 119 remain.
    * - top inputs to top registers
-     - 1,578 at the top, 1,536 of them ``fill_data``
      - The input delay counts from a register near the mean clock at its early
-       arrival, and the capturing register at its late one, with no common path
-       to take back. On a tree of 600 ps at SS the 5% derates alone ask about
-       60 ps, and the fill slots sit behind their clock gates 20 to 40 ps after the
-       mean. Feeding their gates higher in the tree made the branch some 500 ps
-       later through its long new wire, so this class keeps its delay cells
-       (record ``port_budget_reference``).
+       arrival, and the capturing register at its late one, with no common path to
+       take back, so the 5% derates ask a share of the tree's latency. The top's
+       tree of about 400 ps at SS, against 600 ps in the first layouts, shrinks
+       that share, and the fill slots are clocked 20 ps ahead of the other
+       registers (section Top trunk).
    * - top registers to top registers
-     - 286
      - Paths inside ``u_rsp_path`` between neighbouring leaves, left to repair.
 
 The bank's minimum input budget follows from the top's fastest launch at FF, read
@@ -1496,19 +1489,12 @@ by the flat timing session of both routed levels (``make flat-timing`` with
 ``CHECKS=budget``): from each bank's mean register clock, the earliest data at
 the lookup, fill, invalidation and ready inputs came 40.9 ps later (``fill_data``
 at ``u_bank2``), the diagnostic bus 10.0 ps later, and the chains' entries up to
-33.8 ps earlier. The bank keeps 30 ps on the first group and none on the rest.
-Flat timing's hold at FF and SS, which times both levels as one netlist, is the
-proof across the levels, and the budget check reads the same figures again on
-each new pair of layouts.
-
-Release 1.1. Each class was taken again at its cause (record ``hold_1``). The delay
-cells serve hold repair alone, since slew, wire-length and setup repair also took
-them as buffers. Each SRAM is clocked 40 ps ahead of the registers' mean, the
-bank's from a tree net chosen for that arrival and the top's from a trunk line of
-its own, and the top's fill slots 20 ps ahead. The top's tree of about 400 ps at
-SS, against 600, shrinks the derates' share. The bank's inputs keep their 30 ps
-budget: at 35 ps the delay cells moved to the top and the port skew widened. The
-inputs of both levels remain the largest class.
+33.8 ps earlier. The bank keeps 30 ps on the first group and none on the rest,
+since 35 ps moved the delay cells to the top and widened the port skew (record
+``hold_1``). Flat timing's hold at FF and SS, which times both levels as one
+netlist, is the proof across the levels, and the budget check reads the same
+figures again on each new pair of layouts. The inputs of both levels remain the
+largest class.
 
 Margins. The flow times the slow and fast corners in one session, and sign-off
 times each corner alone. An input delay counts from the register nearest the mean
@@ -1534,24 +1520,22 @@ Budgets
      - plan or result
    * - cells
      - about 22,000 per partition (skid of 2 lines), about 15,000 at the top
-     - 19,686 per partition (skid of 3 lines) and 43,049 at the top, first
-       synthesis; 22,969 and 73,838 routed (record ``closure_1``)
+     - first synthesis 19,686 per partition (skid of 3 lines) and 43,049 at the
+       top, routed 22,969 and 73,838 (record ``closure_1``)
    * - partition utilization
      - 51% base, about 55% final
-     - 51.1% placed at the freeze (record ``bank_floorplan_g``); 52.1% base and
-       55.8% final revision placed by the closing flow (*Base and final revision
-       of the bank*)
+     - 51.1% at the freeze, placed by the closing flow 52.1% base and 55.8% final
+       (*Base and final revision of the bank*)
    * - channels between partitions
      - at most 12 um
      - 12 um
    * - SLVT cells
      - at most 32% of cells, at each level and overall
-     - 1.5% in the bank and 1.4% at the top, first synthesis; 0.3% and 13.1%
-       routed
+     - bank 1.5% and top 1.4% in first synthesis, 0.3% and 13.1% routed
    * - static IR drop per rail
      - 2.5% top, 0.5% partition
-     - top 2.18% VDD and 1.73% VSS in the base revision and 2.15% and 1.76% in the final, bank
-       0.25% (release run, record ``signoff_3``)
+     - top 2.18% VDD and 1.73% VSS base, 2.15% and 1.76% final, bank 0.25%
+       (release run, record ``signoff_3``)
    * - top routing
      - trial global route without blocking overflow
      - 126 tracks of overflow (run 5c), bank 12 tracks and 0 detailed-route
@@ -1566,7 +1550,6 @@ Budgets
      - west 500/500 ps, host interface 400/400 ps, APB 4 ns
      - bank ports with 450 ps outside the partition on each side, and a minimum
        input delay of 30 ps on the lookup, fill, invalidation and ready inputs
-       (section Hold)
    * - setup at SS
      - 1,000 ps
      - WNS 0 at global route in the bank and the top, ideal clocks (placement
@@ -1593,16 +1576,9 @@ RTL freeze
 
 The RTL is frozen from the commit that records this section. Later changes to
 ``rtl/`` need a reason from a sign-off report, a review finding or a failing test,
-named in the commit.
-
-The last changes before the freeze came from the plan's second review (the hub
-takes every bank report at once, and ``inv_ack`` waits for older translations,
-*Remote access cache: design review*, DR-13 and DR-14). The way-choice path stays
-one cycle, because the bank closes setup with +69 ps at SS in sign-off. Hold into
-the SRAMs is mended by the layout's hold repair, and the congestion at the banks'
-pin faces in the top by the wider south strip.
-
-Frozen outline:
+named in the commit. The last changes before the freeze were DR-13 and DR-14 of
+*Remote access cache: design review*. The way-choice path stays one cycle, because
+the bank closes setup with +69 ps at SS in sign-off.
 
 ==========  ==================================  ==================================
 level       die                                 core
@@ -1612,10 +1588,8 @@ rac_top     L, 512.784 x 320.490 um, notch      the outline inset 1.08 um
             from x 234.306 and y 188.730 um
 ==========  ==================================  ==================================
 
-The bank's outline is derived from 51% utilization on the base netlist (section
-Partition outline), and the top's from four such banks, the strips and channels of
-section Top outline, and a width of 1.6 times the height. The final revision's 8%
-of logic must fit the same outlines (about 55%).
+The outlines are derived in sections Partition outline and Top outline. The final
+revision's 8% of logic must fit the same outlines (about 55%).
 
 Open items
 ----------
@@ -1627,8 +1601,8 @@ record ``signoff_7``. Record ``releases`` gives the history of the release runs.
 What is open:
 
 - The bank's clock latency is 217 ps at SS against the aim of about 200 ps, after
-  three trials (section Clock tree, record ``clock_tree_1``). The top's 403 ps is
-  set by the far bank's line and the bank's tree.
+  three trials (record ``clock_tree_1``). The top's 403 ps is set by the far bank's
+  line and the bank's tree.
 - No level reaches half of ``v1.0.2``'s delay cells (record ``hold_1``): 1,699
   against 1,353 in the base bank, 4,482 against 4,471 at the base top, 1,779
   against 950 and 4,894 against 3,433 in the final revision. The inputs of both

@@ -42,7 +42,9 @@ and sign-off's structure check passes (run ``top_check_3``).
 Hold: classes and causes
 ------------------------
 
-``scripts/hold_classes.tcl`` sorts the endpoints that miss hold at FF before repair.
+Hold repair added 5,531 delay cells to each bank and some 10,800 to the top in the
+first routed layouts, a fifth of all cells. ``scripts/hold_classes.tcl`` sorts the
+endpoints that miss hold at FF before repair.
 
 =========================  ===============  ================  =============  ===============
 class                      bank, first      bank, closure     top, first     top, closure
@@ -71,9 +73,10 @@ registers to registers     0                0                 72, -12.4 ps   286
   the top's eight ``clk`` chains 503 to 1,014 times before and 74 to 97 after.
 - Top inputs: the first pass's analysis, in the flow's two-corner session, showed
   none of them, while sign-off read ``fill_data`` into the fill slots at -18.4 ps at
-  FF. Their hold comes from the 5% derates on a 600 ps tree (the reference register
-  counted at its early arrival, the capturing one at its late arrival, with no
-  common path to take back) and from the fill slots' gated branches, 20 to 40 ps
+  FF. Of the top's 1,578 input endpoints, 1,536 are ``fill_data``. Their hold comes
+  from the 5% derates on a 600 ps tree, which alone ask about 60 ps (the reference
+  register counted at its early arrival, the capturing one at its late arrival,
+  with no common path to take back) and from the fill slots' gated branches, 20 to 40 ps
   after the mean. Feeding the slots' clock gates two levels higher made the branch
   some 500 ps later through its new wire (a trial on run 3's placement), so the
   class keeps its delay cells.
