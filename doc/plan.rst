@@ -681,9 +681,10 @@ spare enable into the W selects             2 after the hit        about 1,035  
 
 The victim is then ready about 85 ps before the hit select that passes it, and the
 two branches that end in flops keep at least 170 ps. This budget of about +128 ps
-was set on the routed base bank, whose path met with +148 ps. The release run's routed banks meet the path with +217.6 ps in the
-base and +243.3 ps in the final revision (record ``signoff_5``). All these figures
-rest on the typical-only macro views.
+was set on the routed base bank, whose path met with +148 ps. The release run's
+routed banks meet the path with +217.6 ps in the base and +243.3 ps in the final
+revision (record ``signoff_5``). All these figures rest on the typical-only macro
+views.
 
 Added logic
 ~~~~~~~~~~~
