@@ -485,7 +485,8 @@ requesters and not processes. Core reset empties the history and zeroes the coun
 and flags, and the init sweep counts nothing.
 
 The 60 history flops load together and sit behind one ``rac_clock_gate``, enabled by
-a counted lookup, which is the bank's ninth gate. The history, the counts and the
+a counted lookup or the reset, and the counts and flags, which load at the same
+edges, share that gate (section Clock gating). The history, the counts and the
 flags lie in the logic block beside the compare logic.
 
 LRU order
