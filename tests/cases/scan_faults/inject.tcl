@@ -6,6 +6,7 @@ close $channel
 
 # The scan flop halfway down the file, or for a clock fault the first one on a
 # net of the clk tree (not the apb_clk tree), so that its new clock differs from its old one.
+# A planned trunk names its regions' nets after their taps (clknet_..._clk_tap_N).
 # Spare flops are on no chain and are passed over.
 set flops [regexp -all -indices -inline {\n\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s(?!spare_)[^;]*;} $text]
 if {[llength $flops] == 0} {
@@ -15,7 +16,7 @@ set target [lindex $flops [expr {[llength $flops] / 2}]]
 if {$kind eq "clock"} {
   set target ""
   foreach range $flops {
-    if {[regexp {\.CLK\((clk|clknet_[^ )]*[^b]_clk)\)} [string range $text {*}$range]]} {
+    if {[regexp {\.CLK\((clk|clknet_[^ )]*[^b]_clk(_tap_[0-9]+)?)\)} [string range $text {*}$range]]} {
       set target $range
       break
     }
@@ -34,7 +35,7 @@ switch $kind {
     set changed [regsub {\.SE\([^)]*\)} $statement {.SE(1'b0)} statement]
   }
   clock {
-    set changed [regsub {\.CLK\((clk|clknet_[^ )]*[^b]_clk)\)} $statement {.CLK(apb_clk)} statement]
+    set changed [regsub {\.CLK\((clk|clknet_[^ )]*[^b]_clk(_tap_[0-9]+)?)\)} $statement {.CLK(apb_clk)} statement]
   }
   default {
     error "unknown fault '$kind': cut, enable or clock"
