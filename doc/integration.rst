@@ -20,7 +20,10 @@ supply straps and in what was laid out after them. The release run of ``v1.0.2``
 (record ``signoff_6``) gave the layouts of ``d8cbf99``'s byte for byte, with the
 same figures, and signed off all four configurations. Pins and outlines were read
 from the routed DEF of each level, and the outline, pins and pin order are the
-same in both runs and in both revisions.
+same in both runs and in both revisions. Release 1.1 changes the clock trees, the
+clock gates and the spare cells, in the same outline and pins. Its figures come
+from the release run of ``5f18325`` (record ``signoff_7``) where the text names
+release 1.1.
 
 Outline and pins
 ----------------
@@ -88,7 +91,7 @@ constraints leave 450 ps of the period to the level above on each side. The mini
 input delay is 30 ps on the lookup, fill, invalidation and ready inputs and 0 on the
 diagnostic, reset and scan inputs. The mean clock arrival at its registers, which
 the level above must match at its own registers, is written beside its timing views
-(295.9, 217.7 and 172.7 ps at SS, TT and FF for the base bank in the release run).
+(208.2, 161.6 and 137.0 ps at SS, TT and FF for the base bank of release 1.1).
 The top's own registers on one bank's ports can spread over some 50 ps, so an
 integrator who balances the two sides of each port should aim each bank's
 registers at the middle of the mean arrivals of the top's register groups on that
@@ -98,16 +101,18 @@ Clocks and resets
 -----------------
 
 ===========  ============  ================================  ===========================
-pin          edge          clock                             mean arrival, SS / TT / FF
+pin          edge          clock                             v1.0.2 mean, SS / TT / FF
 ===========  ============  ================================  ===========================
 ``clk``      west, y 60.7  1.0 GHz, 100 MHz in shift mode    582.3 / 435.8 / 351.7 ps
 ``apb_clk``  south, x 2.7  100 MHz, asynchronous to ``clk``  153.8 / 113.5 / 91.4 ps
 ===========  ============  ================================  ===========================
 
 The mean arrival is the insertion delay of the clock from its pin to the registers,
-and the port budgets below count from it. Both clocks carry 30 ps of setup and
-10 ps of hold uncertainty. The 3,054 port registers on ``clk`` lie within 24.7 ps of
-the mean at FF and 20.2 ps at SS, against 50 ps.
+and the port budgets below count from it. In release 1.1 the top's registers on
+``clk`` come at 403.3 ps at SS and 275.6 ps at FF, and those on ``apb_clk`` at
+181.7 and 123.3 ps (``make clock-report``). Both clocks carry 30 ps of setup and
+10 ps of hold uncertainty. The port registers of both levels on ``clk`` lie within
+31.4 ps of the mean at SS and 34.6 ps at FF in release 1.1, against 50 ps.
 
 Both resets are active low:
 
@@ -166,8 +171,9 @@ ports                                            clock        func, in/out   shi
   a constant in both modes (0 in func, 1 in shift), so none of its transitions is
   timed.
 
-With these budgets the top met setup at SS with +22.9 ps and hold at FF with
-+9.2 ps in the closing run, the worst of both modes.
+With these budgets the top met setup at SS with +39.0 ps and hold with +5.7 ps in
+release 1.1 (sign-off's figures on its layouts), the worst of both modes and all
+corners.
 
 Scan
 ----
@@ -403,8 +409,7 @@ those of the base. What differs for an integrator:
   cycles, and at 1,000 once each line has been hit by all groups that use it.
 - The bank has 305 more flops, so the chain lengths differ from the table above.
   The scan shift passes through every chain of the final netlists.
-- Each bank draws 72.1 mW in the release run, 1.6% above the base, and the top's
-  drop is 2.25% on VDD and 1.76% on VSS.
+- Each bank draws 71.7 mW in release 1.1, 1.5% above the base.
 
 The rules are in *Remote access cache: ports and registers*, section Final revision,
 and the final bank layout in *Base and final revision of the bank*.
@@ -414,8 +419,9 @@ Open items
 
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
   The goal is met in steady state, where it reads 1,000.
-- The fill inputs keep 3,420 buffers and delay cells for hold in the base top and
-  2,448 in the final, because the input delay's reference register and the
-  capturing register take opposite derates on a clock tree of about 600 ps.
+- The fill inputs keep 1,694 delay cells for hold in the base top and 1,879 in the
+  final in release 1.1, because the input delay's reference register and the
+  capturing register take opposite derates on a clock tree of about 400 ps, and
+  the minimum input delay is 0 (record ``hold_1``).
 - Three mutants survive and two branches are not covered, in states that no run
   reaches. Each is bounded by an assertion, and none is excluded.
