@@ -89,6 +89,16 @@ Over the whole block, the top's cells and four banks' cells take 45.2 mW in the
 base revision and 50.5 mW in the final one, and the clock trees and gates 11.4 and
 12.6 mW of it.
 
+Register groups
+---------------
+
+Every register group of ``v1.0.2`` that loads under one enable, with its width,
+its enable and whether a clock gate or a recirculating multiplexer holds it, is
+listed in record ``clock_gating`` (column "today"). In ``v1.0.2`` gates held 3,294
+of the bank's 4,873 registers and 5,519 of the top's 11,514, and the rest of the
+groups recirculated through a multiplexer, among them the hub's slots, wait
+entries and buffers and the stages of the response path.
+
 Clock latency
 -------------
 

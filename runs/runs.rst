@@ -9,8 +9,9 @@ after repair, WNS, TNS and hold come from the flow's own extraction, and DRC is 
 router's count at the end of detailed routing; the sign-off rows give the sign-off
 command's figures.
 
-Records ``synthesis_first``, ``final_trial`` and ``verification_closure`` hold runs
-that laid out nothing, and have no line here. Record ``releases`` gives the
+Records ``synthesis_first``, ``final_trial``, ``verification_closure`` and
+``clock_gating`` hold runs that laid out nothing, and ``hold_1`` counts the cells of
+the release run of record ``signoff_7``, so they have no line here. Record ``releases`` gives the
 history of the releases and their runs.
 
 .. list-table::
@@ -1067,3 +1068,33 @@ history of the releases and their runs.
      - 1,770 (notch contacts)
      - 48% (routed)
      - baseline_1_1.rst
+   * - clock tree trials of release 1.1 on the RTL of v1.0.2: tree builder with SLVT cells, planned tree top down, trunk of 12 regions padded at three stages, drive-4 SLVT gates; top registers 574 to 396 ps at SS
+     - top
+     - final
+     - 0.000
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - clock_tree_1.rst
+   * - release run of release 1.1 (5f18325): gating throughout, planned trunk, spare cells; record check failed on the figures the release changed
+     - bank
+     - sign-off
+     - +0.070
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 53.2% (routed)
+     - signoff_7.rst
+   * - release run of release 1.1 (5f18325), final revision; record check failed on the figures the release changed
+     - bank
+     - sign-off
+     - +0.069
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 56.5% (routed)
+     - signoff_7.rst
