@@ -3,8 +3,8 @@ free_scan_enable
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of
-# the registers. They come off the clock here and go onto the nearest leaf of the
-# register tree once it is built.
+# the registers. They come off the clock here, and each gets a feed of its own once
+# the tree is built.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -32,8 +32,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # clock's sinks are cut by count, across the longer side each time, into regions,
 # each region gets a tap buffer at its centre, and the root at the clock pin
 # reaches every tap, every bank's clock pin and every SRAM's, by a repeated line on
-# the upper layers. The tree builder then builds the gated branches under their gates and
-# each region's tree under its tap, and lines that arrive early are padded.
+# the upper layers. The tree builder then builds the gated branches under their
+# gates and each region's tree under its tap, and lines that arrive early are padded.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
