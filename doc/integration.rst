@@ -101,16 +101,16 @@ Clocks and resets
 -----------------
 
 ===========  ============  ================================  ===========================
-pin          edge          clock                             v1.0.2 mean, SS / TT / FF
+pin          edge          clock                             mean arrival, SS / TT / FF
 ===========  ============  ================================  ===========================
-``clk``      west, y 60.7  1.0 GHz, 100 MHz in shift mode    582.3 / 435.8 / 351.7 ps
-``apb_clk``  south, x 2.7  100 MHz, asynchronous to ``clk``  153.8 / 113.5 / 91.4 ps
+``clk``      west, y 60.7  1.0 GHz, 100 MHz in shift mode    408.6 / 325.0 / 280.8 ps
+``apb_clk``  south, x 2.7  100 MHz, asynchronous to ``clk``  184.8 / 146.0 / 125.8 ps
 ===========  ============  ================================  ===========================
 
 The mean arrival is the insertion delay of the clock from its pin to the registers,
-and the port budgets below count from it. In release 1.1 the top's registers on
-``clk`` come at 403.3 ps at SS and 275.6 ps at FF, and those on ``apb_clk`` at
-181.7 and 123.3 ps (``make clock-report``). Both clocks carry 30 ps of setup and
+and the port budgets below count from it. The table gives sign-off's figures for
+the base top of release 1.1 (``v1.0.2``: 582.3 / 435.8 / 351.7 ps on ``clk``). Both
+clocks carry 30 ps of setup and
 10 ps of hold uncertainty. The port registers of both levels on ``clk`` lie within
 31.4 ps of the mean at SS and 34.6 ps at FF in release 1.1, against 50 ps.
 
@@ -313,19 +313,18 @@ typical corner, 0.7 V, so the shares are 17.5 mV and 3.5 mV.
 level          VDD              VSS              worst at                             limit
 =============  ===============  ===============  ===================================  =====
 rac_bank       0.25% (1.74 mV)  0.24% (1.70 mV)  the tag macro                        0.5%
-rac_top        2.15% (15.1 mV)  1.73% (12.1 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
+rac_top        2.08% (14.6 mV)  1.72% (12.0 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
                                                  ``u_bank2`` on VSS
-rac_top final  2.25% (15.7 mV)  1.76% (12.3 mV)  the region table macro's clock       2.5%
-                                                 buffer on VDD, ``u_bank2`` on VSS
+rac_top final  2.08% (14.6 mV)  1.75% (12.2 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
+                                                 ``u_bank2`` on VSS
 =============  ===============  ===============  ===================================  =====
 
-These are the release run's figures (record ``signoff_5``). Both levels meet their
-shares in both revisions. The banks' M5 straps are 0.312 um wide: with 0.12 um
-straps the top read 2.78% and 3.16%, most of it along the straps inside the banks
-(records ``top_ir_1`` and ``top_ir_2``). VDD leaves 0.25 points in the final top,
-at the clock buffer of the region table's macro in the west strip. In the release
-run of ``v1.0`` the base top's worst VDD point was a top cell in the west strip
-(2.18%).
+These are the figures of release 1.1's release run (record ``signoff_7``). Both
+levels meet their shares in both revisions. The banks' M5 straps are 0.312 um wide:
+with 0.12 um straps the top read 2.78% and 3.16%, most of it along the straps inside
+the banks (records ``top_ir_1`` and ``top_ir_2``). ``v1.0.2`` read 2.15% and 1.73%
+at the base top and 2.25% and 1.76% at the final top, whose worst VDD point was then
+the clock buffer of the region table's macro (record ``signoff_5``).
 
 Views
 -----

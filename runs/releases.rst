@@ -121,3 +121,14 @@ Not run
 
 No release run of a commit after ``v1.0.2`` is recorded. The protocol models are
 outside ``make signoff`` and were not part of any release run.
+
+Release 1.1, not yet released
+-----------------------------
+
+The release run of ``5f18325`` (record ``signoff_7``) laid out release 1.1, with clock
+gating throughout, the planned clock trunk and the spare cells, and passed every
+sign-off check at all four configurations but the record check, whose figures were
+those of ``v1.0.2``, and at the tops the levels check that follows the banks'
+verdict. The figures were then recorded (``4595d62``), and the aims that it missed
+stand in ``signoff/pending``. The next release run of a later commit is to give
+SIGNOFF PASS, and the release is named then.

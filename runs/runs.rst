@@ -1098,3 +1098,23 @@ history of the releases and their runs.
      - 0
      - 56.5% (routed)
      - signoff_7.rst
+   * - release run of release 1.1 (5f18325), base top: first run killed for memory, run again in the same build; record and levels checks failed on the figures the release changed
+     - top
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.006
+     - n/a
+     - 0
+     - n/a
+     - signoff_7.rst
+   * - release run of release 1.1 (5f18325), final top; record and levels checks failed on the figures the release changed
+     - top
+     - sign-off
+     - +0.031
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - n/a
+     - signoff_7.rst
