@@ -119,8 +119,8 @@ The commits after ``v1.0.2`` change no layout.
 Not run
 -------
 
-No release run of a commit after ``v1.0.2`` is recorded. The protocol models are
-outside ``make signoff`` and were not part of any release run.
+The protocol models are outside ``make signoff`` and were not part of any release
+run. After ``v1.0.2`` the one release run recorded is that of release 1.1, below.
 
 Release 1.1, not yet released
 -----------------------------
