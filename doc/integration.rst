@@ -224,14 +224,15 @@ near the middle of the rows of each square, fixed in place.
 ==========  ======  =====  =====  ====================  ========  ===================
 level       groups  cells  flops  area                  pitch     reach
 ==========  ======  =====  =====  ====================  ========  ===================
-rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18.5 um (17.0 worst)
-rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.5 worst)
+rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18.5 um (17.3 worst)
+rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.2 worst)
 ==========  ======  =====  =====  ====================  ========  ===================
 
-The figures are from a build of the base revision with the spares, not from the
-release run. The spares are 1.5% of the routed bank's cells and 1.4% of the top's,
-and are counted apart in our cell report. The final revision has the same groups,
-at 1.4% and 1.3% of its cells, with the farthest logic 17.3 and 32.5 um from a group. The reach is measured along x and y from any logic
+The figures are from release 1.1's release run (record ``signoff_7``). The spares
+are 1.6% of the routed bank's cells and of the top's, and are counted apart in our
+cell report. The final revision has the same groups, at 1.5% and 1.6% of its cells,
+with the farthest logic 17.3 and 32.1 um from a group. The reach is measured along
+x and y from any logic
 cell to the centre of its nearest group, and the floorplan and scan check holds it.
 Each bank copy carries its own 32 groups. Cells are named ``spare_G_KINDn`` (for
 example ``spare_07_nand1``), the tie cell ``spare_G_tie`` and its net
