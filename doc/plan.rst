@@ -1414,7 +1414,7 @@ pitch                                 17.28 um (64 rows)      31.32 um (116 rows
 groups                                32                      96
 spare cells, of them flops            352, 64                 1,056, 192
 spare area                            49.9 um\ :sup:`2`       149.8 um\ :sup:`2`
-share of the routed level's cells     1.5% base, 1.4% final   1.4% base, 1.3% final
+share of the routed level's cells     1.6% base, 1.5% final   1.6% base, 1.6% final
 ====================================  ======================  ======================
 
 Distance to a group
@@ -1435,8 +1435,8 @@ reach                              ``rac_bank``  ``rac_top``
 =================================  ============  ============
 bound, one pitch                   17.28 um      31.32 um
 worst row site, placed             17.0 um       32.8 um
-worst logic cell, routed base      17.0 um       32.5 um
-worst logic cell, routed final     17.3 um       32.5 um
+worst logic cell, routed base      17.1 um       32.2 um
+worst logic cell, routed final     17.3 um       32.1 um
 limit of the floorplan check       18.5 um       34 um
 =================================  ============  ============
 
@@ -1446,9 +1446,10 @@ cells. The band reaches 2.5% because a placed level has no tree or hold buffers 
 and the placed top reads 1.93%. With group ``spare_02`` taken out of the placed
 bank, the check reads 25.6 um and fails.
 
-The figures are from layouts of both revisions built by this flow, not from a
-release run. The final revision has the same floorplan, so its groups are aimed at
-the same points, and both revisions' layouts pass the check at both levels.
+The routed figures are those of release 1.1's release run (record ``signoff_7``),
+and the placed ones of a working build of the same flow. The final revision has the
+same floorplan, so its groups are aimed at the same points, and both revisions'
+layouts pass the check at both levels.
 
 Hold
 ----
