@@ -80,11 +80,15 @@ port skew at SS, sides / off mean    24.2 / 31.4 ps       24.1 / 32.8 ps
 port skew at FF, sides / off mean    24.8 / 34.6 ps       19.3 / 34.0 ps
 ===================================  ===================  ===================
 
-The top's aim of at most 420 ps is met with some 17 ps to spare. The bank's aim of
+The top's aim of at most 420 ps is met, with some 11 ps to spare in sign-off's
+figure. The bank's aim of
 about 200 ps is missed by some 17 ps, after three trials (the tree builder with
 SLVT cells and drive-4 gates, a planned tree top down, and trunks of regions in
 the bank). The top's latency is the far bank's line plus the bank's tree, so the
 bank's latency is also what bounds the top's.
 
-Not measured here: the latency at the typical corner, and sign-off's own
-clock_latency figure, which the release run gives.
+Sign-off's own clock_latency figure at SS, in the release run of ``5f18325``
+(record ``signoff_7``), is 217.3 and 214.3 ps in the banks and 408.6 and 403.0 ps at
+the tops (base and final), and its clock arrival at TT is 167.8 ps in the base bank
+and 325.0 ps at the base top. The trials that stopped at the tree were read on the
+tree stage's estimate, not on routed wires.
