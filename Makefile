@@ -438,7 +438,7 @@ sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	  rm -rf $(SIM_FAULTS)/$${case%%:*} && mkdir -p $(SIM_FAULTS)/$${case%%:*} && cp -r rtl $(SIM_FAULTS)/$${case%%:*}/ && \
 	  patch -s -p1 -d $(SIM_FAULTS)/$${case%%:*} < $$(ls tests/cases/$${case%%:*}/*.patch) || exit 1; \
 	done
-	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_reports_held/rtl/%,$(TOP_FILES)),+test=workload,$(SIM_FAULTS)/bank_reports_held/sim,report_room)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_reports_held/rtl/%,$(TOP_FILES)),+test=workload,$(SIM_FAULTS)/bank_reports_held/sim,u_reports.*overflow)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_clears_past_three/rtl/%,$(TOP_FILES)),+test=ecc,$(SIM_FAULTS)/bank_clears_past_three/sim,three_clears)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_epoch_stuck/rtl/%,$(TOP_FILES)),+test=inval,$(SIM_FAULTS)/bank_epoch_stuck/sim,epoch_in_step)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/tlb_install_behind_lookups/rtl/%,$(TOP_FILES)),+test=random +seed=1,$(SIM_FAULTS)/tlb_install_behind_lookups/sim,a_install_write)

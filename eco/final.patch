@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-21 15:51:15.180026464 +0000
-+++ b/rtl/rac_bank.sv	2026-12-21 15:51:03.678153551 +0000
+--- a/rtl/rac_bank.sv	2026-12-22 02:51:43.259554905 +0000
++++ b/rtl/rac_bank.sv	2026-12-22 02:51:43.263211014 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -26,24 +26,36 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .in_region_ok (lk_region_ok),
      .out_valid    (lookup_valid),
      .out_take     (lookup_take),
-@@ -241,13 +243,15 @@
-   logic [31:0] diag_wdata;
-   logic [4:0]  diag_macros;    // data 0 to 3, check
-   logic        diag_on_tag;
-+  logic        diag_on_state;  // replacement state, read only
-   logic        diag_take;
-   logic        diag_tag_done;
-   logic        diag_read_done;
-   logic        diag_write_done;
-   logic        diag_at_e;      // a data or check access in the syndrome stage
+@@ -249,6 +251,7 @@
+   logic         diag_answer;
+   logic [4:0]   diag_macros;    // data 0 to 3, check
+   logic         diag_on_tag;
++  logic         diag_on_state;  // replacement state, read only
+   logic         diag_take;
+   logic         diag_tag_done;
+   logic         diag_read_done;
+@@ -257,8 +260,9 @@
+   logic [255:0] diag_word;
+   logic [2:0]   last_lane;
  
 -  assign diag_on_tag = diag_sel == DIAG_TAG;
+-  assign diag_answer = diag_valid && (!diag_operate || diag_loaded);
 +  assign diag_on_tag   = diag_sel == DIAG_TAG;
 +  assign diag_on_state = diag_sel == DIAG_STATE;
++  assign diag_answer   = diag_valid && (!diag_operate || diag_loaded);
  
    always_comb begin
      diag_macros = '0;
-@@ -405,7 +409,7 @@
+@@ -312,7 +316,7 @@
+     diag_addr    <= dg_addr;
+     diag_lane    <= dg_lane;
+     diag_wdata   <= dg_wdata;
+-    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0;
++    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0 || dg_sel == DIAG_STATE;
+   end
+ 
+   // DOUBLE-ERROR CLEARS
+@@ -434,7 +438,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -52,7 +64,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -430,6 +434,8 @@
+@@ -459,6 +463,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -61,7 +73,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -437,15 +443,28 @@
+@@ -466,15 +472,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -80,7 +92,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +  logic [3:0][4:0]        group_count;
    logic [255:0]           tag_rdata;
    logic [255:0]           edited;
-   logic [31:0]            lane_word;
+   logic [255:0]           tag_word;     // the set's word as the compare reads it
    logic [5:0]             w_set;
    logic [255:0]           w_word;
    logic [WAYS-1:0]        w_place;      // way of a fill's entry, one-hot
@@ -91,7 +103,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -479,6 +498,7 @@
+@@ -508,6 +527,7 @@
      c_way       <= i_way;
      c_id        <= lookup.id;
      c_req_tag   <= lookup.req_tag;
@@ -99,7 +111,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      c_region_ok <= lookup_region_ok;
      c_epoch     <= fill_next.epoch;
      c_last      <= sweep_set == 6'd63;
-@@ -489,33 +509,66 @@
+@@ -518,32 +538,65 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -153,15 +165,14 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 -    .key         (c_owner.key),
 -    .sweep       (c_op == OP_SWEEP),
 -    .clear       (c_op == OP_CLEAR && !c_cancel_now),
--    .lane_write  (c_op == OP_TAG_WRITE),
+-    .word_write  (c_op == OP_TAG_WRITE),
 -    .clear_way   (c_way),
 -    .victim      (victim),
--    .lane        (diag_lane),
--    .lane_data   (diag_wdata),
+-    .word_data   (diag_word),
 -    .hit         (hit),
 -    .way         (way),
 -    .edited      (edited),
--    .lane_word   (lane_word)
+-    .tag_word    (tag_word)
 +    .read_word    (tag_rdata),
 +    .written_word (written),
 +    .forward      (w_valid && w_set == c_set),
@@ -170,7 +181,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    .key          (c_owner.key),
 +    .sweep        (c_op == OP_SWEEP),
 +    .clear        (c_op == OP_CLEAR && !c_cancel_now),
-+    .lane_write   (c_op == OP_TAG_WRITE),
++    .word_write   (c_op == OP_TAG_WRITE),
 +    .clear_way    (c_way),
 +    .oldest       (oldest),
 +    .second       (second),
@@ -178,19 +189,18 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    .dominant     (dominant),
 +    .lookup       (c_op == OP_LOOKUP && c_region_ok),
 +    .group        (c_group_hot),
-+    .lane         (diag_lane),
-+    .lane_data    (diag_wdata),
++    .word_data    (diag_word),
 +    .hit          (hit),
 +    .way          (way),
 +    .mark         (mark),
 +    .spare        (spare),
 +    .spared_groups(spared_groups),
 +    .edited       (edited),
-+    .lane_word    (lane_word)
++    .tag_word     (tag_word)
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -556,33 +609,45 @@
+@@ -584,33 +637,45 @@
    end
  
    // WRITE STAGE
@@ -245,13 +255,14 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -1025,7 +1090,18 @@
-     end
-   end
+@@ -993,7 +1058,20 @@
+   assign diag_write_done = e_write;
  
--  logic rdata_clk;
+   // WORD REGISTER
+-  // Each lane loads from the hub on a write, or from its macro on a read.
++  // Each lane loads from the hub on a write, or from its macro on a read. The
++  // replacement state is read a lane at a time, each lane from its own access.
 +  logic [31:0] state_lane;
-+  logic        rdata_clk;
 +
 +  always_comb begin
 +    state_lane = '0;
@@ -262,33 +273,34 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +        state_lane[8*g +: 5] = group_count[g];
 +    end
 +  end
- 
-   rac_clock_gate u_rdata_gate (
-     .clk    (clk),
-@@ -1036,7 +1112,7 @@
- 
-   always_ff @(posedge rdata_clk) begin
-     if (diag_tag_done)
--      dg_rdata <= lane_word;
-+      dg_rdata <= diag_on_state ? state_lane : lane_word;
-     else
-       dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
-   end
-@@ -1052,6 +1128,8 @@
++
+   for (genvar l = 0; l < 8; l++) begin : gen_word_lane
+     logic lane_clk;
+     logic from_hub;
+@@ -1010,6 +1088,8 @@
+     always_ff @(posedge lane_clk) begin
+       if (from_hub)
+         diag_word[32*l +: 32] <= diag_wdata;
++      else if (diag_on_state)
++        diag_word[32*l +: 32] <= state_lane;
+       else if (l >= 4 || diag_on_tag)
+         diag_word[32*l +: 32] <= tag_word[32*l +: 32];
+       else
+@@ -1054,6 +1134,8 @@
    spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
    stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
    write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
 +  row_in_compare   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
 +    reset_seen && c_valid && (c_op == OP_FILL || c_op == OP_TAG_READ && diag_on_state) |-> order == u_lru.current);
  
-   // The hub takes every report at once, so the report buffer holds two only after
+   // Away from an invalidation's start, the epoch differs from the hub's only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-21 15:51:15.180173249 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-21 15:50:46.163860726 +0000
-@@ -12,27 +12,45 @@
+--- a/rtl/rac_bank_compare.sv	2026-12-22 02:51:43.259862248 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-22 02:51:43.263305509 +0000
+@@ -12,26 +12,44 @@
    input  logic                  clear,
-   input  logic                  lane_write,
+   input  logic                  word_write,     // a diagnostic write of the whole word
    input  logic [1:0]            clear_way,
 -  input  logic [1:0]            victim,
 +  input  logic [WAYS-1:0]       oldest,         // LRU ranks, one-hot
@@ -297,8 +309,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  input  logic [3:0]            dominant,
 +  input  logic                  lookup,         // a lookup with its region result high
 +  input  logic [3:0]            group,          // one-hot
-   input  logic [2:0]            lane,
-   input  logic [31:0]           lane_data,
+   input  logic [255:0]          word_data,
    output logic                  hit,
    output logic [1:0]            way,
 -  output logic [255:0]          edited,         // a fill's entry is placed in the write stage
@@ -306,7 +317,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  output logic [WAYS-1:0]       spare,          // the LRU way, when a fill passes it over
 +  output logic [3:0]            spared_groups,
 +  output logic [255:0]          edited,         // a fill's entry and a mark are placed in the write stage
-   output logic [31:0]           lane_word
+   output logic [255:0]          tag_word
  );
  
    // TAG WORD FIELDS
@@ -339,8 +350,8 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  logic                 take_third;
 +  logic [WAYS-1:0]      choice;
  
-   assign word = forward ? written_word : read_word;
- 
+   assign word     = forward ? written_word : read_word;
+   assign tag_word = word;
 @@ -43,12 +61,39 @@
        owner[w] = valid[w] && word[64*w + PID_LSB +: PID_BITS] == pid
                            && word[64*w + KEY_LSB +: KEY_BITS] == key;
@@ -382,7 +393,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
    assign hit     = |match;
    assign hit_way = {match[2] || match[3], match[1] || match[3]};
  
-@@ -65,6 +110,9 @@
+@@ -65,13 +110,18 @@
  
    assign way = hit ? hit_way : !(&valid) ? free_way : victim;
  
@@ -391,9 +402,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +
    // EDITED WORD
    always_comb begin
-     edited = word;
-@@ -74,8 +122,10 @@
-     end
+     edited = word_write ? word_data : word;
      for (int w = 0; w < WAYS; w++) begin
        kill[w] = sweep && owner[w] || clear && match[w] && clear_way == 2'(w);
 -      if (kill[w])
@@ -406,7 +415,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-21 15:50:58.481367540 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-22 02:51:43.263347929 +0000
 @@ -0,0 +1,66 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -476,7 +485,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-21 15:50:46.164406209 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-22 02:51:43.264135628 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -602,7 +611,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-21 15:51:15.180292432 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-22 02:51:43.260092476 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -666,8 +675,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-21 15:51:15.181016901 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-21 15:50:46.164784318 +0000
+--- a/rtl/rac_pkg.sv	2026-12-22 02:51:43.260400922 +0000
++++ b/rtl/rac_pkg.sv	2026-12-22 02:51:43.264161316 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -676,8 +685,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-21 15:51:15.181072756 +0000
-+++ b/rtl/rac_regs.sv	2026-12-21 15:50:46.165096894 +0000
+--- a/rtl/rac_regs.sv	2026-12-22 02:51:43.260425912 +0000
++++ b/rtl/rac_regs.sv	2026-12-22 02:51:43.263700433 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -698,9 +707,9 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-21 15:51:15.181150662 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-21 15:50:52.622870724 +0000
-@@ -115,7 +115,7 @@
+--- a/rtl/rac_regs_diag.sv	2026-12-22 02:51:43.260480748 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-22 02:51:43.263729277 +0000
+@@ -116,7 +116,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)
        lane_last <= 3'd7;

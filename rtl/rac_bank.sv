@@ -232,22 +232,33 @@ module rac_bank
   end
 
   // DIAGNOSTIC REQUEST
-  logic        diag_valid;
-  logic        diag_issued;
-  logic        diag_write;
-  logic [2:0]  diag_sel;
-  logic [7:0]  diag_addr;
-  logic [2:0]  diag_lane;
-  logic [31:0] diag_wdata;
-  logic [4:0]  diag_macros;    // data 0 to 3, check
-  logic        diag_on_tag;
-  logic        diag_take;
-  logic        diag_tag_done;
-  logic        diag_read_done;
-  logic        diag_write_done;
-  logic        diag_at_e;      // a data or check access in the syndrome stage
+  // The hub sends a word's lanes one access at a time, lane 0 first. A write
+  // collects them in the word register and writes the word at its last lane,
+  // and a read loads the whole word at lane 0, so that traffic never meets
+  // half a word. The other lanes are answered from the register.
+  logic         diag_valid;
+  logic         diag_issued;
+  logic         diag_loaded;    // the access's macro operation has ended
+  logic         diag_fresh;     // the access arrived at the last edge
+  logic         diag_write;
+  logic [2:0]   diag_sel;
+  logic [7:0]   diag_addr;
+  logic [2:0]   diag_lane;
+  logic [31:0]  diag_wdata;
+  logic         diag_operate;   // the access reads or writes its macro
+  logic         diag_answer;
+  logic [4:0]   diag_macros;    // data 0 to 3, check
+  logic         diag_on_tag;
+  logic         diag_take;
+  logic         diag_tag_done;
+  logic         diag_read_done;
+  logic         diag_write_done;
+  logic         diag_at_e;      // a data or check access in the syndrome stage
+  logic [255:0] diag_word;
+  logic [2:0]   last_lane;
 
   assign diag_on_tag = diag_sel == DIAG_TAG;
+  assign diag_answer = diag_valid && (!diag_operate || diag_loaded);
 
   always_comb begin
     diag_macros = '0;
@@ -259,13 +270,21 @@ module rac_bank
     if (!reset_n) begin
       diag_valid  <= 1'b0;
       diag_issued <= 1'b0;
-    end else if (dg_valid) begin
-      diag_valid  <= 1'b1;
-      diag_issued <= 1'b0;
-    end else if (diag_tag_done || diag_read_done || diag_write_done) begin
-      diag_valid <= 1'b0;
-    end else if (diag_take) begin
-      diag_issued <= 1'b1;
+      diag_loaded <= 1'b0;
+      diag_fresh  <= 1'b0;
+    end else begin
+      diag_fresh <= dg_valid;
+      if (dg_valid) begin
+        diag_valid  <= 1'b1;
+        diag_issued <= 1'b0;
+        diag_loaded <= 1'b0;
+      end else if (diag_answer) begin
+        diag_valid <= 1'b0;
+      end else if (diag_tag_done || diag_read_done || diag_write_done) begin
+        diag_loaded <= 1'b1;
+      end else if (diag_take) begin
+        diag_issued <= 1'b1;
+      end
     end
   end
 
@@ -278,12 +297,22 @@ module rac_bank
     .gclk   (diag_clk)
   );
 
+  always_comb begin
+    if (dg_sel == DIAG_TAG)
+      last_lane = 3'd7;
+    else if (dg_sel == DIAG_CHECK)
+      last_lane = 3'd1;
+    else
+      last_lane = 3'd3;
+  end
+
   always_ff @(posedge diag_clk) begin
-    diag_write <= dg_write;
-    diag_sel   <= dg_sel;
-    diag_addr  <= dg_addr;
-    diag_lane  <= dg_lane;
-    diag_wdata <= dg_wdata;
+    diag_write   <= dg_write;
+    diag_sel     <= dg_sel;
+    diag_addr    <= dg_addr;
+    diag_lane    <= dg_lane;
+    diag_wdata   <= dg_wdata;
+    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0;
   end
 
   // DOUBLE-ERROR CLEARS
@@ -347,9 +376,9 @@ module rac_bank
   // every other issue. Lookups wait while clears are queued, which bounds the
   // clear queue to the lookups already past issue. Sweep steps go before fills,
   // so that under traffic the sweep keeps two of every three tag cycles.
-  // A diagnostic write of a data or check word writes it back from E in the
-  // cycle after its read, so nothing issues as it leaves C, and the data
-  // stage is empty in that cycle.
+  // A diagnostic write of a data or check word writes from E in the cycle
+  // after its read slot, so nothing issues as it leaves C, and the data stage
+  // is empty in that cycle.
   logic hold;
   logic [3:0] quarter_hold;   // copies of hold, one per quarter
   logic c_valid;
@@ -369,7 +398,7 @@ module rac_bank
   assign can_issue      = !init_active && !hold && !w_valid && (!c_valid || c_fresh)
                        && !(c_go && c_op == OP_DATA_WRITE);
   assign lookup_ready   = lookup_valid && !clear_valid;
-  assign diag_ready     = diag_valid && !diag_issued;
+  assign diag_ready     = diag_valid && diag_operate && !diag_issued;
   assign fill_ready_now = fill_next_valid;
   assign other_ready    = clear_valid || diag_ready || sweep_pending || fill_ready_now;
   assign pick_other     = other_ready && (other_turn || !lookup_ready);
@@ -442,7 +471,7 @@ module rac_bank
   logic [1:0]             victim;
   logic [255:0]           tag_rdata;
   logic [255:0]           edited;
-  logic [31:0]            lane_word;
+  logic [255:0]           tag_word;     // the set's word as the compare reads it
   logic [5:0]             w_set;
   logic [255:0]           w_word;
   logic [WAYS-1:0]        w_place;      // way of a fill's entry, one-hot
@@ -507,15 +536,14 @@ module rac_bank
     .key         (c_owner.key),
     .sweep       (c_op == OP_SWEEP),
     .clear       (c_op == OP_CLEAR && !c_cancel_now),
-    .lane_write  (c_op == OP_TAG_WRITE),
+    .word_write  (c_op == OP_TAG_WRITE),
     .clear_way   (c_way),
     .victim      (victim),
-    .lane        (diag_lane),
-    .lane_data   (diag_wdata),
+    .word_data   (diag_word),
     .hit         (hit),
     .way         (way),
     .edited      (edited),
-    .lane_word   (lane_word)
+    .tag_word    (tag_word)
   );
 
   assign c_stale      = c_epoch != epoch;
@@ -735,11 +763,10 @@ module rac_bank
 
   // DATA PORT
   // Under the stall the syndrome stage reads its line again, so that its data
-  // is there in the cycle it moves on. A diagnostic write puts its word back
-  // from the syndrome stage, raw and with one lane replaced, in the cycle
-  // after its read. The data stage is empty then and still holds the same
-  // address, so the address needs no third choice. Otherwise the data stage
-  // uses the port.
+  // is there in the cycle it moves on. A diagnostic write keeps the slot of a
+  // read in D and writes the word register from E in the next cycle. The data
+  // stage is empty then and still holds the same address, so the address needs
+  // no third choice. Otherwise the data stage uses the port.
   logic                 e_write;
   logic [4:0]           e_rmw;          // a copy for each data macro and the check macro
   logic [7:0]           data_addr;
@@ -749,7 +776,6 @@ module rac_bank
   logic [63:0]          check_rdata;
   logic [LINE_BITS-1:0] line_wdata;
   logic [63:0]          check_wdata;
-  logic [63:0]          check_edited;
 
   assign diag_at_e = e_valid && !e_lookup;
   assign e_write   = !hold && diag_at_e && diag_write;
@@ -767,67 +793,22 @@ module rac_bank
   assign data_ce   = hold ? e_ce & {5{e_valid}} : d_ce & {5{d_valid}} | e_ce & {5{e_write}};
   assign data_we   = e_write || !hold && d_valid && d_fill;
 
-  // QUARTERS
-  // Each data macro has its own slice of the diagnostic logic, with its own
-  // register of the lane that an access picks. The request registers are
-  // steady for at least three cycles before the access reaches E, so that
-  // copy may follow them a cycle late. The lane that a read picks is kept as
-  // a wire of each quarter, because synthesis would otherwise share that
-  // logic between the quarters and send 128 bits of every quarter across the
-  // bank.
-  logic [4:0][31:0] lane_read;
+  // DIAGNOSTIC WRITE DATA
+  // A diagnostic write puts the whole word of the word register into its macro.
+  logic [127:0] diag_read;
 
   for (genvar k = 0; k < 4; k++) begin : gen_quarter
-    logic [3:0]              lane_pick;
-    (* keep *) logic [31:0]  lane;
-    logic [QUARTER_BITS-1:0] word;
-
-    always_ff @(posedge clk) begin
-      for (int l = 0; l < 4; l++)
-        lane_pick[l] <= diag_macros[k] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
-    end
-
-    always_comb begin
-      word = line_rdata[QUARTER_BITS*k +: QUARTER_BITS];
-      lane = '0;
-      for (int l = 0; l < 4; l++) begin
-        if (lane_pick[l]) begin
-          word[32*l +: 32] = diag_wdata;
-          lane             = line_rdata[QUARTER_BITS*k + 32*l +: 32];
-        end
-      end
-    end
-
-    assign lane_read[k] = lane;
     assign line_wdata[QUARTER_BITS*k +: QUARTER_BITS] =
-      e_rmw[k] ? word : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
-
-    picked_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      reset_seen && diag_at_e |-> lane_pick == ({4{diag_macros[k] && !diag_lane[2]}} & 4'(1 << diag_lane[1:0])));
+      e_rmw[k] ? diag_word[QUARTER_BITS-1:0] : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
   end
 
-  // A lane beyond the 64-bit check word reads 0 and writes nothing.
-  logic [1:0]  check_pick;
-  logic [31:0] check_lane;
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++)
-      check_pick[l] <= diag_macros[4] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
-  end
+  assign check_wdata = e_rmw[4] ? diag_word[63:0] : d_check;
 
   always_comb begin
-    check_edited = check_rdata;
-    check_lane   = '0;
-    for (int l = 0; l < 2; l++) begin
-      if (check_pick[l]) begin
-        check_edited[32*l +: 32] = diag_wdata;
-        check_lane               = check_rdata[32*l +: 32];
-      end
-    end
+    diag_read = {64'd0, check_rdata & {64{e_ce[4]}}};
+    for (int k = 0; k < 4; k++)
+      diag_read = diag_read | line_rdata[QUARTER_BITS*k +: QUARTER_BITS] & {QUARTER_BITS{e_ce[k]}};
   end
-
-  assign lane_read[4] = check_lane;
-  assign check_wdata = e_rmw[4] ? check_edited : d_check;
 
   rac_sram_256x128 u_data0 (
     .clk  (clk),
@@ -1011,6 +992,31 @@ module rac_bank
   assign diag_read_done  = !hold && diag_at_e && !diag_write;
   assign diag_write_done = e_write;
 
+  // WORD REGISTER
+  // Each lane loads from the hub on a write, or from its macro on a read.
+  for (genvar l = 0; l < 8; l++) begin : gen_word_lane
+    logic lane_clk;
+    logic from_hub;
+
+    assign from_hub = diag_fresh && diag_write && diag_lane == 3'(l);
+
+    rac_clock_gate u_gate (
+      .clk    (clk),
+      .enable (from_hub || diag_tag_done && c_op == OP_TAG_READ || (l < 4) && diag_read_done),
+      .scan_en(scan_en),
+      .gclk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (from_hub)
+        diag_word[32*l +: 32] <= diag_wdata;
+      else if (l >= 4 || diag_on_tag)
+        diag_word[32*l +: 32] <= tag_word[32*l +: 32];
+      else
+        diag_word[32*l +: 32] <= diag_read[32*(l%4) +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       iv_done    <= 1'b0;
@@ -1019,7 +1025,7 @@ module rac_bank
       err_double <= 1'b0;
     end else begin
       iv_done    <= w_valid && w_last;
-      dg_done    <= diag_tag_done || diag_read_done || diag_write_done;
+      dg_done    <= diag_answer;
       err_single <= !hold && f_valid && f_hit && any_single && !any_double;
       err_double <= !hold && f_valid && f_hit && any_double;
     end
@@ -1029,17 +1035,13 @@ module rac_bank
 
   rac_clock_gate u_rdata_gate (
     .clk    (clk),
-    .enable (diag_tag_done || diag_read_done),
+    .enable (diag_answer && !diag_write),
     .scan_en(scan_en),
     .gclk   (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk) begin
-    if (diag_tag_done)
-      dg_rdata <= lane_word;
-    else
-      dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
-  end
+  always_ff @(posedge rdata_clk)
+    dg_rdata <= diag_word[32*diag_lane +: 32];
 
   // SCAN
   // The chains are stitched in the layout.
@@ -1052,11 +1054,6 @@ module rac_bank
   spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
   stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
   write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
-
-  // The hub takes every report at once, so the report buffer holds two only after
-  // the hub has been reset and before the reset reaches this bank.
-  report_room      : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                                      reset_seen && report_full_next |=> !rst_n);
 
   // Away from an invalidation's start, the epoch differs from the hub's only after
   // the hub has been reset and before the reset reaches this bank.

@@ -61,7 +61,8 @@ module rac_regs_diag
   assign lane_next   = start ? 3'd0 : lane + 3'd1;
 
   // SEQUENCE
-  // A bank takes one 32-bit lane per access, so a bank word is walked lane by lane.
+  // A bank's port carries one 32-bit lane per access, so a bank word goes lane by
+  // lane, lane 0 first. The bank reads or writes the whole word in one operation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy     <= 1'b0;
