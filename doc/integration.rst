@@ -118,9 +118,9 @@ Both resets are active low:
 
 - ``rst_n`` (west, y = 62.0) resets the core and ``apb_rst_n`` (south, x = 97.2)
   the APB half. Each asserts at once and is released after two edges of its own
-  clock by a synchronizer, so the SoC may release it at any time. The only
-  constraint on a reset pin is a maximum delay of 1,000 ps from the pin, and hold
-  is not timed.
+  clock by a synchronizer, so the SoC may release it at any time. ``rst_n`` must
+  stay low for at least two cycles of ``clk``. The only constraint on a reset pin
+  is a maximum delay of 1,000 ps from the pin, and hold is not timed.
 - The ready outputs are forced low as soon as the reset pin of their domain falls,
   so no port takes a transfer at an edge at which its reset pin is low. The valid
   outputs and ``inv_ack`` are low within three ``clk`` edges after ``rst_n`` falls.
@@ -129,7 +129,9 @@ Both resets are active low:
   sweep of 256 cycles follows, and the first request is taken about 260 cycles
   after ``rst_n`` rises. The region table must then be programmed again. An APB
   access that starts before the core is ready, or during which ``rst_n`` asserts,
-  ends with ``PSLVERR``.
+  ends with ``PSLVERR``, except within a few ``apb_clk`` cycles after the core
+  becomes ready or after ``rst_n`` falls, where the synchronizers allow either
+  outcome.
 - An APB reset alone returns the APB half to idle and abandons the access in
   progress. The core half finishes that access, which may take effect, and core
   traffic goes on undisturbed.

@@ -209,8 +209,8 @@ translation-wait entries are taken by misses that wait for their ``xlat_rsp``.
 Meanwhile hits and region faults are answered and fills are taken as usual, so a
 host may hold ``miss_ready`` low until it has a fill taken. Waiting misses take
 request slots, of which the cache has 16. When they are all taken, ``req_ready``
-falls after at most a few more requests (how many is not specified), and it rises
-again when a waiting miss moves on. Waiting misses leave in a free order.
+falls after at most five more requests, and it rises again when a waiting miss moves
+on. Waiting misses leave in a free order.
 
 Latency and throughput
 ----------------------
@@ -249,16 +249,22 @@ cycles after its transfer, and equals its bank's epoch when it reaches the bank'
 compare stage. A bank takes the new epoch a few cycles after an invalidation
 transfers, before its sweep starts. A fill taken shortly before an invalidation may
 therefore be dropped, or installed and then cleared by the sweep if it matches the
-invalidation's PID and key. An installed fill
-goes into the way that already holds the same line, else into the lowest invalid
-way, else into the pseudo-LRU way, so a line is never held twice. Otherwise the
-fill is taken and dropped.
+invalidation's PID and key. Fills are applied in the order of their transfer. An
+installed fill goes into the way that already holds the same line, else into the
+lowest invalid way, else into the pseudo-LRU way, so a line is never held twice.
+Otherwise the fill is taken and dropped.
 
-A translation response with the current epoch serves every waiting miss with the
-same page, PID and key, including a miss whose own ``xlat_req`` has not been sent
-yet. Such a miss then sends no request, but a request that already waits in the
-output stage of ``xlat_req`` still leaves. Each served miss leaves on the miss port with
-the response's page and with ``miss_epoch`` equal to the response's epoch, or, for a
+A translation response is current when ``xlat_rsp_epoch`` equals the current epoch
+when the response leaves the cache's translation response buffer, one or more cycles
+after its transfer. An invalidation taken at the edge of the response's transfer
+therefore makes it stale, and one taken at a later edge does so if the response
+leaves the buffer after that edge.
+
+A current translation response serves every waiting miss with the same page, PID and
+key, including a miss whose own ``xlat_req`` has not been sent yet. Such a miss then
+sends no request, but a request that already waits in the output stage of
+``xlat_req`` still leaves. Each served miss leaves on the miss port with the
+response's page and with ``miss_epoch`` equal to the response's epoch, or, for a
 fault, on the response port with ``XLAT_FAULT``.
 
 A translation response whose epoch is not current is not installed. Every miss of
@@ -270,11 +276,12 @@ than one ``xlat_req`` outstanding for one page, and it answers each of them.
 
 A current response without a fault is installed in set ``vpn[19:12]`` of the
 translation cache, in the way that already holds the page, else in the lowest
-invalid way, else in the way named by a round-robin count shared by all sets, which
-moves at each install into a full set. The write is made only if the response's
-epoch is still current when the translation cache gets to it, so an invalidation
-taken in between drops the install. The misses it served are answered all the
-same.
+invalid way, else in the way named by a 2-bit round-robin count shared by all sets.
+The count is 0 after core reset and steps up by one after each install that finds
+its set full without the page, even when the write is then dropped. The write is
+made only if the response's epoch is still current when the translation cache gets
+to it, so an invalidation taken in between drops the install. The misses it served
+are answered all the same.
 
 Epochs and invalidation
 -----------------------
@@ -291,16 +298,19 @@ The cache counts the misses and translation requests outstanding for each epoch
 value. A miss counts from when it enters the cache's miss output buffer, before its
 transfer, until its fill is taken, and a translation request from its transfer
 until its response is taken. The cache sends a miss or an ``xlat_req`` of an epoch
-only while that epoch's count is below 1,019. A host that holds more than about
-1,000 misses of one epoch unanswered therefore sees the misses of that epoch wait.
+only while that epoch's count, as registered one cycle earlier, is below 1,019, so at
+most 1,023 misses and translation requests of one epoch are outstanding. A host that
+holds more than about 1,000 misses of one epoch unanswered therefore sees the misses
+of that epoch wait.
 
 ``inv_ready`` is low during the init sweep, while an invalidation is in progress
-(from its transfer to its ``inv_ack``), and while the epoch value that the next
-advance would reach is still in use. That value is in use while it has misses or
-translation requests outstanding, and while a request that found its translation
-under that epoch, in the translation cache or in an ``xlat_rsp``, has not yet been
-settled. An epoch value is thus never reused while a fill or translation response
-may still carry it.
+(from its transfer to the edge at which ``inv_ack`` rises), and while the epoch
+value that the next advance would reach is still in use. ``inv_ready`` may be high
+in the cycle of ``inv_ack``, so the next invalidation can transfer at the edge that
+ends it. The epoch value is in use while it has misses or translation requests
+outstanding, and while a request that found its translation under that epoch, in the
+translation cache or in an ``xlat_rsp``, has not yet been settled. An epoch value is
+thus never reused while a fill or translation response may still carry it.
 
 An invalidation names a PID and a key. Every bank and the translation cache clear
 every entry that matches both. While the sweep runs, a translation-cache hit that
@@ -316,14 +326,16 @@ acknowledge therefore takes at most about twice its idle time. A bank that has
 stopped because its responses cannot leave holds its sweep too, so ``rsp_ready``
 held low can hold ``inv_ack`` back.
 
-``inv_ack`` also waits until every request that found its translation before the
-invalidation was taken, in the translation cache or in an ``xlat_rsp``, has either
-left on the miss port or been answered on the response port. The miss port therefore never carries an earlier epoch after the
-acknowledge: between ``inv_ack`` and the next ``inv_valid`` transfer every miss
-carries the current epoch, and while an invalidation is in progress a miss carries
-the current epoch or the one before it. A ``miss_ready`` held low can thus hold
-``inv_ack`` back, and the host must not wait for ``inv_ack`` before it takes a
-miss.
+``inv_ack`` also waits until every miss whose translation was read before the
+invalidation was taken, in the translation cache or in an ``xlat_rsp``, has left on
+the miss port. Hits and translation faults decided before the acknowledge may be
+answered on the response port after it. The miss port therefore never carries an
+earlier epoch after the acknowledge: between ``inv_ack`` and the next ``inv_valid``
+transfer every miss carries the current epoch, and while an invalidation is in
+progress a miss carries the current epoch or the one before it. A ``miss_ready`` held
+low can thus hold ``inv_ack`` back. The host must not wait for ``inv_ack`` before it
+takes a miss or returns a fill or a translation response, because the miss that the
+acknowledge waits for may itself wait for its epoch's count to fall.
 
 A request taken at the same edge as ``inv_ack`` counts as taken before it.
 
@@ -354,7 +366,18 @@ responses of several requests                 order free between banks. Hits of 
                                               the order the requests were taken
 request for a line whose fill is in flight    hit or miss, free. On an otherwise idle cache a
                                               request taken 32 cycles or more after the fill
-                                              transfer hits, if the fill was installed
+                                              transfer hits, if the fill was installed. Under
+                                              traffic the 32 cycles grow by 3 cycles (4 in the
+                                              final revision) for each earlier fill still in
+                                              the cache, of which at most four count, by 192
+                                              cycles (256) while an invalidation sweep runs in
+                                              the fill's bank, by 2 cycles for each
+                                              double-error clear or diagnostic access of that
+                                              bank, and by every cycle in which that bank, or
+                                              the bank of an earlier fill, is held because its
+                                              responses cannot leave, plus one for each such
+                                              hold. Without clears, diagnostic accesses and
+                                              holds that is 236 cycles (304)
 two fills for one line                        the second overwrites the way of the first
 misses of one page waiting for a translation  each sends its own ``xlat_req`` unless a current
                                               response for the page comes first, which serves
@@ -380,8 +403,9 @@ Single and double errors
 Each 64-bit word of a line has 8 check bits of an extended Hamming (72,64) code
 (SEC-DED). A single flipped bit is corrected in the returned line.
 ``ERR_CORRECTED`` counts one for each lookup that corrected at least one word, however
-many of its eight words were corrected, and a lookup with any double error counts
-only in ``ERR_UNCORRECTED``. A double error is counted in ``ERR_UNCORRECTED``, the way is
+many of its eight words were corrected. A single flipped check bit counts as a
+corrected word too. A lookup with any double error counts only in
+``ERR_UNCORRECTED``. A double error is counted in ``ERR_UNCORRECTED``, the way is
 cleared (if it still holds the failing line), and the request leaves as a miss.
 Errors are injected by diagnostic writes of data or check words, which write the
 bits as given, without new check bits.
@@ -399,24 +423,26 @@ Pseudo-LRU
 ----------
 
 Each set keeps three bits. Bit 0 points at the pair of ways to replace next (0 for
-ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way within ways 0 and 1, bit 2 at
-the way within ways 2 and 3. A hit or an install of way ``w`` points every bit on
-its path away from ``w``. A lookup whose tag matches counts as a hit here even when
-its data then shows a double error, because the bits are updated at the tag compare,
-before the error is known. The bits are 0 after reset and after the init sweep. In
-the final revision the LRU order of section Final revision takes their place.
+ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way within ways 0 and 1 (0 for way
+0), bit 2 at the way within ways 2 and 3 (0 for way 2). A hit or an install of way
+``w`` points every bit on its path away from ``w``. A lookup whose tag matches
+counts as a hit here even when its data then shows a double error, because the bits
+are updated at the tag compare, before the error is known. The bits are 0 after
+reset and after the init sweep. In the final revision the LRU order of section Final
+revision takes their place.
 
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` each pass a reset synchronizer that asserts at once
-and releases after two edges of its own clock. Every ready output
-(``req_ready``, ``fill_ready``, ``inv_ready``, ``xlat_rsp_ready``,
-``apb_pready``) is forced low by its domain's reset synchronizer, which asserts as
-soon as the reset pin falls, so no port takes a transfer at an edge at which its
-reset pin is low. Every valid output (``rsp_valid``, ``miss_valid``,
-``xlat_req_valid``) and ``inv_ack`` is low within three edges of ``clk`` after
-``rst_n`` falls, and stays low while ``rst_n`` is low.
+``rst_n`` and ``apb_rst_n`` each pass a reset synchronizer that asserts at once and
+releases after two edges of its own clock. ``rst_n`` must stay low for at least two
+cycles of ``clk``, because the banks take the core reset three cycles later than the
+rest of the core. Every ready output (``req_ready``, ``fill_ready``, ``inv_ready``,
+``xlat_rsp_ready``, ``apb_pready``) is forced low by its domain's reset
+synchronizer, which asserts as soon as the reset pin falls, so no port takes a
+transfer at an edge at which its reset pin is low. Every valid output
+(``rsp_valid``, ``miss_valid``, ``xlat_req_valid``) and ``inv_ack`` is low within
+three edges of ``clk`` after ``rst_n`` falls, and stays low while ``rst_n`` is low.
 
 Core reset alone. All core state is cleared and the host interface is reset with
 the cache, so nothing owed across the reset is returned: no outcome, fill or
@@ -427,8 +453,12 @@ low until the sweep ends (the first request can be taken about 260 cycles after
 ``rst_n`` rises). The epoch restarts at 0, which is safe because the host interface
 restarts too. The region table must be programmed again. The APB side answers an
 access with ``PSLVERR`` and no effect if the core is not ready when the access
-starts. An access during which the core reset asserts ends with ``PSLVERR``, and
-whether it took effect is free.
+starts. It sees the core's readiness through a two-stage synchronizer, so an access
+that starts within three ``apb_clk`` cycles after the core becomes ready may end
+either way. An access during which the core reset asserts ends with ``PSLVERR``, and
+whether it took effect is free. The exception is an access that the core
+acknowledged just before ``rst_n`` fell. It may end without ``PSLVERR``, having taken
+effect, up to four ``apb_clk`` cycles after ``rst_n`` falls.
 
 APB reset alone. The APB half returns to idle. An access in progress is abandoned
 (the requester is reset too). The core half finishes the access it was doing, which
@@ -442,7 +472,8 @@ Registers
 
 Every access crosses to the core clock and back, so an access takes several
 ``apb_clk`` cycles with ``apb_pready`` low. An access to an offset not in the table
-ends with ``apb_pslverr`` and no effect. Reserved bits read 0.
+ends with ``apb_pslverr`` and no effect. A write of ``ID`` or ``STATUS`` completes
+without ``apb_pslverr`` and has no effect. Reserved bits read 0.
 
 ==========  ===================  ====  =====================================================
 offset      name                 type  fields
@@ -450,7 +481,9 @@ offset      name                 type  fields
 ``0x000``   ``ID``               RO    ``0x5241_4301``: "RAC", revision 1. The final
                                        revision reads ``0x5241_4302``, revision 2
 ``0x004``   ``STATUS``           RO    [0] core ready (init sweep done), [1] invalidation
-                                       in progress, [3:2] current epoch
+                                       in progress (from the ``inv_valid`` transfer to the
+                                       edge at which ``inv_ack`` rises, so 0 in the cycle
+                                       of ``inv_ack``), [3:2] current epoch
 ``0x010``   ``ERR_CORRECTED``    RW    [15:0] single errors corrected, saturating. A write
                                        clears it
 ``0x014``   ``ERR_UNCORRECTED``  RW    [15:0] double errors, saturating. A write clears it
@@ -458,7 +491,8 @@ offset      name                 type  fields
                                        0 after core reset
 ``0x024``   ``DIAG_CMD``         WO    1: read the word into ``DIAG_DATA``. 2: write
                                        ``DIAG_DATA`` into the word. The access completes
-                                       when the macro access has completed. Reads 0
+                                       when the macro access has completed. Other values
+                                       end with ``PSLVERR`` and no effect. Reads 0
 ``0x040``   ``DIAG_DATA0``       RW    word bits [31:0]
 ``0x044``   ``DIAG_DATA1``       RW    word bits [63:32], and so on in steps of 4 bytes
                                        and 32 bits up to ``DIAG_DATA6`` at ``0x058``
@@ -525,6 +559,9 @@ bits        field
 [58]        valid
 [63:59]     zero
 ==========  ==============================================
+
+In a way that an invalidation or a double-error clear made invalid, the tag, PID and
+key that a diagnostic read returns are free. The init sweep writes them 0.
 
 The data macro ``k`` of a bank holds line bits ``[128k+127:128k]`` and the check
 macro the check bytes, both at address ``{set, way}``.
@@ -646,8 +683,13 @@ and throughput. A hit's response does not depend on its mark write.
 Sustained throughput. The limit of 990 hit lines per 1,000 cycles holds in steady
 state, once every line that the stream hits has been filled and hit once by every
 group that hits it, so that no mark writes remain. The workload of the testbench
-reports the rate of a one-bank stream over freshly filled lines on its own line (about
-963 lines per 1,000 cycles planned), and that rate is not held to the limit.
+reports the rate of a one-bank stream over freshly filled lines on its own line
+(about 963 lines per 1,000 cycles planned), and that rate is not held to the limit.
+The stream is 2,300 lookups of the 128 lines that the workload prefilled in bank 0,
+the n-th of them to line 37n mod 128 (in address order) with group n mod 4. Each
+line is thus hit 17 or 18 times, always by the same group, and each of the first 128
+lookups writes a mark. The rate is taken over the 2,000 cycles that begin about 100
+cycles after the first hit.
 
 Replacement state
 ~~~~~~~~~~~~~~~~~
@@ -682,7 +724,9 @@ case                                          outcome
 fill against requests of its bank             on an otherwise idle cache, the fill's choice sees
                                               the requests of its bank taken 32 cycles or more
                                               before the fill transfer, and not those taken 32
-                                              cycles or more after it. Between, free
+                                              cycles or more after it. Between, free. Under
+                                              traffic the 32 cycles after the transfer grow as
+                                              for a request for a line whose fill is in flight
 hit that needs a mark, in a busy bank         the mark is written, and requests of the bank
                                               that come after the hit see it
 two hits of one group on one unmarked line    exactly one mark write, by the first. The line

@@ -728,7 +728,12 @@ delays.
 
 The sustained workload of the final revision is measured in steady state. After the
 prefill of the base workload, the one-bank pass runs once on the unmarked lines, and
-its rate is reported on its own figure line, ``first_touch_hit_lines_per_kcycle``. A
+its rate is reported on its own figure line, ``first_touch_hit_lines_per_kcycle``.
+That pass sends 2,300 lookups to the 128 prefilled lines of ``u_bank0``, each line
+always with the same one of the four groups, and counts hits over 2,000 cycles from
+about 100 cycles after the first hit. Its first 128 lookups each write a mark and run
+at one line every two cycles for about 256 cycles, of which about 150 fall in the
+window and lose about 75 lines, hence the planned 963 (record ``final_trial``). A
 warm-up then hits every one of the 512 prefilled lines once with each of the four
 groups (2,048 lookups). The one-bank and random-bank passes then run as in the base,
 and the smaller of their two rates is the figure line ``hit_lines_per_kcycle``, held
