@@ -742,7 +742,8 @@ mark write against a sweep or a clear         a hit before the sweep step or cle
                                               the marks. Order free, as for any request
 mark write against a diagnostic tag write     order free. A mark written after the diagnostic
                                               write sets its bit in the word as written, and a
-                                              lane written after the mark replaces it
+                                              diagnostic write after the mark replaces the
+                                              whole word, marks included
 hit with a double error                       the mark is written as for any hit, and the clear
                                               of the way then zeroes the marks
 replacement state read against traffic        takes one slot of the bank's tag port, ordered with

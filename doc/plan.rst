@@ -165,7 +165,7 @@ stage and also takes 10. The limit is 12, which leaves one cycle spare.
 
 A region fault is formed in the west strip after the check and reaches the pins about
 four cycles after the request. The bank still gets the lookup with its region result
-low, drops it at C and reports it as dropped, which frees the request slot in order.
+low, drops it at C and reports it, which frees the request slot in order.
 
 The compare cycle is the tightest. It starts at the tag macro output and ends at
 flops, because the hit and way bits are its only late outputs. They go into the D
@@ -184,12 +184,34 @@ Pseudo-LRU is 3 bits per set in flops, as specified in *Remote access cache: por
 and registers*, section Pseudo-LRU. After reset the bank writes its 64 tag words
 invalid, one a cycle, and keeps ``lk_ready`` and ``fl_ready`` low until then.
 
+The bank's ports:
+
+================  ===================================================================
+port              contract
+================  ===================================================================
+``lk_*``          valid/ready. ``lk_region_ok`` comes on the edge after its lookup
+``rpt_*``         valid/ready, one report per lookup, in order. ``rpt_miss`` is high
+                  for a miss and for a hit with a double error, and low for a hit and
+                  for a lookup dropped for its region result. ``rpt_ready`` may fall,
+                  and the stall then holds the pipeline
+``rd_*``          valid/ready, the clean or corrected hits in order, with ``rd_tag``
+``fl_*``          valid/ready
+``iv_*``          ``iv_start`` pulses with ``iv_pid``, ``iv_key`` and ``iv_epoch``.
+                  ``iv_done`` pulses when the sweep is done
+``dg_*``          ``dg_valid`` is a one-cycle pulse per access that carries
+                  ``dg_write``, ``dg_sel``, ``dg_addr``, ``dg_lane`` and ``dg_wdata``.
+                  ``dg_done`` pulses once per access, with a read's lane on
+                  ``dg_rdata``. The next access comes only after ``dg_done``
+``err_*``         ``err_single`` and ``err_double`` pulse for a hit that corrected a
+                  single error or found a double one
+================  ===================================================================
+
 Stages:
 
 - **P, port.** A two-entry lookup buffer behind ``lk_ready`` and a two-entry fill
   buffer behind ``fl_ready``, both readies from flops. The sweep counter, the
-  diagnostic request and a five-entry queue of double-error clears also wait here.
-  ``lk_region_ok`` arrives on the edge after its lookup and is stored with it.
+  diagnostic request with its 256-bit word register and a five-entry queue of
+  double-error clears also wait here. ``lk_region_ok`` is stored with its lookup.
 - **I, issue (cycle 2).** An arbiter picks at most one operation and starts its tag
   read. A write-type operation (fill install, sweep step, double-error clear,
   diagnostic tag write) writes its word two cycles later in W, and nothing issues in
@@ -205,8 +227,9 @@ Stages:
   ``iv_start``) is dropped here. A sweep step clears each valid way with the
   invalidation's PID and key. A double-error clear clears its way only if it is still
   valid, still holds the failing line's tag, PID and key, and has not been cancelled.
-  A diagnostic tag write replaces its 32-bit lane. The edited word is registered for
-  W, and the way is registered for D.
+  A diagnostic tag write takes the whole word from the diagnostic word register, and
+  a diagnostic tag read loads that register. The edited word is registered for W,
+  and the way is registered for D.
 - **W (cycle 4).** The reserved write of the tag word. A fill's own entry is placed
   into its way here, from the registered way, and not in C.
 - **D, data (cycle 4).** The data and check macro addresses and enables come from
@@ -215,6 +238,7 @@ Stages:
   the fill buffer. A miss or a drop touches no data macro.
 - **E, syndrome (cycle 5).** The Hamming syndrome of each word and the parity of the
   whole received word are computed from the macro outputs and registered with the data.
+  A diagnostic read of a data or check word loads the word register here.
 - **F, correct (cycle 6).** A single error is corrected and pulses ``err_single``. A
   double error pulses ``err_double``, queues a double-error clear of its way and is
   reported as a miss. Every lookup enters the two-entry report queue here, in order,
@@ -256,21 +280,33 @@ queued. Lookups wait
 while a clear is queued, which bounds the queue to the failing lookup and the four
 that can be past issue behind it.
 
-Invalidation. ``iv_start`` pulses with ``iv_pid``, ``iv_key`` and ``iv_epoch``. The
-bank takes the new epoch, sweeps its 64 sets with one write-type operation per set
-and pulses ``iv_done`` in the cycle after the last sweep write. Sweep steps go before
-fills, so that under traffic the sweep keeps two of every three tag cycles, three
-cycles a set. Fills wait meanwhile, at most for one sweep. An idle bank sweeps two
-cycles a set. A fill in C in the cycle of ``iv_start`` still sees the old epoch, and a
-fill that is past C is an ordinary install that the sweep will meet.
+Invalidation. At ``iv_start`` the bank takes the new epoch, sweeps its 64 sets with
+one write-type operation per set and pulses ``iv_done`` in the cycle after the last
+sweep write. Sweep steps go before fills, so that under traffic the sweep keeps two
+of every three tag cycles, three cycles a set. Fills wait meanwhile, at most for one
+sweep. An idle bank sweeps two cycles a set. A fill in C in the cycle of
+``iv_start`` still sees the old epoch, and a fill that is past C is an ordinary
+install that the sweep will meet.
 
-Diagnostic access. One at a time. A read returns the 32-bit lane ``dg_lane`` of the
-word at ``dg_addr`` in macro ``dg_sel``. A write replaces that lane raw, without new
-check bits, which is how tests inject errors. For the tag macro the write is a read
-and write pair through I and C like any other tag write. For a data or check macro
-the write is one operation that reads the word in D and writes it back from E in the
-next cycle, raw with the lane replaced, so nothing lands in between. Nothing issues in
-the cycle in which it leaves C, which keeps the data port free for that write.
+Diagnostic access. The hub's diagnostic engine sends the lanes of one command in
+order, from lane 0 to the last lane of the macro (7 for a tag word, 3 for a data word
+and 1 for a check word), each as one access of the bank. The bank accesses the macro
+once per command:
+
+- A write keeps each lane in the word register. The accesses of the lanes before the
+  last are answered without touching a macro. The last lane's access writes the whole
+  word, raw and without new check bits, which is how tests inject errors. A tag word
+  takes one read and write pair through I, C and W like any other tag write. A data
+  or check word takes the read-modify-write slot of the data port and is written
+  whole from E, in the cycle after D, so nothing lands in between. Nothing issues in
+  the cycle in which it leaves C, which keeps the data port free for that write.
+- A read of lane 0 reads the whole word in one operation, a tag word in C and a data
+  or check word in E, and loads it into the word register. Every lane, lane 0
+  included, is returned from the register, and the accesses of the later lanes touch
+  no macro.
+
+In the final revision the read of the replacement state is two accesses of the
+bank, one per lane, each read from the replacement-state row.
 
 The stall rule, the tag port order, the re-read after a stall, the forwarding and the
 clear cancel were checked in the bank pipeline model. Its size, its properties and
@@ -564,7 +600,7 @@ install that spares the LRU way                the spared way loses the bits of 
                                                (section Victim choice)
 sweep step that clears a way                   0, with the valid bit
 double-error clear                             0, with the valid bit
-diagnostic tag write                           the lane as written, raw
+diagnostic tag write                           the word as written, raw
 init sweep                                     0
 =============================================  ==========================================
 
