@@ -223,9 +223,8 @@ the plan's text now says how. One concerned the top's power analysis.
        ``miss_ready`` is low, and ``req_ready`` falls when every slot is taken.
      - Testbench run backpressure (``limited_reads``, a host with 4, 2 and 1 reads
        outstanding, then random traffic with 3), and the stall check of every run.
-       Failed on the design before the fix. The bank's check ``report_room``, in
-       every run, fails if a report buffer ever holds two reports outside a core
-       reset.
+       Failed on the design before the fix. In every run the report buffer's check
+       ``overflow`` fails if a report is pushed into a full buffer.
    * - DR-15
      - A hit whose syndrome shows a double error two cycles after the hit was
        reported has lost its translation to a later request, and leaves as a miss

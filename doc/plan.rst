@@ -947,7 +947,7 @@ timing-driven placement keeps quarter 0 in alley A (record ``bank_floorplan_g``)
 - the skid occupancy,
 - the spare-entry valid of the fill buffer,
 - the stall register,
-- the lane select and the write select of a diagnostic access.
+- the write select of a diagnostic access.
 
 The skid writes on every hit, and only its occupancy waits for the double error. The
 parity of each word is registered directly, and the check bits from the check macro
