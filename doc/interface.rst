@@ -367,17 +367,15 @@ responses of several requests                 order free between banks. Hits of 
 request for a line whose fill is in flight    hit or miss, free. On an otherwise idle cache a
                                               request taken 32 cycles or more after the fill
                                               transfer hits, if the fill was installed. Under
-                                              traffic the 32 cycles grow by 3 cycles (4 in the
-                                              final revision) for each earlier fill still in
-                                              the cache, of which at most four count, by 192
-                                              cycles (256) while an invalidation sweep runs in
-                                              the fill's bank, by 2 cycles for each
-                                              double-error clear or diagnostic access of that
-                                              bank, and by every cycle in which that bank, or
-                                              the bank of an earlier fill, is held because its
-                                              responses cannot leave, plus one for each such
-                                              hold. Without clears, diagnostic accesses and
-                                              holds that is 236 cycles (304)
+                                              traffic the bound is 236 cycles (304 in the final
+                                              revision). It covers up to four earlier fills
+                                              still in the cache at 3 cycles (4) each and one
+                                              invalidation sweep in the fill's bank (192
+                                              cycles, 256). Each double-error clear or
+                                              diagnostic command of that bank adds 2 cycles,
+                                              and each time that bank, or the bank of an
+                                              earlier fill, is held because its responses
+                                              cannot leave adds the cycles held plus one
 two fills for one line                        the second overwrites the way of the first
 misses of one page waiting for a translation  each sends its own ``xlat_req`` unless a current
                                               response for the page comes first, which serves
