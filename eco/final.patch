@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-22 02:51:43.259554905 +0000
-+++ b/rtl/rac_bank.sv	2026-12-22 02:51:43.263211014 +0000
+--- a/rtl/rac_bank.sv	2026-12-22 03:14:15.366151810 +0000
++++ b/rtl/rac_bank.sv	2026-12-22 03:14:15.369587893 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .in_region_ok (lk_region_ok),
      .out_valid    (lookup_valid),
      .out_take     (lookup_take),
-@@ -249,6 +251,7 @@
+@@ -250,6 +252,7 @@
    logic         diag_answer;
    logic [4:0]   diag_macros;    // data 0 to 3, check
    logic         diag_on_tag;
@@ -34,19 +34,19 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic         diag_take;
    logic         diag_tag_done;
    logic         diag_read_done;
-@@ -257,8 +260,9 @@
-   logic [255:0] diag_word;
+@@ -260,8 +263,9 @@
+   logic [31:0]  tag_lane;
    logic [2:0]   last_lane;
  
 -  assign diag_on_tag = diag_sel == DIAG_TAG;
--  assign diag_answer = diag_valid && (!diag_operate || diag_loaded);
+-  assign diag_answer = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
 +  assign diag_on_tag   = diag_sel == DIAG_TAG;
 +  assign diag_on_state = diag_sel == DIAG_STATE;
-+  assign diag_answer   = diag_valid && (!diag_operate || diag_loaded);
++  assign diag_answer   = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
  
    always_comb begin
      diag_macros = '0;
-@@ -312,7 +316,7 @@
+@@ -315,7 +319,7 @@
      diag_addr    <= dg_addr;
      diag_lane    <= dg_lane;
      diag_wdata   <= dg_wdata;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    end
  
    // DOUBLE-ERROR CLEARS
-@@ -434,7 +438,7 @@
+@@ -437,7 +441,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -64,7 +64,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -459,6 +463,8 @@
+@@ -462,6 +466,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -466,15 +472,28 @@
+@@ -469,15 +475,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -508,6 +527,7 @@
+@@ -511,6 +530,7 @@
      c_way       <= i_way;
      c_id        <= lookup.id;
      c_req_tag   <= lookup.req_tag;
@@ -111,7 +111,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      c_region_ok <= lookup_region_ok;
      c_epoch     <= fill_next.epoch;
      c_last      <= sweep_set == 6'd63;
-@@ -518,32 +538,65 @@
+@@ -521,32 +541,65 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -168,7 +168,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 -    .word_write  (c_op == OP_TAG_WRITE),
 -    .clear_way   (c_way),
 -    .victim      (victim),
--    .word_data   (diag_word),
+-    .word_data   (tag_copy),
 -    .hit         (hit),
 -    .way         (way),
 -    .edited      (edited),
@@ -189,7 +189,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    .dominant     (dominant),
 +    .lookup       (c_op == OP_LOOKUP && c_region_ok),
 +    .group        (c_group_hot),
-+    .word_data    (diag_word),
++    .word_data    (tag_copy),
 +    .hit          (hit),
 +    .way          (way),
 +    .mark         (mark),
@@ -200,7 +200,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -584,33 +637,45 @@
+@@ -587,33 +640,45 @@
    end
  
    // WRITE STAGE
@@ -255,13 +255,13 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -993,7 +1058,20 @@
+@@ -1030,17 +1095,32 @@
+   assign diag_read_done  = !hold && diag_at_e && !diag_write;
    assign diag_write_done = e_write;
  
-   // WORD REGISTER
--  // Each lane loads from the hub on a write, or from its macro on a read.
-+  // Each lane loads from the hub on a write, or from its macro on a read. The
-+  // replacement state is read a lane at a time, each lane from its own access.
++  // REPLACEMENT STATE LANE
++  // The replacement state is read a lane at a time, each lane by its own
++  // access, into the low lanes of the tag macro's copy.
 +  logic [31:0] state_lane;
 +
 +  always_comb begin
@@ -274,19 +274,23 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    end
 +  end
 +
-   for (genvar l = 0; l < 8; l++) begin : gen_word_lane
-     logic lane_clk;
-     logic from_hub;
-@@ -1010,6 +1088,8 @@
-     always_ff @(posedge lane_clk) begin
-       if (from_hub)
-         diag_word[32*l +: 32] <= diag_wdata;
-+      else if (diag_on_state)
-+        diag_word[32*l +: 32] <= state_lane;
-       else if (l >= 4 || diag_on_tag)
-         diag_word[32*l +: 32] <= tag_word[32*l +: 32];
-       else
-@@ -1054,6 +1134,8 @@
+   rac_bank_diag_word #(
+     .LANES(8)
+   ) u_tag_copy (
+     .clk      (clk),
+     .scan_en  (scan_en),
+-    .select   (diag_on_tag),
++    .select   (diag_on_tag || diag_on_state),
+     .lane_load(diag_lane_load && diag_on_tag),
+     .lane     (diag_lane),
+     .lane_data(diag_wdata),
+     .word_load(diag_tag_done && c_op == OP_TAG_READ),
+-    .word_data(tag_word),
++    .word_data({tag_word[255:64], diag_on_state ? {2{state_lane}} : tag_word[63:0]}),
+     .word     (tag_copy),
+     .lane_word(tag_lane)
+   );
+@@ -1082,6 +1162,8 @@
    spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
    stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
    write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
@@ -296,8 +300,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // Away from an invalidation's start, the epoch differs from the hub's only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-22 02:51:43.259862248 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-22 02:51:43.263305509 +0000
+--- a/rtl/rac_bank_compare.sv	2026-12-22 03:14:15.366195515 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-22 03:14:15.368755265 +0000
 @@ -12,26 +12,44 @@
    input  logic                  clear,
    input  logic                  word_write,     // a diagnostic write of the whole word
@@ -415,7 +419,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-22 02:51:43.263347929 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-22 03:14:15.368789014 +0000
 @@ -0,0 +1,66 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -485,7 +489,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-22 02:51:43.264135628 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-22 03:14:15.369556103 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -611,7 +615,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-22 02:51:43.260092476 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-22 03:14:15.366238819 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -675,8 +679,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-22 02:51:43.260400922 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-22 02:51:43.264161316 +0000
+--- a/rtl/rac_pkg.sv	2026-12-22 03:14:15.366487904 +0000
++++ b/rtl/rac_pkg.sv	2026-12-22 03:14:15.369571296 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -685,8 +689,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-22 02:51:43.260425912 +0000
-+++ b/rtl/rac_regs.sv	2026-12-22 02:51:43.263700433 +0000
+--- a/rtl/rac_regs.sv	2026-12-22 03:14:15.366503453 +0000
++++ b/rtl/rac_regs.sv	2026-12-22 03:14:15.369158982 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -707,8 +711,8 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-22 02:51:43.260480748 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-22 02:51:43.263729277 +0000
+--- a/rtl/rac_regs_diag.sv	2026-12-22 03:14:15.366521274 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-22 03:14:15.369207065 +0000
 @@ -116,7 +116,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)

@@ -232,10 +232,11 @@ module rac_bank
   end
 
   // DIAGNOSTIC REQUEST
-  // The hub sends a word's lanes one access at a time, lane 0 first. A write
-  // collects them in the word register and writes the word at its last lane,
-  // and a read loads the whole word at lane 0, so that traffic never meets
-  // half a word. The other lanes are answered from the register.
+  // The hub sends a word's lanes one access at a time, lane 0 first. Each macro
+  // has a copy of its word beside it. A write collects the lanes there and
+  // writes the whole word at its last lane, and a read loads the whole word at
+  // lane 0, so that traffic never meets half a word. Every lane is answered
+  // from the copy.
   logic         diag_valid;
   logic         diag_issued;
   logic         diag_loaded;    // the access's macro operation has ended
@@ -254,11 +255,13 @@ module rac_bank
   logic         diag_read_done;
   logic         diag_write_done;
   logic         diag_at_e;      // a data or check access in the syndrome stage
-  logic [255:0] diag_word;
+  logic         diag_lane_load; // a write's lane goes into its macro's copy
+  logic [255:0] tag_copy;
+  logic [31:0]  tag_lane;
   logic [2:0]   last_lane;
 
   assign diag_on_tag = diag_sel == DIAG_TAG;
-  assign diag_answer = diag_valid && (!diag_operate || diag_loaded);
+  assign diag_answer = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
 
   always_comb begin
     diag_macros = '0;
@@ -539,7 +542,7 @@ module rac_bank
     .word_write  (c_op == OP_TAG_WRITE),
     .clear_way   (c_way),
     .victim      (victim),
-    .word_data   (diag_word),
+    .word_data   (tag_copy),
     .hit         (hit),
     .way         (way),
     .edited      (edited),
@@ -764,7 +767,7 @@ module rac_bank
   // DATA PORT
   // Under the stall the syndrome stage reads its line again, so that its data
   // is there in the cycle it moves on. A diagnostic write keeps the slot of a
-  // read in D and writes the word register from E in the next cycle. The data
+  // read in D and writes its macro's copy from E in the next cycle. The data
   // stage is empty then and still holds the same address, so the address needs
   // no third choice. Otherwise the data stage uses the port.
   logic                 e_write;
@@ -793,22 +796,57 @@ module rac_bank
   assign data_ce   = hold ? e_ce & {5{e_valid}} : d_ce & {5{d_valid}} | e_ce & {5{e_write}};
   assign data_we   = e_write || !hold && d_valid && d_fill;
 
-  // DIAGNOSTIC WRITE DATA
-  // A diagnostic write puts the whole word of the word register into its macro.
-  logic [127:0] diag_read;
+  // QUARTERS
+  // Each data macro and the check macro keep their diagnostic copy beside
+  // them, so that only a 32-bit lane crosses the bank each way.
+  logic [4:0][31:0] lane_read;
+
+  assign diag_lane_load = diag_fresh && diag_write;
 
   for (genvar k = 0; k < 4; k++) begin : gen_quarter
+    logic [QUARTER_BITS-1:0] copy;
+    (* keep *) logic [31:0]  lane;
+
+    rac_bank_diag_word #(
+      .LANES(4)
+    ) u_copy (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .select   (diag_macros[k]),
+      .lane_load(diag_lane_load && diag_macros[k]),
+      .lane     (diag_lane),
+      .lane_data(diag_wdata),
+      .word_load(diag_read_done && diag_macros[k]),
+      .word_data(line_rdata[QUARTER_BITS*k +: QUARTER_BITS]),
+      .word     (copy),
+      .lane_word(lane)
+    );
+
+    assign lane_read[k] = lane;
     assign line_wdata[QUARTER_BITS*k +: QUARTER_BITS] =
-      e_rmw[k] ? diag_word[QUARTER_BITS-1:0] : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
+      e_rmw[k] ? copy : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
   end
 
-  assign check_wdata = e_rmw[4] ? diag_word[63:0] : d_check;
+  logic [63:0] check_copy;
+  logic [31:0] check_lane;
 
-  always_comb begin
-    diag_read = {64'd0, check_rdata & {64{e_ce[4]}}};
-    for (int k = 0; k < 4; k++)
-      diag_read = diag_read | line_rdata[QUARTER_BITS*k +: QUARTER_BITS] & {QUARTER_BITS{e_ce[k]}};
-  end
+  rac_bank_diag_word #(
+    .LANES(2)
+  ) u_check_copy (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .select   (diag_macros[4]),
+    .lane_load(diag_lane_load && diag_macros[4]),
+    .lane     (diag_lane),
+    .lane_data(diag_wdata),
+    .word_load(diag_read_done && diag_macros[4]),
+    .word_data(check_rdata),
+    .word     (check_copy),
+    .lane_word(check_lane)
+  );
+
+  assign lane_read[4] = check_lane;
+  assign check_wdata  = e_rmw[4] ? check_copy : d_check;
 
   rac_sram_256x128 u_data0 (
     .clk  (clk),
@@ -992,30 +1030,20 @@ module rac_bank
   assign diag_read_done  = !hold && diag_at_e && !diag_write;
   assign diag_write_done = e_write;
 
-  // WORD REGISTER
-  // Each lane loads from the hub on a write, or from its macro on a read.
-  for (genvar l = 0; l < 8; l++) begin : gen_word_lane
-    logic lane_clk;
-    logic from_hub;
-
-    assign from_hub = diag_fresh && diag_write && diag_lane == 3'(l);
-
-    rac_clock_gate u_gate (
-      .clk    (clk),
-      .enable (from_hub || diag_tag_done && c_op == OP_TAG_READ || (l < 4) && diag_read_done),
-      .scan_en(scan_en),
-      .gclk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      if (from_hub)
-        diag_word[32*l +: 32] <= diag_wdata;
-      else if (l >= 4 || diag_on_tag)
-        diag_word[32*l +: 32] <= tag_word[32*l +: 32];
-      else
-        diag_word[32*l +: 32] <= diag_read[32*(l%4) +: 32];
-    end
-  end
+  rac_bank_diag_word #(
+    .LANES(8)
+  ) u_tag_copy (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .select   (diag_on_tag),
+    .lane_load(diag_lane_load && diag_on_tag),
+    .lane     (diag_lane),
+    .lane_data(diag_wdata),
+    .word_load(diag_tag_done && c_op == OP_TAG_READ),
+    .word_data(tag_word),
+    .word     (tag_copy),
+    .lane_word(tag_lane)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1041,7 +1069,7 @@ module rac_bank
   );
 
   always_ff @(posedge rdata_clk)
-    dg_rdata <= diag_word[32*diag_lane +: 32];
+    dg_rdata <= tag_lane | lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
 
   // SCAN
   // The chains are stitched in the layout.
