@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-22 03:14:15.366151810 +0000
-+++ b/rtl/rac_bank.sv	2026-12-22 03:14:15.369587893 +0000
+--- a/rtl/rac_bank.sv	2026-12-22 03:19:45.388800260 +0000
++++ b/rtl/rac_bank.sv	2026-12-22 03:19:45.391456634 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -34,8 +34,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic         diag_take;
    logic         diag_tag_done;
    logic         diag_read_done;
-@@ -260,8 +263,9 @@
-   logic [31:0]  tag_lane;
+@@ -261,8 +264,9 @@
+   logic [31:0]  tag_first;
    logic [2:0]   last_lane;
  
 -  assign diag_on_tag = diag_sel == DIAG_TAG;
@@ -46,7 +46,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
  
    always_comb begin
      diag_macros = '0;
-@@ -315,7 +319,7 @@
+@@ -316,7 +320,7 @@
      diag_addr    <= dg_addr;
      diag_lane    <= dg_lane;
      diag_wdata   <= dg_wdata;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    end
  
    // DOUBLE-ERROR CLEARS
-@@ -437,7 +441,7 @@
+@@ -438,7 +442,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -64,7 +64,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -462,6 +466,8 @@
+@@ -463,6 +467,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -469,15 +475,28 @@
+@@ -470,15 +476,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -511,6 +530,7 @@
+@@ -512,6 +531,7 @@
      c_way       <= i_way;
      c_id        <= lookup.id;
      c_req_tag   <= lookup.req_tag;
@@ -111,7 +111,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      c_region_ok <= lookup_region_ok;
      c_epoch     <= fill_next.epoch;
      c_last      <= sweep_set == 6'd63;
-@@ -521,32 +541,65 @@
+@@ -522,32 +542,65 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -200,7 +200,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -587,33 +640,45 @@
+@@ -588,33 +641,45 @@
    end
  
    // WRITE STAGE
@@ -255,13 +255,13 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -1030,17 +1095,32 @@
+@@ -1034,17 +1099,32 @@
    assign diag_read_done  = !hold && diag_at_e && !diag_write;
    assign diag_write_done = e_write;
  
 +  // REPLACEMENT STATE LANE
 +  // The replacement state is read a lane at a time, each lane by its own
-+  // access, into the low lanes of the tag macro's copy.
++  // access, and returned in place of the tag word's lane 0.
 +  logic [31:0] state_lane;
 +
 +  always_comb begin
@@ -286,11 +286,11 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .lane_data(diag_wdata),
      .word_load(diag_tag_done && c_op == OP_TAG_READ),
 -    .word_data(tag_word),
-+    .word_data({tag_word[255:64], diag_on_state ? {2{state_lane}} : tag_word[63:0]}),
-     .word     (tag_copy),
-     .lane_word(tag_lane)
-   );
-@@ -1082,6 +1162,8 @@
++    .word_data({tag_word[255:32], diag_on_state ? state_lane : tag_word[31:0]}),
+     .word      (tag_copy),
+     .first_lane(tag_first),
+     .lane_word (tag_lane)
+@@ -1096,6 +1176,8 @@
    spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
    stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
    write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
@@ -300,8 +300,8 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // Away from an invalidation's start, the epoch differs from the hub's only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-22 03:14:15.366195515 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-22 03:14:15.368755265 +0000
+--- a/rtl/rac_bank_compare.sv	2026-12-22 03:19:45.388842457 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-22 03:19:45.390741574 +0000
 @@ -12,26 +12,44 @@
    input  logic                  clear,
    input  logic                  word_write,     // a diagnostic write of the whole word
@@ -419,7 +419,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-22 03:14:15.368789014 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-22 03:19:45.390802153 +0000
 @@ -0,0 +1,66 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -489,7 +489,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-22 03:14:15.369556103 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-22 03:19:45.391409339 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -615,7 +615,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-22 03:14:15.366238819 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-22 03:19:45.388893748 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -679,8 +679,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-22 03:14:15.366487904 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-22 03:14:15.369571296 +0000
+--- a/rtl/rac_pkg.sv	2026-12-22 03:19:45.389089562 +0000
++++ b/rtl/rac_pkg.sv	2026-12-22 03:19:45.391428618 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -689,8 +689,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-22 03:14:15.366503453 +0000
-+++ b/rtl/rac_regs.sv	2026-12-22 03:14:15.369158982 +0000
+--- a/rtl/rac_regs.sv	2026-12-22 03:19:45.389103017 +0000
++++ b/rtl/rac_regs.sv	2026-12-22 03:19:45.391057411 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -711,8 +711,8 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-22 03:14:15.366521274 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-22 03:14:15.369207065 +0000
+--- a/rtl/rac_regs_diag.sv	2026-12-22 03:19:45.389138736 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-22 03:19:45.391073784 +0000
 @@ -116,7 +116,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)

@@ -258,6 +258,7 @@ module rac_bank
   logic         diag_lane_load; // a write's lane goes into its macro's copy
   logic [255:0] tag_copy;
   logic [31:0]  tag_lane;
+  logic [31:0]  tag_first;
   logic [2:0]   last_lane;
 
   assign diag_on_tag = diag_sel == DIAG_TAG;
@@ -800,6 +801,7 @@ module rac_bank
   // Each data macro and the check macro keep their diagnostic copy beside
   // them, so that only a 32-bit lane crosses the bank each way.
   logic [4:0][31:0] lane_read;
+  logic [4:0][31:0] first_read;
 
   assign diag_lane_load = diag_fresh && diag_write;
 
@@ -818,8 +820,9 @@ module rac_bank
       .lane_data(diag_wdata),
       .word_load(diag_read_done && diag_macros[k]),
       .word_data(line_rdata[QUARTER_BITS*k +: QUARTER_BITS]),
-      .word     (copy),
-      .lane_word(lane)
+      .word      (copy),
+      .first_lane(first_read[k]),
+      .lane_word (lane)
     );
 
     assign lane_read[k] = lane;
@@ -841,8 +844,9 @@ module rac_bank
     .lane_data(diag_wdata),
     .word_load(diag_read_done && diag_macros[4]),
     .word_data(check_rdata),
-    .word     (check_copy),
-    .lane_word(check_lane)
+    .word      (check_copy),
+    .first_lane(first_read[4]),
+    .lane_word (check_lane)
   );
 
   assign lane_read[4] = check_lane;
@@ -1041,8 +1045,9 @@ module rac_bank
     .lane_data(diag_wdata),
     .word_load(diag_tag_done && c_op == OP_TAG_READ),
     .word_data(tag_word),
-    .word     (tag_copy),
-    .lane_word(tag_lane)
+    .word      (tag_copy),
+    .first_lane(tag_first),
+    .lane_word (tag_lane)
   );
 
   always_ff @(posedge clk) begin
@@ -1059,17 +1064,26 @@ module rac_bank
     end
   end
 
+  // A read returns lane 0 as its macro operation ends, and the later lanes
+  // from the copies.
   logic rdata_clk;
+  logic read_first;
+
+  assign read_first = diag_tag_done && c_op == OP_TAG_READ || diag_read_done;
 
   rac_clock_gate u_rdata_gate (
     .clk    (clk),
-    .enable (diag_answer && !diag_write),
+    .enable (read_first || diag_answer && !diag_write && !diag_operate),
     .scan_en(scan_en),
     .gclk   (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk)
-    dg_rdata <= tag_lane | lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
+  always_ff @(posedge rdata_clk) begin
+    if (read_first)
+      dg_rdata <= tag_first | first_read[0] | first_read[1] | first_read[2] | first_read[3] | first_read[4];
+    else
+      dg_rdata <= tag_lane | lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
+  end
 
   // SCAN
   // The chains are stitched in the layout.
