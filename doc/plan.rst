@@ -210,8 +210,8 @@ Stages:
 
 - **P, port.** A two-entry lookup buffer behind ``lk_ready`` and a two-entry fill
   buffer behind ``fl_ready``, both readies from flops. The sweep counter, the
-  diagnostic request with its 256-bit word register and a five-entry queue of
-  double-error clears also wait here. ``lk_region_ok`` is stored with its lookup.
+  diagnostic request and a five-entry queue of double-error clears also wait here.
+  ``lk_region_ok`` is stored with its lookup.
 - **I, issue (cycle 2).** An arbiter picks at most one operation and starts its tag
   read. A write-type operation (fill install, sweep step, double-error clear,
   diagnostic tag write) writes its word two cycles later in W, and nothing issues in
@@ -227,8 +227,8 @@ Stages:
   ``iv_start``) is dropped here. A sweep step clears each valid way with the
   invalidation's PID and key. A double-error clear clears its way only if it is still
   valid, still holds the failing line's tag, PID and key, and has not been cancelled.
-  A diagnostic tag write takes the whole word from the diagnostic word register, and
-  a diagnostic tag read loads that register. The edited word is registered for W,
+  A diagnostic tag write takes the whole word from the tag macro's diagnostic copy,
+  and a diagnostic tag read loads that copy. The edited word is registered for W,
   and the way is registered for D.
 - **W (cycle 4).** The reserved write of the tag word. A fill's own entry is placed
   into its way here, from the registered way, and not in C.
@@ -238,7 +238,7 @@ Stages:
   the fill buffer. A miss or a drop touches no data macro.
 - **E, syndrome (cycle 5).** The Hamming syndrome of each word and the parity of the
   whole received word are computed from the macro outputs and registered with the data.
-  A diagnostic read of a data or check word loads the word register here.
+  A diagnostic read of a data or check word loads that macro's copy here.
 - **F, correct (cycle 6).** A single error is corrected and pulses ``err_single``. A
   double error pulses ``err_double``, queues a double-error clear of its way and is
   reported as a miss. Every lookup enters the two-entry report queue here, in order,
@@ -290,20 +290,27 @@ install that the sweep will meet.
 
 Diagnostic access. The hub's diagnostic engine sends the lanes of one command in
 order, from lane 0 to the last lane of the macro (7 for a tag word, 3 for a data word
-and 1 for a check word), each as one access of the bank. The bank accesses the macro
-once per command:
+and 1 for a check word), each as one access of the bank. Each macro keeps a
+diagnostic copy of its word beside it, one lane short of the word, so only a 32-bit
+lane crosses the bank each way. The bank accesses the macro once per command:
 
-- A write keeps each lane in the word register. The accesses of the lanes before the
-  last are answered without touching a macro. The last lane's access writes the whole
-  word, raw and without new check bits, which is how tests inject errors. A tag word
-  takes one read and write pair through I, C and W like any other tag write. A data
-  or check word takes the read-modify-write slot of the data port and is written
-  whole from E, in the cycle after D, so nothing lands in between. Nothing issues in
-  the cycle in which it leaves C, which keeps the data port free for that write.
+- A write keeps lanes 0 to the last but one in the copy, and their accesses are
+  answered without touching a macro. The last lane's access writes the copy and its
+  own lane as the whole word, raw and without new check bits, which is how tests
+  inject errors. A tag word takes one read and write pair through I, C and W like
+  any other tag write. A data or check word takes the read-modify-write slot of the
+  data port and is written whole from E, in the cycle after D, so nothing lands in
+  between. Nothing issues in the cycle in which it leaves C, which keeps the data
+  port free for that write.
 - A read of lane 0 reads the whole word in one operation, a tag word in C and a data
-  or check word in E, and loads it into the word register. Every lane, lane 0
-  included, is returned from the register, and the accesses of the later lanes touch
-  no macro.
+  or check word in E. Lane 0 goes to ``dg_rdata`` at once and the other lanes into
+  the copy, from which the later accesses are answered without touching a macro.
+
+Each copy picks the lane that it returns by a one-hot register of its own, loaded in
+the cycle after the access arrives, so the lane select never fans out across the
+bank in the cycle that returns a lane. An access that touches no macro is answered
+with ``dg_done`` two cycles after the edge that takes its ``dg_valid``. The copies
+hold 640 flops a bank (224 at the tag macro, 96 in each quarter and 32 at the check macro).
 
 In the final revision the read of the replacement state is two accesses of the
 bank, one per lane, each read from the replacement-state row.
@@ -947,7 +954,8 @@ timing-driven placement keeps quarter 0 in alley A (record ``bank_floorplan_g``)
 - the skid occupancy,
 - the spare-entry valid of the fill buffer,
 - the stall register,
-- the write select of a diagnostic access.
+- the write select of a diagnostic access, and the diagnostic copy of the quarter's
+  data word with its lane pick.
 
 The skid writes on every hit, and only its occupancy waits for the double error. The
 parity of each word is registered directly, and the check bits from the check macro
