@@ -9,7 +9,7 @@ writes, and a read could return lanes of two lines. The bank's port stays as it
 is, one lane per access and lane 0 first, so the bank now gathers a write's lanes
 and writes the word in one operation, and reads the whole word in one operation
 and answers the later lanes from a copy. These runs laid out the base bank on
-each form of the change, at 8 threads, to detailed routing.
+each form of the change to detailed routing.
 
 Forms tried
 -----------
