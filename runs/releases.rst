@@ -18,6 +18,11 @@ none     ``d8cbf99``  ``signoff_5``  three pass, the base top fails the record c
                                      on wire length alone, every check of our own
                                      passes
 v1.0.2   ``e58d540``  ``signoff_6``  all four pass, every check of our own passes
+none     ``5f18325``  ``signoff_7``  release 1.1: none passes, the banks fail the
+                                     record check and the tops follow them
+none     ``44af95e``  ``signoff_8``  release 1.1 with the diagnostic repair: all
+                                     four pass, our floorplan check fails on the
+                                     routed final bank's utilization
 =======  ===========  =============  ==============================================
 
 Before the first release

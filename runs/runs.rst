@@ -1118,3 +1118,83 @@ history of the releases and their runs.
      - 0
      - n/a
      - signoff_7.rst
+   * - diagnostic word 1: one word register for all macros (5952b16)
+     - bank
+     - detail route
+     - n/a
+     - n/a
+     - n/a
+     - > 11,500
+     - 21,367
+     - n/a
+     - diag_word_1.rst
+   * - diagnostic word 1: copies beside each macro with lane picks, density 0.62 (587dc7d)
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.009
+     - 1,199
+     - 0
+     - n/a
+     - diag_word_1.rst
+   * - diagnostic word 1: copies one lane short, density 0.68 (6ca0367), base
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.010
+     - 870
+     - 0
+     - 55.8% (placed)
+     - diag_word_1.rst
+   * - diagnostic word 1: copies one lane short, density 0.68 (6ca0367), final
+     - bank
+     - final
+     - 0.000
+     - 0.000
+     - +0.007
+     - 760
+     - 0
+     - 58.8% (placed)
+     - diag_word_1.rst
+   * - release run of release 1.1 with the diagnostic repair (44af95e), base
+     - bank
+     - sign-off
+     - +0.015
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - 59.4% (routed)
+     - signoff_8.rst
+   * - release run (44af95e), final
+     - bank
+     - sign-off
+     - +0.060
+     - 0.000
+     - +0.007
+     - n/a
+     - 0
+     - 60.8% (routed)
+     - signoff_8.rst
+   * - release run (44af95e), base
+     - top
+     - sign-off
+     - +0.029
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - signoff_8.rst
+   * - release run (44af95e), final
+     - top
+     - sign-off
+     - +0.043
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - n/a
+     - signoff_8.rst
