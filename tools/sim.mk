@@ -72,3 +72,28 @@ define bench_run
 	echo $$status > $(3)/status
 	$(call sim_verdict,$(3),$(4))
 endef
+
+# BENCH RUNS OF TWO TESTS
+# $(call bench_pairs,FILES,LIST,FOLDER,EXPECTED) runs each run of two tests that
+# LIST names (lines of scripts/bench_pair.py --list), and each of its tests
+# alone, on FILES with +verbose, and compares their lines with
+# scripts/bench_pair.py. A run that crashes or fails leaves no BENCH PASS, and
+# the comparison then fails.
+define bench_pairs
+	@echo "bench runs of two tests on $(firstword $(1)): $(3)"
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@status=0; \
+	test -s $(2) || { echo "no run of two tests in $(2)"; status=1; }; \
+	while IFS=$$'\t' read -r name pair first second; do \
+	  for run in pair first second; do \
+	    $(SIM_RUN) --top rac_tb $(SIM_CELLS) $(SRAM_MODELS) $(1) $(BENCH_FILES) $${!run} +verbose +period_ns=1 \
+	      > $(3)/$$name.$$run.log 2>&1 || true; \
+	  done; \
+	  python3 scripts/bench_pair.py $(3)/$$name.pair.log $(3)/$$name.first.log $(3)/$$name.second.log \
+	    > $(3)/$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(tail -1 $(3)/$$name.log)"; \
+	done < $(2); \
+	echo $$status > $(3)/status
+	$(call sim_verdict,$(3),$(4))
+endef
