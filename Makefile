@@ -624,7 +624,7 @@ model:
 OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x way-choice \
   equiv-bank-routed
 ifeq ($(REVISION),final)
-OWN_CHECKS += power-feeds final-bad-inputs
+OWN_CHECKS += power-feeds final-bad-inputs final-bench-pairs test-final-bench-pairs
 else
 OWN_CHECKS += test-check-floorplan test-check-spares test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
 endif

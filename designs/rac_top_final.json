@@ -75,13 +75,13 @@
       "+test=final_victim",
       "+test=final_marks",
       "+test=final_traffic",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +then=random +then_seed=2",
       "+test=inval",
       "+test=ecc",
-      "+test=xlat",
+      "+test=region +then=xlat",
+      "+test=core_reset +then=apb_reset",
       "+test=diag",
-      "+test=backpressure",
-      "+test=models"
+      "+test=backpressure +then=models"
     ],
     "timescale": "1ns/1ps"
   },

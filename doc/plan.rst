@@ -845,6 +845,19 @@ next-cycle races, each on the same set:
 Where the race is not certain from the ports, the reference model accepts each order
 that the interface leaves free, and the run counts how often each race was reached.
 
+With these four, the final revision's testbench has sixteen tests, and a bench has at
+most twelve runs. Four runs of ``designs/rac_top_final.json`` and
+``designs/rac_bank_final.json`` each hold two tests, named by ``+then`` and
+``+then_seed``: random with seed 1 and then seed 2, region then xlat, core_reset then
+apb_reset, and backpressure then models. Between the two, the testbench resets both
+domains as at power-on, with both clocks in the phase of time 0, sets every host and
+scoreboard setting back to its start value, and seeds the second test with its own
+seed. ``make final-bench-pairs`` runs each such run and each of its tests alone, and
+compares what they print line for line, with the second test's cycles counted from
+the restart; ``tests/cases/bench_pair_reseed_dropped`` must fail it. In the gate-level
+runs, the second test of a run starts from the state that the first left, not from
+the initial values that sign-off gives each run.
+
 Size
 ----
 

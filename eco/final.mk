@@ -50,6 +50,28 @@ final-bad-inputs: $(FINAL_RTL) $(SIM_CELLS)
 	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_mark_unforwarded/rtl/%,$(FINAL_TOP_FILES)),+test=final_traffic,$(FINAL)/bad/final_mark_unforwarded/sim,FAIL|ERROR|Error)
 	$(call bench_run,$(patsubst $(FINAL)/rtl/%,$(FINAL)/bad/final_mark_every_hit/rtl/%,$(FINAL_TOP_FILES)),+test=workload,$(FINAL)/bad/final_mark_every_hit/sim,FAIL|ERROR|Error)
 
+# RUNS OF TWO TESTS
+# The final revision's bench holds sixteen tests in twelve runs: four runs hold two
+# tests, the second after a reset of both domains as at power-on. Each such run must
+# print, line for line, what each of its tests prints alone (scripts/bench_pair.py),
+# and the comparison must fail on a bench whose restart keeps the first test's random
+# stream (tests/cases/bench_pair_reseed_dropped).
+FINAL_PAIRS := $(FINAL)/pairs
+FINAL_BAD_PAIR := $(FINAL)/bad/bench_pair_reseed_dropped
+.PHONY: final-bench-pairs test-final-bench-pairs
+final-bench-pairs: BENCH_FILES = $(FINAL_BENCH_FILES)
+final-bench-pairs: $(FINAL_RTL) $(SIM_CELLS)
+	@mkdir -p $(FINAL_PAIRS)
+	@python3 scripts/bench_pair.py --list designs/rac_top_final.json designs/rac_bank_final.json > $(FINAL)/pairs.list
+	$(call bench_pairs,$(FINAL_TOP_FILES),$(FINAL)/pairs.list,$(FINAL_PAIRS),)
+
+test-final-bench-pairs: BENCH_FILES = $(FINAL)/model/rac_ref_pkg.sv $(FINAL_BAD_PAIR)/tb/rac_tb_checker.sv $(FINAL_BAD_PAIR)/tb/rac_tb.sv
+test-final-bench-pairs: $(FINAL_RTL) $(SIM_CELLS)
+	@rm -rf $(FINAL_BAD_PAIR) && mkdir -p $(FINAL_BAD_PAIR) && cp -r $(FINAL)/tb $(FINAL_BAD_PAIR)/
+	@patch -s -p1 -d $(FINAL_BAD_PAIR) < tests/cases/bench_pair_reseed_dropped/tb.patch
+	@python3 scripts/bench_pair.py --list designs/rac_top_final.json | grep '^random_' > $(FINAL_BAD_PAIR)/pairs.list
+	$(call bench_pairs,$(FINAL_TOP_FILES),$(FINAL_BAD_PAIR)/pairs.list,$(FINAL_BAD_PAIR)/sim,second test: line [0-9]+ of [0-9]+ differs)
+
 # LAYOUT
 # Both levels of the final revision are laid out by the base revision's flow and
 # settings in the frozen outline, in build/final.

@@ -118,12 +118,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after synthesis, and each top chain leaves its bank for the top's own flops before it reaches its scan_out pin"
-
-# MORE RUNS
-# The final revision's bench has sixteen runs, and a bench takes twelve. The four
-# base runs below count for coverage and mutants with the rest.
-[[extra_bench]]
-top = "rac_tb"
-files = ["build/final/model/rac_ref_pkg.sv", "build/final/tb/rac_tb_checker.sv", "build/final/tb/rac_tb.sv"]
-plusargs = ["+test=random +seed=2", "+test=region", "+test=core_reset", "+test=apb_reset"]
-timescale = "1ns/1ps"
