@@ -23,6 +23,9 @@ none     ``5f18325``  ``signoff_7``  release 1.1: none passes, the banks fail th
 none     ``44af95e``  ``signoff_8``  release 1.1 with the diagnostic repair: all
                                      four pass, our floorplan check fails on the
                                      routed final bank's utilization
+none     ``6db1299``  ``signoff_9``  release 1.1 with all sixteen final tests
+                                     counted: all four pass, our floorplan check
+                                     fails on the routed final bank's utilization
 =======  ===========  =============  ==============================================
 
 Before the first release
@@ -135,5 +138,11 @@ gating throughout, the planned clock trunk and the spare cells, and passed every
 sign-off check at all four configurations but the record check, whose figures were
 those of ``v1.0.2``, and at the tops the levels check that follows the banks'
 verdict. The figures were then recorded (``4595d62``), and the aims that it missed
-stand in ``signoff/pending``. The next release run of a later commit is to give
-SIGNOFF PASS, and the release is named then.
+stand in ``signoff/pending``.
+
+The release runs of ``44af95e`` (record ``signoff_8``, with the bank's diagnostic
+repair) and of ``6db1299`` (record ``signoff_9``, which also runs all sixteen tests of
+the final bench among its counted runs) gave SIGNOFF PASS at all four
+configurations, with the same layouts. In both, our floorplan check failed on the
+routed final bank's utilization (60.8% against 46 to 60%), so ``make signoff`` ended
+with exit code 2 and the release is not named.

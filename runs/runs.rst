@@ -1198,3 +1198,43 @@ history of the releases and their runs.
      - 0
      - n/a
      - signoff_8.rst
+   * - release run with the final bench's sixteen tests counted (6db1299), base
+     - bank
+     - sign-off
+     - +0.015
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - 59.4% (routed)
+     - signoff_9.rst
+   * - release run (6db1299), final
+     - bank
+     - sign-off
+     - +0.060
+     - 0.000
+     - +0.007
+     - n/a
+     - 0
+     - 60.8% (routed)
+     - signoff_9.rst
+   * - release run (6db1299), base
+     - top
+     - sign-off
+     - +0.029
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - signoff_9.rst
+   * - release run (6db1299), final
+     - top
+     - sign-off
+     - +0.043
+     - 0.000
+     - +0.010
+     - n/a
+     - 0
+     - n/a
+     - signoff_9.rst
