@@ -418,9 +418,11 @@ reset-x-top: $(SIM_CELLS) $(TOP_SIM_NETLIST) $(BANK_SIM_NETLIST)
 # BAD INPUTS
 # Each check must fail on a netlist or RTL with one known fault (tests/cases).
 # The assertions that stand for unreachable states each fire on a copy of the
-# RTL that reaches the state, in the testbench run that the case names.
+# RTL that reaches the state, in the testbench run that the case names. The
+# testbench's diagnostic accesses against traffic of their set fail on a copy of
+# the RTL whose bank never holds the set.
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-ASSERTION_CASES := bank_reports_held bank_clears_past_three bank_epoch_stuck tlb_install_behind_lookups
+ASSERTION_CASES := bank_reports_held bank_clears_past_three bank_epoch_stuck tlb_install_behind_lookups bank_diag_unheld
 sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	@mkdir -p $(SIM_FAULTS)
 	tclsh tests/cases/scan_faults/inject.tcl cut $(BANK_SIM_NETLIST) $(SIM_FAULTS)/bank_cut.v
@@ -442,6 +444,7 @@ sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_clears_past_three/rtl/%,$(TOP_FILES)),+test=ecc,$(SIM_FAULTS)/bank_clears_past_three/sim,three_clears)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_epoch_stuck/rtl/%,$(TOP_FILES)),+test=inval,$(SIM_FAULTS)/bank_epoch_stuck/sim,epoch_in_step)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/tlb_install_behind_lookups/rtl/%,$(TOP_FILES)),+test=random +seed=1,$(SIM_FAULTS)/tlb_install_behind_lookups/sim,a_install_write)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_diag_unheld/rtl/%,$(TOP_FILES)),+test=diag_traffic,$(SIM_FAULTS)/bank_diag_unheld/sim,returns data of no mapping;lookups met a data write with a double error;lookups met a check write with a double error;read while a fill replaced way)
 
 # FLAT TIMING
 # Both levels' netlists are linked flat, one session a mode and a corner, with the

@@ -14,7 +14,6 @@
     "rtl/rac_bank_lookup_buffer.sv",
     "rtl/rac_bank_fill_buffer.sv",
     "rtl/rac_bank_skid.sv",
-    "rtl/rac_bank_diag_word.sv",
     "rtl/rac_bank.sv",
     "rtl/rac_sync.sv",
     "rtl/rac_reset_sync.sv",

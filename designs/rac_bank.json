@@ -14,7 +14,6 @@
     "rtl/rac_bank_lookup_buffer.sv",
     "rtl/rac_bank_fill_buffer.sv",
     "rtl/rac_bank_skid.sv",
-    "rtl/rac_bank_diag_word.sv",
     "rtl/rac_bank.sv"
   ],
   "inc": [],

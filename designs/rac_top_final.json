@@ -15,7 +15,6 @@
     "build/final/rtl/rac_bank_lookup_buffer.sv",
     "build/final/rtl/rac_bank_fill_buffer.sv",
     "build/final/rtl/rac_bank_skid.sv",
-    "build/final/rtl/rac_bank_diag_word.sv",
     "build/final/rtl/rac_bank.sv",
     "build/final/rtl/rac_sync.sv",
     "build/final/rtl/rac_reset_sync.sv",

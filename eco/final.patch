@@ -1,6 +1,6 @@
 diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
---- a/rtl/rac_bank.sv	2026-12-22 03:19:45.388800260 +0000
-+++ b/rtl/rac_bank.sv	2026-12-22 03:19:45.391456634 +0000
+--- a/rtl/rac_bank.sv	2026-12-22 19:31:57.292843870 +0000
++++ b/rtl/rac_bank.sv	2026-12-22 19:32:01.170015105 +0000
 @@ -83,6 +83,7 @@
      logic [47:8]            va;
      logic [PID_BITS-1:0]    pid;
@@ -26,36 +26,43 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      .in_region_ok (lk_region_ok),
      .out_valid    (lookup_valid),
      .out_take     (lookup_take),
-@@ -250,6 +252,7 @@
-   logic         diag_answer;
-   logic [4:0]   diag_macros;    // data 0 to 3, check
-   logic         diag_on_tag;
-+  logic         diag_on_state;  // replacement state, read only
-   logic         diag_take;
-   logic         diag_tag_done;
-   logic         diag_read_done;
-@@ -261,8 +264,9 @@
-   logic [31:0]  tag_first;
-   logic [2:0]   last_lane;
+@@ -243,6 +245,7 @@
+   logic [31:0] diag_wdata;
+   logic [4:0]  diag_macros;    // data 0 to 3, check
+   logic        diag_on_tag;
++  logic        diag_on_state;  // replacement state, read only
+   logic        diag_take;
+   logic        diag_tag_done;
+   logic        diag_read_done;
+@@ -253,7 +256,8 @@
+   logic        diag_end;       // the access's macro operation ends
+   logic [2:0]  last_lane;
  
 -  assign diag_on_tag = diag_sel == DIAG_TAG;
--  assign diag_answer = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
 +  assign diag_on_tag   = diag_sel == DIAG_TAG;
 +  assign diag_on_state = diag_sel == DIAG_STATE;
-+  assign diag_answer   = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
+   assign diag_end    = diag_tag_done || diag_read_done || diag_write_done;
  
    always_comb begin
-     diag_macros = '0;
-@@ -316,7 +320,7 @@
-     diag_addr    <= dg_addr;
-     diag_lane    <= dg_lane;
-     diag_wdata   <= dg_wdata;
--    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0;
-+    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0 || dg_sel == DIAG_STATE;
+@@ -288,7 +292,7 @@
+   always_comb begin
+     if (dg_sel == DIAG_TAG)
+       last_lane = 3'd7;
+-    else if (dg_sel == DIAG_CHECK)
++    else if (dg_sel == DIAG_CHECK || dg_sel == DIAG_STATE)
+       last_lane = 3'd1;
+     else
+       last_lane = 3'd3;
+@@ -301,7 +305,7 @@
+     diag_lane  <= dg_lane;
+     diag_wdata <= dg_wdata;
+     diag_last  <= dg_lane == last_lane;
+-    held_set   <= dg_sel == DIAG_TAG ? dg_addr[5:0] : dg_addr[7:2];
++    held_set   <= dg_sel == DIAG_TAG || dg_sel == DIAG_STATE ? dg_addr[5:0] : dg_addr[7:2];
    end
  
    // DOUBLE-ERROR CLEARS
-@@ -438,7 +442,7 @@
+@@ -455,7 +459,7 @@
        i_owner = clear_owner;
      end else if (diag_take) begin
        i_set = diag_addr[5:0];
@@ -64,7 +71,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
          i_op = diag_write ? OP_TAG_WRITE : OP_TAG_READ;
        else
          i_op = diag_write ? OP_DATA_WRITE : OP_DATA_READ;
-@@ -463,6 +467,8 @@
+@@ -480,6 +484,8 @@
    logic                   c_cancel_now;
    logic [ID_BITS-1:0]     c_id;
    logic [REQTAG_BITS-1:0] c_req_tag;
@@ -73,7 +80,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    logic                   c_region_ok;
    logic [EPOCH_BITS-1:0]  c_epoch;
    logic                   c_last;       // last step of a sweep
-@@ -470,15 +476,28 @@
+@@ -487,15 +493,28 @@
    logic                   c_writes;
    logic                   c_to_data;
    logic                   c_lookup_hit;
@@ -92,7 +99,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +  logic [3:0][4:0]        group_count;
    logic [255:0]           tag_rdata;
    logic [255:0]           edited;
-   logic [255:0]           tag_word;     // the set's word as the compare reads it
+   logic [31:0]            lane_word;
    logic [5:0]             w_set;
    logic [255:0]           w_word;
    logic [WAYS-1:0]        w_place;      // way of a fill's entry, one-hot
@@ -103,7 +110,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    owner_t                 w_owner;
    logic                   w_last;
    logic [255:0]           written;
-@@ -512,6 +531,7 @@
+@@ -529,6 +548,7 @@
      c_way       <= i_way;
      c_id        <= lookup.id;
      c_req_tag   <= lookup.req_tag;
@@ -111,7 +118,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
      c_region_ok <= lookup_region_ok;
      c_epoch     <= fill_next.epoch;
      c_last      <= sweep_set == 6'd63;
-@@ -522,32 +542,65 @@
+@@ -539,33 +559,66 @@
    always_ff @(posedge clk)
      c_cancel <= issue ? clear_cancel : c_cancel_now;
  
@@ -165,14 +172,15 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 -    .key         (c_owner.key),
 -    .sweep       (c_op == OP_SWEEP),
 -    .clear       (c_op == OP_CLEAR && !c_cancel_now),
--    .word_write  (c_op == OP_TAG_WRITE),
+-    .lane_write  (c_op == OP_TAG_WRITE),
 -    .clear_way   (c_way),
 -    .victim      (victim),
--    .word_data   (tag_copy),
+-    .lane        (diag_lane),
+-    .lane_data   (diag_wdata),
 -    .hit         (hit),
 -    .way         (way),
 -    .edited      (edited),
--    .tag_word    (tag_word)
+-    .lane_word   (lane_word)
 +    .read_word    (tag_rdata),
 +    .written_word (written),
 +    .forward      (w_valid && w_set == c_set),
@@ -181,7 +189,7 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    .key          (c_owner.key),
 +    .sweep        (c_op == OP_SWEEP),
 +    .clear        (c_op == OP_CLEAR && !c_cancel_now),
-+    .word_write   (c_op == OP_TAG_WRITE),
++    .lane_write   (c_op == OP_TAG_WRITE),
 +    .clear_way    (c_way),
 +    .oldest       (oldest),
 +    .second       (second),
@@ -189,18 +197,19 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +    .dominant     (dominant),
 +    .lookup       (c_op == OP_LOOKUP && c_region_ok),
 +    .group        (c_group_hot),
-+    .word_data    (tag_copy),
++    .lane         (diag_lane),
++    .lane_data    (diag_wdata),
 +    .hit          (hit),
 +    .way          (way),
 +    .mark         (mark),
 +    .spare        (spare),
 +    .spared_groups(spared_groups),
 +    .edited       (edited),
-+    .tag_word     (tag_word)
++    .lane_word    (lane_word)
    );
  
    assign c_stale      = c_epoch != epoch;
-@@ -588,33 +641,45 @@
+@@ -606,33 +659,45 @@
    end
  
    // WRITE STAGE
@@ -255,14 +264,13 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
        if (w_place[w])
          written[64*w +: 64] = {5'd0, 1'b1, 4'd0, w_owner.key, w_owner.pid, w_owner.tag};
      end
-@@ -1034,17 +1099,32 @@
-   assign diag_read_done  = !hold && diag_at_e && !diag_write;
-   assign diag_write_done = e_write;
+@@ -1075,7 +1140,18 @@
+     end
+   end
  
-+  // REPLACEMENT STATE LANE
-+  // The replacement state is read a lane at a time, each lane by its own
-+  // access, and returned in place of the tag word's lane 0.
+-  logic rdata_clk;
 +  logic [31:0] state_lane;
++  logic        rdata_clk;
 +
 +  always_comb begin
 +    state_lane = '0;
@@ -273,24 +281,19 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
 +        state_lane[8*g +: 5] = group_count[g];
 +    end
 +  end
-+
-   rac_bank_diag_word #(
-     .LANES(8)
-   ) u_tag_copy (
-     .clk      (clk),
-     .scan_en  (scan_en),
--    .select   (diag_on_tag),
-+    .select   (diag_on_tag || diag_on_state),
-     .lane_load(diag_lane_load && diag_on_tag),
-     .lane     (diag_lane),
-     .lane_data(diag_wdata),
-     .word_load(diag_tag_done && c_op == OP_TAG_READ),
--    .word_data(tag_word),
-+    .word_data({tag_word[255:32], diag_on_state ? state_lane : tag_word[31:0]}),
-     .word      (tag_copy),
-     .first_lane(tag_first),
-     .lane_word (tag_lane)
-@@ -1096,6 +1176,8 @@
+ 
+   rac_clock_gate u_rdata_gate (
+     .clk    (clk),
+@@ -1086,7 +1162,7 @@
+ 
+   always_ff @(posedge rdata_clk) begin
+     if (diag_tag_done)
+-      dg_rdata <= lane_word;
++      dg_rdata <= diag_on_state ? state_lane : lane_word;
+     else
+       dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
+   end
+@@ -1102,6 +1178,8 @@
    spare_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> encode_spare == {4{d_valid && d_fill}});
    stall_copies     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> quarter_hold == {4{hold}});
    write_select     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> e_rmw == {5{diag_at_e && diag_write}});
@@ -300,11 +303,11 @@ diff -ruN a/rtl/rac_bank.sv b/rtl/rac_bank.sv
    // Away from an invalidation's start, the epoch differs from the hub's only after
    // the hub has been reset and before the reset reaches this bank.
 diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
---- a/rtl/rac_bank_compare.sv	2026-12-22 03:19:45.388842457 +0000
-+++ b/rtl/rac_bank_compare.sv	2026-12-22 03:19:45.390741574 +0000
-@@ -12,26 +12,44 @@
+--- a/rtl/rac_bank_compare.sv	2026-12-22 19:31:57.293046259 +0000
++++ b/rtl/rac_bank_compare.sv	2026-12-22 19:31:57.303321322 +0000
+@@ -12,27 +12,45 @@
    input  logic                  clear,
-   input  logic                  word_write,     // a diagnostic write of the whole word
+   input  logic                  lane_write,
    input  logic [1:0]            clear_way,
 -  input  logic [1:0]            victim,
 +  input  logic [WAYS-1:0]       oldest,         // LRU ranks, one-hot
@@ -313,7 +316,8 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  input  logic [3:0]            dominant,
 +  input  logic                  lookup,         // a lookup with its region result high
 +  input  logic [3:0]            group,          // one-hot
-   input  logic [255:0]          word_data,
+   input  logic [2:0]            lane,
+   input  logic [31:0]           lane_data,
    output logic                  hit,
    output logic [1:0]            way,
 -  output logic [255:0]          edited,         // a fill's entry is placed in the write stage
@@ -321,7 +325,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  output logic [WAYS-1:0]       spare,          // the LRU way, when a fill passes it over
 +  output logic [3:0]            spared_groups,
 +  output logic [255:0]          edited,         // a fill's entry and a mark are placed in the write stage
-   output logic [255:0]          tag_word
+   output logic [31:0]           lane_word
  );
  
    // TAG WORD FIELDS
@@ -354,8 +358,8 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +  logic                 take_third;
 +  logic [WAYS-1:0]      choice;
  
-   assign word     = forward ? written_word : read_word;
-   assign tag_word = word;
+   assign word = forward ? written_word : read_word;
+ 
 @@ -43,12 +61,39 @@
        owner[w] = valid[w] && word[64*w + PID_LSB +: PID_BITS] == pid
                            && word[64*w + KEY_LSB +: KEY_BITS] == key;
@@ -397,7 +401,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
    assign hit     = |match;
    assign hit_way = {match[2] || match[3], match[1] || match[3]};
  
-@@ -65,13 +110,18 @@
+@@ -65,6 +110,9 @@
  
    assign way = hit ? hit_way : !(&valid) ? free_way : victim;
  
@@ -406,7 +410,9 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
 +
    // EDITED WORD
    always_comb begin
-     edited = word_write ? word_data : word;
+     edited = word;
+@@ -74,8 +122,10 @@
+     end
      for (int w = 0; w < WAYS; w++) begin
        kill[w] = sweep && owner[w] || clear && match[w] && clear_way == 2'(w);
 -      if (kill[w])
@@ -419,7 +425,7 @@ diff -ruN a/rtl/rac_bank_compare.sv b/rtl/rac_bank_compare.sv
  
 diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 --- a/rtl/rac_bank_history.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_history.sv	2026-12-22 03:19:45.390802153 +0000
++++ b/rtl/rac_bank_history.sv	2026-12-22 19:31:57.303455332 +0000
 @@ -0,0 +1,66 @@
 +// Requester groups of the bank's last 20 counted lookups, with a count and a dominance flag per group.
 +module rac_bank_history
@@ -489,7 +495,7 @@ diff -ruN a/rtl/rac_bank_history.sv b/rtl/rac_bank_history.sv
 +endmodule
 diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 --- a/rtl/rac_bank_lru.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rac_bank_lru.sv	2026-12-22 03:19:45.391409339 +0000
++++ b/rtl/rac_bank_lru.sv	2026-12-22 19:31:57.303553446 +0000
 @@ -0,0 +1,123 @@
 +// LRU order of the bank's sets, read at issue for a fill or a state read, with a registered update.
 +module rac_bank_lru
@@ -615,7 +621,7 @@ diff -ruN a/rtl/rac_bank_lru.sv b/rtl/rac_bank_lru.sv
 +
 +endmodule
 diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
---- a/rtl/rac_bank_plru.sv	2026-12-22 03:19:45.388893748 +0000
+--- a/rtl/rac_bank_plru.sv	2026-12-22 19:31:57.293294263 +0000
 +++ b/rtl/rac_bank_plru.sv	1970-01-01 00:00:00.000000000 +0000
 @@ -1,60 +0,0 @@
 -// Tree pseudo-LRU bits of the bank's sets, with victim choice and a registered update.
@@ -679,8 +685,8 @@ diff -ruN a/rtl/rac_bank_plru.sv b/rtl/rac_bank_plru.sv
 -
 -endmodule
 diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
---- a/rtl/rac_pkg.sv	2026-12-22 03:19:45.389089562 +0000
-+++ b/rtl/rac_pkg.sv	2026-12-22 03:19:45.391428618 +0000
+--- a/rtl/rac_pkg.sv	2026-12-22 19:31:57.294178608 +0000
++++ b/rtl/rac_pkg.sv	2026-12-22 19:31:57.303769761 +0000
 @@ -40,5 +40,6 @@
    localparam logic [2:0] DIAG_DATA2 = 3'd3;
    localparam logic [2:0] DIAG_DATA3 = 3'd4;
@@ -689,8 +695,8 @@ diff -ruN a/rtl/rac_pkg.sv b/rtl/rac_pkg.sv
  
  endpackage
 diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
---- a/rtl/rac_regs.sv	2026-12-22 03:19:45.389103017 +0000
-+++ b/rtl/rac_regs.sv	2026-12-22 03:19:45.391057411 +0000
+--- a/rtl/rac_regs.sv	2026-12-22 19:31:57.294252607 +0000
++++ b/rtl/rac_regs.sv	2026-12-22 19:31:57.303957182 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_ERR_UNCORRECTED = 12'h014;
    localparam logic [11:0] OFFSET_DIAG_ADDR       = 12'h020;
@@ -711,9 +717,9 @@ diff -ruN a/rtl/rac_regs.sv b/rtl/rac_regs.sv
    assign refused    = !known || (bus_write && offset == OFFSET_DIAG_CMD && !(command_ok && target_ok));
    assign writing    = start && bus_write;
 diff -ruN a/rtl/rac_regs_diag.sv b/rtl/rac_regs_diag.sv
---- a/rtl/rac_regs_diag.sv	2026-12-22 03:19:45.389138736 +0000
-+++ b/rtl/rac_regs_diag.sv	2026-12-22 03:19:45.391073784 +0000
-@@ -116,7 +116,7 @@
+--- a/rtl/rac_regs_diag.sv	2026-12-22 19:32:08.506500997 +0000
++++ b/rtl/rac_regs_diag.sv	2026-12-22 19:32:08.638389104 +0000
+@@ -117,7 +117,7 @@
        lane_last <= 3'd0;
      else if (macro == DIAG_TAG)
        lane_last <= 3'd7;

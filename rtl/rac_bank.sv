@@ -232,37 +232,29 @@ module rac_bank
   end
 
   // DIAGNOSTIC REQUEST
-  // The hub sends a word's lanes one access at a time, lane 0 first. Each macro
-  // has a copy of its word beside it. A write collects the lanes there and
-  // writes the whole word at its last lane, and a read loads the whole word at
-  // lane 0, so that traffic never meets half a word. Every lane is answered
-  // from the copy.
-  logic         diag_valid;
-  logic         diag_issued;
-  logic         diag_loaded;    // the access's macro operation has ended
-  logic         diag_fresh;     // the access arrived at the last edge
-  logic         diag_write;
-  logic [2:0]   diag_sel;
-  logic [7:0]   diag_addr;
-  logic [2:0]   diag_lane;
-  logic [31:0]  diag_wdata;
-  logic         diag_operate;   // the access reads or writes its macro
-  logic         diag_answer;
-  logic [4:0]   diag_macros;    // data 0 to 3, check
-  logic         diag_on_tag;
-  logic         diag_take;
-  logic         diag_tag_done;
-  logic         diag_read_done;
-  logic         diag_write_done;
-  logic         diag_at_e;      // a data or check access in the syndrome stage
-  logic         diag_lane_load; // a write's lane goes into its macro's copy
-  logic [255:0] tag_copy;
-  logic [31:0]  tag_lane;
-  logic [31:0]  tag_first;
-  logic [2:0]   last_lane;
+  // The hub sends a word's lanes one access at a time, lane 0 first, and each
+  // access reads or writes its own lane of the macro.
+  logic        diag_valid;
+  logic        diag_issued;
+  logic        diag_write;
+  logic [2:0]  diag_sel;
+  logic [7:0]  diag_addr;
+  logic [2:0]  diag_lane;
+  logic [31:0] diag_wdata;
+  logic [4:0]  diag_macros;    // data 0 to 3, check
+  logic        diag_on_tag;
+  logic        diag_take;
+  logic        diag_tag_done;
+  logic        diag_read_done;
+  logic        diag_write_done;
+  logic        diag_at_e;      // a data or check access in the syndrome stage
+  logic        diag_last;      // the access is its command's last lane
+  logic [5:0]  held_set;       // the set that the command addresses
+  logic        diag_end;       // the access's macro operation ends
+  logic [2:0]  last_lane;
 
   assign diag_on_tag = diag_sel == DIAG_TAG;
-  assign diag_answer = diag_valid && !diag_fresh && (!diag_operate || diag_loaded);
+  assign diag_end    = diag_tag_done || diag_read_done || diag_write_done;
 
   always_comb begin
     diag_macros = '0;
@@ -274,21 +266,13 @@ module rac_bank
     if (!reset_n) begin
       diag_valid  <= 1'b0;
       diag_issued <= 1'b0;
-      diag_loaded <= 1'b0;
-      diag_fresh  <= 1'b0;
-    end else begin
-      diag_fresh <= dg_valid;
-      if (dg_valid) begin
-        diag_valid  <= 1'b1;
-        diag_issued <= 1'b0;
-        diag_loaded <= 1'b0;
-      end else if (diag_answer) begin
-        diag_valid <= 1'b0;
-      end else if (diag_tag_done || diag_read_done || diag_write_done) begin
-        diag_loaded <= 1'b1;
-      end else if (diag_take) begin
-        diag_issued <= 1'b1;
-      end
+    end else if (dg_valid) begin
+      diag_valid  <= 1'b1;
+      diag_issued <= 1'b0;
+    end else if (diag_end) begin
+      diag_valid <= 1'b0;
+    end else if (diag_take) begin
+      diag_issued <= 1'b1;
     end
   end
 
@@ -311,12 +295,13 @@ module rac_bank
   end
 
   always_ff @(posedge diag_clk) begin
-    diag_write   <= dg_write;
-    diag_sel     <= dg_sel;
-    diag_addr    <= dg_addr;
-    diag_lane    <= dg_lane;
-    diag_wdata   <= dg_wdata;
-    diag_operate <= dg_write ? dg_lane == last_lane : dg_lane == 3'd0;
+    diag_write <= dg_write;
+    diag_sel   <= dg_sel;
+    diag_addr  <= dg_addr;
+    diag_lane  <= dg_lane;
+    diag_wdata <= dg_wdata;
+    diag_last  <= dg_lane == last_lane;
+    held_set   <= dg_sel == DIAG_TAG ? dg_addr[5:0] : dg_addr[7:2];
   end
 
   // DOUBLE-ERROR CLEARS
@@ -375,14 +360,42 @@ module rac_bank
     .out_cancel    (clear_cancel)
   );
 
+  // DIAGNOSTIC HOLD
+  // From the edge that takes a command's lane 0 to the end of its last lane's
+  // macro operation, lookups, fills, sweep steps and clears of the addressed set
+  // wait at issue. Traffic of the set is then ordered wholly before or wholly
+  // after the command, so a lookup never meets a word half written and a read
+  // never returns lanes of two different words. Traffic of other sets goes on,
+  // but lookups keep their order, so a held lookup also holds those behind it.
+  logic       set_held;
+  logic       lookup_held;
+  logic       fill_held;
+  logic       sweep_held;
+  logic       clear_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      set_held <= 1'b0;
+    else if (dg_valid && dg_lane == 3'd0)
+      set_held <= 1'b1;
+    else if (diag_end && diag_last)
+      set_held <= 1'b0;
+  end
+
+  assign lookup_held = set_held && lookup.va[13:8] == held_set;
+  assign fill_held   = set_held && fill_next.va[13:8] == held_set;
+  assign sweep_held  = set_held && sweep_set == held_set;
+  assign clear_held  = set_held && clear_addr[7:2] == held_set;
+
   // ISSUE ARBITER
   // Lookups go first, but a waiting operation of another kind takes at least
   // every other issue. Lookups wait while clears are queued, which bounds the
   // clear queue to the lookups already past issue. Sweep steps go before fills,
   // so that under traffic the sweep keeps two of every three tag cycles.
-  // A diagnostic write of a data or check word writes from E in the cycle
-  // after its read slot, so nothing issues as it leaves C, and the data stage
-  // is empty in that cycle.
+  // Operations of a held set wait, and the rest go on in the same order.
+  // A diagnostic write of a data or check word writes it back from E in the
+  // cycle after its read, so nothing issues as it leaves C, and the data
+  // stage is empty in that cycle.
   logic hold;
   logic [3:0] quarter_hold;   // copies of hold, one per quarter
   logic c_valid;
@@ -393,6 +406,8 @@ module rac_bank
   logic issue;
   logic lookup_ready;
   logic diag_ready;
+  logic clear_ready;
+  logic sweep_ready;
   logic fill_ready_now;
   logic other_ready;
   logic pick_other;
@@ -401,18 +416,20 @@ module rac_bank
   assign c_go           = c_valid && c_fresh && !hold;
   assign can_issue      = !init_active && !hold && !w_valid && (!c_valid || c_fresh)
                        && !(c_go && c_op == OP_DATA_WRITE);
-  assign lookup_ready   = lookup_valid && !clear_valid;
-  assign diag_ready     = diag_valid && diag_operate && !diag_issued;
-  assign fill_ready_now = fill_next_valid;
-  assign other_ready    = clear_valid || diag_ready || sweep_pending || fill_ready_now;
+  assign lookup_ready   = lookup_valid && !clear_valid && !lookup_held;
+  assign clear_ready    = clear_valid && !clear_held;
+  assign diag_ready     = diag_valid && !diag_issued;
+  assign sweep_ready    = sweep_pending && !sweep_held;
+  assign fill_ready_now = fill_next_valid && !fill_held;
+  assign other_ready    = clear_ready || diag_ready || sweep_ready || fill_ready_now;
   assign pick_other     = other_ready && (other_turn || !lookup_ready);
   assign issue          = can_issue && (lookup_ready || other_ready);
 
   assign lookup_take = issue && !pick_other;
-  assign clear_take  = issue && pick_other && clear_valid;
-  assign diag_take   = issue && pick_other && !clear_valid && diag_ready;
-  assign sweep_take  = issue && pick_other && !clear_valid && !diag_ready && sweep_pending;
-  assign fill_take   = issue && pick_other && !clear_valid && !diag_ready && !sweep_pending;
+  assign clear_take  = issue && pick_other && clear_ready;
+  assign diag_take   = issue && pick_other && !clear_ready && diag_ready;
+  assign sweep_take  = issue && pick_other && !clear_ready && !diag_ready && sweep_ready;
+  assign fill_take   = issue && pick_other && !clear_ready && !diag_ready && !sweep_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -475,7 +492,7 @@ module rac_bank
   logic [1:0]             victim;
   logic [255:0]           tag_rdata;
   logic [255:0]           edited;
-  logic [255:0]           tag_word;     // the set's word as the compare reads it
+  logic [31:0]            lane_word;
   logic [5:0]             w_set;
   logic [255:0]           w_word;
   logic [WAYS-1:0]        w_place;      // way of a fill's entry, one-hot
@@ -540,14 +557,15 @@ module rac_bank
     .key         (c_owner.key),
     .sweep       (c_op == OP_SWEEP),
     .clear       (c_op == OP_CLEAR && !c_cancel_now),
-    .word_write  (c_op == OP_TAG_WRITE),
+    .lane_write  (c_op == OP_TAG_WRITE),
     .clear_way   (c_way),
     .victim      (victim),
-    .word_data   (tag_copy),
+    .lane        (diag_lane),
+    .lane_data   (diag_wdata),
     .hit         (hit),
     .way         (way),
     .edited      (edited),
-    .tag_word    (tag_word)
+    .lane_word   (lane_word)
   );
 
   assign c_stale      = c_epoch != epoch;
@@ -767,10 +785,11 @@ module rac_bank
 
   // DATA PORT
   // Under the stall the syndrome stage reads its line again, so that its data
-  // is there in the cycle it moves on. A diagnostic write keeps the slot of a
-  // read in D and writes its macro's copy from E in the next cycle. The data
-  // stage is empty then and still holds the same address, so the address needs
-  // no third choice. Otherwise the data stage uses the port.
+  // is there in the cycle it moves on. A diagnostic write puts its word back
+  // from the syndrome stage, raw and with one lane replaced, in the cycle
+  // after its read. The data stage is empty then and still holds the same
+  // address, so the address needs no third choice. Otherwise the data stage
+  // uses the port.
   logic                 e_write;
   logic [4:0]           e_rmw;          // a copy for each data macro and the check macro
   logic [7:0]           data_addr;
@@ -780,6 +799,7 @@ module rac_bank
   logic [63:0]          check_rdata;
   logic [LINE_BITS-1:0] line_wdata;
   logic [63:0]          check_wdata;
+  logic [63:0]          check_edited;
 
   assign diag_at_e = e_valid && !e_lookup;
   assign e_write   = !hold && diag_at_e && diag_write;
@@ -798,59 +818,66 @@ module rac_bank
   assign data_we   = e_write || !hold && d_valid && d_fill;
 
   // QUARTERS
-  // Each data macro and the check macro keep their diagnostic copy beside
-  // them, so that only a 32-bit lane crosses the bank each way.
+  // Each data macro has its own slice of the diagnostic logic, with its own
+  // register of the lane that an access picks. The request registers are
+  // steady for at least three cycles before the access reaches E, so that
+  // copy may follow them a cycle late. The lane that a read picks is kept as
+  // a wire of each quarter, because synthesis would otherwise share that
+  // logic between the quarters and send 128 bits of every quarter across the
+  // bank.
   logic [4:0][31:0] lane_read;
-  logic [4:0][31:0] first_read;
-
-  assign diag_lane_load = diag_fresh && diag_write;
 
   for (genvar k = 0; k < 4; k++) begin : gen_quarter
-    logic [QUARTER_BITS-1:0] copy;
+    logic [3:0]              lane_pick;
     (* keep *) logic [31:0]  lane;
+    logic [QUARTER_BITS-1:0] word;
 
-    rac_bank_diag_word #(
-      .LANES(4)
-    ) u_copy (
-      .clk      (clk),
-      .scan_en  (scan_en),
-      .select   (diag_macros[k]),
-      .lane_load(diag_lane_load && diag_macros[k]),
-      .lane     (diag_lane),
-      .lane_data(diag_wdata),
-      .word_load(diag_read_done && diag_macros[k]),
-      .word_data(line_rdata[QUARTER_BITS*k +: QUARTER_BITS]),
-      .word      (copy),
-      .first_lane(first_read[k]),
-      .lane_word (lane)
-    );
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 4; l++)
+        lane_pick[l] <= diag_macros[k] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
+    end
+
+    always_comb begin
+      word = line_rdata[QUARTER_BITS*k +: QUARTER_BITS];
+      lane = '0;
+      for (int l = 0; l < 4; l++) begin
+        if (lane_pick[l]) begin
+          word[32*l +: 32] = diag_wdata;
+          lane             = line_rdata[QUARTER_BITS*k + 32*l +: 32];
+        end
+      end
+    end
 
     assign lane_read[k] = lane;
     assign line_wdata[QUARTER_BITS*k +: QUARTER_BITS] =
-      e_rmw[k] ? copy : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
+      e_rmw[k] ? word : fill_head.data[QUARTER_BITS*k +: QUARTER_BITS];
+
+    picked_lane : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      reset_seen && diag_at_e |-> lane_pick == ({4{diag_macros[k] && !diag_lane[2]}} & 4'(1 << diag_lane[1:0])));
   end
 
-  logic [63:0] check_copy;
+  // A lane beyond the 64-bit check word reads 0 and writes nothing.
+  logic [1:0]  check_pick;
   logic [31:0] check_lane;
 
-  rac_bank_diag_word #(
-    .LANES(2)
-  ) u_check_copy (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .select   (diag_macros[4]),
-    .lane_load(diag_lane_load && diag_macros[4]),
-    .lane     (diag_lane),
-    .lane_data(diag_wdata),
-    .word_load(diag_read_done && diag_macros[4]),
-    .word_data(check_rdata),
-    .word      (check_copy),
-    .first_lane(first_read[4]),
-    .lane_word (check_lane)
-  );
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++)
+      check_pick[l] <= diag_macros[4] && !diag_lane[2] && diag_lane[1:0] == 2'(l);
+  end
+
+  always_comb begin
+    check_edited = check_rdata;
+    check_lane   = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (check_pick[l]) begin
+        check_edited[32*l +: 32] = diag_wdata;
+        check_lane               = check_rdata[32*l +: 32];
+      end
+    end
+  end
 
   assign lane_read[4] = check_lane;
-  assign check_wdata  = e_rmw[4] ? check_copy : d_check;
+  assign check_wdata = e_rmw[4] ? check_edited : d_check;
 
   rac_sram_256x128 u_data0 (
     .clk  (clk),
@@ -1034,22 +1061,6 @@ module rac_bank
   assign diag_read_done  = !hold && diag_at_e && !diag_write;
   assign diag_write_done = e_write;
 
-  rac_bank_diag_word #(
-    .LANES(8)
-  ) u_tag_copy (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .select   (diag_on_tag),
-    .lane_load(diag_lane_load && diag_on_tag),
-    .lane     (diag_lane),
-    .lane_data(diag_wdata),
-    .word_load(diag_tag_done && c_op == OP_TAG_READ),
-    .word_data(tag_word),
-    .word      (tag_copy),
-    .first_lane(tag_first),
-    .lane_word (tag_lane)
-  );
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       iv_done    <= 1'b0;
@@ -1058,31 +1069,26 @@ module rac_bank
       err_double <= 1'b0;
     end else begin
       iv_done    <= w_valid && w_last;
-      dg_done    <= diag_answer;
+      dg_done    <= diag_tag_done || diag_read_done || diag_write_done;
       err_single <= !hold && f_valid && f_hit && any_single && !any_double;
       err_double <= !hold && f_valid && f_hit && any_double;
     end
   end
 
-  // A read returns lane 0 as its macro operation ends, and the later lanes
-  // from the copies.
   logic rdata_clk;
-  logic read_first;
-
-  assign read_first = diag_tag_done && c_op == OP_TAG_READ || diag_read_done;
 
   rac_clock_gate u_rdata_gate (
     .clk    (clk),
-    .enable (read_first || diag_answer && !diag_write && !diag_operate),
+    .enable (diag_tag_done || diag_read_done),
     .scan_en(scan_en),
     .gclk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (read_first)
-      dg_rdata <= tag_first | first_read[0] | first_read[1] | first_read[2] | first_read[3] | first_read[4];
+    if (diag_tag_done)
+      dg_rdata <= lane_word;
     else
-      dg_rdata <= tag_lane | lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
+      dg_rdata <= lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3] | lane_read[4];
   end
 
   // SCAN

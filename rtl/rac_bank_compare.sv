@@ -10,14 +10,15 @@ module rac_bank_compare
   input  logic [KEY_BITS-1:0]   key,
   input  logic                  sweep,
   input  logic                  clear,
-  input  logic                  word_write,     // a diagnostic write of the whole word
+  input  logic                  lane_write,
   input  logic [1:0]            clear_way,
   input  logic [1:0]            victim,
-  input  logic [255:0]          word_data,
+  input  logic [2:0]            lane,
+  input  logic [31:0]           lane_data,
   output logic                  hit,
   output logic [1:0]            way,
   output logic [255:0]          edited,         // a fill's entry is placed in the write stage
-  output logic [255:0]          tag_word
+  output logic [31:0]           lane_word
 );
 
   // TAG WORD FIELDS
@@ -33,8 +34,7 @@ module rac_bank_compare
   logic [1:0]      hit_way;
   logic [1:0]      free_way;
 
-  assign word     = forward ? written_word : read_word;
-  assign tag_word = word;
+  assign word = forward ? written_word : read_word;
 
   // PER-WAY COMPARE
   always_comb begin
@@ -67,11 +67,23 @@ module rac_bank_compare
 
   // EDITED WORD
   always_comb begin
-    edited = word_write ? word_data : word;
+    edited = word;
+    for (int l = 0; l < 8; l++) begin
+      if (lane_write && lane == 3'(l))
+        edited[32*l +: 32] = lane_data;
+    end
     for (int w = 0; w < WAYS; w++) begin
       kill[w] = sweep && owner[w] || clear && match[w] && clear_way == 2'(w);
       if (kill[w])
         edited[64*w + VALID_BIT] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    lane_word = '0;
+    for (int l = 0; l < 8; l++) begin
+      if (lane == 3'(l))
+        lane_word = word[32*l +: 32];
     end
   end
 

@@ -62,7 +62,8 @@ module rac_regs_diag
 
   // SEQUENCE
   // A bank's port carries one 32-bit lane per access, so a bank word goes lane by
-  // lane, lane 0 first. The bank reads or writes the whole word in one operation.
+  // lane, lane 0 first. The bank holds the traffic of the addressed set from lane 0
+  // to the end of the last lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy     <= 1'b0;

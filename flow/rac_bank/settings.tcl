@@ -64,7 +64,7 @@ set async_inputs    {}              ;# asynchronous, bounded by set_max_delay al
 set signal_layers   M2-M5
 set clock_layers    M4-M5
 set layer_adjustment 0.25
-set place_density   0.68
+set place_density   0.62
 
 # CLOCK TREE
 set clock_gate_cell ICGx4_ASAP7_75t_SL
