@@ -3,67 +3,67 @@ rac_bank-base,bench_cycles,14755
 rac_bank-base,bench_hit_latency_cycles,11
 rac_bank-base,bench_hit_lines_per_kcycle,1000
 rac_bank-base,bench_inv_ack_cycles,270
-rac_bank-base,cell_area_um2,3942.59
+rac_bank-base,cell_area_um2,3525.71
 rac_bank-base,core_area_um2,14419.9
 rac_bank-base,die_area_um2,14946.7
 rac_bank-base,excepted_endpoints,0
 rac_bank-base,exceptions,2
-rac_bank-base,hold_slack_ns,0.009543
+rac_bank-base,hold_slack_ns,0.008081
 rac_bank-base,period_ns,1
-rac_bank-base,power_mw,70.5746
-rac_bank-base,setup_slack_ns,0.014915
-rac_bank-base,synth_cells,19913
-rac_bank-base,timed_endpoints,25128
-rac_bank-base,wire_length_um,210090
+rac_bank-base,power_mw,70.5723
+rac_bank-base,setup_slack_ns,0.059467
+rac_bank-base,synth_cells,18014
+rac_bank-base,timed_endpoints,22540
+rac_bank-base,wire_length_um,209532
 rac_bank-final,bench_cycles,19825
 rac_bank-final,bench_first_touch_hit_lines_per_kcycle,961
 rac_bank-final,bench_hit_latency_cycles,11
 rac_bank-final,bench_hit_lines_per_kcycle,1000
 rac_bank-final,bench_inv_ack_cycles,270
-rac_bank-final,cell_area_um2,4038.31
+rac_bank-final,cell_area_um2,3745.12
 rac_bank-final,core_area_um2,14419.9
 rac_bank-final,die_area_um2,14946.7
 rac_bank-final,excepted_endpoints,0
 rac_bank-final,exceptions,2
-rac_bank-final,hold_slack_ns,0.006764
+rac_bank-final,hold_slack_ns,0.007627
 rac_bank-final,period_ns,1
-rac_bank-final,power_mw,71.8061
-rac_bank-final,setup_slack_ns,0.060168
-rac_bank-final,synth_cells,21143
-rac_bank-final,timed_endpoints,26350
-rac_bank-final,wire_length_um,219033
+rac_bank-final,power_mw,71.7084
+rac_bank-final,setup_slack_ns,0.068844
+rac_bank-final,synth_cells,19355
+rac_bank-final,timed_endpoints,23762
+rac_bank-final,wire_length_um,215855
 rac_top-base,bench_cycles,14755
 rac_top-base,bench_hit_latency_cycles,11
 rac_top-base,bench_hit_lines_per_kcycle,1000
 rac_top-base,bench_inv_ack_cycles,270
-rac_top-base,cell_area_um2,9708.25
+rac_top-base,cell_area_um2,9787.34
 rac_top-base,core_area_um2,162547
 rac_top-base,die_area_um2,164342
 rac_top-base,excepted_endpoints,1632
 rac_top-base,exceptions,8
-rac_top-base,hold_slack_ns,0.008615
+rac_top-base,hold_slack_ns,0.007651
 rac_top-base,max_delays_ns,1
 rac_top-base,period_ns,1
-rac_top-base,power_mw,358.687
-rac_top-base,setup_slack_ns,0.029174
-rac_top-base,synth_cells,31080
+rac_top-base,power_mw,358.46
+rac_top-base,setup_slack_ns,0.02735
+rac_top-base,synth_cells,31435
 rac_top-base,timed_endpoints,54970
-rac_top-base,wire_length_um,1.40222e+06
+rac_top-base,wire_length_um,1.38774e+06
 rac_top-final,bench_cycles,19825
 rac_top-final,bench_first_touch_hit_lines_per_kcycle,961
 rac_top-final,bench_hit_latency_cycles,11
 rac_top-final,bench_hit_lines_per_kcycle,1000
 rac_top-final,bench_inv_ack_cycles,270
-rac_top-final,cell_area_um2,9569.01
+rac_top-final,cell_area_um2,9724.9
 rac_top-final,core_area_um2,162547
 rac_top-final,die_area_um2,164342
 rac_top-final,excepted_endpoints,1632
 rac_top-final,exceptions,8
-rac_top-final,hold_slack_ns,0.009545
+rac_top-final,hold_slack_ns,0.008635
 rac_top-final,max_delays_ns,1
 rac_top-final,period_ns,1
-rac_top-final,power_mw,364.15
-rac_top-final,setup_slack_ns,0.043208
-rac_top-final,synth_cells,31568
+rac_top-final,power_mw,364.27
+rac_top-final,setup_slack_ns,0.025287
+rac_top-final,synth_cells,31465
 rac_top-final,timed_endpoints,54986
-rac_top-final,wire_length_um,1.38431e+06
+rac_top-final,wire_length_um,1.38795e+06
