@@ -444,7 +444,7 @@ sim-bad-inputs: $(SIM_CELLS) $(BANK_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_clears_past_three/rtl/%,$(TOP_FILES)),+test=ecc,$(SIM_FAULTS)/bank_clears_past_three/sim,three_clears)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_epoch_stuck/rtl/%,$(TOP_FILES)),+test=inval,$(SIM_FAULTS)/bank_epoch_stuck/sim,epoch_in_step)
 	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/tlb_install_behind_lookups/rtl/%,$(TOP_FILES)),+test=random +seed=1,$(SIM_FAULTS)/tlb_install_behind_lookups/sim,a_install_write)
-	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_diag_unheld/rtl/%,$(TOP_FILES)),+test=diag_traffic,$(SIM_FAULTS)/bank_diag_unheld/sim,returns data of no mapping;lookups met a data write with a double error;lookups met a check write with a double error;read while a fill replaced way)
+	$(call bench_run,$(patsubst rtl/%,$(SIM_FAULTS)/bank_diag_unheld/rtl/%,$(TOP_FILES)),+test=diag_traffic,$(SIM_FAULTS)/bank_diag_unheld/sim,returns data of no mapping;bank 2 set 21;bank 1 set 37;lookups met a data write with a double error)
 
 # FLAT TIMING
 # Both levels' netlists are linked flat, one session a mode and a corner, with the
