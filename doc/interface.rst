@@ -371,11 +371,16 @@ request for a line whose fill is in flight    hit or miss, free. On an otherwise
                                               revision). It covers up to four earlier fills
                                               still in the cache at 3 cycles (4) each and one
                                               invalidation sweep in the fill's bank (192
-                                              cycles, 256). Each double-error clear or
-                                              diagnostic command of that bank adds 2 cycles,
-                                              and each time that bank, or the bank of an
-                                              earlier fill, is held because its responses
-                                              cannot leave adds the cycles held plus one
+                                              cycles, 256). Each double-error clear of that
+                                              bank adds 2 cycles and each diagnostic command
+                                              2 cycles a lane (16 for a tag word). A
+                                              diagnostic command that holds the set of the
+                                              fill or of an earlier fill of its bank adds the
+                                              cycles it holds the set (row diagnostic access
+                                              against traffic). Each time that bank, or the
+                                              bank of an earlier fill, is held because its
+                                              responses cannot leave adds the cycles held
+                                              plus one
 two fills for one line                        the second overwrites the way of the first
 misses of one page waiting for a translation  each sends its own ``xlat_req`` unless a current
                                               response for the page comes first, which serves
@@ -386,9 +391,23 @@ fill against invalidation of its PID and key  not present after ``inv_ack``, wha
 translation against invalidation              the rules above, free before ``inv_ack``
 region table write against requests           requests taken after the APB write completes use the
                                               new entry, earlier ones either
-diagnostic access against traffic             takes one slot of the macro's port, ordered with
-                                              traffic in a free order. A diagnostic write to a
-                                              line in use is seen by later lookups
+diagnostic access against traffic             each lane takes one slot of its macro's port.
+                                              Lookups, fills, invalidation steps and
+                                              double-error clears of the set that a bank
+                                              command addresses (the set of a tag word, the
+                                              set of ``{set, way}`` of a data or check word)
+                                              wait from the transfer of lane 0 to the end of
+                                              the last lane: 52 cycles for a tag word, 32 for
+                                              a data word and 14 for a check word on an
+                                              otherwise idle bank, longer under traffic of
+                                              that bank. Each is ordered wholly before or
+                                              wholly after the command: a lookup sees the old
+                                              or the new whole word, a read returns one whole
+                                              word, old or new, and a write is seen whole by
+                                              every lookup taken after ``DIAG_CMD`` completes.
+                                              Lookups of the bank keep their order, so those
+                                              behind a waiting lookup wait too, and their
+                                              hits leave later than the hit latency
 double error against a fill of the same set   the clear removes the way only if it still holds the
                                               failing line, and a fill installed into that way
                                               after the failing read, even of the same line,
@@ -744,6 +763,8 @@ mark write against a diagnostic tag write     order free. A mark written after t
                                               whole word, marks included
 hit with a double error                       the mark is written as for any hit, and the clear
                                               of the way then zeroes the marks
-replacement state read against traffic        takes one slot of the bank's tag port, ordered with
-                                              traffic in a free order
+replacement state read against traffic        each lane takes one slot of the bank's tag port.
+                                              The set waits as for a tag word (section Where
+                                              requests meet), 10 cycles on an otherwise idle
+                                              bank, so both lanes show one state
 ============================================  ====================================================

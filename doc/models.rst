@@ -69,7 +69,7 @@ ordering that the model checks is the same. Tag, PID and key are folded into one
 value, because the model compares them together.
 
 Left out: diagnostic accesses (a diagnostic tag write is a write-type operation of
-the same shape as a sweep step, but its raw word can break every property on
+the same shape as a sweep step, but its raw lane can break every property on
 purpose), the init sweep (the start state is its end), single errors, the SEC-DED
 arithmetic (a double error is a flag on the stored line), and the timing of
 ``lk_region_ok`` (stored with its lookup). Of the final revision the model keeps the

@@ -218,7 +218,8 @@ Stages:
   that cycle. Lookups go first, but when a lookup issues while another operation
   waits, the next issue goes to that operation. Among the others a clear goes first,
   then a diagnostic access, a sweep step and a fill. Lookups wait while a clear is
-  queued.
+  queued. While a diagnostic command holds a set, no lookup, fill, sweep step or
+  clear of that set issues (paragraph Diagnostic access).
 - **C, compare (cycle 3).** Directly behind the tag macro, each way is checked for
   valid and equal tag, PID and key. A lookup hits or misses, and a lookup with its
   region result low is dropped with no state change. A fill picks the way that
@@ -227,9 +228,8 @@ Stages:
   ``iv_start``) is dropped here. A sweep step clears each valid way with the
   invalidation's PID and key. A double-error clear clears its way only if it is still
   valid, still holds the failing line's tag, PID and key, and has not been cancelled.
-  A diagnostic tag write takes the whole word from the tag macro's diagnostic copy,
-  and a diagnostic tag read loads that copy. The edited word is registered for W,
-  and the way is registered for D.
+  A diagnostic tag write replaces its 32-bit lane, and a diagnostic tag read picks
+  its lane. The edited word is registered for W, and the way is registered for D.
 - **W (cycle 4).** The reserved write of the tag word. A fill's own entry is placed
   into its way here, from the registered way, and not in C.
 - **D, data (cycle 4).** The data and check macro addresses and enables come from
@@ -238,7 +238,7 @@ Stages:
   the fill buffer. A miss or a drop touches no data macro.
 - **E, syndrome (cycle 5).** The Hamming syndrome of each word and the parity of the
   whole received word are computed from the macro outputs and registered with the data.
-  A diagnostic read of a data or check word loads that macro's copy here.
+  A diagnostic read of a data or check word picks its lane here.
 - **F, correct (cycle 6).** A single error is corrected and pulses ``err_single``. A
   double error pulses ``err_double``, queues a double-error clear of its way and is
   reported as a miss. Every lookup enters the two-entry report queue here, in order,
@@ -290,30 +290,40 @@ install that the sweep will meet.
 
 Diagnostic access. The hub's diagnostic engine sends the lanes of one command in
 order, from lane 0 to the last lane of the macro (7 for a tag word, 3 for a data word
-and 1 for a check word), each as one access of the bank. Each macro keeps a
-diagnostic copy of its word beside it, one lane short of the word, so only a 32-bit
-lane crosses the bank each way. The bank accesses the macro once per command:
+and 1 for a check word, and 1 for the replacement state of the final revision), each
+as one access of the bank, and sends the next lane only after ``dg_done`` of the one
+before. Each access reads or writes its own 32-bit lane of the macro:
 
-- A write keeps lanes 0 to the last but one in the copy, and their accesses are
-  answered without touching a macro. The last lane's access writes the copy and its
-  own lane as the whole word, raw and without new check bits, which is how tests
-  inject errors. A tag word takes one read and write pair through I, C and W like
-  any other tag write. A data or check word takes the read-modify-write slot of the
-  data port and is written whole from E, in the cycle after D, so nothing lands in
-  between. Nothing issues in the cycle in which it leaves C, which keeps the data
-  port free for that write.
-- A read of lane 0 reads the whole word in one operation, a tag word in C and a data
-  or check word in E. Lane 0 goes to ``dg_rdata`` at once and the other lanes into
-  the copy, from which the later accesses are answered without touching a macro.
+- A read of a tag word picks its lane in C, and a read of a data or check word picks
+  its lane in E.
+- A write replaces its lane raw, without new check bits, which is how tests inject
+  errors. A tag lane takes a read and write pair through I, C and W like any other
+  tag write. A data or check lane takes the read-modify-write slot of the data port:
+  it reads the word in D and writes it back from E in the next cycle with its lane
+  replaced, so nothing lands in between. Nothing issues in the cycle in which it
+  leaves C, which keeps the data port free for that write.
 
-Each copy picks the lane that it returns by a one-hot register of its own, loaded in
-the cycle after the access arrives, so the lane select never fans out across the
-bank in the cycle that returns a lane. An access that touches no macro is answered
-with ``dg_done`` two cycles after the edge that takes its ``dg_valid``. The copies
-hold 640 flops a bank (224 at the tag macro, 96 in each quarter and 32 at the check macro).
+A command is kept whole by a hold at issue. From the edge that takes lane 0 to the end
+of the last lane's macro operation, no lookup, fill, sweep step or clear of the
+addressed set issues: the set ``dg_addr[5:0]`` of a tag word or of the replacement
+state, and the set ``dg_addr[7:2]`` of a data or check word at ``{set, way}``. Traffic
+of the set is thus ordered wholly before or wholly after the command: a lookup never
+meets a word with some lanes written, and a read never returns lanes of two words.
+Operations of other sets go on in the arbiter's order, but lookups keep their order,
+so a held lookup also holds the lookups behind it, and a held clear holds lookups as
+any queued clear does. The hold costs a flag, the held set, a last-lane flag and one
+6-bit compare for each of the four kinds of operation at issue.
 
-In the final revision the read of the replacement state is two accesses of the
-bank, one per lane, each read from the replacement-state row.
+On an otherwise idle bank a command holds its set for 52 cycles for a tag word, 32
+for a data word, 14 for a check word and 10 for the replacement state, from the edge
+that takes lane 0 (runs diag and diag_traffic of the base revision and diag and
+final_traffic of the final revision, counted in a copy of the bank that prints each
+hold). Each lane takes 7 cycles on a tag word and 9 on a data or check word, most of
+them the round trip to the hub's engine. Under traffic each lane can also wait for
+its issue slot behind one lookup, that lookup's mark write in the final revision and
+the queued clears, and for the cycles that the bank is held by its stall. The
+longest holds seen in those runs were 35 cycles for a data word and 53 for a tag
+word.
 
 The stall rule, the tag port order, the re-read after a stall, the forwarding and the
 clear cancel were checked in the bank pipeline model. Its size, its properties and
@@ -744,8 +754,8 @@ Throughput under mark writes
 
 The requirements put the hit rate at one line per cycle while the response port is
 ready, less the cycles taken by fills and tag writes. A bank of the final revision
-loses two tag cycles for each fill, sweep step, double-error clear and diagnostic tag
-write, as in the base, and one for each mark write. The hit latency without
+loses two tag cycles for each fill, sweep step, double-error clear and lane of a
+diagnostic tag write, as in the base, and one for each mark write. The hit latency without
 contention (11 cycles for the far banks) and the invalidation acknowledge on an idle
 cache (262 to 517 cycles, with no lookups and so no mark writes) are those of the
 base.
@@ -967,8 +977,7 @@ timing-driven placement keeps quarter 0 in alley A (record ``bank_floorplan_g``)
 - the skid occupancy,
 - the spare-entry valid of the fill buffer,
 - the stall register,
-- the write select of a diagnostic access, and the diagnostic copy of the quarter's
-  data word with its lane pick.
+- the lane select and the write select of a diagnostic access.
 
 The skid writes on every hit, and only its occupancy waits for the double error. The
 parity of each word is registered directly, and the check bits from the check macro
@@ -1296,17 +1305,18 @@ the bank's registers 9 levels and 305 ps at SS and the top's 16 levels and 574 p
   tree builder, built of SLVT buffers. Almost every register stands behind one of
   the 51 gates, so every branch carries a gate stage, and the drive-4 SLVT gate in
   place of the RTL's drive-1 RVT gate took some 20 ps off it. The routed bank has 9
-  to 11 levels, 22 ps a level on average, and 217 ps of latency at SS, against the
-  aim of about 200 ps (record ``clock_tree_1``).
+  to 11 levels, 24 ps a level on average, and 236 ps of latency at SS, against the
+  aim of about 200 ps (records ``clock_tree_1`` and ``diag_hold_1``).
 - Top. The top may route on M6 and M7 over the partitions. A repeated line there
   under a rule of twice the width and spacing, with a drive-24 SLVT buffer every
   120 um, carries the edge at about 0.32 ps/um at SS as routed (0.4 ps/um at 160 to
   220 um, since the wire's delay grows with the square of the step). The farthest
   sink is the clock pin of ``u_bank2``, some 480 um from the root along x and y,
   which the line from the root itself reaches at about 200 ps. With the bank's
-  217 ps behind its pin the banks' registers come out at about 415 ps, and every
+  236 ps behind its pin the banks' registers come out at about 435 ps, and every
   register of the top is balanced to them, against an aim of at most 420 ps. The
-  routed top's registers came out at 403 ps at SS and 276 ps at FF.
+  routed base top's registers came out at 419 ps at SS and 285 ps at FF (sign-off's
+  figure at SS 424 ps).
 
 The top's latency is the far bank's line plus the bank's own tree, so every
 picosecond taken off the bank's tree comes off the top too.
@@ -1589,8 +1599,8 @@ Budgets
        top, routed 22,969 and 73,838 (record ``closure_1``)
    * - partition utilization
      - 51% base, about 55% final
-     - 51.1% at the freeze, placed by the closing flow 52.1% base and 55.8% final
-       (*Base and final revision of the bank*)
+     - 51.1% at the freeze, placed by the closing flow 52.1% base and 55.8% final,
+       and in release 1.1 51.1% and 54.3% (*Base and final revision of the bank*)
    * - channels between partitions
      - at most 12 um
      - 12 um
@@ -1661,18 +1671,19 @@ Open items
 
 ``v1.0.2`` passes sign-off under the release bars and every check of our own
 (record ``signoff_6``). Release 1.1 brings clock gating throughout, the planned
-trunk, the recovery of hold cells and the spare cells, and its release run is
-record ``signoff_7``. Record ``releases`` gives the history of the release runs.
-What is open:
+trunk, the recovery of hold cells, the spare cells and the whole diagnostic
+command, and its release run is record ``signoff_10``. Record ``releases`` gives the
+history of the release runs. What is open:
 
-- The bank's clock latency is 217 ps at SS against the aim of about 200 ps, after
-  three trials (record ``clock_tree_1``). The top's 403 ps is set by the far bank's
-  line and the bank's tree.
-- No level reaches half of ``v1.0.2``'s delay cells (record ``hold_1``): 1,699
-  against 1,353 in the base bank, 4,482 against 4,471 at the base top, 1,779
-  against 950 and 4,894 against 3,433 in the final revision. The inputs of both
-  levels remain the largest class.
-- The bank's cells take 8.2% less power than in ``v1.0.2`` (base) and 5.4% less
+- The bank's clock latency is 236 ps (base) and 234 ps (final) at SS against the
+  aim of about 200 ps, after four trials (records ``clock_tree_1`` and
+  ``diag_hold_1``). The base top's 424 ps, set by the far bank's line and the
+  bank's tree, is over its aim of at most 420 ps; the final top's is 417 ps.
+- No level reaches half of ``v1.0.2``'s delay cells (records ``hold_1`` and
+  ``diag_hold_1``): 1,605 against 1,353 in the base bank, 5,308 against 4,471 at
+  the base top, 1,710 against 950 and 4,274 against 3,433 in the final revision.
+  The inputs of both levels remain the largest class.
+- The bank's cells take 9.2% less power than in ``v1.0.2`` (base) and 5.2% less
   (final), against the aim of 10%, because the gates and the SLVT tree added to
   the clock group what the registers saved.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while

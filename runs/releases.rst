@@ -6,27 +6,31 @@ unattended, from a clean checkout in a build folder of its own. It lays out both
 levels of both revisions side by side, runs ``signoff run --release`` on the four
 configurations and every check of our own, and ``make handoff`` follows.
 
-=======  ===========  =============  ==============================================
-release  commit       release run    result
-=======  ===========  =============  ==============================================
-v1.0     ``a344cc4``  ``signoff_3``  three configurations pass, the final top fails
-                                     the record check, our port skew check fails on
-                                     the base top
-v1.0.1   ``077c54a``  ``signoff_4``  all four pass, our port skew check fails on the
-                                     base top
-none     ``d8cbf99``  ``signoff_5``  three pass, the base top fails the record check
-                                     on wire length alone, every check of our own
-                                     passes
-v1.0.2   ``e58d540``  ``signoff_6``  all four pass, every check of our own passes
-none     ``5f18325``  ``signoff_7``  release 1.1: none passes, the banks fail the
-                                     record check and the tops follow them
-none     ``44af95e``  ``signoff_8``  release 1.1 with the diagnostic repair: all
-                                     four pass, our floorplan check fails on the
-                                     routed final bank's utilization
-none     ``6db1299``  ``signoff_9``  release 1.1 with all sixteen final tests
-                                     counted: all four pass, our floorplan check
-                                     fails on the routed final bank's utilization
-=======  ===========  =============  ==============================================
+=======  ===========  ==============  ==============================================
+release  commit       release run     result
+=======  ===========  ==============  ==============================================
+v1.0     ``a344cc4``  ``signoff_3``   three configurations pass, the final top fails
+                                      the record check, our port skew check fails on
+                                      the base top
+v1.0.1   ``077c54a``  ``signoff_4``   all four pass, our port skew check fails on the
+                                      base top
+none     ``d8cbf99``  ``signoff_5``   three pass, the base top fails the record check
+                                      on wire length alone, every check of our own
+                                      passes
+v1.0.2   ``e58d540``  ``signoff_6``   all four pass, every check of our own passes
+none     ``5f18325``  ``signoff_7``   release 1.1: none passes, the banks fail the
+                                      record check and the tops follow them
+none     ``44af95e``  ``signoff_8``   release 1.1 with the diagnostic repair: all
+                                      four pass, our floorplan check fails on the
+                                      routed final bank's utilization
+none     ``6db1299``  ``signoff_9``   release 1.1 with all sixteen final tests
+                                      counted: all four pass, our floorplan check
+                                      fails on the routed final bank's utilization
+none     ``c5f0281``  ``signoff_10``  release 1.1 with the diagnostic hold: all four
+                                      pass, our bad-input check expects a part of
+                                      the diag run that its new case no longer
+                                      reaches
+=======  ===========  ==============  ==============================================
 
 Before the first release
 ------------------------
@@ -146,3 +150,18 @@ the final bench among its counted runs) gave SIGNOFF PASS at all four
 configurations, with the same layouts. In both, our floorplan check failed on the
 routed final bank's utilization (60.8% against 46 to 60%), so ``make signoff`` ended
 with exit code 2 and the release is not named.
+
+The diagnostic copies of that repair had put the bank over its utilization. The
+mend holds the traffic of the addressed set from a command's first lane to its
+last instead (``d3cc4bd``, record ``diag_hold_1``). Its first release-style run
+passed every check of our own and every sign-off check but the banks' record check,
+against the figures of the layouts with the copies. With the new figures recorded
+(``c5f0281``), the release run of ``c5f0281`` (record ``signoff_10``) gave SIGNOFF PASS at
+all four configurations under the release bars. Every check of our own passed but
+``make sim-bad-inputs``, whose expectation for the new bad input
+``bank_diag_unheld`` named the check write of the diag run; the run of that bad
+input stopped at the testbench's 12 errors before it. ``make signoff`` ended with
+exit code 2 and ``make handoff`` with 0. The expectation now names the parts that
+the bad input reaches and passed on the same build, and the release waits for a
+release run of a commit with it. The aims that release 1.1 misses stand in
+``signoff/pending``.

@@ -1238,3 +1238,103 @@ history of the releases and their runs.
      - 0
      - n/a
      - signoff_9.rst
+   * - diagnostic hold 1: first release-style run of d3cc4bd, base
+     - bank
+     - sign-off
+     - +0.059
+     - 0.000
+     - +0.008
+     - 41
+     - 0
+     - 51.1% (placed), 53.2% (routed)
+     - diag_hold_1.rst
+   * - diagnostic hold 1: first release-style run of d3cc4bd, final
+     - bank
+     - sign-off
+     - +0.069
+     - 0.000
+     - +0.008
+     - 34
+     - 0
+     - 54.3% (placed), 56.5% (routed)
+     - diag_hold_1.rst
+   * - diagnostic hold 1: first release-style run of d3cc4bd, base
+     - top
+     - sign-off
+     - +0.027
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - n/a
+     - diag_hold_1.rst
+   * - diagnostic hold 1: first release-style run of d3cc4bd, final
+     - top
+     - sign-off
+     - +0.025
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - diag_hold_1.rst
+   * - diagnostic hold 1: bank tree without drive-4 buffers (trial, not kept), base
+     - bank
+     - final
+     - +0.047
+     - 0.000
+     - +0.008
+     - 28
+     - 0
+     - n/a
+     - diag_hold_1.rst
+   * - diagnostic hold 1: bank tree without drive-4 buffers (trial, not kept), final
+     - bank
+     - final
+     - +0.077
+     - 0.000
+     - +0.008
+     - 37
+     - 0
+     - n/a
+     - diag_hold_1.rst
+   * - release run of release 1.1 (c5f0281), base
+     - bank
+     - sign-off
+     - +0.059
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 53.2% (routed)
+     - signoff_10.rst
+   * - release run (c5f0281), final
+     - bank
+     - sign-off
+     - +0.069
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 56.5% (routed)
+     - signoff_10.rst
+   * - release run (c5f0281), base
+     - top
+     - sign-off
+     - +0.027
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - n/a
+     - signoff_10.rst
+   * - release run (c5f0281), final
+     - top
+     - sign-off
+     - +0.025
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - signoff_10.rst
