@@ -311,16 +311,24 @@ foreach clock_port [expr {$clock_trunk_taps > 0 ? $clock_ports : {}}] {
   }
 }
 
+# Left to choose its own leaf clusters, the tree builder set the depth of a tree by
+# them, and a bank netlist that differed by a few cells came out a level deeper and
+# some 20 ps later. Leaf clusters bounded by count and span (clock_tree_options)
+# gave the bank's tree 7 to 9 levels and the top's trees under its taps one to two
+# fewer, in both revisions (record clock_tree_2). The depth still follows the
+# netlist, and sign-off's goals on the clock latency fail a tree that comes out late.
 set_wire_rc -clock -layer $clock_wire_layer
 if {$clock_trunk_taps > 0} {
   # The gates' own trees come first, so that the taps' trees allow for them.
   set gated_nets [lmap net $tree_nets {expr {[string match clknet_* [$net getName]] ? [continue] : [$net getName]}}]
   set tap_nets [lmap net $tree_nets {expr {[string match clknet_* [$net getName]] ? [$net getName] : [continue]}}]
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr
-  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr \
+    {*}$clock_tree_options
+  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr $clock_ndr \
+    {*}$clock_tree_options
 } else {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}$clock_tree_options
 }
 set_propagated_clock [all_clocks]
 

@@ -91,6 +91,7 @@ set clock_trunk_layers M4:M5
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_tree_options {-sink_clustering_size 64 -sink_clustering_max_diameter 40} ;# leaf clusters of up to 64 sinks within 40 um
 set clock_max_skew  40              ;# port registers must sit within 50 ps of the mean
 set clock_ndr       half
 set scan_enable_budget 450        ;# ps, as the other core inputs

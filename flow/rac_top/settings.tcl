@@ -113,6 +113,7 @@ set clock_trunk_rule {M1:M5 *1 M6:M7 *2 M8:M9 *1 Pad *1} ;# widths and spacings 
 set clock_wire_layer M7               ;# the estimate of the trunk's lines, which are most of the tree's wire
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40} ;# leaf clusters of up to 32 sinks within 40 um
 set clock_max_skew  25              ;# port registers of both levels must sit within 50 ps of one mean
 set clock_ndr       half
 set bank_clock_reach 80           ;# um from a bank's clock pin to the tree net feeding it, short so the estimate holds after routing
