@@ -538,7 +538,7 @@ define routed_report
   { grep -E '^(FAULT|CLOCK REPORT|HOLD CELLS)' $(ROUTED_REPORTS)/$(4).log || tail -20 $(ROUTED_REPORTS)/$(4).log; exit 1; }
 endef
 
-.PHONY: clock-report hold-cells test-clock-report
+.PHONY: clock-report hold-cells test-hold-cells test-clock-report
 clock-report:
 	@echo "clock reports, $(REVISION) revision: $(ROUTED_REPORTS)/clock_*.rpt"
 	$(call routed_report,scripts/clock_report.tcl,rac_bank,SS,clock_rac_bank_ss)
@@ -547,12 +547,34 @@ clock-report:
 	$(call routed_report,scripts/clock_report.tcl,rac_top,FF,clock_rac_top_ff,BANK_CLOCK_REPORT=$(ROUTED_REPORTS)/clock_rac_bank_ff.rpt)
 	@grep -h -E '^(CLOCK REPORT|BANK REGISTERS|clk|apb_clk|u_bank|tree|gates)' $(ROUTED_REPORTS)/clock_rac_*_??.rpt
 
+# Release 1.1 aims at half of v1.0.2's delay cells at each level. Short of that,
+# each level is held to its count of release 1.1 before the diagnostic repair.
+ifeq ($(REVISION),final)
+MOST_DELAY_CELLS_BANK := 1779
+MOST_DELAY_CELLS_TOP := 4894
+else
+MOST_DELAY_CELLS_BANK := 1699
+MOST_DELAY_CELLS_TOP := 4482
+endif
+
 hold-cells:
 	@echo "hold cells, $(REVISION) revision: $(ROUTED_REPORTS)/hold_*.rpt"
-	$(call routed_report,scripts/hold_cells.tcl,rac_bank,FF,hold_rac_bank_ff)
-	$(call routed_report,scripts/hold_cells.tcl,rac_top,FF,hold_rac_top_ff,FILL_PORTS='fill_data*')
+	$(call routed_report,scripts/hold_cells.tcl,rac_bank,FF,hold_rac_bank_ff,MOST_DELAY_CELLS=$(MOST_DELAY_CELLS_BANK))
+	$(call routed_report,scripts/hold_cells.tcl,rac_top,FF,hold_rac_top_ff,FILL_PORTS='fill_data*' MOST_DELAY_CELLS=$(MOST_DELAY_CELLS_TOP))
 	@sed -n '/^HOLD CLASSES/,/^INPUT GROUPS/p' $(ROUTED_REPORTS)/hold_rac_bank_ff.rpt $(ROUTED_REPORTS)/hold_rac_top_ff.rpt | grep -v '^INPUT GROUPS'
-	@grep -h -E '^(HOLD CELLS|FILL TREES|delay cells by name)' $(ROUTED_REPORTS)/hold_rac_*_ff.rpt
+	@grep -h -E '^(HOLD CELLS|DELAY CELL CEILING|FILL TREES|delay cells by name)' $(ROUTED_REPORTS)/hold_rac_*_ff.rpt
+
+# The ceiling must fail on a level with more delay cells than it allows: here the
+# routed bank against a ceiling of one cell fewer than make hold-cells counted.
+test-hold-cells:
+	@count=$$(sed -n 's/^HOLD CELLS rac_bank FF, mode func: \([0-9]*\) delay cells.*/\1/p' $(ROUTED_REPORTS)/hold_rac_bank_ff.rpt); \
+	test -n "$$count" || { echo "no count of delay cells in $(ROUTED_REPORTS)/hold_rac_bank_ff.rpt: run make hold-cells first"; exit 1; }; \
+	if DESIGN=rac_bank CORNER=FF LAYOUT_DB=$(BANK_ROUTED_DB) SPEF=$(BANK_SPEF) LIB_COPIES=$(BUILD)/rac_bank/libs \
+	  MOST_DELAY_CELLS=$$((count - 1)) REPORT=$(ROUTED_REPORTS)/hold_ceiling_bad.rpt $(PNR) scripts/hold_cells.tcl \
+	  > $(ROUTED_REPORTS)/hold_ceiling_bad.log 2>&1; then echo "the ceiling passed $$count delay cells against $$((count - 1))"; exit 1; fi; \
+	grep -q "^FAULT: $$count delay cells in rac_bank, more than the $$((count - 1)) allowed" $(ROUTED_REPORTS)/hold_ceiling_bad.log || \
+	  { tail -5 $(ROUTED_REPORTS)/hold_ceiling_bad.log; echo "the check failed, but not on the ceiling"; exit 1; }
+	@echo "failed as expected: $$(grep '^FAULT' $(ROUTED_REPORTS)/hold_ceiling_bad.log)"
 
 # The clock report must fail on a SPEF that holds one net of the bank
 # (tests/cases/clock_report_short_spef), and for that reason.
@@ -625,11 +647,11 @@ model:
 # check reads the bank's verdict. Then our own checks run on the routed layouts.
 # A failing step does not stop the later ones, and the target fails if any did.
 OWN_CHECKS := check-floorplan-final check-floorplan-top-final flat-timing port-skew route-markers scan-shift reset-x way-choice \
-  equiv-bank-routed
+  equiv-bank-routed hold-cells
 ifeq ($(REVISION),final)
 OWN_CHECKS += power-feeds final-bad-inputs final-bench-pairs test-final-bench-pairs
 else
-OWN_CHECKS += test-check-floorplan test-check-spares test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
+OWN_CHECKS += test-hold-cells test-check-floorplan test-check-spares test-flat-timing test-port-skew test-route-markers sim-bad-inputs test-equiv-bank
 endif
 RELEASE ?=
 SIGNOFF_OPTIONS := -j $(THREADS) $(if $(RELEASE),--release)

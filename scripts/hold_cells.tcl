@@ -3,6 +3,7 @@ source [file join [file dirname [file normalize [info script]]] routed_timing.tc
 
 set report     [setting REPORT build/hold_cells/${design}_[string tolower $corner].rpt]
 set fill_ports [setting FILL_PORTS ""]
+set most_delay [setting MOST_DELAY_CELLS ""]
 file mkdir [file dirname $report]
 set block [ord::get_db_block]
 
@@ -263,6 +264,18 @@ if {$fill_ports ne ""} {
   }
   line [format "FILL TREES %s: %d buffers and delay cells behind %d ports (%s), %d of them delay cells" $design \
     [expr {$tree_delay + $tree_buffers}] [llength $ports] $fill_ports $tree_delay]
+}
+
+# CEILING
+# A level may carry at most MOST_DELAY_CELLS delay cells, where that is given.
+if {$most_delay ne ""} {
+  if {![string is integer -strict $most_delay]} {
+    fault "MOST_DELAY_CELLS '$most_delay' is no whole number"
+  } elseif {$delay_total > $most_delay} {
+    fault "$delay_total delay cells in $design, more than the $most_delay allowed"
+  } else {
+    line "DELAY CELL CEILING $design: $delay_total of at most $most_delay"
+  }
 }
 
 set channel [open $report w]

@@ -70,3 +70,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after synthesis, and the RTL ties the scan outputs low"
+
+# CLOCK TREE AND CELLS' POWER
+# Release 1.1's aims for the bank are about 200 ps of clock latency at SS and 10%
+# less cells' power than v1.0.2. The final bank is held at least to its figures of
+# release 1.1 before the diagnostic repair: sign-off's clock latency of
+# 214.3 ps, and 6.27 mW for its cells, the level's power less its macros'.
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.2143
+
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.27

@@ -108,3 +108,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after synthesis, and each top chain leaves its bank for the top's own flops before it reaches its scan_out pin"
+
+# CLOCK TREE
+# Release 1.1's aim for the top is at most 420 ps of clock latency at SS.
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.420
