@@ -1338,3 +1338,393 @@ history of the releases and their runs.
      - 0
      - n/a
      - signoff_10.rst
+   * - clock tree 2: bank, tree builder's own leaf clusters (d3cc4bd), base
+     - bank
+     - final
+     - +0.049
+     - 0.000
+     - +0.008
+     - 41
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, tree builder's own leaf clusters (d3cc4bd), final
+     - bank
+     - final
+     - +0.064
+     - 0.000
+     - +0.008
+     - 34
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, slew aim 50 ps, base
+     - bank
+     - final
+     - +0.056
+     - 0.000
+     - +0.009
+     - 304
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, slew aim 50 ps, final
+     - bank
+     - final
+     - +0.061
+     - 0.000
+     - +0.008
+     - 33
+     - 2
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, drive-12 leaf buffers, base
+     - bank
+     - final
+     - +0.054
+     - 0.000
+     - +0.009
+     - 32
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, drive-12 leaf buffers, final
+     - bank
+     - final
+     - +0.084
+     - 0.000
+     - +0.007
+     - 35
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 60 um apart, base
+     - bank
+     - final
+     - +0.058
+     - 0.000
+     - +0.007
+     - 36
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 60 um apart, final
+     - bank
+     - final
+     - +0.063
+     - 0.000
+     - +0.010
+     - 45
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 100 um apart, base
+     - bank
+     - final
+     - +0.049
+     - 0.000
+     - +0.008
+     - 41
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 100 um apart, final
+     - bank
+     - final
+     - +0.064
+     - 0.000
+     - +0.008
+     - 34
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 40 um apart, base
+     - bank
+     - final
+     - +0.059
+     - 0.000
+     - +0.008
+     - 239
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, buffers at most 40 um apart, final
+     - bank
+     - final
+     - +0.048
+     - 0.000
+     - +0.009
+     - 46
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um (kept), base
+     - bank
+     - final
+     - +0.062
+     - 0.000
+     - +0.009
+     - 17
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um (kept), final
+     - bank
+     - final
+     - +0.074
+     - 0.000
+     - +0.008
+     - 226
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 48 within 40 um, base
+     - bank
+     - final
+     - +0.067
+     - 0.000
+     - +0.007
+     - 605
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 48 within 40 um, final
+     - bank
+     - final
+     - +0.064
+     - 0.000
+     - +0.007
+     - 24
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 30 um, base
+     - bank
+     - final
+     - +0.049
+     - 0.000
+     - +0.007
+     - 35
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 30 um, final
+     - bank
+     - final
+     - +0.052
+     - 0.000
+     - +0.008
+     - 38
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 50 um, base
+     - bank
+     - final
+     - +0.060
+     - 0.000
+     - +0.009
+     - 277
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 50 um, final
+     - bank
+     - final
+     - +0.054
+     - 0.000
+     - +0.011
+     - 23
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um, no drive-4 buffers, base
+     - bank
+     - final
+     - +0.043
+     - 0.000
+     - +0.009
+     - 291
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um, no drive-4 buffers, final
+     - bank
+     - final
+     - +0.046
+     - 0.000
+     - +0.009
+     - 33
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um, buffers at most 60 um apart, base
+     - bank
+     - final
+     - +0.055
+     - 0.000
+     - +0.008
+     - 48
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, leaf clusters of 64 within 40 um, buffers at most 60 um apart, final
+     - bank
+     - final
+     - +0.059
+     - 0.000
+     - +0.008
+     - 39
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, 5f18325's netlist, own leaf clusters, base
+     - bank
+     - final
+     - +0.061
+     - 0.000
+     - +0.009
+     - 48
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, 5f18325's netlist, own leaf clusters, final
+     - bank
+     - final
+     - +0.061
+     - 0.000
+     - +0.008
+     - 40
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, 5f18325's netlist, leaf clusters of 64 within 40 um, base
+     - bank
+     - final
+     - +0.086
+     - 0.000
+     - +0.007
+     - 49
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: bank, 5f18325's netlist, leaf clusters of 64 within 40 um, final
+     - bank
+     - final
+     - +0.047
+     - 0.000
+     - +0.009
+     - 65
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, tree builder's own leaf clusters, base
+     - top
+     - final
+     - +0.027
+     - 0.000
+     - +0.008
+     - 59
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, tree builder's own leaf clusters, final
+     - top
+     - final
+     - +0.028
+     - 0.000
+     - +0.008
+     - 103
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, leaf clusters of 64 within 40 um, base
+     - top
+     - final
+     - +0.025
+     - 0.000
+     - +0.009
+     - 59
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, leaf clusters of 64 within 40 um, final
+     - top
+     - final
+     - +0.035
+     - 0.000
+     - +0.004
+     - 105
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, leaf clusters of 32 within 40 um (kept), base
+     - top
+     - final
+     - +0.030
+     - 0.000
+     - +0.009
+     - 85
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, leaf clusters of 32 within 40 um (kept), final
+     - top
+     - final
+     - +0.027
+     - 0.000
+     - +0.009
+     - 91
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: top, own leaf clusters, regions of at least 90 sinks, base
+     - top
+     - final
+     - +0.024
+     - 0.000
+     - +0.007
+     - 67
+     - 1770
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: layouts of 30f36a2, base
+     - bank
+     - sign-off
+     - +0.068
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - 52.8% (routed)
+     - clock_tree_2.rst
+   * - clock tree 2: layouts of 30f36a2, final
+     - bank
+     - sign-off
+     - +0.088
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 56.3% (routed)
+     - clock_tree_2.rst
+   * - clock tree 2: layouts of 30f36a2, base
+     - top
+     - sign-off
+     - +0.034
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - clock_tree_2.rst
+   * - clock tree 2: layouts of 30f36a2, final
+     - top
+     - sign-off
+     - +0.032
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - clock_tree_2.rst
