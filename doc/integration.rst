@@ -22,7 +22,7 @@ same figures, and signed off all four configurations. Pins and outlines were rea
 from the routed DEF of each level, and the outline, pins and pin order are the
 same in both runs and in both revisions. Release 1.1 changes the clock trees, the
 clock gates, the spare cells and the bank's diagnostic access, in the same outline
-and pins. Its figures come from the release run of ``c5f0281`` (record ``signoff_10``)
+and pins. Its figures come from the layouts of ``30f36a2`` (record ``clock_tree_2``)
 where the text names release 1.1.
 
 Outline and pins
@@ -191,7 +191,7 @@ clock domain, so there are no lockup latches. Top chain k enters chain k mod 2 o
 bank k div 2 straight from its ``scan_in`` pin, and its top segment then runs from
 the bank's ``scan_out`` to the top's ``scan_out`` pin. Chain 8 holds the APB
 block's flops and passes no bank. The lengths below were read by the scan shift
-simulation of release 1.1's release run (record ``signoff_10``), on the routed netlists
+simulation of release 1.1's layouts of ``30f36a2`` (record ``clock_tree_2``), on the routed netlists
 of the base revision.
 
 =====  ===========  ======================  =====  ========================
@@ -228,13 +228,13 @@ near the middle of the rows of each square, fixed in place.
 level       groups  cells  flops  area                  pitch     reach
 ==========  ======  =====  =====  ====================  ========  ===================
 rac_bank    32      352    64     49.9 um\ :sup:`2`     17.28 um  18.5 um (17.1 worst)
-rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.5 worst)
+rac_top     96      1,056  192    149.8 um\ :sup:`2`    31.32 um  34 um (32.7 worst)
 ==========  ======  =====  =====  ====================  ========  ===================
 
-The figures are from release 1.1's release run (record ``signoff_10``). The spares
-are 1.6% of the routed bank's cells and 1.5% of the top's, and are counted apart in
-our cell report. The final revision has the same groups, at 1.5% and 1.6% of its
-cells, with the farthest logic 17.2 and 32.2 um from a group. The reach is measured along
+The figures are from release 1.1's layouts of ``30f36a2`` (record ``clock_tree_2``).
+The spares are 1.6% of the routed bank's cells and of the top's, and are counted
+apart in our cell report. The final revision has the same groups, at 1.5% and 1.6%
+of its cells, with the farthest logic 17.2 and 31.8 um from a group. The reach is measured along
 x and y from any logic
 cell to the centre of its nearest group, and the floorplan and scan check holds it.
 Each bank copy carries its own 32 groups. Cells are named ``spare_G_KINDn`` (for
@@ -319,11 +319,11 @@ level          VDD              VSS              worst at                       
 rac_bank       0.25% (1.74 mV)  0.24% (1.70 mV)  the tag macro                        0.5%
 rac_top        2.09% (14.6 mV)  1.72% (12.0 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
                                                  ``u_bank2`` on VSS
-rac_top final  2.08% (14.6 mV)  1.75% (12.2 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
+rac_top final  2.09% (14.6 mV)  1.74% (12.2 mV)  ``u_hub.u_tlb_way3`` on VDD,         2.5%
                                                  ``u_bank2`` on VSS
 =============  ===============  ===============  ===================================  =====
 
-These are the figures of release 1.1's release run (record ``signoff_10``). Both
+These are the figures of release 1.1's layouts of ``30f36a2`` (record ``clock_tree_2``). Both
 levels meet their shares in both revisions. The banks' M5 straps are 0.312 um wide:
 with 0.12 um straps the top read 2.78% and 3.16%, most of it along the straps inside
 the banks (records ``top_ir_1`` and ``top_ir_2``). ``v1.0.2`` read 2.15% and 1.73%
@@ -412,7 +412,7 @@ those of the base. What differs for an integrator:
   cycles, and at 1,000 once each line has been hit by all groups that use it.
 - The bank has 305 more flops, so the chain lengths differ from the table above.
   The scan shift passes through every chain of the final netlists.
-- Each bank draws 71.7 mW in release 1.1, 1.6% above the base.
+- Each bank draws 71.4 mW in release 1.1, 1.3% above the base.
 
 The rules are in *Remote access cache: ports and registers*, section Final revision,
 and the final bank layout in *Base and final revision of the bank*.

@@ -1304,19 +1304,24 @@ the bank's registers 9 levels and 305 ps at SS and the top's 16 levels and 574 p
   bank routes on M1 to M5, so its tree runs on M5 (19 ohm/um) and stays with the
   tree builder, built of SLVT buffers. Almost every register stands behind one of
   the 51 gates, so every branch carries a gate stage, and the drive-4 SLVT gate in
-  place of the RTL's drive-1 RVT gate took some 20 ps off it. The routed bank has 9
-  to 11 levels, 24 ps a level on average, and 236 ps of latency at SS, against the
-  aim of about 200 ps (records ``clock_tree_1`` and ``diag_hold_1``).
+  place of the RTL's drive-1 RVT gate took some 20 ps off it. The tree builder sets
+  the tree's depth by its leaf clusters, so the flow bounds them, at most 64 sinks
+  within 40 um in the bank. The routed bank has 8
+  to 10 levels, 23 ps a level on average, and 208 ps (base) and 207 ps (final) of
+  latency at SS in sign-off's figure, against the aim of about 200 ps (records
+  ``clock_tree_1`` and ``clock_tree_2``). Sign-off's goals hold it to at most
+  217.3 and 214.3 ps, the figures of release 1.1 before the diagnostic repair.
 - Top. The top may route on M6 and M7 over the partitions. A repeated line there
   under a rule of twice the width and spacing, with a drive-24 SLVT buffer every
   120 um, carries the edge at about 0.32 ps/um at SS as routed (0.4 ps/um at 160 to
   220 um, since the wire's delay grows with the square of the step). The farthest
   sink is the clock pin of ``u_bank2``, some 480 um from the root along x and y,
   which the line from the root itself reaches at about 200 ps. With the bank's
-  236 ps behind its pin the banks' registers come out at about 435 ps, and every
-  register of the top is balanced to them, against an aim of at most 420 ps. The
-  routed base top's registers came out at 419 ps at SS and 285 ps at FF (sign-off's
-  figure at SS 424 ps).
+  207 ps behind its pin the banks' registers come out at about 395 to 410 ps, and
+  every register of the top is balanced to them, against an aim of at most 420 ps,
+  which sign-off's goals hold. The routed base top's registers came out at 389 ps
+  at SS and 266 ps at FF (sign-off's figure at SS 395 ps; final top 386 and
+  392 ps).
 
 The top's latency is the far bank's line plus the bank's own tree, so every
 picosecond taken off the bank's tree comes off the top too.
@@ -1324,11 +1329,13 @@ picosecond taken off the bank's tree comes off the top too.
 Top trunk
 ~~~~~~~~~
 
-- The top's ``clk`` sinks (registers and gates, without the banks and SRAMs) are
-  cut by count into 12 regions, each cut across the longer side of its region's
-  box, with a tap buffer at its centre. The fill slots' gates form a region of
-  their own, aimed 20 ps ahead of the rest for the hold of the fill inputs
-  (section Hold).
+- The sinks of the top's ``clk`` pin (gates and ungated registers, without the
+  banks and SRAMs) are cut by count into regions of at least 400 sinks and at
+  most 12, each cut across the longer side of its region's box, with a tap buffer
+  at its centre. With the gating the pin drives 1,130 such sinks, so the top has
+  two regions, each of some 4,000 to 5,800 registers behind its gates (record
+  ``clock_tree_2`` gives the trial of more regions). The fill slots' gates form a region of their own, aimed
+  20 ps ahead of the rest for the hold of the fill inputs (section Hold).
 - Every tap, every bank's clock pin and every SRAM's clock pin is reached by a
   line of its own on M6 and M7 under the trunk's rule, with a repeater every
   120 um, laid round the corner that keeps its repeaters off the blocks. The root
@@ -1337,8 +1344,8 @@ Top trunk
   bank's and SRAM's pin gets a strong buffer at the pin, so that the bank sees the
   sharp edge that its view assumes.
 - The tree builder then builds the gated branches under their gates and then each
-  region's tree under its tap, with SLVT buffers, so each region's tree allows for
-  the gates inside it.
+  region's tree under its tap, with SLVT buffers and leaf clusters of at most 32
+  sinks within 40 um, so each region's tree allows for the gates inside it.
 - Each line that arrives early is padded at its start with drive-4 SLVT buffers of
   about 21 ps and at most one drive-2 trim buffer of about 12 ps, until the mean
   arrival of each region's registers, and of each bank's registers counted as the
@@ -1671,21 +1678,23 @@ Open items
 
 ``v1.0.2`` passes sign-off under the release bars and every check of our own
 (record ``signoff_6``). Release 1.1 brings clock gating throughout, the planned
-trunk, the recovery of hold cells, the spare cells and the whole diagnostic
-command, and its release run is record ``signoff_10``. Record ``releases`` gives the
-history of the release runs. What is open:
+trunk, clock trees of bounded leaf clusters, the recovery of hold cells, the spare
+cells and the whole diagnostic command. Record ``releases`` gives the history of
+the release runs. What is open:
 
-- The bank's clock latency is 236 ps (base) and 234 ps (final) at SS against the
-  aim of about 200 ps, after four trials (records ``clock_tree_1`` and
-  ``diag_hold_1``). The base top's 424 ps, set by the far bank's line and the
-  bank's tree, is over its aim of at most 420 ps; the final top's is 417 ps.
-- No level reaches half of ``v1.0.2``'s delay cells (records ``hold_1`` and
-  ``diag_hold_1``): 1,605 against 1,353 in the base bank, 5,308 against 4,471 at
-  the base top, 1,710 against 950 and 4,274 against 3,433 in the final revision.
-  The inputs of both levels remain the largest class.
-- The bank's cells take 9.2% less power than in ``v1.0.2`` (base) and 5.2% less
-  (final), against the aim of 10%, because the gates and the SLVT tree added to
-  the clock group what the registers saved.
+- The bank's clock latency is 208 ps (base) and 207 ps (final) at SS against the
+  aim of about 200 ps, after the trials of records ``clock_tree_1``,
+  ``diag_hold_1`` and ``clock_tree_2``. The tree builder still chooses the depth
+  under the bounded clusters: on the netlists of release 1.1 before the
+  diagnostic repair the same bound gave 210 and 224 ps. Sign-off's goals fail a
+  bank above 217.3 ps (base) or 214.3 ps (final) and a top above 420 ps.
+- Three levels miss half of ``v1.0.2``'s delay cells (records ``hold_1`` and
+  ``clock_tree_2``): 1,573 against 1,353 in the base bank, 1,591 against 950 in
+  the final bank and 3,679 against 3,433 at the final top. The base top's 4,142
+  is within its 4,471. The inputs of both levels remain the largest class.
+- The final bank's cells take 9.8% less power than in ``v1.0.2`` against the aim
+  of 10% (5.98 mW against 5.97), because the gates and the SLVT tree added to the
+  clock group what the registers saved. The base bank's take 11.0% less.
 - The final revision's first-touch hit rate, in the workload's one-bank pass while
   each line gets its first mark, is 961 lines per 1,000 cycles, under the goal of
   990. The goal is met in steady state (1,000), after a warm-up in which every line
