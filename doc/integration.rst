@@ -22,8 +22,9 @@ same figures, and signed off all four configurations. Pins and outlines were rea
 from the routed DEF of each level, and the outline, pins and pin order are the
 same in both runs and in both revisions. Release 1.1 changes the clock trees, the
 clock gates, the spare cells and the bank's diagnostic access, in the same outline
-and pins. Its figures come from the layouts of ``30f36a2`` (record ``clock_tree_2``)
-where the text names release 1.1.
+and pins. Its figures come from its release run of ``cb9d91b`` (record
+``signoff_11``), whose layouts are those of record ``clock_tree_2``, where the text
+names release 1.1.
 
 Outline and pins
 ----------------
@@ -191,7 +192,7 @@ clock domain, so there are no lockup latches. Top chain k enters chain k mod 2 o
 bank k div 2 straight from its ``scan_in`` pin, and its top segment then runs from
 the bank's ``scan_out`` to the top's ``scan_out`` pin. Chain 8 holds the APB
 block's flops and passes no bank. The lengths below were read by the scan shift
-simulation of release 1.1's layouts of ``30f36a2`` (record ``clock_tree_2``), on the routed netlists
+simulation of release 1.1's release run (record ``signoff_11``), on the routed netlists
 of the base revision.
 
 =====  ===========  ======================  =====  ========================
@@ -422,9 +423,9 @@ Open items
 
 - The final revision's first-touch rate (961 lines per 1,000 cycles) is under 990.
   The goal is met in steady state, where it reads 1,000.
-- The fill inputs keep 1,267 delay cells for hold in the base top and 1,473 in the
-  final in release 1.1, because the input delay's reference register and the
-  capturing register take opposite derates on a clock tree of about 400 ps, and
-  the minimum input delay is 0 (record ``hold_1``).
+- The fill inputs keep 1,050 delay cells for hold in the base top and 1,091 in the
+  final in release 1.1 (record ``clock_tree_2``), because the input delay's
+  reference register and the capturing register take opposite derates on a clock
+  tree of about 400 ps, and the minimum input delay is 0 (record ``hold_1``).
 - Three mutants survive and two branches are not covered, in states that no run
   reaches. Each is bounded by an assertion, and none is excluded.

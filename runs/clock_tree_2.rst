@@ -178,7 +178,8 @@ side to side and 34.7 ps of the mean at SS in the base revision, and 30.1 and
 both revisions, with the spares and scan chains unchanged in count (bank chains
 of 2,441 and 2,440 flops in the base revision, top segments of 1,427 and 1,428).
 ``make way-choice`` on sign-off's parasitics reads +238.5 ps (base) and +226.5 ps
-(final).
+(final). ``make hold-cells`` counts 1,050 (base) and 1,091 (final) delay cells on
+the trees behind the top's 512 fill data inputs.
 
 Not run
 -------

@@ -30,6 +30,7 @@ none     ``c5f0281``  ``signoff_10``  release 1.1 with the diagnostic hold: all 
                                       pass, our bad-input check expects a part of
                                       the diag run that its new case no longer
                                       reaches
+1.1      ``cb9d91b``  ``signoff_11``  all four pass, every check of our own passes
 =======  ===========  ==============  ==============================================
 
 Before the first release
@@ -165,3 +166,14 @@ exit code 2 and ``make handoff`` with 0. The expectation now names the parts tha
 the bad input reaches and passed on the same build, and the release waits for a
 release run of a commit with it. The aims that release 1.1 misses stand in
 ``signoff/pending``.
+
+The layouts of ``d3cc4bd`` had left the bank's clock trees some 20 ps later than
+before the diagnostic repair and the base top over its 420 ps. The tree builder's
+leaf clusters are now bounded at both levels (``8661bfc``), sign-off's goals hold
+the clock latency and the bank's cells' power and ``make hold-cells`` the delay
+cells at release 1.1's figures before that repair (``30f36a2``), and the new
+figures are recorded (record ``clock_tree_2``). The release run of ``cb9d91b``
+(record ``signoff_11``) gave SIGNOFF PASS at all four configurations under the
+release bars, every check of our own passed, ``make signoff`` and ``make handoff``
+ended with exit code 0, and release 1.1 is that commit. The aims that it misses
+stand in ``signoff/pending``.

@@ -1728,3 +1728,43 @@ history of the releases and their runs.
      - 0
      - n/a
      - clock_tree_2.rst
+   * - release run (cb9d91b), base
+     - bank
+     - sign-off
+     - +0.068
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - 52.8% (routed)
+     - signoff_11.rst
+   * - release run (cb9d91b), final
+     - bank
+     - sign-off
+     - +0.088
+     - 0.000
+     - +0.008
+     - n/a
+     - 0
+     - 56.3% (routed)
+     - signoff_11.rst
+   * - release run (cb9d91b), base
+     - top
+     - sign-off
+     - +0.034
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - signoff_11.rst
+   * - release run (cb9d91b), final
+     - top
+     - sign-off
+     - +0.032
+     - 0.000
+     - +0.009
+     - n/a
+     - 0
+     - n/a
+     - signoff_11.rst
